@@ -1,0 +1,642 @@
+Jablonec-XBAR interface
+=======================
+
+This document describes what is seen at the ports and registers of ``jxbar``.
+It is complete enough to write a testbench from. Internal structure is in the
+specification and is not needed here, except where a figure (a latency or a
+wait bound) depends on it.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``clk``
+     - in
+     - Core clock, 140 MHz (7.142 ns)
+   * - ``axi_aclk``
+     - in
+     - Register clock, 70 MHz (14.284 ns), derived from the source of ``clk``.
+       Every rising edge of ``axi_aclk`` coincides with a rising edge of ``clk``.
+   * - ``rst_n``
+     - in
+     - Core reset, active low, asserted asynchronously, released through a
+       two-stage synchronizer on ``clk``
+   * - ``axi_aresetn``
+     - in
+     - Register reset, active low, asserted asynchronously, released through a
+       two-stage synchronizer on ``axi_aclk``
+   * - ``scan_en``
+     - in
+     - Scan shift enable. Held low in functional mode.
+   * - ``scan_in[9:0]``
+     - in
+     - Scan chain inputs
+   * - ``scan_out[9:0]``
+     - out
+     - Scan chain outputs. Driven low in the RTL, connected when the chains
+       are stitched.
+
+Chains 0 to 7 hold ``clk`` flops and chains 8 and 9 hold ``axi_aclk`` flops.
+In the ``shift`` mode both clocks run at 25 MHz with ``scan_en`` high, and the
+synchronized resets are held inactive while ``scan_en`` is high, so a shift
+never resets a chain. Both resets must be applied before functional operation
+resumes.
+
+All ports but ``s_axi_*`` are timed on ``clk``. The ``s_axi_*`` ports are
+timed on ``axi_aclk``.
+
+Reset of one domain alone
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Effect
+   * - ``rst_n`` asserted
+     - Every queue is emptied. ``egN_valid`` falls at once, also in the middle
+       of a cell or frame (the MAC discards a frame that has not seen
+       ``last``). ``igN_credit_valid`` falls and ``igN_credit_init`` rises.
+       Cells on the ingress ports are ignored. Every gate list stops and all
+       gates are open. A pending list swap is cancelled. The core copies of
+       cell times and preemptable classes return to their reset values, the
+       counters clear and the admin and operational list parameters return to
+       their reset values. The list SRAM contents are kept but are not
+       operational.
+   * - ``rst_n`` released
+     - Two ``clk`` edges later the core runs. The initial credits are then
+       granted (see Credits), and ``credit_init`` falls after the last of them.
+       Ingress words are accepted from the first edge on which ``credit_init``
+       is low. A cell that arrives while ``credit_init`` is high is ignored
+       and not counted.
+   * - ``axi_aresetn`` asserted
+     - The AXI slave returns to its reset state, the register copies of cell
+       times and preemptable classes return to their reset values, and no
+       handshake is started. The core, its copies, its lists and its counters
+       are untouched. A core access caught by the reset is abandoned. If the
+       core had already acted on it, its effect stands.
+   * - ``axi_aresetn`` released
+     - Two ``axi_aclk`` edges later the slave accepts requests.
+
+While ``axi_aresetn`` is low the slave holds ``s_axi_awready``,
+``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid`` low.
+While ``rst_n`` is low, or until its synchronizer has released it, every
+access to a core register or list (see Register map) completes with SLVERR and
+no effect. Registers of the register unit itself stay accessible.
+
+Cell format
+-----------
+
+A cell is 16 words of 32 bits on consecutive transfers. Word 0 is the header.
+Words 1 to 15 carry 60 bytes of frame data, which the fabric does not
+interpret. Cells leave the fabric unchanged, header included.
+
+.. list-table:: Header (word 0)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 1:0
+     - ``dest``
+     - Destination port
+   * - 4:2
+     - ``class``
+     - Traffic class, 7 highest
+   * - 5
+     - ``express``
+     - The sender's express flag. Compared with the output's preemptable-class
+       register, which decides.
+   * - 6
+     - ``first``
+     - First cell of a frame
+   * - 7
+     - ``last``
+     - Last cell of a frame
+   * - 18:8
+     - ``length``
+     - Bytes of the frame still to be sent from this cell on, 1 to 2047
+   * - 31:19
+     - reserved
+     - Passed through unchanged
+
+A frame of ``L`` bytes takes ``ceil(L / 60)`` cells. The fabric does not check
+that ``length`` and ``last`` agree. It uses ``length`` for the guard band and
+for the preemption rule, and ``last`` to end a frame.
+
+Ingress ports (west)
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port (N = 0 to 3)
+     - Direction
+     - Description
+   * - ``igN_valid``
+     - in
+     - A word is present
+   * - ``igN_first``
+     - in
+     - The word is word 0 of a cell
+   * - ``igN_data[31:0]``
+     - in
+     - Cell word
+   * - ``igN_credit_valid[2:0]``
+     - out
+     - One credit on lane k in this cycle
+   * - ``igN_credit_class[8:0]``
+     - out
+     - Class of lane k's credit in bits 3k+2:3k
+   * - ``igN_credit_init``
+     - out
+     - High from a core reset until the initial credits have been granted
+
+There is no ready: the sender must hold a credit for the queue before it sends
+a cell. Lane k of ingress port ``i`` belongs to destination port
+``(i + k + 1) mod 4``.
+
+Sender obligations
+~~~~~~~~~~~~~~~~~~
+
+- A cell is sent only against a credit of its queue (destination and queue,
+  see Queues and classes).
+- The 16 words of a cell are sent on consecutive cycles. A gap inside a cell
+  is tolerated: it delays the cell but never corrupts it.
+- ``igN_first`` is set on word 0 and on no other word.
+- A frame's cells go into one queue with no cell of another frame between
+  them, in order, first cell with ``first`` set and the final one with
+  ``last`` set.
+- A credit is turned into the first word of a cell within 9 cycles to reach
+  full rate on a single flow. A slower sender loses rate, not data.
+- While ``credit_init`` is high the sender clears its credit counters and
+  counts the credits that arrive.
+
+Ingress checks
+~~~~~~~~~~~~~~
+
+The ingress unit takes word 0 of a cell only from a word with ``igN_first``
+set. A word without ``igN_first`` outside a cell is discarded. Inside a cell,
+``igN_first`` is ignored and the word is the next word of the cell.
+
+Each cell is checked once, from its header, in this order. The first rule that
+applies decides.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Condition
+     - Outcome
+     - Counter
+   * - ``dest`` equals the ingress port
+     - Dropped
+     - ``DROP_OWN_PORT``
+   * - The queue's frame was dropped and this cell belongs to it (no ``first``)
+     - Dropped
+     - the counter of the first drop of the frame
+   * - ``first`` set while the queue has an open frame
+     - Dropped, and the rest of this new frame too
+     - ``DROP_FRAME``
+   * - ``first`` clear while the queue has no open frame
+     - Dropped, and the rest of this frame too
+     - ``DROP_FRAME``
+   * - The queue holds two cells
+     - Dropped, and the rest of the frame
+     - ``DROP_QUEUE_FULL``
+   * - otherwise
+     - Written to its queue
+     -
+
+A queue's frame is open from its accepted first cell until its accepted last
+cell. A frame that is dropped is closed by its cell with ``last`` set; that
+cell is dropped too. When a cell of an open frame is dropped, the cells
+already queued for the frame still leave, and the output then closes the frame
+with one extra word (see Egress ports). A dropped cell returns no credit. Each
+dropped cell counts once.
+
+Queues and classes
+~~~~~~~~~~~~~~~~~~
+
+Each crosspoint has ``QUEUES`` queues of two cells (``QUEUES`` is a parameter,
+8 by default, 4 to 8 accepted). With ``P = 8 - QUEUES``, classes ``2q`` and
+``2q + 1`` share queue ``q`` for ``q < P``, and every class ``c >= 2P`` has
+queue ``c - P`` of its own. Classes that share a queue are scheduled as one,
+so their gate bits and preemptable settings must be equal; the register unit
+refuses a write that makes them differ (see Register map).
+
+Credits
+~~~~~~~
+
+A queue's slot is freed when word 15 of its cell is read for the output. The
+credit reaches ``igN_credit_valid`` within 3 cycles and carries the class from
+the freed cell's header. At most one credit a lane is granted per cycle.
+
+After a core reset, each lane grants two credits for every queue, queue 0
+first, at one credit a cycle on each of the three lanes at once, so the
+initial credits take ``2 * QUEUES`` cycles. An initial credit carries the
+lowest class of its queue. ``credit_init`` falls in the cycle after the last
+initial credit.
+
+Egress ports (east)
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port (N = 0 to 3)
+     - Direction
+     - Description
+   * - ``egN_valid``
+     - out
+     - A word is present
+   * - ``egN_first``
+     - out
+     - The word is word 0 of a cell
+   * - ``egN_last``
+     - out
+     - The word is the last word of a frame
+   * - ``egN_abort``
+     - out
+     - The frame is closed as bad; only together with ``last``
+   * - ``egN_express``
+     - out
+     - The word belongs to the express MAC (1) or the preemptable MAC (0)
+   * - ``egN_data[31:0]``
+     - out
+     - Cell word
+   * - ``egN_ready``
+     - in
+     - The MAC takes the word
+
+A word is transferred on a rising edge of ``clk`` with ``valid`` and
+``ready`` high. While ``ready`` is low the port holds the word and every
+signal with it. ``valid`` does not fall without a transfer, except at a core
+reset.
+
+A frame's words all have the same ``express``. ``last`` is set on word 15 of
+the cell whose header has ``last`` set. A frame that lost a cell at the ingress
+is closed by an extra word with ``last`` and ``abort`` set, ``first`` clear and
+data zero, after its queued cells.
+
+Scheduling
+~~~~~~~~~~
+
+Each output takes cells from the three crosspoints of the other ingress ports.
+It keeps one frame lock for the express MAC and one for the preemptable MAC.
+
+- A frame's express status is set at its first cell: express if its class is
+  not set in the output's ``PREEMPT`` register, preemptable if it is. It holds
+  to the frame's last cell. A header ``express`` flag that differs counts in
+  ``EXPRESS_MISMATCH``; the register wins.
+- A frame starts only when no frame holds the lock of its side. Among the
+  cells that may start a frame, express goes before preemptable, then the
+  higher class, then the crosspoints of that class in turn (round robin,
+  from the one after the crosspoint of the last frame started on that side).
+- Once started, an express frame's cells are taken as they arrive, before any
+  preemptable cell.
+- A preemptable frame's next cell is taken when no express cell may go and its
+  gate check passes. An express cell may go between two cells of a
+  preemptable frame only if the header ``length`` of the earlier cell is at
+  least 124, so at least 64 bytes of the frame remain.
+- The lock is released when the last cell of the frame is granted, so frames
+  follow each other without a gap.
+- A started cell always completes.
+
+Gates and guard band
+~~~~~~~~~~~~~~~~~~~~
+
+Each output has a gate engine that runs an IEEE 802.1Qbv list. Gate bit ``c``
+of the current entry opens class ``c``. With no list running all gates are
+open and no guard band applies.
+
+The output's ``CELL_TIME`` register gives ``T``, the time in nanoseconds that
+one cell takes from the PTP sample at ``ptp_time`` to the MAC accepting its
+last word, for the port's line rate. It must be at least the cell's
+transmission time at that rate plus 12 cycles of pipeline (86 ns). For a
+cell, ``k`` is the number of cells that must complete before the gate may
+close:
+
+- first cell of a frame: ``ceil(length / 60)``, the whole frame;
+- later cell of a preemptable frame: 1 if ``length >= 124``, else
+  ``ceil(length / 60)``;
+- later cell of an express frame: no check.
+
+A cell may start only if its class's gate is open and at least ``k * T``
+nanoseconds remain before the gate closes, as seen at the PTP sample. The
+engine looks ahead over the current entry and the next three entries of the
+list, including a list swap within them. A class that is open through that
+window counts as closing at its end, unless it is open in every entry of the
+running list, in which case it never closes. A frame can therefore wait while
+its class would in fact stay open longer. No cell is started that cannot end
+before its gate closes, given a correct ``T``.
+
+When express traffic holds a preemptable frame until its gate closes, the
+frame waits at its legal boundary until the gate opens again, other
+preemptable frames wait behind it, and ``GATE_OVERRUN`` counts one event for
+each such wait.
+
+Latency
+~~~~~~~
+
+When its gate is open with at least ``k * T`` to spare and the output has no
+frame open on either side, word 0 of a cell sampled on the ingress pins at
+rising edge ``n`` is presented on the egress pins so that the MAC samples it
+at edge ``n + 7``. The bound is edge ``n + 8``.
+
+PTP time
+--------
+
+``ptp_time[63:0]`` is an input on ``clk``, in nanoseconds. It is sampled on
+every edge. It should advance by the clock period on average; it may step in
+whole nanoseconds. A step backwards or of more than 64 ns in one cycle closes
+all guard bands for 64 cycles while the engines resynchronise.
+
+AXI4-Lite slave
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+   * - ``s_axi_awaddr``, ``s_axi_araddr``
+     - in
+     - 16
+   * - ``s_axi_awvalid``, ``s_axi_wvalid``, ``s_axi_bready``, ``s_axi_arvalid``, ``s_axi_rready``
+     - in
+     - 1
+   * - ``s_axi_wdata``
+     - in
+     - 32
+   * - ``s_axi_wstrb``
+     - in
+     - 4
+   * - ``s_axi_awready``, ``s_axi_wready``, ``s_axi_bvalid``, ``s_axi_arready``, ``s_axi_rvalid``
+     - out
+     - 1
+   * - ``s_axi_bresp``, ``s_axi_rresp``
+     - out
+     - 2
+   * - ``s_axi_rdata``
+     - out
+     - 32
+
+The slave serves one access at a time. A write needs its address and data,
+which may come in either order. When a read and a write are both waiting, the
+write is served first. Responses are OKAY (0) or SLVERR (2). A write with
+``s_axi_wstrb`` other than ``4'hF``, an access to an address that is not in
+the map, a write to a read-only register and a read of a write-only register
+all complete with SLVERR and no effect. Addresses are byte addresses; bits 1:0
+are ignored.
+
+Register map
+~~~~~~~~~~~~
+
+Global registers are held in the register unit. Port blocks start at
+``0x1000 * (N + 1)`` for port N; their registers are core registers, reached
+over a handshake between the clock domains, except ``CELL_TIME`` and
+``PREEMPT``.
+
+.. list-table:: Global registers
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Description
+   * - 0x0000
+     - ``ID``
+     - RO
+     - 0x4A58_4252
+     - Block identifier
+   * - 0x0004
+     - ``CONFIG``
+     - RO
+     - QUEUES
+     - Bits 3:0 hold ``QUEUES``
+   * - 0x0008
+     - ``COMMIT``
+     - WO
+     -
+     - Writing 1 in bit 0 copies every port's ``CELL_TIME`` and ``PREEMPT``
+       into the core in one transfer. A core register access, SLVERR while the
+       core is in reset.
+   * - 0x000C
+     - ``STATUS``
+     - RO
+     - 0
+     - Bit 0: the core is out of reset
+
+.. list-table:: Port registers, at offsets from the port's block
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Description
+   * - 0x000
+     - ``CELL_TIME``
+     - RW
+     - 0x0000_0200
+     - ``T`` in ns, bits 15:0. Register unit; used after ``COMMIT``.
+   * - 0x004
+     - ``PREEMPT``
+     - RW
+     - 0
+     - Bit ``c`` set: class ``c`` is preemptable. Register unit; used after
+       ``COMMIT``.
+   * - 0x008
+     - ``CONFIG_CHANGE``
+     - WO
+     -
+     - Writing 1 in bit 0 takes the admin list and parameters for a swap
+   * - 0x00C
+     - ``LIST_STATUS``
+     - RO, W1C
+     - 0
+     - Bit 0 ``PENDING`` (RO): a swap waits for its time. Bit 1 ``CANCELLED``
+       (W1C): an admin write cancelled a pending swap. Bit 2 ``RUNNING``
+       (RO): an operational list runs.
+   * - 0x010
+     - ``ADMIN_LENGTH``
+     - RW
+     - 1
+     - Entries in the admin list, 1 to 128
+   * - 0x014
+     - ``ADMIN_BASE_LO``
+     - RW
+     - 0
+     - Admin base time, bits 31:0, ns
+   * - 0x018
+     - ``ADMIN_BASE_HI``
+     - RW
+     - 0
+     - Admin base time, bits 63:32
+   * - 0x01C
+     - ``ADMIN_CYCLE``
+     - RW
+     - 0x0000_F424
+     - Admin cycle time in ns, at least 64 (reset 62,500)
+   * - 0x020
+     - ``ADMIN_CYCLE_EXT``
+     - RW
+     - 0
+     - Admin cycle time extension in ns
+   * - 0x024
+     - ``OPER_LENGTH``
+     - RO
+     - 0
+     - Entries in the operational list
+   * - 0x028
+     - ``OPER_BASE_LO``
+     - RO
+     - 0
+     - Operational base time, bits 31:0
+   * - 0x02C
+     - ``OPER_BASE_HI``
+     - RO
+     - 0
+     - Operational base time, bits 63:32
+   * - 0x030
+     - ``OPER_CYCLE``
+     - RO
+     - 0
+     - Operational cycle time
+   * - 0x034
+     - ``OPER_CYCLE_EXT``
+     - RO
+     - 0
+     - Operational cycle time extension
+   * - 0x038
+     - ``CHANGE_TIME_LO``
+     - RO
+     - 0
+     - Time of the pending or last swap, bits 31:0
+   * - 0x03C
+     - ``CHANGE_TIME_HI``
+     - RO
+     - 0
+     - Time of the pending or last swap, bits 63:32
+   * - 0x040
+     - ``DROP_OWN_PORT``
+     - RO
+     - 0
+     - Ingress N, 16-bit count, saturating
+   * - 0x044
+     - ``DROP_QUEUE_FULL``
+     - RO
+     - 0
+     - Ingress N, 16-bit count, saturating
+   * - 0x048
+     - ``DROP_FRAME``
+     - RO
+     - 0
+     - Ingress N, 16-bit count, saturating
+   * - 0x04C
+     - ``EXPRESS_MISMATCH``
+     - RO
+     - 0
+     - Output N, frames whose header flag differed, 16-bit, saturating
+   * - 0x050
+     - ``GATE_OVERRUN``
+     - RO
+     - 0
+     - Output N, preemptable frames held past their gate close, 16-bit,
+       saturating
+   * - 0x800 + 4e
+     - ``ADMIN_LIST[e]``
+     - RW
+     - kept
+     - Entry e (0 to 127): bits 31:24 gate states, bits 23:0 interval in ns,
+       at least 64
+   * - 0xA00 + 4e
+     - ``OPER_LIST[e]``
+     - RO
+     - kept
+     - Entry e of the operational list
+
+Counters clear at a core reset.
+
+Writes that are refused with SLVERR and no effect:
+
+- ``ADMIN_LIST[e]`` with an interval below 64, ``ADMIN_LENGTH`` outside 1 to
+  128, ``ADMIN_CYCLE`` below 64;
+- with ``QUEUES`` below 8, ``ADMIN_LIST[e]`` whose gate bits differ within a
+  pair of classes that share a queue, and ``PREEMPT`` whose bits so differ;
+- every core register and list access while the core is in reset.
+
+List swap
+~~~~~~~~~
+
+Software writes the admin list, ``ADMIN_LENGTH``, ``ADMIN_BASE``,
+``ADMIN_CYCLE`` and ``ADMIN_CYCLE_EXT``, then ``CONFIG_CHANGE``. The engine
+takes all admin values at once, sets ``PENDING`` and computes the change time:
+the admin base time if it is later than the current PTP time plus 1 us,
+otherwise the base time plus the smallest whole number of admin cycle times
+that is. At the change time the new list becomes operational and starts at its
+entry 0. The engine then copies the new operational list into the admin half,
+so the admin list reads back as it was written, and clears ``PENDING``.
+
+While ``PENDING`` is set, a write to ``ADMIN_LIST``, ``ADMIN_LENGTH``,
+``ADMIN_BASE_*``, ``ADMIN_CYCLE``, ``ADMIN_CYCLE_EXT`` or ``CONFIG_CHANGE``
+takes effect, cancels the swap, clears ``PENDING`` and sets ``CANCELLED``. The
+old list keeps running. A core reset also cancels it.
+
+An operational list runs its entries in order from its base time, each for its
+interval. A cycle restarts at entry 0 every ``OPER_CYCLE`` ns from the base
+time, cutting the entry that is running. If the entries end before the cycle
+does, the last entry's gate states hold until the cycle ends. When a pending
+change time falls less than ``OPER_CYCLE_EXT`` ns after the start of an old
+cycle, that old cycle is not started and the entry running before it holds
+until the change time.
+
+List access and wait bound
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each output's lists share one single-port SRAM. The engine's reads of the
+operational list come first, then its copy after a swap, then AXI. An AXI
+access to a list waits at most 40 core cycles for the SRAM outside a copy. A
+copy takes at most 300 core cycles, during which list accesses wait. Reads
+of the operational list during a copy return the new list.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - AXI read and write waiting together
+     - The write is served first
+   * - AXI list access and the engine's fetch on one SRAM
+     - The fetch goes first; AXI waits within the bound above
+   * - Admin write while a swap is pending
+     - The write takes effect and the swap is cancelled (``CANCELLED``)
+   * - ``CONFIG_CHANGE`` while a swap is pending
+     - The pending swap is cancelled and ``CANCELLED`` set; no new swap
+       starts. Write ``CONFIG_CHANGE`` again to schedule one.
+   * - A credit freed and a cell written for one queue in one cycle
+     - Both take effect; the queue's count is unchanged
+   * - Both resets together
+     - The whole block is in reset; each domain leaves it on its own
+       synchronizer
+   * - Core reset during an AXI access to a core register
+     - SLVERR; a write may or may not have taken effect before the reset,
+       and the reset then clears it
+   * - AXI reset during a core access
+     - No response is given; the core may have acted on it
+   * - ``ready`` low when a gate closes
+     - The cell in progress completes as ``ready`` allows; no new cell of
+       that class starts
+   * - ``COMMIT`` while frames are running
+     - A frame keeps the express status that it started with; ``T`` applies
+       to checks from the next cycle on
