@@ -1,0 +1,504 @@
+// Output scheduler of one port.
+// Between cells it picks the next cell from the three crosspoints under the
+// frame locks, gate masks, guard band and preemption rules, then reads the cell
+// word by word, never ahead of the words written. Reads in flight are bounded by
+// the free places of the egress register and its skid buffer, so a word read
+// while ready was low is never lost. Freed slots go back west as credits from
+// the queue status.
+
+module jxbar_egress #(
+    parameter QUEUES = 8
+) (
+    input  wire                  clk,
+    input  wire                  core_rst_n,
+    input  wire                  scan_en,
+
+    input  wire [7:0]            gate_open,
+    input  wire [47:0]           gate_fit,
+    input  wire [7:0]            preempt,
+
+    input  wire [3*QUEUES-1:0]   head_valid,
+    input  wire [3*QUEUES-1:0]   head_first,
+    input  wire [3*QUEUES-1:0]   head_last,
+    input  wire [3*QUEUES-1:0]   head_express,
+    input  wire [3*QUEUES-1:0]   head_long,
+    input  wire [3*QUEUES-1:0]   head_slot,
+    input  wire [18*QUEUES-1:0]  head_k,
+    input  wire [3*QUEUES-1:0]   abort_pending,
+    input  wire [2:0]            fill_busy,
+    input  wire [8:0]            fill_queue,
+    input  wire [2:0]            fill_slot,
+    input  wire [11:0]           fill_word,
+
+    output reg  [2:0]            grant_valid,
+    output reg  [2:0]            abort_done,
+    output reg  [2:0]            grant_queue,
+    output reg  [2:0]            read_valid,
+    output reg  [7:0]            read_address,
+    input  wire [95:0]           read_data,
+
+    output reg                   out_valid,
+    output reg                   out_first,
+    output reg                   out_last,
+    output reg                   out_abort,
+    output reg                   out_express,
+    output reg  [31:0]           out_data,
+    input  wire                  out_ready,
+
+    output reg  [15:0]           express_mismatch,
+    output reg  [15:0]           gate_overrun
+);
+
+    localparam PAIRS = 8 - QUEUES;
+    localparam CANDIDATES = 3 * QUEUES;
+
+    // Words between the read address register and the MAC: three in flight,
+    // one in the egress register and four in the skid buffer.
+    localparam [2:0] WORD_ROOM = 3'd5;
+
+    // Round robin among three sources, starting after the last one served
+    function [2:0] next_in_turn;
+        input [2:0] request;
+        input [1:0] last;
+        begin
+            case (last)
+                2'd0: next_in_turn = request[1] ? 3'b010 : request[2] ? 3'b100 : {2'b00, request[0]};
+                2'd1: next_in_turn = request[2] ? 3'b100 : request[0] ? 3'b001 : {1'b0, request[1], 1'b0};
+                default: next_in_turn = request[0] ? 3'b001 : request[1] ? 3'b010 : {request[2], 2'b00};
+            endcase
+        end
+    endfunction
+
+    function [1:0] source_index;
+        input [2:1] onehot;
+        begin
+            source_index = {onehot[2], onehot[1]};
+        end
+    endfunction
+
+    // Scheduler state
+    reg        busy;
+    reg [1:0]  cell_source;
+    reg [2:0]  cell_queue;
+    reg        cell_slot;
+    reg [3:0]  cell_word;
+    reg        cell_express;
+    reg        cell_last;
+
+    reg        lock_express;
+    reg [1:0]  lock_express_source;
+    reg [2:0]  lock_express_queue;
+    reg        lock_preempt;
+    reg [1:0]  lock_preempt_source;
+    reg [2:0]  lock_preempt_queue;
+    reg        lock_preempt_long;
+    reg        lock_preempt_held;
+    reg [1:0]  turn_express;
+    reg [1:0]  turn_preempt;
+
+    // Read pipeline flags
+    reg       issued_valid;
+    reg [1:0] issued_source;
+    reg       issued_first;
+    reg       issued_last;
+    reg       issued_abort;
+    reg       issued_express;
+    reg       read_valid_q;
+    reg [1:0] read_source;
+    reg       read_first;
+    reg       read_last;
+    reg       read_abort;
+    reg       read_express;
+    reg       captured_valid;
+    reg [1:0] captured_source;
+    reg       captured_first;
+    reg       captured_last;
+    reg       captured_abort;
+    reg       captured_express;
+
+    reg [2:0]  in_flight;
+    wire       transfer = out_valid && out_ready;
+
+    // Candidates, indexed by source x and queue q at [QUEUES*x+q]
+    wire [CANDIDATES-1:0] gate_pass;
+    wire [CANDIDATES-1:0] start_express;
+    wire [CANDIDATES-1:0] start_preempt;
+    wire [CANDIDATES-1:0] locked_express;
+    wire [CANDIDATES-1:0] locked_preempt;
+
+    genvar x;
+    genvar q;
+    generate
+        for (q = 0; q < QUEUES; q = q + 1) begin : g_queue
+            // Lowest class of the queue; a paired class has the same gate and PREEMPT bits
+            localparam CLASS = (q < PAIRS) ? 2 * q : q + PAIRS;
+            for (x = 0; x < 3; x = x + 1) begin : g_source
+                localparam C = QUEUES * x + q;
+                wire not_locked = !locked_express[C] && !locked_preempt[C];
+                wire may_start = head_valid[C] && head_first[C] && gate_pass[C] && not_locked;
+
+                assign gate_pass[C] = gate_open[CLASS] && (gate_fit[6*CLASS +: 6] >= head_k[6*C +: 6]);
+                assign locked_express[C] = lock_express && (lock_express_source == x) && (lock_express_queue == q);
+                assign locked_preempt[C] = lock_preempt && (lock_preempt_source == x) && (lock_preempt_queue == q);
+                assign start_express[C] = may_start && !preempt[CLASS];
+                assign start_preempt[C] = may_start && preempt[CLASS];
+            end
+        end
+    endgenerate
+
+    // Frame starts: highest queue first, then the sources of that queue in turn
+    wire [QUEUES-1:0]     any_express;
+    wire [QUEUES-1:0]     any_preempt;
+    wire [CANDIDATES-1:0] pick_express;
+    wire [CANDIDATES-1:0] pick_preempt;
+
+    generate
+        for (q = 0; q < QUEUES; q = q + 1) begin : g_pick
+            wire [2:0] start_e = {start_express[2*QUEUES+q], start_express[QUEUES+q], start_express[q]};
+            wire [2:0] start_p = {start_preempt[2*QUEUES+q], start_preempt[QUEUES+q], start_preempt[q]};
+            wire [2:0] turn_e = next_in_turn(start_e, turn_express);
+            wire [2:0] turn_p = next_in_turn(start_p, turn_preempt);
+            wire       above_e = |(any_express >> (q + 1));
+            wire       above_p = |(any_preempt >> (q + 1));
+
+            assign any_express[q] = |start_e;
+            assign any_preempt[q] = |start_p;
+            for (x = 0; x < 3; x = x + 1) begin : g_source
+                assign pick_express[QUEUES*x+q] = turn_e[x] && !above_e;
+                assign pick_preempt[QUEUES*x+q] = turn_p[x] && !above_p;
+            end
+        end
+    endgenerate
+
+    // Frames in progress
+    wire continue_express = |(locked_express & head_valid & ~head_first);
+    wire ready_preempt = |(locked_preempt & head_valid & ~head_first);
+    wire continue_preempt = |(locked_preempt & head_valid & ~head_first & gate_pass);
+    wire abort_express = |(locked_express & abort_pending);
+    wire abort_preempt = |(locked_preempt & abort_pending);
+
+    // An express cell may pass a preemptable frame only where 64 bytes of it remain
+    wire express_allowed = !lock_preempt || lock_preempt_long;
+    wire go_express = (lock_express ? continue_express : |any_express) && express_allowed;
+    wire go_preempt = lock_preempt ? continue_preempt : |any_preempt;
+
+    wire [CANDIDATES-1:0] choice_express = lock_express ? locked_express : pick_express;
+    wire [CANDIDATES-1:0] choice_preempt = lock_preempt ? locked_preempt : pick_preempt;
+
+    // Chosen cell of each side, then of the output
+    reg [2:0] side_source [0:1];
+    reg [2:0] side_queue [0:1];
+    reg [1:0] side_slot;
+    reg [1:0] side_first;
+    reg [1:0] side_last;
+    reg [1:0] side_long;
+    reg [1:0] side_flag;
+    integer   side;
+    integer   scan_x;
+    integer   scan_c;
+
+    always @(*) begin
+        for (side = 0; side < 2; side = side + 1) begin
+            side_source[side] = 3'd0;
+            side_queue[side] = 3'd0;
+            side_slot[side] = 1'b0;
+            side_first[side] = 1'b0;
+            side_last[side] = 1'b0;
+            side_long[side] = 1'b0;
+            side_flag[side] = 1'b0;
+            for (scan_x = 0; scan_x < 3; scan_x = scan_x + 1) begin
+                for (scan_c = 0; scan_c < QUEUES; scan_c = scan_c + 1) begin
+                    if (side == 1 ? choice_express[QUEUES*scan_x+scan_c] : choice_preempt[QUEUES*scan_x+scan_c]) begin
+                        side_source[side][scan_x] = 1'b1;
+                        side_queue[side] = side_queue[side] | scan_c[2:0];
+                        side_slot[side] = side_slot[side] | head_slot[QUEUES*scan_x+scan_c];
+                        side_first[side] = side_first[side] | head_first[QUEUES*scan_x+scan_c];
+                        side_last[side] = side_last[side] | head_last[QUEUES*scan_x+scan_c];
+                        side_long[side] = side_long[side] | head_long[QUEUES*scan_x+scan_c];
+                        side_flag[side] = side_flag[side] | head_express[QUEUES*scan_x+scan_c];
+                    end
+                end
+            end
+        end
+    end
+
+    wire       grant_express = go_express;
+    wire [2:0] choice_source = grant_express ? side_source[1] : side_source[0];
+    wire [2:0] choice_queue = grant_express ? side_queue[1] : side_queue[0];
+    wire       choice_slot = side_slot[grant_express];
+    wire       choice_first = side_first[grant_express];
+    wire       choice_last = side_last[grant_express];
+    wire       choice_long = side_long[grant_express];
+    wire       choice_flag = side_flag[grant_express];
+
+    // Words of the current cell already written
+    wire [3:0]  fill_busy_all = {1'b0, fill_busy};
+    wire [11:0] fill_queue_all = {3'd0, fill_queue};
+    wire [3:0]  fill_slot_all = {1'b0, fill_slot};
+    wire [15:0] fill_word_all = {4'd0, fill_word};
+    wire        filling = fill_busy_all[cell_source] &&
+                          (fill_queue_all[3*cell_source +: 3] == cell_queue) &&
+                          (fill_slot_all[cell_source] == cell_slot);
+    wire        word_ready = !filling || (cell_word <= fill_word_all[4*cell_source +: 4]);
+
+    // Issue decision
+    // The word issued at the last edge is counted from the next one on, which
+    // keeps the issue decision out of the counter's input.
+    wire room = (in_flight < WORD_ROOM - 3'd1) || ((in_flight == WORD_ROOM - 3'd1) && !issued_valid);
+    wire between = !busy && room;
+    wire send_abort_express = between && abort_express;
+    wire send_abort_preempt = between && !abort_express && abort_preempt;
+    wire send_abort = send_abort_express || send_abort_preempt;
+    wire grant = between && !send_abort && (go_express || go_preempt);
+    wire next_word = busy && room && word_ready;
+    wire issue = grant || next_word || send_abort;
+    wire frame_start = grant && choice_first;
+
+    // Read address register and grant events to the queue status
+    always @(posedge clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            read_valid <= 3'd0;
+            grant_valid <= 3'd0;
+            abort_done <= 3'd0;
+        end else begin
+            read_valid <= grant ? choice_source : (next_word ? (3'b001 << cell_source) : 3'd0);
+            grant_valid <= grant ? choice_source : 3'd0;
+            abort_done <= send_abort_express ? (3'b001 << lock_express_source) :
+                          send_abort_preempt ? (3'b001 << lock_preempt_source) : 3'd0;
+        end
+    end
+
+    // Qualified by the valid bits above
+    always @(posedge clk) begin
+        if (grant) begin
+            read_address <= {choice_queue, choice_slot, 4'd0};
+        end else begin
+            read_address <= {cell_queue, cell_slot, cell_word};
+        end
+        if (send_abort_express) begin
+            grant_queue <= lock_express_queue;
+        end else if (send_abort_preempt) begin
+            grant_queue <= lock_preempt_queue;
+        end else begin
+            grant_queue <= choice_queue;
+        end
+    end
+
+    // Cell in progress
+    always @(posedge clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            busy <= 1'b0;
+            cell_source <= 2'd0;
+            cell_queue <= 3'd0;
+            cell_slot <= 1'b0;
+            cell_word <= 4'd0;
+            cell_express <= 1'b0;
+            cell_last <= 1'b0;
+        end else if (grant) begin
+            busy <= 1'b1;
+            cell_source <= source_index(choice_source[2:1]);
+            cell_queue <= choice_queue;
+            cell_slot <= choice_slot;
+            cell_word <= 4'd1;
+            cell_express <= grant_express;
+            cell_last <= choice_last;
+        end else if (next_word) begin
+            busy <= (cell_word != 4'd15);
+            cell_word <= cell_word + 4'd1;
+        end
+    end
+
+    // Frame locks, released at the grant of the last cell
+    always @(posedge clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            lock_express <= 1'b0;
+            lock_express_source <= 2'd0;
+            lock_express_queue <= 3'd0;
+            turn_express <= 2'd2;
+        end else if (send_abort_express) begin
+            lock_express <= 1'b0;
+        end else if (grant && grant_express) begin
+            lock_express <= !choice_last;
+            lock_express_source <= source_index(choice_source[2:1]);
+            lock_express_queue <= choice_queue;
+            if (!lock_express) begin
+                turn_express <= source_index(choice_source[2:1]);
+            end
+        end
+    end
+
+    // A held frame is counted once, when its next cell first waits for the gate
+    wire preempt_waits = !busy && lock_preempt && ready_preempt && !continue_preempt;
+
+    always @(posedge clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            lock_preempt <= 1'b0;
+            lock_preempt_source <= 2'd0;
+            lock_preempt_queue <= 3'd0;
+            lock_preempt_long <= 1'b0;
+            lock_preempt_held <= 1'b0;
+            turn_preempt <= 2'd2;
+        end else if (send_abort_preempt) begin
+            lock_preempt <= 1'b0;
+            lock_preempt_held <= 1'b0;
+        end else if (grant && !grant_express) begin
+            lock_preempt <= !choice_last;
+            lock_preempt_source <= source_index(choice_source[2:1]);
+            lock_preempt_queue <= choice_queue;
+            lock_preempt_long <= choice_long;
+            lock_preempt_held <= 1'b0;
+            if (!lock_preempt) begin
+                turn_preempt <= source_index(choice_source[2:1]);
+            end
+        end else if (preempt_waits) begin
+            lock_preempt_held <= 1'b1;
+        end
+    end
+
+    // Counters, one edge after their events to keep the adders off the grant path
+    reg count_mismatch;
+    reg count_overrun;
+
+    always @(posedge clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            count_mismatch <= 1'b0;
+            count_overrun <= 1'b0;
+            express_mismatch <= 16'd0;
+            gate_overrun <= 16'd0;
+        end else begin
+            count_mismatch <= frame_start && (choice_flag != grant_express);
+            count_overrun <= preempt_waits && !lock_preempt_held;
+            if (count_mismatch && (express_mismatch != 16'hFFFF)) begin
+                express_mismatch <= express_mismatch + 16'd1;
+            end
+            if (count_overrun && (gate_overrun != 16'hFFFF)) begin
+                gate_overrun <= gate_overrun + 16'd1;
+            end
+        end
+    end
+
+    // Read pipeline: address register, SRAM output, capture register
+    always @(posedge clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            issued_valid <= 1'b0;
+            read_valid_q <= 1'b0;
+            captured_valid <= 1'b0;
+        end else begin
+            issued_valid <= issue;
+            read_valid_q <= issued_valid;
+            captured_valid <= read_valid_q;
+        end
+    end
+
+    // Flags are qualified by the valid bits above
+    always @(posedge clk) begin
+        issued_source <= send_abort ? 2'd0 : (grant ? source_index(choice_source[2:1]) : cell_source);
+        issued_first <= grant;
+        issued_last <= send_abort || (next_word && (cell_word == 4'd15) && cell_last);
+        issued_abort <= send_abort;
+        issued_express <= send_abort ? send_abort_express : (grant ? grant_express : cell_express);
+        read_source <= issued_source;
+        read_first <= issued_first;
+        read_last <= issued_last;
+        read_abort <= issued_abort;
+        read_express <= issued_express;
+        captured_source <= read_source;
+        captured_first <= read_first;
+        captured_last <= read_last;
+        captured_abort <= read_abort;
+        captured_express <= read_express;
+    end
+
+    // Word arriving from the capture registers; an abort word carries zero data
+    wire [127:0] read_data_all = {32'd0, read_data};
+    wire [31:0]  arriving_data = captured_abort ? 32'd0 : read_data_all[32*captured_source +: 32];
+    wire [35:0] arriving = {captured_first, captured_last, captured_abort, captured_express, arriving_data};
+
+    // Words issued and not yet taken by the MAC
+    always @(posedge clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            in_flight <= 3'd0;
+        end else if (issued_valid && !transfer) begin
+            in_flight <= in_flight + 3'd1;
+        end else if (!issued_valid && transfer) begin
+            in_flight <= in_flight - 3'd1;
+        end
+    end
+
+    // Skid buffer
+    wire [35:0] skid_entry [0:3];
+    reg  [1:0]  skid_head;
+    reg  [1:0]  skid_tail;
+    reg  [2:0]  skid_count;
+    wire        skid_empty = (skid_count == 3'd0);
+    wire        out_load = !out_valid || transfer;
+    wire        skid_pop = out_load && !skid_empty;
+    wire        skid_push = captured_valid && !(out_load && skid_empty);
+    wire [3:0]  skid_write;
+
+    always @(posedge clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            skid_head <= 2'd0;
+            skid_tail <= 2'd0;
+            skid_count <= 3'd0;
+        end else begin
+            if (skid_pop) begin
+                skid_head <= skid_head + 2'd1;
+            end
+            if (skid_push) begin
+                skid_tail <= skid_tail + 2'd1;
+            end
+            if (skid_push && !skid_pop) begin
+                skid_count <= skid_count + 3'd1;
+            end else if (skid_pop && !skid_push) begin
+                skid_count <= skid_count - 3'd1;
+            end
+        end
+    end
+
+    genvar e;
+    generate
+        for (e = 0; e < 4; e = e + 1) begin : g_skid
+            wire        entry_clk;
+            reg  [35:0] entry;
+
+            assign skid_write[e] = skid_push && (skid_tail == e);
+
+            jxbar_clock_gate u_entry_gate (
+                .clk       (clk),
+                .enable    (skid_write[e]),
+                .scan_en   (scan_en),
+                .gated_clk (entry_clk)
+            );
+
+            // Read only between push and pop, so no reset is needed
+            always @(posedge entry_clk) begin
+                entry <= arriving;
+            end
+
+            assign skid_entry[e] = entry;
+        end
+    endgenerate
+
+    // Egress register
+    wire [35:0] next_out = skid_empty ? arriving : skid_entry[skid_head];
+    wire        out_next_valid = !skid_empty || captured_valid;
+
+    // Reset in full, so that the pins are known from reset on
+    always @(posedge clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            out_valid <= 1'b0;
+            out_first <= 1'b0;
+            out_last <= 1'b0;
+            out_abort <= 1'b0;
+            out_express <= 1'b0;
+            out_data <= 32'd0;
+        end else if (out_load) begin
+            out_valid <= out_next_valid;
+            if (out_next_valid) begin
+                {out_first, out_last, out_abort, out_express, out_data} <= next_out;
+            end
+        end
+    end
+
+endmodule

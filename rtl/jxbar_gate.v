@@ -1,0 +1,1292 @@
+// Gate engine of one output port
+//
+// A generator reads the running list ahead of time and cuts it into segments
+// of constant gate states, and a divider turns each segment end into whole
+// cells of T and a remainder. A window of four segment ends counts down by the
+// PTP advance of each cycle and gives the gates and, per class, the cells that
+// fit before the class closes. A sequencer computes the change time of a swap
+// and relocates the schedule after a PTP step or a new T.
+
+module jxbar_gate #(
+    parameter QUEUES = 8
+) (
+    input  wire        clk,
+    input  wire        core_rst_n,
+    input  wire [63:0] ptp_time,
+    input  wire [15:0] cell_time,
+    input  wire        cfg_valid,
+    input  wire        cfg_write,
+    input  wire [11:2] cfg_addr,
+    input  wire [31:0] cfg_wdata,
+    output wire        cfg_done,
+    output wire [31:0] cfg_rdata,
+    output wire        cfg_error,
+    output wire [7:0]  gate_open,
+    output wire [47:0] gate_fit
+);
+
+    // Setup time of a swap and lead of a relocation, in ns
+    localparam [63:0] SWAP_SETUP = 64'd1000;
+    localparam [63:0] RELOCATE_LEAD = 64'd2048;
+    localparam [23:0] LONGEST_SEGMENT = 24'hFF_FFFF;
+    localparam [15:0] SHORTEST_CELL = 16'd65;
+    localparam [6:0] STEP_HOLD = 7'd64;
+    localparam [5:0] CONFIG_PATIENCE = 6'd32;
+
+    localparam [1:0] MODE_NONE = 2'd0;
+    localparam [1:0] MODE_IDLE = 2'd1;
+    localparam [1:0] MODE_LIST = 2'd2;
+
+    localparam [2:0] GEN_START = 3'd0;
+    localparam [2:0] GEN_FETCH = 3'd1;
+    localparam [2:0] GEN_WAIT = 3'd2;
+    localparam [2:0] GEN_FIRST = 3'd3;
+    localparam [2:0] GEN_SECOND = 3'd4;
+    localparam [2:0] GEN_EMIT = 3'd5;
+
+    localparam [1:0] DIVIDER_EMPTY = 2'd0;
+    localparam [1:0] DIVIDER_BUSY = 2'd1;
+    localparam [1:0] DIVIDER_DONE = 2'd2;
+
+    localparam [4:0] SEQ_IDLE = 5'd0;
+    localparam [4:0] SEQ_CHANGE_SETUP = 5'd1;
+    localparam [4:0] SEQ_CHANGE_BASE = 5'd2;
+    localparam [4:0] SEQ_CHANGE_MOD = 5'd3;
+    localparam [4:0] SEQ_CHANGE_RESTORE = 5'd4;
+    localparam [4:0] SEQ_CHANGE_FINISH = 5'd5;
+    localparam [4:0] SEQ_CHANGE_CHECK = 5'd6;
+    localparam [4:0] SEQ_CHANGE_DECIDE = 5'd7;
+    localparam [4:0] SEQ_TRUNCATE_WAIT = 5'd8;
+    localparam [4:0] SEQ_TRUNCATE_LOAD = 5'd9;
+    localparam [4:0] SEQ_TRUNCATE_DIVIDE = 5'd10;
+    localparam [4:0] SEQ_LOCATE_START = 5'd11;
+    localparam [4:0] SEQ_LOCATE_CASE = 5'd12;
+    localparam [4:0] SEQ_LOCATE_BASE = 5'd13;
+    localparam [4:0] SEQ_LOCATE_NEGATE = 5'd14;
+    localparam [4:0] SEQ_LOCATE_MOD = 5'd15;
+    localparam [4:0] SEQ_LOCATE_POSITION = 5'd16;
+    localparam [4:0] SEQ_LOCATE_WALK = 5'd17;
+    localparam [4:0] SEQ_LOCATE_DONE = 5'd18;
+
+    localparam [1:0] CONFIG_IDLE = 2'd0;
+    localparam [1:0] CONFIG_ASK = 2'd1;
+    localparam [1:0] CONFIG_READ = 2'd2;
+    localparam [1:0] CONFIG_RETURN = 2'd3;
+
+    integer i;
+    integer s;
+    genvar c;
+
+    // PTP advance
+    reg [63:0] ptp_previous;
+    reg [6:0]  advance;
+    reg        advance_small;
+    reg        advance_borrow;
+    reg        high_same;
+    reg        high_next;
+    reg [15:0] cell_unit;
+
+    // Window of boundaries and the divider that feeds it
+    reg        slot_valid [0:3];
+    reg [7:0]  slot_gates [0:3];
+    reg        slot_mark [0:3];
+    reg        slot_synthetic [0:3];
+    reg [5:0]  slot_quotient [0:3];
+    reg [26:0] slot_remainder [0:3];
+
+    reg [1:0]  divider_state;
+    reg [2:0]  divider_step;
+    reg        divider_hold;
+    reg [7:0]  divider_gates;
+    reg        divider_mark;
+    reg        divider_synthetic;
+    reg [5:0]  divider_quotient;
+    reg [26:0] divider_remainder;
+
+    // Parameters and status
+    reg [6:0]  admin_last;
+    reg [63:0] admin_base;
+    reg [31:0] admin_cycle;
+    reg [31:0] admin_extension;
+    reg [6:0]  oper_last;
+    reg [63:0] oper_base;
+    reg [31:0] oper_cycle;
+    reg [31:0] oper_extension;
+    reg [63:0] change_time;
+    reg        change_valid;
+    reg        pending;
+    reg        cancelled;
+    reg        running;
+    reg        oper_half;
+    reg [7:0]  all_open;
+    reg        all_open_valid;
+    reg [7:0]  all_open_gather;
+
+    reg        copying;
+    reg [6:0]  copy_index;
+    reg [1:0]  copy_phase;
+
+    reg [6:0]  hold_count;
+    reg        relocating;
+    reg        relocate_request;
+
+    reg [7:0]  gate_open_register;
+    reg [47:0] gate_fit_register;
+
+    // Generator
+    reg [1:0]  gen_mode;
+    reg        gen_run;
+    reg [2:0]  gen_state;
+    reg        gen_new;
+    reg [6:0]  gen_index;
+    reg        gen_hold;
+    reg        gen_extend;
+    reg        gen_mark;
+    reg        gen_first_valid;
+    reg [31:0] gen_cycle_left;
+    reg [63:0] gen_time;
+    reg [7:0]  gen_gates;
+    reg        gen_fetched;
+    reg        gen_swap_active;
+    reg        gen_swap_far;
+    reg [31:0] gen_swap_left;
+    reg [23:0] gen_candidate;
+    reg        gen_hit_cycle;
+    reg        gen_hit_swap;
+    reg        gen_hit_extend;
+
+    // Sequencer
+    reg [4:0]  seq_state;
+    reg [63:0] seq_scratch;
+    reg [31:0] seq_remainder;
+    reg [6:0]  seq_count;
+    reg        seq_negative;
+    reg        seq_new;
+    reg        change_overtaken;
+    reg        locate_swap_soon;
+    reg        locate_new;
+    reg        locate_list;
+    reg [7:0]  walk_issue;
+    reg [6:0]  walk_return;
+    reg [1:0]  walk_pipe;
+    reg        walk_found;
+
+    // Register access
+    reg [1:0]  config_state;
+    reg [5:0]  config_age;
+    reg        config_done;
+    reg        config_error;
+    reg [31:0] config_data;
+
+    reg [31:0] ram_data;
+
+    // PTP advance and step detection
+
+    wire [32:0] low_difference = {1'b0, ptp_time[31:0]} - {1'b0, ptp_previous[31:0]};
+
+    // Pure data, loaded on every edge
+    always @(posedge clk) begin
+        ptp_previous <= ptp_time;
+    end
+
+    always @(posedge clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            advance <= 7'd0;
+            advance_small <= 1'b1;
+            advance_borrow <= 1'b0;
+            high_same <= 1'b1;
+            high_next <= 1'b0;
+        end else begin
+            advance <= low_difference[6:0];
+            advance_small <= (low_difference[31:0] <= 32'd64);
+            advance_borrow <= low_difference[32];
+            high_same <= (ptp_time[63:32] == ptp_previous[63:32]);
+            high_next <= (ptp_time[63:32] == ptp_previous[63:32] + 32'd1);
+        end
+    end
+
+    // Window distances count from ptp_previous, so delta is its advance over the cycle before
+    wire       advance_valid = advance_small && ((high_same && !advance_borrow) || (high_next && advance_borrow));
+    wire [6:0] delta = advance_valid ? advance : 7'd0;
+    wire       ptp_step = !advance_valid;
+
+    // Cell time, never below one cycle's largest advance so that a borrow always fits
+    wire [15:0] cell_floor = (cell_time < SHORTEST_CELL) ? SHORTEST_CELL : cell_time;
+    wire        cell_change = (cell_floor != cell_unit);
+
+    always @(posedge clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            cell_unit <= 16'd512;
+        end else begin
+            cell_unit <= cell_floor;
+        end
+    end
+
+    // Boundary tracking
+
+    // A boundary lies quotient * T + remainder ns ahead. Quotient 63 may carry
+    // any remainder, so the sum stays exact for far boundaries. A borrow can
+    // only come from a remainder below 64, so the wrap needs a 16-bit sum.
+    function [32:0] track;
+        input [5:0]  quotient;
+        input [26:0] remainder;
+        input [6:0]  step;
+        input [15:0] unit;
+        reg   [27:0] less;
+        reg   [15:0] wrapped;
+        begin
+            less = {1'b0, remainder} - {21'd0, step};
+            wrapped = unit + less[15:0];
+            if (!less[27]) begin
+                track = {quotient, less[26:0]};
+            end else if (quotient == 6'd0) begin
+                track = 33'd0;
+            end else begin
+                track = {quotient - 6'd1, 11'd0, wrapped};
+            end
+        end
+    endfunction
+
+    wire [32:0] slot_tracked [0:3];
+    generate
+        for (c = 0; c < 4; c = c + 1) begin : g_track
+            assign slot_tracked[c] = track(slot_quotient[c], slot_remainder[c], delta, cell_unit);
+        end
+    endgenerate
+    wire [32:0] divider_tracked = track(divider_quotient, divider_remainder, delta, cell_unit);
+
+    // Divider step: take T * 2^k when it fits and the quotient stays below 64
+    wire [5:0]  divide_weight = 6'd1 << divider_step;
+    wire [27:0] divide_trial = {1'b0, divider_tracked[26:0]} - ({12'd0, cell_unit} << divider_step);
+    wire [6:0]  divide_sum = {1'b0, divider_tracked[32:27]} + {1'b0, divide_weight};
+    wire        divide_take = !divide_trial[27] && !divide_sum[6];
+
+    wire       slot_passed = slot_valid[0] && (slot_quotient[0] == 6'd0) && (slot_remainder[0] <= {20'd0, delta});
+    wire [2:0] slot_count = {2'd0, slot_valid[0]} + {2'd0, slot_valid[1]} + {2'd0, slot_valid[2]} + {2'd0, slot_valid[3]};
+    wire [2:0] slot_count_after = slot_count - {2'd0, slot_passed};
+
+    // Last boundary, the base of the next segment
+    wire [32:0] last_tracked = (slot_count == 3'd0) ? 33'd0 : slot_tracked[slot_count[1:0] - 2'd1];
+
+    // Register access decode
+
+    wire [9:0] word = cfg_addr[11:2];
+    wire       admin_list_decode = (word[9:7] == 3'b100);
+    wire       list_decode = (word[9:8] == 2'b10);
+
+    wire [3:0] pair_shared;
+    generate
+        for (c = 0; c < 4; c = c + 1) begin : g_pair
+            assign pair_shared[c] = (c < 8 - QUEUES);
+        end
+    endgenerate
+
+    wire [7:0] write_gates = cfg_wdata[31:24];
+    wire [3:0] pair_differ = {write_gates[6] ^ write_gates[7],
+                              write_gates[4] ^ write_gates[5],
+                              write_gates[2] ^ write_gates[3],
+                              write_gates[0] ^ write_gates[1]};
+    wire       entry_refused = (cfg_wdata[23:0] < 24'd64) || |(pair_differ & pair_shared);
+    wire       length_refused = (cfg_wdata == 32'd0) || (cfg_wdata > 32'd128);
+    wire       cycle_refused = (cfg_wdata < 32'd64);
+
+    wire admin_register = (word >= 10'd4) && (word <= 10'd8);
+    wire write_refused_decode = (word == 10'd4 && length_refused) ||
+                                (word == 10'd7 && cycle_refused) ||
+                                (admin_list_decode && entry_refused) ||
+                                !(word == 10'd2 || word == 10'd3 || admin_register || admin_list_decode);
+    wire read_refused_decode = !((word >= 10'd3 && word <= 10'd15) || list_decode);
+
+    // Decode of an access, registered when it arrives; the request holds still until done
+    reg config_refused;
+    reg word_list;
+    reg word_admin_list;
+    reg config_admin_write;
+    reg config_change_word;
+    reg config_status_word;
+
+    always @(posedge clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            config_refused <= 1'b0;
+            word_list <= 1'b0;
+            word_admin_list <= 1'b0;
+            config_admin_write <= 1'b0;
+            config_change_word <= 1'b0;
+            config_status_word <= 1'b0;
+        end else if (cfg_valid) begin
+            config_refused <= cfg_write ? write_refused_decode : read_refused_decode;
+            word_list <= list_decode;
+            word_admin_list <= admin_list_decode;
+            config_admin_write <= cfg_write && (admin_register || admin_list_decode || word == 10'd2);
+            config_change_word <= cfg_write && (word == 10'd2);
+            config_status_word <= cfg_write && (word == 10'd3);
+        end
+    end
+
+    reg [31:0] register_data;
+    always @(*) begin
+        case (word)
+            10'd3: register_data = {29'd0, running, cancelled, pending};
+            10'd4: register_data = {24'd0, {1'b0, admin_last} + 8'd1};
+            10'd5: register_data = admin_base[31:0];
+            10'd6: register_data = admin_base[63:32];
+            10'd7: register_data = admin_cycle;
+            10'd8: register_data = admin_extension;
+            10'd9: register_data = running ? {24'd0, {1'b0, oper_last} + 8'd1} : 32'd0;
+            10'd10: register_data = oper_base[31:0];
+            10'd11: register_data = oper_base[63:32];
+            10'd12: register_data = oper_cycle;
+            10'd13: register_data = oper_extension;
+            10'd14: register_data = change_time[31:0];
+            10'd15: register_data = change_time[63:32];
+            default: register_data = 32'd0;
+        endcase
+    end
+
+    // The swap is taken when its first segment reaches slot 0
+    wire swap_now = slot_passed && slot_valid[1] && slot_mark[1];
+    wire sequencer_free = (seq_state == SEQ_IDLE) && !relocate_request && !relocating;
+
+    // The generator holds while a new change time is checked against it and the window is cut
+    wire truncating = (seq_state >= SEQ_CHANGE_CHECK) && (seq_state <= SEQ_TRUNCATE_DIVIDE);
+
+    // An access waits for a copy, a swap or a cut; CONFIG_CHANGE also waits for the sequencer
+    wire config_serve = (config_state == CONFIG_ASK) && !copying && !swap_now && !truncating &&
+                        !(config_change_word && !pending && !sequencer_free);
+    wire config_request = config_serve && word_list && !config_refused;
+    wire config_urgent = config_request && (config_age >= CONFIG_PATIENCE);
+
+    // List memory and its arbitration
+
+    // The engine reads first, then the copy, then register access, except that
+    // an access waiting for CONFIG_PATIENCE cycles goes ahead of the engine
+    wire copy_lock = copying && (copy_phase != 2'd0);
+    wire [6:0] seq_last = seq_new ? admin_last : oper_last;
+    wire engine_walk = (seq_state == SEQ_LOCATE_WALK) && !walk_found && (walk_issue <= {1'b0, seq_last});
+    wire engine_request = (gen_state == GEN_FETCH) || engine_walk;
+
+    wire grant_copy = copy_lock || (copying && !engine_request);
+    wire grant_config = !copy_lock && config_request && (config_urgent || !engine_request);
+    wire grant_engine = !copy_lock && engine_request && !config_urgent;
+
+    wire gen_half = gen_new ? !oper_half : oper_half;
+    wire seq_half = seq_new ? !oper_half : oper_half;
+
+    reg        ram_enable;
+    reg        ram_write;
+    reg [7:0]  ram_address;
+    reg [31:0] ram_write_data;
+
+    always @(*) begin
+        ram_enable = 1'b0;
+        ram_write = 1'b0;
+        ram_address = 8'd0;
+        ram_write_data = ram_data;
+        if (grant_copy) begin
+            ram_enable = 1'b1;
+            ram_write = copy_phase[1];
+            ram_address = {oper_half ^ copy_phase[1], copy_index[6:1], copy_phase[0]};
+        end else if (grant_config) begin
+            ram_enable = 1'b1;
+            ram_write = cfg_write;
+            ram_write_data = cfg_wdata;
+            ram_address = {oper_half ^ word_admin_list, word[6:0]};
+        end else if (grant_engine) begin
+            ram_enable = 1'b1;
+            if (engine_walk) begin
+                ram_address = {seq_half, walk_issue[6:0]};
+            end else begin
+                ram_address = {gen_half, gen_index};
+            end
+        end
+    end
+
+    wire [31:0] ram_read_data;
+
+    jxbar_sram_1p u_list_ram (
+        .clk        (clk),
+        .enable     (ram_enable),
+        .write      (ram_write),
+        .address    (ram_address),
+        .write_data (ram_write_data),
+        .read_data  (ram_read_data)
+    );
+
+    // Macro output is late in the cycle, so it is registered before any use
+    always @(posedge clk) begin
+        ram_data <= ram_read_data;
+    end
+
+    // Register access events
+
+    wire config_write_now = config_serve && cfg_write && !config_refused &&
+                            (!word_admin_list || grant_config);
+    wire config_cancel = config_write_now && config_admin_write && pending;
+    wire config_start = config_write_now && config_change_word && !pending && cfg_wdata[0];
+
+    // A cancel drops a swap that the generator has passed
+    wire cancel_relocate = config_cancel && running && (gen_new || seq_new);
+    wire cancel_clear = config_cancel && !running;
+
+    // Shared 64-bit adder
+
+    // The sequencer and the start of a swap or relocation go first; the
+    // generator waits for a free cycle
+    wire relocate_start = (seq_state == SEQ_IDLE) && relocate_request;
+    wire seq_changing = (seq_state != SEQ_IDLE) && (seq_state <= SEQ_CHANGE_FINISH);
+    wire change_setup = (seq_state == SEQ_CHANGE_SETUP);
+    wire seq_adding = change_setup || relocate_start ||
+                      (seq_state == SEQ_CHANGE_BASE) || (seq_state == SEQ_CHANGE_RESTORE) ||
+                      (seq_state == SEQ_CHANGE_FINISH) || (seq_state == SEQ_CHANGE_CHECK) ||
+                      (seq_state == SEQ_TRUNCATE_LOAD) || (seq_state == SEQ_LOCATE_START) ||
+                      (seq_state == SEQ_LOCATE_BASE) || (seq_state == SEQ_LOCATE_NEGATE);
+
+    wire [63:0] seq_base = seq_new ? admin_base : oper_base;
+    wire [31:0] seq_cycle = seq_new ? admin_cycle : oper_cycle;
+
+    reg  [63:0] wide_a;
+    reg  [63:0] wide_b;
+    reg         wide_subtract;
+    always @(*) begin
+        wide_a = seq_scratch;
+        wide_b = admin_base;
+        wide_subtract = 1'b0;
+        if (change_setup) begin
+            wide_a = ptp_previous;
+            wide_b = SWAP_SETUP;
+        end else if (relocate_start) begin
+            wide_a = ptp_previous;
+            wide_b = RELOCATE_LEAD;
+        end else if (seq_state == SEQ_CHANGE_BASE) begin
+            wide_subtract = 1'b1;
+        end else if (seq_state == SEQ_CHANGE_FINISH) begin
+            wide_b = {32'd0, admin_cycle - seq_remainder};
+        end else if (seq_state == SEQ_CHANGE_CHECK) begin
+            wide_a = change_time;
+            wide_b = gen_time;
+            wide_subtract = 1'b1;
+        end else if (!seq_adding && gen_state == GEN_START) begin
+            wide_a = change_time;
+            wide_b = gen_time;
+            wide_subtract = 1'b1;
+        end else if (!seq_adding) begin
+            wide_a = gen_time;
+            wide_b = {40'd0, gen_candidate};
+        end else if (seq_state == SEQ_TRUNCATE_LOAD) begin
+            wide_a = change_time;
+            wide_b = ptp_previous;
+            wide_subtract = 1'b1;
+        end else if (seq_state == SEQ_LOCATE_START) begin
+            wide_a = change_time;
+            wide_b = seq_scratch;
+            wide_subtract = 1'b1;
+        end else if (seq_state == SEQ_LOCATE_BASE) begin
+            wide_b = seq_base;
+            wide_subtract = 1'b1;
+        end else if (seq_state == SEQ_LOCATE_NEGATE) begin
+            wide_a = 64'd0;
+            wide_b = seq_scratch;
+            wide_subtract = 1'b1;
+        end
+    end
+
+    // Carry out set on a difference means no borrow
+    wire [64:0] wide_sum = {1'b0, wide_a} + {1'b0, wide_subtract ? ~wide_b : wide_b} + {64'd0, wide_subtract};
+    wire [63:0] wide_value = wide_sum[63:0];
+    wire        wide_borrow = wide_subtract && !wide_sum[64];
+    wire        wide_zero = (wide_value == 64'd0);
+
+    // Generator emission and window update
+
+    wire gen_stalled = truncating || config_cancel || seq_adding;
+    wire gen_restart = !gen_run || (gen_mode == MODE_NONE) || relocate_start || cancel_clear || truncating || config_cancel;
+    wire gen_emit = (gen_state == GEN_EMIT) && (divider_state == DIVIDER_EMPTY) && gen_run && !gen_stalled;
+    wire [26:0] emit_remainder = last_tracked[26:0] + {3'd0, gen_candidate};
+
+    wire [7:0] hold_gates = slot_valid[0] ? slot_gates[0] : gate_open_register;
+    wire window_clear = relocate_start || (change_setup && !running);
+    wire divider_insert = (divider_state == DIVIDER_DONE) && !divider_hold && (slot_count_after < 3'd4);
+    wire window_underflow = slot_passed && !slot_valid[1] && !divider_insert && (gen_mode != MODE_NONE);
+
+    // A change time that the generator has passed cuts the window. The first
+    // boundary at or beyond it moves back to it, and the later ones are dropped.
+    wire truncate_apply = (seq_state == SEQ_TRUNCATE_DIVIDE) && (divider_state == DIVIDER_DONE);
+
+    reg        next_valid [0:3];
+    reg [7:0]  next_gates [0:3];
+    reg        next_mark [0:3];
+    reg        next_synthetic [0:3];
+    reg [32:0] next_tracked [0:3];
+    reg        truncate_found;
+    reg        truncate_beyond;
+
+    always @(*) begin
+        truncate_found = 1'b0;
+        truncate_beyond = 1'b0;
+        for (i = 0; i < 4; i = i + 1) begin
+            if (slot_passed) begin
+                if (i < 3) begin
+                    next_valid[i] = slot_valid[i + 1];
+                    next_gates[i] = slot_gates[i + 1];
+                    next_mark[i] = slot_mark[i + 1];
+                    next_synthetic[i] = slot_synthetic[i + 1];
+                    next_tracked[i] = slot_tracked[i + 1];
+                end else begin
+                    next_valid[i] = 1'b0;
+                    next_gates[i] = slot_gates[i];
+                    next_mark[i] = 1'b0;
+                    next_synthetic[i] = 1'b0;
+                    next_tracked[i] = slot_tracked[i];
+                end
+            end else begin
+                next_valid[i] = slot_valid[i];
+                next_gates[i] = slot_gates[i];
+                next_mark[i] = slot_mark[i];
+                next_synthetic[i] = slot_synthetic[i];
+                next_tracked[i] = slot_tracked[i];
+            end
+            if (truncate_apply) begin
+                truncate_beyond = (next_tracked[i] >= divider_tracked);
+                if (truncate_found) begin
+                    next_valid[i] = 1'b0;
+                end else if (next_valid[i] && truncate_beyond) begin
+                    next_tracked[i] = divider_tracked;
+                    truncate_found = 1'b1;
+                end
+            end
+            if (divider_insert && (slot_count_after == i[2:0])) begin
+                next_valid[i] = 1'b1;
+                next_gates[i] = divider_gates;
+                next_mark[i] = divider_mark;
+                next_synthetic[i] = divider_synthetic;
+                next_tracked[i] = divider_tracked;
+            end
+        end
+    end
+
+    always @(posedge clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            for (s = 0; s < 4; s = s + 1) begin
+                slot_valid[s] <= 1'b0;
+                slot_gates[s] <= 8'hFF;
+                slot_mark[s] <= 1'b0;
+                slot_synthetic[s] <= 1'b0;
+                slot_quotient[s] <= 6'd0;
+                slot_remainder[s] <= 27'd0;
+            end
+        end else begin
+            for (s = 0; s < 4; s = s + 1) begin
+                slot_valid[s] <= next_valid[s] && !window_clear && !cancel_clear;
+                slot_gates[s] <= next_gates[s];
+                slot_mark[s] <= next_mark[s];
+                slot_synthetic[s] <= next_synthetic[s];
+                slot_quotient[s] <= next_tracked[s][32:27];
+                slot_remainder[s] <= next_tracked[s][26:0];
+            end
+        end
+    end
+
+    // Divider
+    wire divider_adjust = (seq_state == SEQ_LOCATE_CASE) && locate_swap_soon;
+
+    always @(posedge clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            divider_state <= DIVIDER_EMPTY;
+            divider_step <= 3'd0;
+            divider_hold <= 1'b0;
+            divider_gates <= 8'hFF;
+            divider_mark <= 1'b0;
+            divider_synthetic <= 1'b0;
+            divider_quotient <= 6'd0;
+            divider_remainder <= 27'd0;
+        end else if (relocate_start) begin
+            divider_state <= DIVIDER_DONE;
+            divider_hold <= 1'b1;
+            divider_gates <= hold_gates;
+            divider_mark <= 1'b0;
+            divider_synthetic <= 1'b1;
+            divider_quotient <= 6'd0;
+            divider_remainder <= RELOCATE_LEAD[26:0];
+        end else if (change_setup && !running) begin
+            divider_state <= DIVIDER_BUSY;
+            divider_step <= 3'd5;
+            divider_hold <= 1'b0;
+            divider_gates <= 8'hFF;
+            divider_mark <= 1'b0;
+            divider_synthetic <= 1'b0;
+            divider_quotient <= 6'd0;
+            divider_remainder <= SWAP_SETUP[26:0];
+        end else if (cancel_clear) begin
+            divider_state <= DIVIDER_EMPTY;
+            divider_hold <= 1'b0;
+        end else if (seq_state == SEQ_TRUNCATE_LOAD) begin
+            divider_state <= DIVIDER_BUSY;
+            divider_step <= 3'd5;
+            divider_hold <= 1'b1;
+            divider_quotient <= 6'd0;
+            divider_remainder <= wide_value[26:0];
+        end else if (truncate_apply) begin
+            divider_hold <= 1'b0;
+            divider_quotient <= divider_tracked[32:27];
+            divider_remainder <= divider_tracked[26:0];
+            if (truncate_found) begin
+                divider_state <= DIVIDER_EMPTY;
+            end
+        end else if (gen_emit) begin
+            divider_state <= DIVIDER_BUSY;
+            divider_step <= 3'd5;
+            divider_gates <= gen_gates;
+            divider_mark <= gen_mark;
+            divider_synthetic <= 1'b0;
+            divider_quotient <= last_tracked[32:27];
+            divider_remainder <= emit_remainder;
+        end else if (divider_state == DIVIDER_BUSY) begin
+            if (divide_take) begin
+                divider_quotient <= divide_sum[5:0];
+                divider_remainder <= divide_trial[26:0];
+            end else begin
+                divider_quotient <= divider_tracked[32:27];
+                divider_remainder <= divider_tracked[26:0];
+            end
+            if (divider_step == 3'd0) begin
+                divider_state <= DIVIDER_DONE;
+            end else begin
+                divider_step <= divider_step - 3'd1;
+            end
+        end else if (divider_state == DIVIDER_DONE) begin
+            if (divider_insert) begin
+                divider_state <= DIVIDER_EMPTY;
+            end
+            if (divider_adjust) begin
+                divider_quotient <= 6'd0;
+                if ({5'd0, divider_tracked[26:0]} > seq_remainder) begin
+                    divider_remainder <= divider_tracked[26:0] - seq_remainder[26:0];
+                end else begin
+                    divider_remainder <= 27'd0;
+                end
+            end else begin
+                divider_quotient <= divider_tracked[32:27];
+                divider_remainder <= divider_tracked[26:0];
+            end
+            if (seq_state == SEQ_LOCATE_DONE) begin
+                divider_hold <= 1'b0;
+            end
+        end
+    end
+
+    // Gate and fit outputs
+
+    wire list_active = running || pending;
+    wire fit_closed = (hold_count != 7'd0) || relocating;
+    wire [47:0] fit_value;
+
+    generate
+        for (c = 0; c < 8; c = c + 1) begin : g_fit
+            wire       open_now = slot_valid[0] && slot_gates[0][c];
+            wire       open_one = slot_valid[1] && slot_gates[1][c];
+            wire       open_two = open_one && slot_valid[2] && slot_gates[2][c];
+            wire       open_three = open_two && slot_valid[3] && slot_gates[3][c];
+            wire       never_closes = open_three && all_open_valid && all_open[c] && !pending && running;
+            wire [5:0] closing = !open_one ? slot_quotient[0] :
+                                 !open_two ? slot_quotient[1] :
+                                 !open_three ? slot_quotient[2] : slot_quotient[3];
+            assign fit_value[6 * c +: 6] = !list_active ? 6'd63 :
+                                           (fit_closed || !open_now) ? 6'd0 :
+                                           never_closes ? 6'd63 :
+                                           (closing == 6'd63) ? 6'd62 : closing;
+        end
+    endgenerate
+
+    always @(posedge clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            gate_fit_register <= {8{6'd63}};
+        end else begin
+            gate_fit_register <= fit_value;
+        end
+    end
+
+    always @(posedge clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            gate_open_register <= 8'hFF;
+        end else if (!list_active) begin
+            gate_open_register <= 8'hFF;
+        end else if (slot_valid[0]) begin
+            gate_open_register <= slot_gates[0];
+        end
+    end
+
+    assign gate_open = gate_open_register;
+    assign gate_fit = gate_fit_register;
+
+    // Generator
+
+    wire [6:0]  gen_last = gen_new ? admin_last : oper_last;
+    wire [31:0] gen_cycle = gen_new ? admin_cycle : oper_cycle;
+    wire [31:0] gen_extension = gen_new ? admin_extension : oper_extension;
+
+    wire [23:0] fetched_interval = gen_fetched ? ram_data[23:0] :
+                                   gen_first_valid ? gen_candidate : LONGEST_SEGMENT;
+    wire [7:0]  fetched_gates = gen_fetched ? ram_data[31:24] :
+                                (gen_mode == MODE_IDLE) ? 8'hFF : gen_gates;
+    wire        cycle_counts = (gen_mode == MODE_LIST) && !gen_extend;
+    wire        cycle_first = cycle_counts && ({8'd0, fetched_interval} >= gen_cycle_left);
+    wire        swap_first = gen_swap_active && !gen_swap_far && (gen_swap_left <= {8'd0, gen_candidate});
+    wire [31:0] swap_after = gen_swap_left - {8'd0, gen_candidate};
+    wire        gen_needs_fetch = (gen_mode == MODE_LIST) && !gen_hold && !gen_extend && !gen_first_valid;
+    wire        gen_waits = (gen_mode == MODE_IDLE) && !change_valid;
+
+    always @(posedge clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            gen_state <= GEN_START;
+            gen_fetched <= 1'b0;
+            gen_swap_active <= 1'b0;
+            gen_swap_far <= 1'b1;
+            gen_swap_left <= 32'd0;
+            gen_hit_cycle <= 1'b0;
+            gen_hit_swap <= 1'b0;
+            gen_hit_extend <= 1'b0;
+        end else if (gen_restart) begin
+            gen_state <= GEN_START;
+        end else begin
+            case (gen_state)
+                GEN_START: begin
+                    if (!seq_adding && !gen_waits) begin
+                        gen_swap_active <= pending && change_valid && !gen_new;
+                        gen_swap_far <= !wide_sum[64] || (wide_value[63:32] != 32'd0);
+                        gen_swap_left <= wide_value[31:0];
+                        gen_fetched <= gen_needs_fetch;
+                        gen_state <= gen_needs_fetch ? GEN_FETCH : GEN_FIRST;
+                    end
+                end
+                GEN_FETCH: begin
+                    if (grant_engine && !engine_walk) begin
+                        gen_state <= GEN_WAIT;
+                    end
+                end
+                GEN_WAIT: begin
+                    gen_state <= GEN_FIRST;
+                end
+                GEN_FIRST: begin
+                    gen_hit_cycle <= cycle_first;
+                    gen_state <= GEN_SECOND;
+                end
+                GEN_SECOND: begin
+                    gen_hit_swap <= swap_first;
+                    gen_hit_extend <= gen_swap_active && !gen_swap_far && (swap_after < gen_extension);
+                    gen_state <= GEN_EMIT;
+                end
+                default: begin
+                    if (gen_emit) begin
+                        gen_state <= GEN_START;
+                    end
+                end
+            endcase
+        end
+    end
+
+    // Segment length, gates and position of the generator in the list
+    wire walk_take = (seq_state == SEQ_LOCATE_WALK) && walk_pipe[1] && !walk_found;
+    wire walk_entry_found;
+    wire [23:0] walk_entry_left;
+    wire [31:0] locate_position;
+
+    always @(posedge clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            gen_gates <= 8'hFF;
+            gen_candidate <= 24'd0;
+        end else if (walk_take) begin
+            gen_gates <= ram_data[31:24];
+            gen_candidate <= walk_entry_left;
+        end else if (!gen_restart && gen_state == GEN_FIRST) begin
+            gen_gates <= fetched_gates;
+            gen_candidate <= cycle_first ? gen_cycle_left[23:0] : fetched_interval;
+        end else if (!gen_restart && gen_state == GEN_SECOND && swap_first) begin
+            gen_candidate <= gen_swap_left[23:0];
+        end
+    end
+
+    always @(posedge clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            gen_mode <= MODE_NONE;
+            gen_run <= 1'b0;
+            gen_index <= 7'd0;
+            gen_hold <= 1'b0;
+            gen_extend <= 1'b0;
+            gen_mark <= 1'b0;
+            gen_first_valid <= 1'b0;
+            gen_cycle_left <= 32'd0;
+            gen_time <= 64'd0;
+        end else if (cancel_clear) begin
+            gen_mode <= MODE_NONE;
+            gen_run <= 1'b0;
+        end else if (relocate_start) begin
+            gen_run <= 1'b0;
+            gen_time <= wide_value;
+        end else if (change_setup && !running) begin
+            gen_mode <= MODE_IDLE;
+            gen_run <= 1'b1;
+            gen_mark <= 1'b0;
+            gen_time <= wide_value;
+        end else if (truncate_apply) begin
+            gen_mode <= MODE_LIST;
+            gen_index <= 7'd0;
+            gen_hold <= 1'b0;
+            gen_extend <= 1'b0;
+            gen_mark <= 1'b1;
+            gen_first_valid <= 1'b0;
+            gen_cycle_left <= admin_cycle;
+            gen_time <= change_time;
+        end else if (seq_state == SEQ_LOCATE_CASE) begin
+            gen_first_valid <= 1'b0;
+            gen_hold <= 1'b0;
+            gen_extend <= 1'b0;
+            if (locate_swap_soon) begin
+                gen_mode <= MODE_LIST;
+                gen_index <= 7'd0;
+                gen_mark <= 1'b1;
+                gen_cycle_left <= admin_cycle;
+                gen_time <= change_time;
+            end else if (!locate_list) begin
+                gen_mode <= pending ? MODE_IDLE : MODE_NONE;
+                gen_mark <= 1'b0;
+            end else begin
+                gen_mode <= MODE_LIST;
+                gen_mark <= locate_new;
+            end
+        end else if (seq_state == SEQ_LOCATE_POSITION) begin
+            gen_cycle_left <= seq_cycle - locate_position;
+        end else if (walk_take) begin
+            gen_index <= walk_return;
+            if (walk_entry_found) begin
+                gen_first_valid <= 1'b1;
+            end else if (walk_return == seq_last) begin
+                gen_hold <= 1'b1;
+            end
+        end else if (seq_state == SEQ_LOCATE_DONE) begin
+            gen_run <= 1'b1;
+        end else if (gen_emit) begin
+            gen_time <= wide_value;
+            gen_cycle_left <= gen_cycle_left - {8'd0, gen_candidate};
+            gen_mark <= 1'b0;
+            gen_first_valid <= 1'b0;
+            if (gen_hit_swap) begin
+                gen_mode <= MODE_LIST;
+                gen_index <= 7'd0;
+                gen_hold <= 1'b0;
+                gen_extend <= 1'b0;
+                gen_mark <= 1'b1;
+                gen_cycle_left <= admin_cycle;
+            end else if (gen_hit_cycle) begin
+                if (gen_hit_extend) begin
+                    gen_extend <= 1'b1;
+                end else begin
+                    gen_index <= 7'd0;
+                    gen_hold <= 1'b0;
+                    gen_cycle_left <= gen_cycle;
+                end
+            end else if (gen_mode == MODE_LIST && !gen_hold && !gen_extend) begin
+                if (gen_index == gen_last) begin
+                    gen_hold <= 1'b1;
+                end else begin
+                    gen_index <= gen_index + 7'd1;
+                end
+            end
+        end
+    end
+
+    // The generator reads the admin half from the swap it passes until the swap takes place
+    always @(posedge clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            gen_new <= 1'b0;
+        end else if (cancel_clear) begin
+            gen_new <= 1'b0;
+        end else if (truncate_apply) begin
+            gen_new <= 1'b1;
+        end else if (seq_state == SEQ_LOCATE_CASE) begin
+            gen_new <= locate_swap_soon || (locate_list && locate_new);
+        end else if (gen_emit && gen_hit_swap) begin
+            gen_new <= 1'b1;
+        end else if (swap_now) begin
+            gen_new <= 1'b0;
+        end
+    end
+
+    // Sequencer: change time, truncation and relocation
+
+    // Restoring remainder, one dividend bit per cycle; the dividend rotates back to itself
+    wire [32:0] mod_shifted = {seq_remainder, seq_scratch[63]};
+    wire [31:0] mod_divisor = (seq_state == SEQ_CHANGE_MOD) ? admin_cycle : seq_cycle;
+    wire [32:0] mod_trial = mod_shifted - {1'b0, mod_divisor};
+
+    // Change time against the relocation target
+    wire change_behind_target = wide_borrow || wide_zero;
+    wire change_behind_start = wide_borrow && (wide_value <= (64'd0 - RELOCATE_LEAD));
+    wire swap_known = pending && change_valid;
+    wire truncate_needed = change_overtaken && (oper_extension == 32'd0);
+
+    assign locate_position = !seq_negative ? seq_remainder :
+                             (seq_remainder == 32'd0) ? 32'd0 : seq_cycle - seq_remainder;
+
+    // Walk of the list until the entry that holds the position
+    wire [23:0] walk_interval = ram_data[23:0];
+    assign walk_entry_found = (seq_remainder < {8'd0, walk_interval});
+    assign walk_entry_left = walk_interval - seq_remainder[23:0];
+
+    always @(posedge clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            locate_swap_soon <= 1'b0;
+            locate_new <= 1'b0;
+            locate_list <= 1'b0;
+        end else if (seq_state == SEQ_LOCATE_START) begin
+            locate_swap_soon <= swap_known && change_behind_target && !change_behind_start;
+            locate_new <= swap_known && change_behind_start;
+            locate_list <= running || (swap_known && change_behind_start);
+        end
+    end
+
+    always @(posedge clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            seq_state <= SEQ_IDLE;
+            seq_scratch <= 64'd0;
+            seq_remainder <= 32'd0;
+            seq_count <= 7'd0;
+            seq_negative <= 1'b0;
+            seq_new <= 1'b0;
+            change_overtaken <= 1'b0;
+            walk_issue <= 8'd0;
+            walk_return <= 7'd0;
+            walk_pipe <= 2'd0;
+            walk_found <= 1'b0;
+        end else if (relocate_start) begin
+            seq_state <= SEQ_LOCATE_START;
+            seq_scratch <= wide_value;
+            seq_new <= 1'b0;
+        end else if (config_start) begin
+            seq_state <= SEQ_CHANGE_SETUP;
+        end else if (config_cancel && seq_changing) begin
+            seq_state <= SEQ_IDLE;
+        end else if (cancel_relocate || cancel_clear) begin
+            seq_state <= SEQ_IDLE;
+        end else begin
+            walk_pipe <= {walk_pipe[0], grant_engine && engine_walk};
+            case (seq_state)
+                SEQ_CHANGE_SETUP: begin
+                    seq_scratch <= wide_value;
+                    seq_state <= SEQ_CHANGE_BASE;
+                end
+                SEQ_CHANGE_BASE: begin
+                    seq_count <= 7'd0;
+                    seq_remainder <= 32'd0;
+                    if (wide_borrow) begin
+                        seq_state <= SEQ_CHANGE_CHECK;
+                    end else begin
+                        seq_scratch <= wide_value;
+                        seq_state <= SEQ_CHANGE_MOD;
+                    end
+                end
+                SEQ_CHANGE_MOD: begin
+                    seq_scratch <= {seq_scratch[62:0], seq_scratch[63]};
+                    seq_remainder <= mod_trial[32] ? mod_shifted[31:0] : mod_trial[31:0];
+                    seq_count <= seq_count + 7'd1;
+                    if (seq_count == 7'd63) begin
+                        seq_state <= SEQ_CHANGE_RESTORE;
+                    end
+                end
+                SEQ_CHANGE_RESTORE: begin
+                    seq_scratch <= wide_value;
+                    seq_state <= SEQ_CHANGE_FINISH;
+                end
+                SEQ_CHANGE_FINISH: begin
+                    seq_state <= SEQ_CHANGE_CHECK;
+                end
+                SEQ_CHANGE_CHECK: begin
+                    change_overtaken <= (gen_mode == MODE_LIST) && (wide_borrow || wide_zero);
+                    seq_state <= SEQ_CHANGE_DECIDE;
+                end
+                SEQ_CHANGE_DECIDE: begin
+                    if (truncate_needed) begin
+                        seq_state <= SEQ_TRUNCATE_WAIT;
+                    end else begin
+                        seq_state <= SEQ_IDLE;
+                    end
+                end
+                SEQ_TRUNCATE_WAIT: begin
+                    if (divider_state != DIVIDER_BUSY) begin
+                        seq_state <= SEQ_TRUNCATE_LOAD;
+                    end
+                end
+                SEQ_TRUNCATE_LOAD: begin
+                    seq_state <= SEQ_TRUNCATE_DIVIDE;
+                end
+                SEQ_TRUNCATE_DIVIDE: begin
+                    if (divider_state == DIVIDER_DONE) begin
+                        seq_state <= SEQ_IDLE;
+                    end
+                end
+                SEQ_LOCATE_START: begin
+                    seq_remainder <= 32'd0 - wide_value[31:0];
+                    seq_state <= SEQ_LOCATE_CASE;
+                end
+                SEQ_LOCATE_CASE: begin
+                    seq_new <= locate_new;
+                    seq_negative <= 1'b0;
+                    if (locate_swap_soon || !locate_list) begin
+                        seq_state <= SEQ_LOCATE_DONE;
+                    end else begin
+                        seq_state <= SEQ_LOCATE_BASE;
+                    end
+                end
+                SEQ_LOCATE_BASE: begin
+                    seq_count <= 7'd0;
+                    seq_remainder <= 32'd0;
+                    seq_scratch <= wide_value;
+                    seq_negative <= wide_borrow;
+                    if (wide_borrow) begin
+                        seq_state <= SEQ_LOCATE_NEGATE;
+                    end else begin
+                        seq_state <= SEQ_LOCATE_MOD;
+                    end
+                end
+                SEQ_LOCATE_NEGATE: begin
+                    seq_scratch <= wide_value;
+                    seq_state <= SEQ_LOCATE_MOD;
+                end
+                SEQ_LOCATE_MOD: begin
+                    seq_scratch <= {seq_scratch[62:0], seq_scratch[63]};
+                    seq_remainder <= mod_trial[32] ? mod_shifted[31:0] : mod_trial[31:0];
+                    seq_count <= seq_count + 7'd1;
+                    if (seq_count == 7'd63) begin
+                        seq_state <= SEQ_LOCATE_POSITION;
+                    end
+                end
+                SEQ_LOCATE_POSITION: begin
+                    seq_remainder <= locate_position;
+                    walk_issue <= 8'd0;
+                    walk_return <= 7'd0;
+                    walk_found <= 1'b0;
+                    seq_state <= SEQ_LOCATE_WALK;
+                end
+                SEQ_LOCATE_WALK: begin
+                    if (grant_engine && engine_walk) begin
+                        walk_issue <= walk_issue + 8'd1;
+                    end
+                    if (walk_pipe[1] && !walk_found) begin
+                        walk_return <= walk_return + 7'd1;
+                        if (walk_entry_found || walk_return == seq_last) begin
+                            walk_found <= 1'b1;
+                        end else begin
+                            seq_remainder <= seq_remainder - {8'd0, walk_interval};
+                        end
+                    end
+                    if (walk_found && walk_pipe == 2'd0) begin
+                        seq_state <= SEQ_LOCATE_DONE;
+                    end
+                end
+                default: begin
+                    seq_state <= SEQ_IDLE;
+                end
+            endcase
+        end
+    end
+
+    // Change time, relocation requests and the step hold
+
+    wire seq_change_done = ((seq_state == SEQ_CHANGE_DECIDE) && !truncate_needed) ||
+                           truncate_apply;
+
+    always @(posedge clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            change_time <= 64'd0;
+            change_valid <= 1'b0;
+            relocate_request <= 1'b0;
+            relocating <= 1'b0;
+            hold_count <= 7'd0;
+        end else begin
+            if (seq_state == SEQ_CHANGE_BASE && wide_borrow) begin
+                change_time <= admin_base;
+            end
+            if (seq_state == SEQ_CHANGE_FINISH) begin
+                change_time <= wide_value;
+            end
+            if (config_start || config_cancel) begin
+                change_valid <= 1'b0;
+            end else if (seq_change_done) begin
+                change_valid <= 1'b1;
+            end
+
+            if (relocate_start) begin
+                relocate_request <= 1'b0;
+            end else if (list_active && (ptp_step || cell_change || window_underflow || cancel_relocate ||
+                                         ((seq_state == SEQ_CHANGE_DECIDE) && change_overtaken && !truncate_needed))) begin
+                relocate_request <= 1'b1;
+            end else if (cancel_clear) begin
+                relocate_request <= 1'b0;
+            end
+
+            if (relocate_start) begin
+                relocating <= 1'b1;
+            end else if ((slot_passed && slot_synthetic[0]) || cancel_clear) begin
+                relocating <= 1'b0;
+            end
+
+            if (ptp_step) begin
+                hold_count <= STEP_HOLD;
+            end else if (hold_count != 7'd0) begin
+                hold_count <= hold_count - 7'd1;
+            end
+        end
+    end
+
+    // Status, swap and copy
+
+    wire copy_last = copying && (copy_phase == 2'd3) && (copy_index == 7'd126) && grant_copy;
+
+    always @(posedge clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            pending <= 1'b0;
+            cancelled <= 1'b0;
+            running <= 1'b0;
+            oper_half <= 1'b0;
+            oper_last <= 7'd0;
+            oper_base <= 64'd0;
+            oper_cycle <= 32'd0;
+            oper_extension <= 32'd0;
+            copying <= 1'b0;
+            copy_index <= 7'd0;
+            copy_phase <= 2'd0;
+            all_open <= 8'd0;
+            all_open_valid <= 1'b0;
+            all_open_gather <= 8'hFF;
+        end else begin
+            if (config_start) begin
+                pending <= 1'b1;
+            end else if (config_cancel || copy_last) begin
+                pending <= 1'b0;
+            end
+            if (config_cancel) begin
+                cancelled <= 1'b1;
+            end else if (config_write_now && config_status_word && cfg_wdata[1]) begin
+                cancelled <= 1'b0;
+            end
+
+            if (swap_now) begin
+                running <= 1'b1;
+                oper_half <= !oper_half;
+                oper_last <= admin_last;
+                oper_base <= admin_base;
+                oper_cycle <= admin_cycle;
+                oper_extension <= admin_extension;
+                copying <= 1'b1;
+                copy_index <= 7'd0;
+                copy_phase <= 2'd0;
+                all_open_valid <= 1'b0;
+                all_open_gather <= 8'hFF;
+            end else if (copying && grant_copy) begin
+                copy_phase <= copy_phase + 2'd1;
+                if (copy_phase[1] && ({copy_index[6:1], copy_phase[0]} <= oper_last)) begin
+                    all_open_gather <= all_open_gather & ram_data[31:24];
+                end
+                if (copy_phase == 2'd3) begin
+                    copy_index <= copy_index + 7'd2;
+                end
+                if (copy_last) begin
+                    copying <= 1'b0;
+                    all_open_valid <= 1'b1;
+                    if (7'd127 <= oper_last) begin
+                        all_open <= all_open_gather & ram_data[31:24];
+                    end else begin
+                        all_open <= all_open_gather;
+                    end
+                end
+            end
+        end
+    end
+
+    // Admin parameters
+    always @(posedge clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            admin_last <= 7'd0;
+            admin_base <= 64'd0;
+            admin_cycle <= 32'd62500;
+            admin_extension <= 32'd0;
+        end else if (config_write_now) begin
+            case (word)
+                10'd4: admin_last <= cfg_wdata[6:0] - 7'd1;
+                10'd5: admin_base[31:0] <= cfg_wdata;
+                10'd6: admin_base[63:32] <= cfg_wdata;
+                10'd7: admin_cycle <= cfg_wdata;
+                10'd8: admin_extension <= cfg_wdata;
+                default: admin_last <= admin_last;
+            endcase
+        end
+    end
+
+    // Register access
+
+    always @(posedge clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            config_state <= CONFIG_IDLE;
+            config_age <= 6'd0;
+            config_done <= 1'b0;
+            config_error <= 1'b0;
+            config_data <= 32'd0;
+        end else begin
+            config_done <= 1'b0;
+            if (config_state != CONFIG_ASK) begin
+                config_age <= 6'd0;
+            end else if (!config_urgent) begin
+                config_age <= config_age + 6'd1;
+            end
+            case (config_state)
+                CONFIG_IDLE: begin
+                    if (cfg_valid) begin
+                        config_state <= CONFIG_ASK;
+                    end
+                end
+                CONFIG_ASK: begin
+                    if (config_serve) begin
+                        if (cfg_write) begin
+                            if (config_refused) begin
+                                config_done <= 1'b1;
+                                config_error <= 1'b1;
+                                config_data <= 32'd0;
+                                config_state <= CONFIG_IDLE;
+                            end else if (!word_admin_list || grant_config) begin
+                                config_done <= 1'b1;
+                                config_error <= 1'b0;
+                                config_data <= 32'd0;
+                                config_state <= CONFIG_IDLE;
+                            end
+                        end else if (config_refused) begin
+                            config_done <= 1'b1;
+                            config_error <= 1'b1;
+                            config_data <= 32'd0;
+                            config_state <= CONFIG_IDLE;
+                        end else if (!word_list) begin
+                            config_done <= 1'b1;
+                            config_error <= 1'b0;
+                            config_data <= register_data;
+                            config_state <= CONFIG_IDLE;
+                        end else if (grant_config) begin
+                            config_state <= CONFIG_READ;
+                        end
+                    end
+                end
+                CONFIG_READ: begin
+                    config_state <= CONFIG_RETURN;
+                end
+                default: begin
+                    config_done <= 1'b1;
+                    config_error <= 1'b0;
+                    config_data <= ram_data;
+                    config_state <= CONFIG_IDLE;
+                end
+            endcase
+        end
+    end
+
+    assign cfg_done = config_done;
+    assign cfg_error = config_error;
+    assign cfg_rdata = config_data;
+
+endmodule
