@@ -1,0 +1,100 @@
+# jxbar: synthesis and layout
+ROOT := $(abspath .)
+FLOW_DIR = build/flow
+SYNTH_DIR = $(FLOW_DIR)/synth
+RESULTS = $(FLOW_DIR)/results/ihp-sg13g2/jxbar/base
+STAMPS = $(FLOW_DIR)/stamps
+QUEUES = 8
+
+RTL_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+FUNC_SDC = constraints/jxbar_func.sdc
+
+include $(wildcard tools/*.mk)
+.DEFAULT_GOAL := place
+
+.PHONY: synth stages floorplan place placed_def timing check-placed check-floorplan check-floorplan-bad early signoff-function ci clean-flow
+
+synth: $(SYNTH_DIR)/jxbar.v
+
+# Netlist and constraints go into the flow only when their content changes
+$(RESULTS)/1_2_yosys.v: $(SYNTH_DIR)/jxbar.v
+	@mkdir -p $(RESULTS)
+	cmp -s $< $@ || cp $< $@
+$(RESULTS)/1_2_yosys.sdc: $(FUNC_SDC)
+	@mkdir -p $(RESULTS)
+	cmp -s $< $@ || cp $< $@
+
+# Stage checks: a stage whose inputs changed in content loses its database, so the flow
+# redoes it and what follows, and nothing before it.
+# $(call stage,NAME,DATABASE,INPUTS)
+define stage
+	@mkdir -p $(STAMPS); \
+	new=$$(cat $(3) | sha256sum | cut -c1-16); \
+	old=$$(cat $(STAMPS)/$(1) 2>/dev/null || true); \
+	if [ "$$new" != "$$old" ]; then \
+	    rm -f $(RESULTS)/$(2); echo $$new > $(STAMPS)/$(1); echo "stage $(1): inputs changed, redo from $(2)"; \
+	fi
+endef
+
+stages: $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc
+	$(call stage,synth,1_synth.odb,$(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc)
+	$(call stage,floorplan,2_1_floorplan.odb,flow/config.mk flow/floorplan.mk flow/floorplan.tcl flow/geometry.tcl flow/pins.tcl flow/scan_insert.tcl flow/tracks.tcl)
+	$(call stage,macro_place,2_2_floorplan_macro.odb,flow/macro_place.tcl)
+	$(call stage,tapcell,2_3_floorplan_tapcell.odb,flow/tapcell.tcl)
+	$(call stage,pdn,2_4_floorplan_pdn.odb,flow/pdn.tcl)
+	$(call stage,place,3_1_place_gp_skip_io.odb,flow/place.mk flow/scan_stitch.tcl)
+
+floorplan: stages
+	$(ORFS) floorplan
+
+place: stages
+	$(ORFS) place
+
+# The placed design as DEF, for the floorplan check and the early sign-off
+placed_def: $(RESULTS)/3_place.def
+$(RESULTS)/3_place.def: $(RESULTS)/3_place.odb flow/write_def.tcl
+	$(call pnr_script,flow/write_def.tcl,$(FLOW_DIR)/write_def.log)
+
+# Floorplan and scan targets on the placed design
+LEF_FILES = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+    $(SRAM_DIR)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
+FLOW_SETTINGS = flow/config.mk flow/floorplan.mk flow/place.mk
+check_floorplan = python3 scripts/check_floorplan.py --lef $(LEF_FILES) --settings $(FLOW_SETTINGS)
+
+check-floorplan: $(RESULTS)/3_place.def
+	$(check_floorplan) --def $<
+
+# The check must fail on a floorplan whose lowest crosspoint SRAM is turned the wrong way
+check-floorplan-bad:
+	@if $(check_floorplan) --stage floorplan --def tests/cases/floorplan_flipped_sram.def > $(FLOW_DIR)/check_bad.log 2>&1; then \
+	    cat $(FLOW_DIR)/check_bad.log; echo "the floorplan check passed a flipped SRAM"; exit 1; fi
+	@grep "FAIL crosspoint SRAM u_xpoint_1_0.u_sram.u_macro in slot 0 is R0" $(FLOW_DIR)/check_bad.log
+	@echo "the floorplan check fails on the flipped SRAM, as it must"
+
+# Placed timing in the functional mode, with scan_en held low as in use
+timing: $(RESULTS)/3_place.odb
+	@mkdir -p $(FLOW_DIR)/timing
+	REPORT_MODE_SDC=$(ROOT)/$(FUNC_SDC) REPORT_DIR=$(ROOT)/$(FLOW_DIR)/timing/func \
+	    $(call pnr_script,flow/report_timing.tcl,$(FLOW_DIR)/timing/func.log)
+	@cat $(FLOW_DIR)/timing/func/summary.rpt
+
+# Placed design against both modes' constraints, macro legality and supplies; then DEF
+check-placed: $(RESULTS)/3_place.odb
+	@mkdir -p $(FLOW_DIR)/checks
+	CHECK_SDC=$(ROOT)/constraints/jxbar_shift.sdc $(call pnr_script,flow/check_placed.tcl,$(FLOW_DIR)/checks/shift.log) \
+	    || { grep FAULT $(FLOW_DIR)/checks/shift.log; exit 1; }
+	CHECK_SDC=$(ROOT)/$(FUNC_SDC) $(call pnr_script,flow/check_placed.tcl,$(FLOW_DIR)/checks/func.log) \
+	    || { grep FAULT $(FLOW_DIR)/checks/func.log; exit 1; }
+
+# Constraints and taps of the placed design against the locked limits
+early: check-placed
+	signoff run signoff/jxbar.toml --early $(RESULTS)/3_place.def
+
+signoff-function:
+	signoff run signoff/jxbar.toml --only lock,design,bench
+
+# Landing checks of the layout: flow through placement, its checks, early sign-off
+ci: signoff-function place check-placed early check-floorplan check-floorplan-bad
+
+clean-flow:
+	rm -rf $(FLOW_DIR)/results $(FLOW_DIR)/logs $(FLOW_DIR)/objects $(FLOW_DIR)/reports $(STAMPS)

@@ -1,0 +1,44 @@
+# Macro placement: the crosspoint spine and the gate list SRAMs
+source $::env(FLOW_ROOT)/flow/geometry.tcl
+
+set spine_x [::jxbar::spine_x]
+foreach inst [::jxbar::macros_of RM_IHPSG13_2P_*] {
+    if {![regexp {u_xpoint_([0-3])_([0-3])} [$inst getName] -> ingress output]} {
+        error "two-port SRAM [$inst getName] belongs to no crosspoint"
+    }
+    set slot [::jxbar::slot_of $ingress $output]
+    place_macro -macro_name [$inst getName] -location [list $spine_x [::jxbar::slot_y $slot]] \
+        -orientation [::jxbar::slot_orient $slot] -exact
+    $inst setPlacementStatus FIRM
+}
+
+foreach inst [::jxbar::macros_of RM_IHPSG13_1P_*] {
+    if {![regexp {u_gate_([0-3])} [$inst getName] -> gate]} {
+        error "single-port SRAM [$inst getName] belongs to no gate engine"
+    }
+    lassign [::jxbar::gate_place $gate] x y orientation
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+    $inst setPlacementStatus FIRM
+}
+
+# Keep-outs
+# Pairs meet back to back 10 um apart: no row there would be reachable for repair, so the
+# gaps take hard blockages.
+lassign [::jxbar::core] core_lx core_ly core_ux core_uy
+set spine_ux [expr {$spine_x + $::jxbar::ram2_width}]
+for {set pair 0} {$pair < 5} {incr pair} {
+    set gap_ly [expr {[::jxbar::slot_y [expr {2 * $pair + 1}]] + $::jxbar::ram2_height}]
+    set gap_uy [::jxbar::slot_y [expr {2 * $pair + 2}]]
+    create_blockage -region [list $spine_x $gap_ly $spine_ux $gap_uy]
+}
+
+# The placer fills channel mouths with the strips' logic, and the routes into the channels
+# then overflow there. Cells are held to a third of the mouths' area, which still leaves
+# room for the write and capture registers and for later hold buffers.
+set mouth 40.0
+for {set pair 0} {$pair < 6} {incr pair} {
+    set channel_ly [expr {[::jxbar::slot_y [expr {2 * $pair}]] + $::jxbar::ram2_height}]
+    set channel_uy [::jxbar::slot_y [expr {2 * $pair + 1}]]
+    create_blockage -region [list $spine_x $channel_ly [expr {$spine_x + $mouth}] $channel_uy] -max_density 33
+    create_blockage -region [list [expr {$spine_ux - $mouth}] $channel_ly $spine_ux $channel_uy] -max_density 33
+}

@@ -1,0 +1,36 @@
+# Placed timing in one mode at both corners, with estimated wires and ideal clocks
+# RESULTS_DIR, REPORT_MODE_SDC and REPORT_DIR come from the Makefile.
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+define_corners slow fast
+foreach {corner cells rams} [list \
+    slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib slow_1p08V_125C \
+    fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib fast_1p32V_m55C] {
+    read_liberty -corner $corner $cells
+    foreach name {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist} {
+        read_liberty -corner $corner $sram/lib/${name}_$rams.lib
+    }
+}
+read_db $::env(RESULTS_DIR)/3_place.odb
+read_sdc $::env(REPORT_MODE_SDC)
+source $platform/setRC.tcl
+estimate_parasitics -placement
+
+set report $::env(REPORT_DIR)
+file mkdir $report
+report_checks -path_delay max -corner slow -group_path_count 30 -endpoint_path_count 1 -fields {fanout cap slew} -digits 3 > $report/setup_slow.rpt
+report_checks -path_delay max -corner slow -path_group clk -group_path_count 30 -endpoint_path_count 1 -fields {fanout cap slew} -digits 3 > $report/setup_slow_clk.rpt
+report_checks -path_delay max -corner slow -format end -group_path_count 200 > $report/setup_slow_ends.rpt
+report_checks -path_delay min -corner fast -group_path_count 10 -digits 3 > $report/hold_fast.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report/drv.rpt
+check_setup -verbose > $report/check_setup.rpt
+with_output_to_variable summary {
+    report_worst_slack -max -digits 3
+    report_worst_slack -min -digits 3
+    report_tns -digits 3
+}
+puts $summary
+set out [open $report/summary.rpt w]
+puts $out $summary
+close $out

@@ -1,0 +1,4 @@
+# Rows around the macros
+# The kit has no tap or end cap cells, so the rows are only cut, with the macros' halo.
+lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
+cut_rows -halo_width_x $halo_x -halo_width_y $halo_y -row_min_width 10

@@ -1,0 +1,3 @@
+# Placed design as DEF
+read_db $::env(RESULTS_DIR)/3_place.odb
+write_def $::env(RESULTS_DIR)/3_place.def
