@@ -4,7 +4,7 @@ FLOW_DIR = build/flow
 SYNTH_DIR = $(FLOW_DIR)/synth
 RESULTS = $(FLOW_DIR)/results/ihp-sg13g2/jxbar/base
 STAMPS = $(FLOW_DIR)/stamps
-QUEUES = 8
+QUEUES = 4
 
 RTL_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 FUNC_SDC = constraints/jxbar_func.sdc

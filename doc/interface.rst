@@ -33,15 +33,16 @@ Clocks, resets and modes
    * - ``scan_en``
      - in
      - Scan shift enable. Held low in functional mode.
-   * - ``scan_in[9:0]``
+   * - ``scan_in[15:0]``
      - in
      - Scan chain inputs
-   * - ``scan_out[9:0]``
+   * - ``scan_out[15:0]``
      - out
      - Scan chain outputs. Driven low in the RTL, connected when the chains
        are stitched.
 
-Chains 0 to 7 hold ``clk`` flops and chains 8 and 9 hold ``axi_aclk`` flops.
+Chains 0 to 13 hold ``clk`` flops and chains 14 and 15 hold ``axi_aclk`` flops.
+No chain holds more than 700 flops.
 In the ``shift`` mode both clocks run at 25 MHz with ``scan_en`` high, and the
 synchronized resets are held inactive while ``scan_en`` is high, so a shift
 never resets a chain. Both resets must be applied before functional operation
@@ -223,7 +224,7 @@ Queues and classes
 ~~~~~~~~~~~~~~~~~~
 
 Each crosspoint has ``QUEUES`` queues of two cells (``QUEUES`` is a parameter,
-8 by default, 4 to 8 accepted). With ``P = 8 - QUEUES``, classes ``2q`` and
+4 to 8 accepted, 4 as delivered; ``CONFIG`` reads it back). With ``P = 8 - QUEUES``, classes ``2q`` and
 ``2q + 1`` share queue ``q`` for ``q < P``, and every class ``c >= 2P`` has
 queue ``c - P`` of its own. Classes that share a queue are scheduled as one,
 so their gate bits and preemptable settings must be equal; the register unit
@@ -328,8 +329,8 @@ close:
 
 A cell may start only if its class's gate is open and at least ``k * T``
 nanoseconds remain before the gate closes, as seen at the PTP sample. The
-engine looks ahead over the current entry and the next three entries of the
-list, including a list swap within them. A class that is open through that
+engine looks ahead over the current entry and the next entry of the list,
+including a list swap between them. A class that is open through that
 window counts as closing at its end, unless it is open in every entry of the
 running list, in which case it never closes. A frame can therefore wait while
 its class would in fact stay open longer. No cell is started that cannot end
@@ -354,7 +355,9 @@ PTP time
 ``ptp_time[63:0]`` is an input on ``clk``, in nanoseconds. It is sampled on
 every edge. It should advance by the clock period on average; it may step in
 whole nanoseconds. A step backwards or of more than 64 ns in one cycle closes
-all guard bands for 64 cycles while the engines resynchronise.
+all guard bands (every fit reads zero) while the engines find their place in
+the list again, which takes at least 64 cycles and at most about 2.1 us.
+``gate_open`` keeps its value from before the step meanwhile.
 
 AXI4-Lite slave
 ---------------
@@ -603,9 +606,12 @@ List access and wait bound
 
 Each output's lists share one single-port SRAM. The engine's reads of the
 operational list come first, then its copy after a swap, then AXI. An AXI
-access to a list waits at most 40 core cycles for the SRAM outside a copy. A
-copy takes at most 300 core cycles, during which list accesses wait. Reads
-of the operational list during a copy return the new list.
+access to a list waits at most 40 core cycles for the SRAM outside a copy and
+a resynchronisation. A copy takes at most 300 core cycles, during which every
+access to the port's core registers waits. Reads of the operational list
+during a copy return the new list. A read of ``CHANGE_TIME`` after
+``CONFIG_CHANGE`` waits until the change time is computed, at most 80 core
+cycles, and then returns it.
 
 Where requests meet
 -------------------
@@ -638,5 +644,6 @@ Where requests meet
      - The cell in progress completes as ``ready`` allows; no new cell of
        that class starts
    * - ``COMMIT`` while frames are running
-     - A frame keeps the express status that it started with; ``T`` applies
-       to checks from the next cycle on
+     - A frame keeps the express status that it started with. A new ``T``
+       closes the guard bands for up to about 2.1 us while the engine
+       recomputes them, as after a PTP step.

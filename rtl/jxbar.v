@@ -1,14 +1,14 @@
 // Jablonec-XBAR fabric top
 module jxbar #(
-    parameter QUEUES = 8
+    parameter QUEUES = 4
 ) (
     input  wire         clk,
     input  wire         axi_aclk,
     input  wire         rst_n,
     input  wire         axi_aresetn,
     input  wire         scan_en,
-    input  wire [9:0]   scan_in,
-    output wire [9:0]   scan_out,
+    input  wire [15:0]  scan_in,
+    output wire [15:0]  scan_out,
 
     input  wire         ig0_valid,
     input  wire         ig0_first,
@@ -92,7 +92,7 @@ module jxbar #(
 );
 
     // Scan chains are stitched after synthesis
-    assign scan_out = 10'd0;
+    assign scan_out = 16'd0;
 
     // Resets and PTP time
     wire core_rst_n;
@@ -1034,6 +1034,7 @@ module jxbar #(
     ) u_gate_0 (
         .clk        (clk),
         .core_rst_n (core_rst_n),
+        .scan_en    (scan_en),
         .ptp_time   (ptp_sample),
         .cell_time  (cell_time[15:0]),
         .cfg_valid  (cfg_valid[0]),
@@ -1052,6 +1053,7 @@ module jxbar #(
     ) u_gate_1 (
         .clk        (clk),
         .core_rst_n (core_rst_n),
+        .scan_en    (scan_en),
         .ptp_time   (ptp_sample),
         .cell_time  (cell_time[31:16]),
         .cfg_valid  (cfg_valid[1]),
@@ -1070,6 +1072,7 @@ module jxbar #(
     ) u_gate_2 (
         .clk        (clk),
         .core_rst_n (core_rst_n),
+        .scan_en    (scan_en),
         .ptp_time   (ptp_sample),
         .cell_time  (cell_time[47:32]),
         .cfg_valid  (cfg_valid[2]),
@@ -1088,6 +1091,7 @@ module jxbar #(
     ) u_gate_3 (
         .clk        (clk),
         .core_rst_n (core_rst_n),
+        .scan_en    (scan_en),
         .ptp_time   (ptp_sample),
         .cell_time  (cell_time[63:48]),
         .cfg_valid  (cfg_valid[3]),

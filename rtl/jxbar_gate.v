@@ -2,16 +2,18 @@
 //
 // A generator reads the running list ahead of time and cuts it into segments
 // of constant gate states, and a divider turns each segment end into whole
-// cells of T and a remainder. A window of four segment ends counts down by the
-// PTP advance of each cycle and gives the gates and, per class, the cells that
-// fit before the class closes. A sequencer computes the change time of a swap
-// and relocates the schedule after a PTP step or a new T.
+// cells of T and a remainder. A window of two segment ends (the running entry
+// and the next one) counts down by the PTP advance of each cycle and gives the
+// gates and, per class, the cells that fit before the class closes. A
+// sequencer computes the change time of a swap and relocates the schedule
+// after a PTP step, a new T or a swap that the generator has already passed.
 
 module jxbar_gate #(
     parameter QUEUES = 8
 ) (
     input  wire        clk,
     input  wire        core_rst_n,
+    input  wire        scan_en,
     input  wire [63:0] ptp_time,
     input  wire [15:0] cell_time,
     input  wire        cfg_valid,
@@ -32,6 +34,7 @@ module jxbar_gate #(
     localparam [15:0] SHORTEST_CELL = 16'd65;
     localparam [6:0] STEP_HOLD = 7'd64;
     localparam [5:0] CONFIG_PATIENCE = 6'd32;
+    localparam SLOTS = 2;
 
     localparam [1:0] MODE_NONE = 2'd0;
     localparam [1:0] MODE_IDLE = 2'd1;
@@ -56,9 +59,6 @@ module jxbar_gate #(
     localparam [4:0] SEQ_CHANGE_FINISH = 5'd5;
     localparam [4:0] SEQ_CHANGE_CHECK = 5'd6;
     localparam [4:0] SEQ_CHANGE_DECIDE = 5'd7;
-    localparam [4:0] SEQ_TRUNCATE_WAIT = 5'd8;
-    localparam [4:0] SEQ_TRUNCATE_LOAD = 5'd9;
-    localparam [4:0] SEQ_TRUNCATE_DIVIDE = 5'd10;
     localparam [4:0] SEQ_LOCATE_START = 5'd11;
     localparam [4:0] SEQ_LOCATE_CASE = 5'd12;
     localparam [4:0] SEQ_LOCATE_BASE = 5'd13;
@@ -71,7 +71,6 @@ module jxbar_gate #(
     localparam [1:0] CONFIG_IDLE = 2'd0;
     localparam [1:0] CONFIG_ASK = 2'd1;
     localparam [1:0] CONFIG_READ = 2'd2;
-    localparam [1:0] CONFIG_RETURN = 2'd3;
 
     integer i;
     integer s;
@@ -87,12 +86,12 @@ module jxbar_gate #(
     reg [15:0] cell_unit;
 
     // Window of boundaries and the divider that feeds it
-    reg        slot_valid [0:3];
-    reg [7:0]  slot_gates [0:3];
-    reg        slot_mark [0:3];
-    reg        slot_synthetic [0:3];
-    reg [5:0]  slot_quotient [0:3];
-    reg [26:0] slot_remainder [0:3];
+    reg        slot_valid [0:SLOTS-1];
+    reg [7:0]  slot_gates [0:SLOTS-1];
+    reg        slot_mark [0:SLOTS-1];
+    reg        slot_synthetic [0:SLOTS-1];
+    reg [5:0]  slot_quotient [0:SLOTS-1];
+    reg [26:0] slot_remainder [0:SLOTS-1];
 
     reg [1:0]  divider_state;
     reg [2:0]  divider_step;
@@ -176,7 +175,6 @@ module jxbar_gate #(
     reg [5:0]  config_age;
     reg        config_done;
     reg        config_error;
-    reg [31:0] config_data;
 
     reg [31:0] ram_data;
 
@@ -247,9 +245,9 @@ module jxbar_gate #(
         end
     endfunction
 
-    wire [32:0] slot_tracked [0:3];
+    wire [32:0] slot_tracked [0:SLOTS-1];
     generate
-        for (c = 0; c < 4; c = c + 1) begin : g_track
+        for (c = 0; c < SLOTS; c = c + 1) begin : g_track
             assign slot_tracked[c] = track(slot_quotient[c], slot_remainder[c], delta, cell_unit);
         end
     endgenerate
@@ -262,7 +260,7 @@ module jxbar_gate #(
     wire        divide_take = !divide_trial[27] && !divide_sum[6];
 
     wire       slot_passed = slot_valid[0] && (slot_quotient[0] == 6'd0) && (slot_remainder[0] <= {20'd0, delta});
-    wire [2:0] slot_count = {2'd0, slot_valid[0]} + {2'd0, slot_valid[1]} + {2'd0, slot_valid[2]} + {2'd0, slot_valid[3]};
+    wire [2:0] slot_count = {2'd0, slot_valid[0]} + {2'd0, slot_valid[1]};
     wire [2:0] slot_count_after = slot_count - {2'd0, slot_passed};
 
     // Last boundary, the base of the next segment
@@ -347,12 +345,16 @@ module jxbar_gate #(
     wire swap_now = slot_passed && slot_valid[1] && slot_mark[1];
     wire sequencer_free = (seq_state == SEQ_IDLE) && !relocate_request && !relocating;
 
-    // The generator holds while a new change time is checked against it and the window is cut
-    wire truncating = (seq_state >= SEQ_CHANGE_CHECK) && (seq_state <= SEQ_TRUNCATE_DIVIDE);
+    // The generator holds while a new change time is checked against it
+    wire change_checking = (seq_state == SEQ_CHANGE_CHECK) || (seq_state == SEQ_CHANGE_DECIDE);
 
-    // An access waits for a copy, a swap or a cut; CONFIG_CHANGE also waits for the sequencer
-    wire config_serve = (config_state == CONFIG_ASK) && !copying && !swap_now && !truncating &&
-                        !(config_change_word && !pending && !sequencer_free);
+    // An access waits for a copy, a swap or a change check; CONFIG_CHANGE also waits for the
+    // sequencer. A read of CHANGE_TIME waits until the change time of a new swap is computed.
+    wire change_read = !cfg_write && (word[9:1] == 9'd7);
+    wire change_busy = (seq_state != SEQ_IDLE) && (seq_state <= SEQ_CHANGE_DECIDE);
+    wire config_serve = (config_state == CONFIG_ASK) && !copying && !swap_now && !change_checking &&
+                        !(config_change_word && !pending && !sequencer_free) &&
+                        !(change_read && change_busy);
     wire config_request = config_serve && word_list && !config_refused;
     wire config_urgent = config_request && (config_age >= CONFIG_PATIENCE);
 
@@ -438,7 +440,7 @@ module jxbar_gate #(
     wire seq_adding = change_setup || relocate_start ||
                       (seq_state == SEQ_CHANGE_BASE) || (seq_state == SEQ_CHANGE_RESTORE) ||
                       (seq_state == SEQ_CHANGE_FINISH) || (seq_state == SEQ_CHANGE_CHECK) ||
-                      (seq_state == SEQ_TRUNCATE_LOAD) || (seq_state == SEQ_LOCATE_START) ||
+                      (seq_state == SEQ_LOCATE_START) ||
                       (seq_state == SEQ_LOCATE_BASE) || (seq_state == SEQ_LOCATE_NEGATE);
 
     wire [63:0] seq_base = seq_new ? admin_base : oper_base;
@@ -472,10 +474,6 @@ module jxbar_gate #(
         end else if (!seq_adding) begin
             wide_a = gen_time;
             wide_b = {40'd0, gen_candidate};
-        end else if (seq_state == SEQ_TRUNCATE_LOAD) begin
-            wide_a = change_time;
-            wide_b = ptp_previous;
-            wide_subtract = 1'b1;
         end else if (seq_state == SEQ_LOCATE_START) begin
             wide_a = change_time;
             wide_b = seq_scratch;
@@ -498,34 +496,26 @@ module jxbar_gate #(
 
     // Generator emission and window update
 
-    wire gen_stalled = truncating || config_cancel || seq_adding;
-    wire gen_restart = !gen_run || (gen_mode == MODE_NONE) || relocate_start || cancel_clear || truncating || config_cancel;
+    wire gen_stalled = change_checking || config_cancel || seq_adding;
+    wire gen_restart = !gen_run || (gen_mode == MODE_NONE) || relocate_start || cancel_clear || change_checking || config_cancel;
     wire gen_emit = (gen_state == GEN_EMIT) && (divider_state == DIVIDER_EMPTY) && gen_run && !gen_stalled;
     wire [26:0] emit_remainder = last_tracked[26:0] + {3'd0, gen_candidate};
 
     wire [7:0] hold_gates = slot_valid[0] ? slot_gates[0] : gate_open_register;
     wire window_clear = relocate_start || (change_setup && !running);
-    wire divider_insert = (divider_state == DIVIDER_DONE) && !divider_hold && (slot_count_after < 3'd4);
+    wire divider_insert = (divider_state == DIVIDER_DONE) && !divider_hold && (slot_count_after < SLOTS);
     wire window_underflow = slot_passed && !slot_valid[1] && !divider_insert && (gen_mode != MODE_NONE);
 
-    // A change time that the generator has passed cuts the window. The first
-    // boundary at or beyond it moves back to it, and the later ones are dropped.
-    wire truncate_apply = (seq_state == SEQ_TRUNCATE_DIVIDE) && (divider_state == DIVIDER_DONE);
-
-    reg        next_valid [0:3];
-    reg [7:0]  next_gates [0:3];
-    reg        next_mark [0:3];
-    reg        next_synthetic [0:3];
-    reg [32:0] next_tracked [0:3];
-    reg        truncate_found;
-    reg        truncate_beyond;
+    reg        next_valid [0:SLOTS-1];
+    reg [7:0]  next_gates [0:SLOTS-1];
+    reg        next_mark [0:SLOTS-1];
+    reg        next_synthetic [0:SLOTS-1];
+    reg [32:0] next_tracked [0:SLOTS-1];
 
     always @(*) begin
-        truncate_found = 1'b0;
-        truncate_beyond = 1'b0;
-        for (i = 0; i < 4; i = i + 1) begin
+        for (i = 0; i < SLOTS; i = i + 1) begin
             if (slot_passed) begin
-                if (i < 3) begin
+                if (i < SLOTS - 1) begin
                     next_valid[i] = slot_valid[i + 1];
                     next_gates[i] = slot_gates[i + 1];
                     next_mark[i] = slot_mark[i + 1];
@@ -545,15 +535,6 @@ module jxbar_gate #(
                 next_synthetic[i] = slot_synthetic[i];
                 next_tracked[i] = slot_tracked[i];
             end
-            if (truncate_apply) begin
-                truncate_beyond = (next_tracked[i] >= divider_tracked);
-                if (truncate_found) begin
-                    next_valid[i] = 1'b0;
-                end else if (next_valid[i] && truncate_beyond) begin
-                    next_tracked[i] = divider_tracked;
-                    truncate_found = 1'b1;
-                end
-            end
             if (divider_insert && (slot_count_after == i[2:0])) begin
                 next_valid[i] = 1'b1;
                 next_gates[i] = divider_gates;
@@ -566,7 +547,7 @@ module jxbar_gate #(
 
     always @(posedge clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
-            for (s = 0; s < 4; s = s + 1) begin
+            for (s = 0; s < SLOTS; s = s + 1) begin
                 slot_valid[s] <= 1'b0;
                 slot_gates[s] <= 8'hFF;
                 slot_mark[s] <= 1'b0;
@@ -575,7 +556,7 @@ module jxbar_gate #(
                 slot_remainder[s] <= 27'd0;
             end
         end else begin
-            for (s = 0; s < 4; s = s + 1) begin
+            for (s = 0; s < SLOTS; s = s + 1) begin
                 slot_valid[s] <= next_valid[s] && !window_clear && !cancel_clear;
                 slot_gates[s] <= next_gates[s];
                 slot_mark[s] <= next_mark[s];
@@ -619,19 +600,6 @@ module jxbar_gate #(
         end else if (cancel_clear) begin
             divider_state <= DIVIDER_EMPTY;
             divider_hold <= 1'b0;
-        end else if (seq_state == SEQ_TRUNCATE_LOAD) begin
-            divider_state <= DIVIDER_BUSY;
-            divider_step <= 3'd5;
-            divider_hold <= 1'b1;
-            divider_quotient <= 6'd0;
-            divider_remainder <= wide_value[26:0];
-        end else if (truncate_apply) begin
-            divider_hold <= 1'b0;
-            divider_quotient <= divider_tracked[32:27];
-            divider_remainder <= divider_tracked[26:0];
-            if (truncate_found) begin
-                divider_state <= DIVIDER_EMPTY;
-            end
         end else if (gen_emit) begin
             divider_state <= DIVIDER_BUSY;
             divider_step <= 3'd5;
@@ -684,12 +652,8 @@ module jxbar_gate #(
         for (c = 0; c < 8; c = c + 1) begin : g_fit
             wire       open_now = slot_valid[0] && slot_gates[0][c];
             wire       open_one = slot_valid[1] && slot_gates[1][c];
-            wire       open_two = open_one && slot_valid[2] && slot_gates[2][c];
-            wire       open_three = open_two && slot_valid[3] && slot_gates[3][c];
-            wire       never_closes = open_three && all_open_valid && all_open[c] && !pending && running;
-            wire [5:0] closing = !open_one ? slot_quotient[0] :
-                                 !open_two ? slot_quotient[1] :
-                                 !open_three ? slot_quotient[2] : slot_quotient[3];
+            wire       never_closes = open_one && all_open_valid && all_open[c] && !pending && running;
+            wire [5:0] closing = !open_one ? slot_quotient[0] : slot_quotient[1];
             assign fit_value[6 * c +: 6] = !list_active ? 6'd63 :
                                            (fit_closed || !open_now) ? 6'd0 :
                                            never_closes ? 6'd63 :
@@ -827,15 +791,6 @@ module jxbar_gate #(
             gen_run <= 1'b1;
             gen_mark <= 1'b0;
             gen_time <= wide_value;
-        end else if (truncate_apply) begin
-            gen_mode <= MODE_LIST;
-            gen_index <= 7'd0;
-            gen_hold <= 1'b0;
-            gen_extend <= 1'b0;
-            gen_mark <= 1'b1;
-            gen_first_valid <= 1'b0;
-            gen_cycle_left <= admin_cycle;
-            gen_time <= change_time;
         end else if (seq_state == SEQ_LOCATE_CASE) begin
             gen_first_valid <= 1'b0;
             gen_hold <= 1'b0;
@@ -900,8 +855,6 @@ module jxbar_gate #(
             gen_new <= 1'b0;
         end else if (cancel_clear) begin
             gen_new <= 1'b0;
-        end else if (truncate_apply) begin
-            gen_new <= 1'b1;
         end else if (seq_state == SEQ_LOCATE_CASE) begin
             gen_new <= locate_swap_soon || (locate_list && locate_new);
         end else if (gen_emit && gen_hit_swap) begin
@@ -911,7 +864,7 @@ module jxbar_gate #(
         end
     end
 
-    // Sequencer: change time, truncation and relocation
+    // Sequencer: change time and relocation
 
     // Restoring remainder, one dividend bit per cycle; the dividend rotates back to itself
     wire [32:0] mod_shifted = {seq_remainder, seq_scratch[63]};
@@ -922,7 +875,6 @@ module jxbar_gate #(
     wire change_behind_target = wide_borrow || wide_zero;
     wire change_behind_start = wide_borrow && (wide_value <= (64'd0 - RELOCATE_LEAD));
     wire swap_known = pending && change_valid;
-    wire truncate_needed = change_overtaken && (oper_extension == 32'd0);
 
     assign locate_position = !seq_negative ? seq_remainder :
                              (seq_remainder == 32'd0) ? 32'd0 : seq_cycle - seq_remainder;
@@ -1004,24 +956,7 @@ module jxbar_gate #(
                     seq_state <= SEQ_CHANGE_DECIDE;
                 end
                 SEQ_CHANGE_DECIDE: begin
-                    if (truncate_needed) begin
-                        seq_state <= SEQ_TRUNCATE_WAIT;
-                    end else begin
-                        seq_state <= SEQ_IDLE;
-                    end
-                end
-                SEQ_TRUNCATE_WAIT: begin
-                    if (divider_state != DIVIDER_BUSY) begin
-                        seq_state <= SEQ_TRUNCATE_LOAD;
-                    end
-                end
-                SEQ_TRUNCATE_LOAD: begin
-                    seq_state <= SEQ_TRUNCATE_DIVIDE;
-                end
-                SEQ_TRUNCATE_DIVIDE: begin
-                    if (divider_state == DIVIDER_DONE) begin
-                        seq_state <= SEQ_IDLE;
-                    end
+                    seq_state <= SEQ_IDLE;
                 end
                 SEQ_LOCATE_START: begin
                     seq_remainder <= 32'd0 - wide_value[31:0];
@@ -1091,23 +1026,15 @@ module jxbar_gate #(
 
     // Change time, relocation requests and the step hold
 
-    wire seq_change_done = ((seq_state == SEQ_CHANGE_DECIDE) && !truncate_needed) ||
-                           truncate_apply;
+    wire seq_change_done = (seq_state == SEQ_CHANGE_DECIDE);
 
     always @(posedge clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
-            change_time <= 64'd0;
             change_valid <= 1'b0;
             relocate_request <= 1'b0;
             relocating <= 1'b0;
             hold_count <= 7'd0;
         end else begin
-            if (seq_state == SEQ_CHANGE_BASE && wide_borrow) begin
-                change_time <= admin_base;
-            end
-            if (seq_state == SEQ_CHANGE_FINISH) begin
-                change_time <= wide_value;
-            end
             if (config_start || config_cancel) begin
                 change_valid <= 1'b0;
             end else if (seq_change_done) begin
@@ -1117,7 +1044,7 @@ module jxbar_gate #(
             if (relocate_start) begin
                 relocate_request <= 1'b0;
             end else if (list_active && (ptp_step || cell_change || window_underflow || cancel_relocate ||
-                                         ((seq_state == SEQ_CHANGE_DECIDE) && change_overtaken && !truncate_needed))) begin
+                                         ((seq_state == SEQ_CHANGE_DECIDE) && change_overtaken))) begin
                 relocate_request <= 1'b1;
             end else if (cancel_clear) begin
                 relocate_request <= 1'b0;
@@ -1137,6 +1064,24 @@ module jxbar_gate #(
         end
     end
 
+    // Change time
+    wire change_clk;
+    wire change_from_base = (seq_state == SEQ_CHANGE_BASE) && wide_borrow;
+    jxbar_clock_gate u_change_gate (
+        .clk       (clk),
+        .enable    (change_from_base || (seq_state == SEQ_CHANGE_FINISH)),
+        .scan_en   (scan_en),
+        .gated_clk (change_clk)
+    );
+
+    always @(posedge change_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            change_time <= 64'd0;
+        end else begin
+            change_time <= change_from_base ? admin_base : wide_value;
+        end
+    end
+
     // Status, swap and copy
 
     wire copy_last = copying && (copy_phase == 2'd3) && (copy_index == 7'd126) && grant_copy;
@@ -1147,10 +1092,6 @@ module jxbar_gate #(
             cancelled <= 1'b0;
             running <= 1'b0;
             oper_half <= 1'b0;
-            oper_last <= 7'd0;
-            oper_base <= 64'd0;
-            oper_cycle <= 32'd0;
-            oper_extension <= 32'd0;
             copying <= 1'b0;
             copy_index <= 7'd0;
             copy_phase <= 2'd0;
@@ -1172,10 +1113,6 @@ module jxbar_gate #(
             if (swap_now) begin
                 running <= 1'b1;
                 oper_half <= !oper_half;
-                oper_last <= admin_last;
-                oper_base <= admin_base;
-                oper_cycle <= admin_cycle;
-                oper_extension <= admin_extension;
                 copying <= 1'b1;
                 copy_index <= 7'd0;
                 copy_phase <= 2'd0;
@@ -1202,22 +1139,80 @@ module jxbar_gate #(
         end
     end
 
-    // Admin parameters
-    always @(posedge clk or negedge core_rst_n) begin
+    // Operational parameters, loaded at the swap
+    wire oper_clk;
+    jxbar_clock_gate u_oper_gate (
+        .clk       (clk),
+        .enable    (swap_now),
+        .scan_en   (scan_en),
+        .gated_clk (oper_clk)
+    );
+
+    always @(posedge oper_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            oper_last <= 7'd0;
+            oper_base <= 64'd0;
+            oper_cycle <= 32'd0;
+            oper_extension <= 32'd0;
+        end else begin
+            oper_last <= admin_last;
+            oper_base <= admin_base;
+            oper_cycle <= admin_cycle;
+            oper_extension <= admin_extension;
+        end
+    end
+
+    // Admin parameters, one clock gate per register word
+    wire [4:0] admin_clk;
+    genvar w;
+    generate
+        for (w = 0; w < 5; w = w + 1) begin : g_admin_gate
+            jxbar_clock_gate u_admin_gate (
+                .clk       (clk),
+                .enable    (config_write_now && (word == 10'd4 + w)),
+                .scan_en   (scan_en),
+                .gated_clk (admin_clk[w])
+            );
+        end
+    endgenerate
+
+    always @(posedge admin_clk[0] or negedge core_rst_n) begin
         if (!core_rst_n) begin
             admin_last <= 7'd0;
-            admin_base <= 64'd0;
+        end else begin
+            admin_last <= cfg_wdata[6:0] - 7'd1;
+        end
+    end
+
+    always @(posedge admin_clk[1] or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            admin_base[31:0] <= 32'd0;
+        end else begin
+            admin_base[31:0] <= cfg_wdata;
+        end
+    end
+
+    always @(posedge admin_clk[2] or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            admin_base[63:32] <= 32'd0;
+        end else begin
+            admin_base[63:32] <= cfg_wdata;
+        end
+    end
+
+    always @(posedge admin_clk[3] or negedge core_rst_n) begin
+        if (!core_rst_n) begin
             admin_cycle <= 32'd62500;
+        end else begin
+            admin_cycle <= cfg_wdata;
+        end
+    end
+
+    always @(posedge admin_clk[4] or negedge core_rst_n) begin
+        if (!core_rst_n) begin
             admin_extension <= 32'd0;
-        end else if (config_write_now) begin
-            case (word)
-                10'd4: admin_last <= cfg_wdata[6:0] - 7'd1;
-                10'd5: admin_base[31:0] <= cfg_wdata;
-                10'd6: admin_base[63:32] <= cfg_wdata;
-                10'd7: admin_cycle <= cfg_wdata;
-                10'd8: admin_extension <= cfg_wdata;
-                default: admin_last <= admin_last;
-            endcase
+        end else begin
+            admin_extension <= cfg_wdata;
         end
     end
 
@@ -1229,7 +1224,6 @@ module jxbar_gate #(
             config_age <= 6'd0;
             config_done <= 1'b0;
             config_error <= 1'b0;
-            config_data <= 32'd0;
         end else begin
             config_done <= 1'b0;
             if (config_state != CONFIG_ASK) begin
@@ -1249,36 +1243,28 @@ module jxbar_gate #(
                             if (config_refused) begin
                                 config_done <= 1'b1;
                                 config_error <= 1'b1;
-                                config_data <= 32'd0;
                                 config_state <= CONFIG_IDLE;
                             end else if (!word_admin_list || grant_config) begin
                                 config_done <= 1'b1;
                                 config_error <= 1'b0;
-                                config_data <= 32'd0;
                                 config_state <= CONFIG_IDLE;
                             end
                         end else if (config_refused) begin
                             config_done <= 1'b1;
                             config_error <= 1'b1;
-                            config_data <= 32'd0;
                             config_state <= CONFIG_IDLE;
                         end else if (!word_list) begin
                             config_done <= 1'b1;
                             config_error <= 1'b0;
-                            config_data <= register_data;
                             config_state <= CONFIG_IDLE;
                         end else if (grant_config) begin
                             config_state <= CONFIG_READ;
                         end
                     end
                 end
-                CONFIG_READ: begin
-                    config_state <= CONFIG_RETURN;
-                end
                 default: begin
                     config_done <= 1'b1;
                     config_error <= 1'b0;
-                    config_data <= ram_data;
                     config_state <= CONFIG_IDLE;
                 end
             endcase
@@ -1287,6 +1273,7 @@ module jxbar_gate #(
 
     assign cfg_done = config_done;
     assign cfg_error = config_error;
-    assign cfg_rdata = config_data;
+    // Read data is valid in the cycle of cfg_done; the address holds until then
+    assign cfg_rdata = word_list ? ram_data : register_data;
 
 endmodule
