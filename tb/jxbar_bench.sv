@@ -1,0 +1,2042 @@
+// Stimulus, MAC models and checks around one jxbar instance
+`timescale 1ns / 1ps
+
+module jxbar_bench #(
+    parameter int QUEUES = 8
+) (
+    output logic        clk,
+    output logic        axi_aclk,
+    output logic        rst_n,
+    output logic        axi_aresetn,
+    output logic        scan_en,
+    output logic [9:0]  scan_in,
+    input  logic [9:0]  scan_out,
+    output logic        ig0_valid,
+    output logic        ig0_first,
+    output logic [31:0] ig0_data,
+    input  logic [2:0]  ig0_credit_valid,
+    input  logic [8:0]  ig0_credit_class,
+    input  logic        ig0_credit_init,
+    output logic        ig1_valid,
+    output logic        ig1_first,
+    output logic [31:0] ig1_data,
+    input  logic [2:0]  ig1_credit_valid,
+    input  logic [8:0]  ig1_credit_class,
+    input  logic        ig1_credit_init,
+    output logic        ig2_valid,
+    output logic        ig2_first,
+    output logic [31:0] ig2_data,
+    input  logic [2:0]  ig2_credit_valid,
+    input  logic [8:0]  ig2_credit_class,
+    input  logic        ig2_credit_init,
+    output logic        ig3_valid,
+    output logic        ig3_first,
+    output logic [31:0] ig3_data,
+    input  logic [2:0]  ig3_credit_valid,
+    input  logic [8:0]  ig3_credit_class,
+    input  logic        ig3_credit_init,
+    input  logic        eg0_valid,
+    input  logic        eg0_first,
+    input  logic        eg0_last,
+    input  logic        eg0_abort,
+    input  logic        eg0_express,
+    input  logic [31:0] eg0_data,
+    output logic        eg0_ready,
+    input  logic        eg1_valid,
+    input  logic        eg1_first,
+    input  logic        eg1_last,
+    input  logic        eg1_abort,
+    input  logic        eg1_express,
+    input  logic [31:0] eg1_data,
+    output logic        eg1_ready,
+    input  logic        eg2_valid,
+    input  logic        eg2_first,
+    input  logic        eg2_last,
+    input  logic        eg2_abort,
+    input  logic        eg2_express,
+    input  logic [31:0] eg2_data,
+    output logic        eg2_ready,
+    input  logic        eg3_valid,
+    input  logic        eg3_first,
+    input  logic        eg3_last,
+    input  logic        eg3_abort,
+    input  logic        eg3_express,
+    input  logic [31:0] eg3_data,
+    output logic        eg3_ready,
+    output logic [63:0] ptp_time,
+    output logic [15:0] s_axi_awaddr,
+    output logic        s_axi_awvalid,
+    input  logic        s_axi_awready,
+    output logic [31:0] s_axi_wdata,
+    output logic [3:0]  s_axi_wstrb,
+    output logic        s_axi_wvalid,
+    input  logic        s_axi_wready,
+    input  logic [1:0]  s_axi_bresp,
+    input  logic        s_axi_bvalid,
+    output logic        s_axi_bready,
+    output logic [15:0] s_axi_araddr,
+    output logic        s_axi_arvalid,
+    input  logic        s_axi_arready,
+    input  logic [31:0] s_axi_rdata,
+    input  logic [1:0]  s_axi_rresp,
+    input  logic        s_axi_rvalid,
+    output logic        s_axi_rready
+);
+
+  import jxbar_model_pkg::*;
+
+  // Port arrays
+  logic        ig_valid[4];
+  logic        ig_first[4];
+  logic [31:0] ig_data[4];
+  logic [2:0]  credit_valid[4];
+  logic [8:0]  credit_class[4];
+  logic        credit_init[4];
+  logic        eg_valid[4];
+  logic        eg_first[4];
+  logic        eg_last[4];
+  logic        eg_abort[4];
+  logic        eg_express[4];
+  logic [31:0] eg_data[4];
+  logic        eg_ready[4];
+
+  assign ig0_valid = ig_valid[0];
+  assign ig0_first = ig_first[0];
+  assign ig0_data = ig_data[0];
+  assign credit_valid[0] = ig0_credit_valid;
+  assign credit_class[0] = ig0_credit_class;
+  assign credit_init[0] = ig0_credit_init;
+  assign eg_valid[0] = eg0_valid;
+  assign eg_first[0] = eg0_first;
+  assign eg_last[0] = eg0_last;
+  assign eg_abort[0] = eg0_abort;
+  assign eg_express[0] = eg0_express;
+  assign eg_data[0] = eg0_data;
+  assign eg0_ready = eg_ready[0];
+  assign ig1_valid = ig_valid[1];
+  assign ig1_first = ig_first[1];
+  assign ig1_data = ig_data[1];
+  assign credit_valid[1] = ig1_credit_valid;
+  assign credit_class[1] = ig1_credit_class;
+  assign credit_init[1] = ig1_credit_init;
+  assign eg_valid[1] = eg1_valid;
+  assign eg_first[1] = eg1_first;
+  assign eg_last[1] = eg1_last;
+  assign eg_abort[1] = eg1_abort;
+  assign eg_express[1] = eg1_express;
+  assign eg_data[1] = eg1_data;
+  assign eg1_ready = eg_ready[1];
+  assign ig2_valid = ig_valid[2];
+  assign ig2_first = ig_first[2];
+  assign ig2_data = ig_data[2];
+  assign credit_valid[2] = ig2_credit_valid;
+  assign credit_class[2] = ig2_credit_class;
+  assign credit_init[2] = ig2_credit_init;
+  assign eg_valid[2] = eg2_valid;
+  assign eg_first[2] = eg2_first;
+  assign eg_last[2] = eg2_last;
+  assign eg_abort[2] = eg2_abort;
+  assign eg_express[2] = eg2_express;
+  assign eg_data[2] = eg2_data;
+  assign eg2_ready = eg_ready[2];
+  assign ig3_valid = ig_valid[3];
+  assign ig3_first = ig_first[3];
+  assign ig3_data = ig_data[3];
+  assign credit_valid[3] = ig3_credit_valid;
+  assign credit_class[3] = ig3_credit_class;
+  assign credit_init[3] = ig3_credit_init;
+  assign eg_valid[3] = eg3_valid;
+  assign eg_first[3] = eg3_first;
+  assign eg_last[3] = eg3_last;
+  assign eg_abort[3] = eg3_abort;
+  assign eg_express[3] = eg3_express;
+  assign eg_data[3] = eg3_data;
+  assign eg3_ready = eg_ready[3];
+
+  // Run settings
+  real     period_ns;
+  string   test_name;
+  int      seed;
+  longint  watchdog_cycles;
+  longint  ptp_offset;
+
+  int      trace;
+
+  // Time keeping
+  longint  cycle;
+  longint  ptp_now;
+  event    tick;
+  bit      checks_on;
+
+  jxbar_fabric_model model;
+
+  // Sender state per ingress port
+  jxbar_cell sendq[4][32][$];
+  int      stream_turn[4];
+  jxbar_cell active[4];
+  int      active_word[4];
+  int      gap_left[4];
+  int      credits[4][4][8];
+  bit      init_seen[4];
+  bit      init_started[4];
+  int      init_cycles[4];
+  longint  init_last_credit[4];
+  longint  init_fell_edge[4];
+  bit      generate_on[4];
+  int      generate_slot[4];
+  int      serial_next[4];
+  longint  credit_quiet[4];
+  longint  cells_sent[4];
+
+  // MAC side per output
+  int      ready_mode[4];
+  int      ready_percent[4];
+  longint  ready_accumulator[4];
+  longint  ready_word_ps[4];
+  logic    held_valid[4];
+  logic    held_ready[4];
+  logic [36:0] held_word[4];
+  bit      core_reset_seen;
+
+  // Throughput window
+  bit      window_on;
+  longint  window_words;
+  longint  window_start;
+  longint  window_cycles;
+
+  // AXI master state
+  bit      axi_write_busy;
+  bit      axi_read_busy;
+  bit      core_reset_on_accept;
+  bit      axi_reset_on_accept;
+  int      longest_list_wait;
+
+  // Deterministic pseudo-random numbers
+  jxbar_random rng;
+
+  function automatic logic [31:0] random32();
+    return rng.next();
+  endfunction
+
+  function automatic int random_below(int limit);
+    return rng.below(limit);
+  endfunction
+
+  function automatic logic [31:0] mix(int a, int b);
+    logic [31:0] x;
+    x = 32'(a * 32'h9E3779B9) ^ 32'(b * 32'h85EBCA6B) ^ 32'(seed);
+    x = x ^ (x >> 16);
+    x = x * 32'h7FEB352D;
+    x = x ^ (x >> 15);
+    x = x * 32'h846CA68B;
+    x = x ^ (x >> 16);
+    return x;
+  endfunction
+
+  function automatic void fail(string text);
+    model.error(text);
+  endfunction
+
+  // Clocks: axi_aclk toggles on every rising edge of clk, from the same process
+  initial begin
+    period_ns = 7.142;
+    if ($value$plusargs("period_ns=%f", period_ns))
+      $display("clock period %0.3f ns", period_ns);
+    clk = 1'b0;
+    axi_aclk = 1'b0;
+    forever begin
+      #(period_ns / 2.0);
+      clk = 1'b1;
+      axi_aclk = !axi_aclk;
+      #(period_ns / 2.0);
+      clk = 1'b0;
+    end
+  end
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  // Watchdog
+  initial begin
+    @(posedge clk);
+    while (cycle < watchdog_cycles || watchdog_cycles == 0)
+      @(posedge clk);
+    $display("BENCH FAIL watchdog: test %s still running after %0d cycles", test_name, cycle);
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  function automatic int lane_of(int port, int dest);
+    return (dest - port + 3) % 4;
+  endfunction
+
+  function automatic int dest_of(int port, int lane);
+    return (port + lane + 1) % 4;
+  endfunction
+
+  // Sender: a cell only against a credit of its queue, words on consecutive cycles unless a gap is asked for
+  function automatic void drive_senders();
+    for (int i = 0; i < 4; i++) begin
+      if (!rst_n || init_seen[i]) begin
+        ig_valid[i] = 1'b0;
+        ig_first[i] = 1'b0;
+        ig_data[i] = random32();
+        active[i] = null;
+        for (int s = 0; s < 32; s++)
+          sendq[i][s].delete();
+        continue;
+      end
+      if (active[i] == null && generate_on[i] && sender_empty(i))
+        generate_frame(i);
+      if (active[i] != null) begin
+        if (gap_left[i] > 0) begin
+          gap_left[i]--;
+          ig_valid[i] = 1'b0;
+          ig_first[i] = random32() % 2;
+          ig_data[i] = random32();
+        end else begin
+          ig_valid[i] = 1'b1;
+          ig_first[i] = 1'b0;
+          ig_data[i] = active[i].words[active_word[i]];
+          if (active[i].gap_after == active_word[i])
+            gap_left[i] = active[i].gap_cycles;
+          active_word[i]++;
+          if (active_word[i] == 16)
+            active[i] = null;
+        end
+        continue;
+      end
+      ig_valid[i] = 1'b0;
+      ig_first[i] = random32() % 2;
+      ig_data[i] = random32();
+
+      // one stream per destination queue; streams take turns and each keeps its own order
+      for (int k = 0; k < 32; k++) begin
+        jxbar_cell c;
+        int s;
+        int q;
+        s = (stream_turn[i] + k) % 32;
+        if (sendq[i][s].size() == 0)
+          continue;
+        c = sendq[i][s][0];
+        if (c.abort_word) begin
+          // a lone word without first, outside any cell
+          void'(sendq[i][s].pop_front());
+          ig_valid[i] = 1'b1;
+          ig_first[i] = 1'b0;
+          ig_data[i] = c.words[0];
+          stream_turn[i] = (s + 1) % 32;
+          break;
+        end
+        q = model.queue_of(c.cls);
+        if (c.needs_credit && model.would_accept(c)) begin
+          if (credits[i][c.dest][q] == 0)
+            continue;
+          credits[i][c.dest][q]--;
+        end
+        void'(sendq[i][s].pop_front());
+        stream_turn[i] = (s + 1) % 32;
+        ig_valid[i] = 1'b1;
+        ig_first[i] = 1'b1;
+        ig_data[i] = c.words[0];
+        active[i] = c;
+        active_word[i] = 1;
+        gap_left[i] = 0;
+        if (c.gap_after == 0)
+          gap_left[i] = c.gap_cycles;
+        cells_sent[i]++;
+        if (first_cell_edge[i] < 0)
+          first_cell_edge[i] = cycle + 1;
+        if (trace[4 + c.dest % 4])
+          $display("%0d port %0d sends %s", cycle + 1, i, c.describe());
+        void'(model.ingress_cell(c, cycle + 1, ptp_now, 0));
+        break;
+      end
+    end
+  endfunction
+
+  function automatic bit sender_empty(int i);
+    for (int s = 0; s < 32; s++)
+      if (sendq[i][s].size() > 0)
+        return 0;
+    return 1;
+  endfunction
+
+  // Credits and credit_init as the sender sees them
+  function automatic void take_credits();
+    for (int i = 0; i < 4; i++) begin
+      logic init;
+      init = credit_init[i];
+      if (!rst_n) begin
+        if (init !== 1'b1)
+          fail($sformatf("port %0d: credit_init is %b during core reset", i, init));
+        if (credit_valid[i] !== 3'b000)
+          fail($sformatf("port %0d: credit_valid %b during core reset", i, credit_valid[i]));
+      end
+      if (init === 1'b1) begin
+        if (!init_seen[i]) begin
+          init_seen[i] = 1;
+          first_cell_edge[i] = -1;
+          init_started[i] = 0;
+          init_cycles[i] = 0;
+          for (int d = 0; d < 4; d++)
+            for (int q = 0; q < 8; q++)
+              credits[i][d][q] = 0;
+        end
+        if (credit_valid[i] !== 3'b000) begin
+          int q;
+          q = init_cycles[i] / 2;
+          if (init_started[i] && init_last_credit[i] != cycle - 1)
+            fail($sformatf("port %0d: initial credits not on consecutive cycles", i));
+          init_started[i] = 1;
+          init_last_credit[i] = cycle;
+          if (credit_valid[i] !== 3'b111)
+            fail($sformatf("port %0d: initial credit on lanes %b, expected all three", i, credit_valid[i]));
+          for (int k = 0; k < 3; k++) begin
+            int cls;
+            cls = int'(credit_class[i][3 * k +: 3]);
+            if (q < QUEUES && cls != model.lowest_class(q))
+              fail($sformatf("port %0d lane %0d: initial credit %0d has class %0d, expected %0d", i, k,
+                             init_cycles[i], cls, model.lowest_class(q)));
+            if (q < QUEUES && credit_valid[i][k] === 1'b1)
+              credits[i][dest_of(i, k)][q]++;
+          end
+          init_cycles[i]++;
+        end
+        continue;
+      end
+      if (init !== 1'b0) begin
+        if (checks_on)
+          fail($sformatf("port %0d: credit_init is %b", i, init));
+        continue;
+      end
+      if (init_seen[i]) begin
+        init_seen[i] = 0;
+        init_fell_edge[i] = cycle;
+        if (init_cycles[i] != 2 * QUEUES)
+          fail($sformatf("port %0d: %0d cycles of initial credits, expected %0d", i, init_cycles[i], 2 * QUEUES));
+        else if (init_last_credit[i] != cycle - 1)
+          fail($sformatf("port %0d: credit_init fell %0d cycles after the last initial credit", i,
+                         cycle - init_last_credit[i]));
+      end
+      for (int k = 0; k < 3; k++) begin
+        if (credit_valid[i][k] === 1'b1) begin
+          int d;
+          int cls;
+          int q;
+          d = dest_of(i, k);
+          cls = int'(credit_class[i][3 * k +: 3]);
+          q = model.queue_of(cls);
+          credit_quiet[i] = cycle;
+          credits[i][d][q]++;
+          if (credits[i][d][q] > 2)
+            fail($sformatf("port %0d: %0d credits for destination %0d queue %0d", i, credits[i][d][q], d, q));
+          model.credit(i, d, cls);
+        end else if (credit_valid[i][k] !== 1'b0) begin
+          fail($sformatf("port %0d: credit_valid %b", i, credit_valid[i]));
+        end
+      end
+    end
+  endfunction
+
+  // MAC: ready pattern, transfer, and the hold rule
+  function automatic void run_macs();
+    for (int o = 0; o < 4; o++) begin
+      logic [36:0] word;
+      logic ready;
+      word = {eg_first[o], eg_last[o], eg_abort[o], eg_express[o], eg_data[o]};
+      if (!rst_n && eg_valid[o] !== 1'b0)
+        fail($sformatf("output %0d: valid %b during core reset", o, eg_valid[o]));
+      if (eg_valid[o] !== 1'b0 && eg_valid[o] !== 1'b1)
+        fail($sformatf("output %0d: valid is %b", o, eg_valid[o]));
+      if (held_valid[o] && !held_ready[o] && !core_reset_seen) begin
+        if (eg_valid[o] !== 1'b1)
+          fail($sformatf("output %0d: valid fell without a transfer", o));
+        else if (word !== held_word[o])
+          fail($sformatf("output %0d: word changed while ready was low (%h to %h)", o, held_word[o], word));
+      end
+      case (ready_mode[o])
+        0: ready = 1'b1;
+        1: ready = (random_below(100) < ready_percent[o]);
+        2: begin
+          ready_accumulator[o] += longint'(period_ns * 1000.0);
+          if (ready_accumulator[o] >= ready_word_ps[o]) begin
+            ready_accumulator[o] -= ready_word_ps[o];
+            ready = 1'b1;
+          end else begin
+            ready = 1'b0;
+          end
+        end
+        default: ready = 1'b0;
+      endcase
+      eg_ready[o] = ready;
+      if (!ready)
+        model.ready_high_since[o] = cycle + 2;
+      held_valid[o] = (eg_valid[o] === 1'b1);
+      held_ready[o] = ready;
+      held_word[o] = word;
+      if (eg_valid[o] === 1'b1 && ready && trace[o] && (eg_first[o] || eg_last[o]))
+        $display("%0d output %0d: first %b last %b abort %b express %b data %h", cycle + 1, o, eg_first[o],
+                 eg_last[o], eg_abort[o], eg_express[o], eg_data[o]);
+      if (eg_valid[o] === 1'b1 && ready) begin
+        if (window_on)
+          window_words++;
+        model.egress_word(o, eg_first[o], eg_last[o], eg_abort[o], eg_express[o], eg_data[o], cycle + 1, ptp_now);
+      end
+    end
+    core_reset_seen = 0;
+  endfunction
+
+  // AXI slave outputs while its reset is asserted
+  function automatic void check_axi_idle();
+    if (!axi_aresetn) begin
+      if (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0 ||
+          s_axi_bvalid !== 1'b0 || s_axi_rvalid !== 1'b0)
+        fail($sformatf("AXI slave not idle during its reset (aw %b w %b ar %b b %b r %b)", s_axi_awready,
+                       s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid));
+    end else if (axi_aclk === 1'b0) begin
+      if (s_axi_bvalid === 1'b1 && !axi_write_busy)
+        fail("write response with no write outstanding");
+      if (s_axi_rvalid === 1'b1 && !axi_read_busy)
+        fail("read response with no read outstanding");
+    end
+  endfunction
+
+  // Everything happens half a cycle before the edge that samples it
+  always @(negedge clk) begin
+    ptp_now = ptp_offset + longint'($realtime);
+    ptp_time = 64'(ptp_now);
+    for (int o = 0; o < 4; o++)
+      model.gate[o].advance(ptp_now);
+    if (checks_on) begin
+      take_credits();
+      run_macs();
+      check_axi_idle();
+    end else begin
+      for (int o = 0; o < 4; o++)
+        eg_ready[o] = 1'b1;
+    end
+    drive_senders();
+    -> tick;
+  end
+
+  function automatic logic [15:0] port_reg(int o, int offset);
+    return 16'(32'h1000 * (o + 1) + offset);
+  endfunction
+
+  task automatic wait_cycles(int n);
+    repeat (n) @(tick);
+  endtask
+
+  // Returns at a falling edge of clk that precedes a rising edge of axi_aclk
+  task automatic axi_tick();
+    @(tick);
+    while (axi_aclk !== 1'b0)
+      @(tick);
+  endtask
+
+  // Order 0: address and data together, 1: address first, 2: data first
+  task automatic serve_write(jxbar_access request);
+    logic [15:0] addr;
+    logic [31:0] data;
+    logic [3:0] strb;
+    int order;
+    logic [1:0] resp;
+    int cycles;
+    bit aw_done;
+    bit w_done;
+    int n;
+    addr = request.addr;
+    data = request.data;
+    strb = request.strb;
+    order = request.order;
+    aw_done = 0;
+    w_done = 0;
+    resp = NORESP;
+    cycles = 0;
+    n = 0;
+    axi_write_busy = 1;
+    if (order != 2) begin
+      s_axi_awaddr = addr;
+      s_axi_awvalid = 1'b1;
+    end
+    if (order != 1) begin
+      s_axi_wdata = data;
+      s_axi_wstrb = strb;
+      s_axi_wvalid = 1'b1;
+    end
+    forever begin
+      bit aw_hs;
+      bit w_hs;
+      bit b_hs;
+      #(period_ns / 4.0);
+      aw_hs = s_axi_awvalid && s_axi_awready === 1'b1;
+      w_hs = s_axi_wvalid && s_axi_wready === 1'b1;
+      b_hs = s_axi_bvalid === 1'b1;
+      if (b_hs && !(aw_done && w_done))
+        fail($sformatf("write response for %h before its address and data were taken", addr));
+      if (b_hs)
+        resp = s_axi_bresp;
+      axi_tick();
+      n++;
+      cycles = n;
+      if (!axi_aresetn) begin
+        s_axi_awvalid = 1'b0;
+        s_axi_wvalid = 1'b0;
+        axi_write_busy = 0;
+        resp = NORESP;
+        break;
+      end
+      if (aw_hs) begin
+        aw_done = 1;
+        s_axi_awvalid = 1'b0;
+        s_axi_awaddr = 16'(random32());
+        if (order == 1) begin
+          s_axi_wdata = data;
+          s_axi_wstrb = strb;
+          s_axi_wvalid = 1'b1;
+        end
+      end
+      if (w_hs) begin
+        w_done = 1;
+        s_axi_wvalid = 1'b0;
+        s_axi_wdata = random32();
+        if (order == 2) begin
+          s_axi_awaddr = addr;
+          s_axi_awvalid = 1'b1;
+        end
+      end
+      if (aw_done && w_done && (aw_hs || w_hs)) begin
+        if (core_reset_on_accept) begin
+          core_reset_on_accept = 0;
+          assert_core_reset();
+        end
+        if (axi_reset_on_accept) begin
+          axi_reset_on_accept = 0;
+          axi_aresetn = 1'b0;
+        end
+      end
+      if (b_hs) begin
+        axi_write_busy = 0;
+        axi_transfers++;
+        if (resp !== OKAY && resp !== SLVERR)
+          fail($sformatf("write to %h answered %b", addr, resp));
+        break;
+      end
+      if (n > 3000) begin
+        fail($sformatf("write to %h got no response", addr));
+        s_axi_awvalid = 1'b0;
+        s_axi_wvalid = 1'b0;
+        axi_write_busy = 0;
+        break;
+      end
+    end
+    request.resp = resp;
+    request.cycles = cycles;
+  endtask
+
+  task automatic serve_read(jxbar_access request);
+    logic [15:0] addr;
+    logic [31:0] data;
+    logic [1:0] resp;
+    int cycles;
+    bit ar_done;
+    int n;
+    addr = request.addr;
+    ar_done = 0;
+    resp = NORESP;
+    data = 32'hx;
+    cycles = 0;
+    n = 0;
+    axi_read_busy = 1;
+    s_axi_araddr = addr;
+    s_axi_arvalid = 1'b1;
+    forever begin
+      bit ar_hs;
+      bit r_hs;
+      #(period_ns / 4.0);
+      ar_hs = s_axi_arvalid && s_axi_arready === 1'b1;
+      r_hs = s_axi_rvalid === 1'b1;
+      if (r_hs && !ar_done)
+        fail($sformatf("read data for %h before its address was taken", addr));
+      if (r_hs) begin
+        resp = s_axi_rresp;
+        data = s_axi_rdata;
+      end
+      axi_tick();
+      n++;
+      cycles = n;
+      if (!axi_aresetn) begin
+        s_axi_arvalid = 1'b0;
+        axi_read_busy = 0;
+        resp = NORESP;
+        break;
+      end
+      if (ar_hs) begin
+        ar_done = 1;
+        s_axi_arvalid = 1'b0;
+        s_axi_araddr = 16'(random32());
+        if (core_reset_on_accept) begin
+          core_reset_on_accept = 0;
+          assert_core_reset();
+        end
+      end
+      if (r_hs) begin
+        axi_read_busy = 0;
+        axi_transfers++;
+        if (resp !== OKAY && resp !== SLVERR)
+          fail($sformatf("read of %h answered %b", addr, resp));
+        break;
+      end
+      if (n > 3000) begin
+        fail($sformatf("read of %h got no response", addr));
+        s_axi_arvalid = 1'b0;
+        axi_read_busy = 0;
+        break;
+      end
+    end
+    request.resp = resp;
+    request.rdata = data;
+    request.cycles = cycles;
+  endtask
+
+  task automatic serve_both(jxbar_access request);
+    logic [15:0] addr;
+    logic [31:0] data;
+    bit aw_done;
+    bit w_done;
+    bit ar_done;
+    bit b_done;
+    bit r_done;
+    logic [31:0] read_data;
+    aw_done = 0;
+    w_done = 0;
+    ar_done = 0;
+    b_done = 0;
+    r_done = 0;
+    addr = request.addr;
+    data = request.data;
+    axi_write_busy = 1;
+    axi_read_busy = 1;
+    s_axi_awaddr = addr;
+    s_axi_awvalid = 1'b1;
+    s_axi_wdata = data;
+    s_axi_wstrb = 4'hF;
+    s_axi_wvalid = 1'b1;
+    s_axi_araddr = addr;
+    s_axi_arvalid = 1'b1;
+    for (int n = 0; n < 3000 && !(b_done && r_done); n++) begin
+      bit aw_hs;
+      bit w_hs;
+      bit ar_hs;
+      bit b_hs;
+      bit r_hs;
+      #(period_ns / 4.0);
+      aw_hs = s_axi_awvalid && s_axi_awready === 1'b1;
+      w_hs = s_axi_wvalid && s_axi_wready === 1'b1;
+      ar_hs = s_axi_arvalid && s_axi_arready === 1'b1;
+      b_hs = s_axi_bvalid === 1'b1;
+      r_hs = s_axi_rvalid === 1'b1;
+      if (b_hs && s_axi_bresp !== OKAY)
+        fail($sformatf("write of %h answered %b", addr, s_axi_bresp));
+      if (r_hs) begin
+        read_data = s_axi_rdata;
+        if (s_axi_rresp !== OKAY)
+          fail($sformatf("read of %h answered %b", addr, s_axi_rresp));
+        else if (read_data !== data)
+          fail($sformatf("read waiting with a write to %h gave %h, the write of %h is served first", addr,
+                         read_data, data));
+      end
+      axi_tick();
+      if (aw_hs) s_axi_awvalid = 1'b0;
+      if (w_hs) s_axi_wvalid = 1'b0;
+      if (ar_hs) s_axi_arvalid = 1'b0;
+      if (b_hs) begin
+        b_done = 1;
+        axi_write_busy = 0;
+      end
+      if (r_hs) begin
+        r_done = 1;
+        axi_read_busy = 0;
+      end
+    end
+    if (!(b_done && r_done))
+      fail($sformatf("read and write of %h together did not both complete", addr));
+    axi_write_busy = 0;
+    axi_read_busy = 0;
+  endtask
+
+  // One process drives the AXI pins; tests queue their accesses to it
+  jxbar_access axi_queue[$];
+  event axi_done;
+
+  initial begin
+    forever begin
+      // look after every test process has run at this edge, so a request queued there starts now
+      @(tick);
+      #(period_ns / 16.0);
+      if (axi_queue.size() > 0 && axi_aclk === 1'b0) begin
+        jxbar_access request;
+        request = axi_queue.pop_front();
+        case (request.kind)
+          0: serve_write(request);
+          1: serve_read(request);
+          default: serve_both(request);
+        endcase
+        request.done = 1;
+        -> axi_done;
+      end
+    end
+  end
+
+  task automatic axi_write(input logic [15:0] addr, input logic [31:0] data, input logic [3:0] strb, input int order,
+                           output logic [1:0] resp, output int cycles);
+    jxbar_access request;
+    request = new(0, addr, data, strb, order);
+    axi_queue.push_back(request);
+    while (!request.done)
+      @(axi_done);
+    resp = request.resp;
+    cycles = request.cycles;
+  endtask
+
+  task automatic axi_read(input logic [15:0] addr, output logic [31:0] data, output logic [1:0] resp,
+                          output int cycles);
+    jxbar_access request;
+    request = new(1, addr, 32'h0, 4'hF, 0);
+    axi_queue.push_back(request);
+    while (!request.done)
+      @(axi_done);
+    data = request.rdata;
+    resp = request.resp;
+    cycles = request.cycles;
+  endtask
+
+  // Bench copy of what a write changes, applied when it is answered OKAY
+  task automatic note_write(logic [15:0] addr, logic [31:0] data, longint issued);
+    model.note_write(addr, data, ptp_at(issued), cycle);
+  endtask
+
+  function automatic longint ptp_at(longint at_cycle);
+    return ptp_now - longint'(real'(cycle - at_cycle) * period_ns);
+  endfunction
+
+  task automatic reg_write(logic [15:0] addr, logic [31:0] data, output logic [1:0] resp);
+    int cycles;
+    longint issued;
+    issued = cycle;
+    axi_write(addr, data, 4'hF, random_below(3), resp, cycles);
+    if (resp == OKAY)
+      note_write(addr, data, issued);
+  endtask
+
+  task automatic write_expect(logic [15:0] addr, logic [31:0] data, logic [1:0] want);
+    logic [1:0] resp;
+    reg_write(addr, data, resp);
+    if (resp !== want)
+      fail($sformatf("write of %h to %h answered %b, expected %b", data, addr, resp, want));
+  endtask
+
+  task automatic read_expect(logic [15:0] addr, logic [31:0] want, logic [31:0] mask, logic [1:0] want_resp);
+    logic [31:0] data;
+    logic [1:0] resp;
+    int cycles;
+    axi_read(addr, data, resp, cycles);
+    if (resp !== want_resp)
+      fail($sformatf("read of %h answered %b, expected %b", addr, resp, want_resp));
+    else if (want_resp == OKAY && (data & mask) !== (want & mask))
+      fail($sformatf("read of %h gave %h, expected %h (mask %h)", addr, data, want, mask));
+  endtask
+
+  task automatic read_value(logic [15:0] addr, output logic [31:0] data);
+    logic [1:0] resp;
+    int cycles;
+    axi_read(addr, data, resp, cycles);
+    if (resp !== OKAY)
+      fail($sformatf("read of %h answered %b", addr, resp));
+  endtask
+
+  // PREEMPT and CELL_TIME of one port, then COMMIT
+  task automatic set_port(int o, logic [7:0] preempt_value, logic [15:0] cell_time);
+    write_expect(port_reg(o, PREEMPT), {24'b0, preempt_value}, OKAY);
+    write_expect(port_reg(o, CELL_TIME), {16'b0, cell_time}, OKAY);
+  endtask
+
+  task automatic commit(logic [1:0] want = OKAY);
+    logic [1:0] resp;
+    for (int p = 0; p < 4; p++) begin
+      model.preempt_other[p] = model.preempt[p];
+      model.preempt[p] = model.preempt_axi[p];
+      model.preempt_window_end[p] = 64'h3FFF_FFFF_FFFF_FFFF;
+    end
+    reg_write(COMMIT, 32'h1, resp);
+    if (resp !== want)
+      fail($sformatf("COMMIT answered %b, expected %b", resp, want));
+    if (resp !== OKAY)
+      for (int p = 0; p < 4; p++) begin
+        model.preempt[p] = model.preempt_other[p];
+        model.preempt_window_end[p] = -1;
+      end
+  endtask
+
+  // Admin list, parameters and ConfigChange; returns the change time read back
+  task automatic program_list(int o, logic [31:0] entries[], longint base, longint cycle_time, output longint change);
+    logic [31:0] low;
+    logic [31:0] high;
+    foreach (entries[e])
+      write_expect(port_reg(o, ADMIN_LIST + 4 * e), entries[e], OKAY);
+    write_expect(port_reg(o, ADMIN_LENGTH), entries.size(), OKAY);
+
+    // a negative base asks for a base time that far ahead of now
+    if (base < 0)
+      base = next_base(-base, 1000);
+    write_expect(port_reg(o, ADMIN_BASE_LO), base[31:0], OKAY);
+    write_expect(port_reg(o, ADMIN_BASE_HI), base[63:32], OKAY);
+    write_expect(port_reg(o, ADMIN_CYCLE), cycle_time[31:0], OKAY);
+    write_expect(port_reg(o, ADMIN_CYCLE_EXT), 32'h0, OKAY);
+    write_expect(port_reg(o, CONFIG_CHANGE), 32'h1, OKAY);
+    read_expect(port_reg(o, ADMIN_BASE_LO), base[31:0], 32'hFFFF_FFFF, OKAY);
+    read_value(port_reg(o, CHANGE_TIME_LO), low);
+    read_value(port_reg(o, CHANGE_TIME_HI), high);
+    change = longint'({high, low});
+    if (!model.gate[o].pending) begin
+      fail($sformatf("output %0d: bench expected a pending swap", o));
+    end else if (change != model.gate[o].change_time) begin
+      fail($sformatf("output %0d: change time %0d, expected %0d (base %0d, cycle %0d, PTP %0d)", o, change,
+                     model.gate[o].change_time, base, cycle_time, ptp_now));
+    end
+    read_expect(port_reg(o, LIST_STATUS), 32'h1, 32'h1, OKAY);
+  endtask
+
+  function automatic bit express_for(int dest, int cls);
+    return !model.preempt[dest][cls];
+  endfunction
+
+  function automatic int stream_of(int dest, int cls);
+    return 8 * dest + model.queue_of(cls);
+  endfunction
+
+  function automatic void push_cell(jxbar_cell c);
+    sendq[c.src][stream_of(c.dest, c.cls)].push_back(c);
+  endfunction
+
+  function automatic jxbar_cell make_cell(int src, int dest, int cls, bit express, bit first, bit last, int length);
+    jxbar_cell c;
+    c = new();
+    c.fill(src, dest, cls, express, first, last, length, serial_next[src], seed);
+    serial_next[src] = (serial_next[src] + 1) % 2048;
+    return c;
+  endfunction
+
+  // Frame of `length` bytes; express -1 follows PREEMPT
+  function automatic void queue_frame(int src, int dest, int cls, int length, int express = -1, bit credit = 1,
+                                      int gap_after = -1, int gap_cycles = 0);
+    int n;
+    bit flag;
+    n = cells_of(length);
+    flag = (express < 0) ? express_for(dest, cls) : express[0];
+    for (int j = 0; j < n; j++) begin
+      jxbar_cell c;
+      c = make_cell(src, dest, cls, flag, j == 0, j == n - 1, length - 60 * j);
+      c.needs_credit = credit;
+      c.gap_after = gap_after;
+      c.gap_cycles = gap_cycles;
+      push_cell(c);
+    end
+  endfunction
+
+  // Workload frames: all ports follow one sequence of shifts, classes and lengths, so destinations stay a permutation
+  function automatic void generate_frame(int i);
+    logic [31:0] r;
+    int dest;
+    int n;
+    int length;
+    r = mix(generate_slot[i], 77);
+    dest = (i + 1 + generate_slot[i] % 3) % 4;
+    n = 1 + int'(r[10:8]) % 6;
+    length = n * 60 - int'(r[21:16]) % 60;
+    generate_slot[i]++;
+    queue_frame(i, dest, int'(r[2:0]), length);
+  endfunction
+
+  function automatic bit senders_idle();
+    for (int i = 0; i < 4; i++)
+      if (!sender_empty(i) || active[i] != null)
+        return 0;
+    return 1;
+  endfunction
+
+  function automatic bit credits_home();
+    for (int i = 0; i < 4; i++)
+      for (int d = 0; d < 4; d++)
+        for (int q = 0; q < QUEUES; q++)
+          if (d != i && credits[i][d][q] != 2)
+            return 0;
+    return 1;
+  endfunction
+
+  // Drop the frames not yet started; a frame already under way is sent to its end
+  function automatic void stop_senders();
+    for (int i = 0; i < 4; i++)
+      for (int s = 0; s < 32; s++) begin
+        int keep;
+        keep = 0;
+        while (keep < sendq[i][s].size() && !sendq[i][s][keep].first) begin
+          keep++;
+          if (sendq[i][s][keep - 1].last)
+            break;
+        end
+        while (sendq[i][s].size() > keep)
+          void'(sendq[i][s].pop_back());
+      end
+  endfunction
+
+  task automatic wait_drained(int limit);
+    for (int n = 0; n < limit; n++) begin
+      @(tick);
+      if (senders_idle() && model.drained() && credits_home())
+        return;
+    end
+    fail($sformatf("traffic did not drain within %0d cycles", limit));
+    for (int o = 0; o < 4; o++)
+      for (int s = 0; s < 2; s++)
+        if (model.side_open[o][s])
+          $display("  output %0d has a frame open on side %0d from port %0d queue %0d", o, s, model.side_src[o][s],
+                   model.side_queue[o][s]);
+    for (int i = 0; i < 4; i++) begin
+      if (!sender_empty(i) || active[i] != null)
+        $display("  port %0d still has cells to send", i);
+      for (int d = 0; d < 4; d++)
+        for (int q = 0; q < QUEUES; q++) begin
+          if (d != i && credits[i][d][q] != 2)
+            $display("  port %0d holds %0d credits for %0d q%0d", i, credits[i][d][q], d, q);
+          if (model.expected[i][d][q].size() > 0)
+            $display("  queue %0d->%0d q%0d still expects %s", i, d, q, model.expected[i][d][q][0].describe());
+        end
+    end
+  endtask
+
+  task automatic check_counters();
+    for (int p = 0; p < 4; p++) begin
+      logic [31:0] value;
+      read_expect(port_reg(p, DROP_OWN_PORT), model.drop_own[p], 32'hFFFF, OKAY);
+      read_expect(port_reg(p, DROP_QUEUE_FULL), model.drop_full[p], 32'hFFFF, OKAY);
+      read_expect(port_reg(p, DROP_FRAME), model.drop_frame[p], 32'hFFFF, OKAY);
+      read_expect(port_reg(p, EXPRESS_MISMATCH), model.mismatch[p], 32'hFFFF, OKAY);
+      read_value(port_reg(p, GATE_OVERRUN), value);
+      if (model.stretched[p] == 0 && value[15:0] != 0)
+        fail($sformatf("output %0d: GATE_OVERRUN %0d with no preemptable frame held by express traffic", p, value));
+      if (model.overrun_events[p] > 0 && value[15:0] == 0)
+        fail($sformatf("output %0d: GATE_OVERRUN 0, %0d frames waited across a gate close", p,
+                       model.overrun_events[p]));
+    end
+  endtask
+
+  // Core reset: the bench forgets queues, credits and copies at once
+  function automatic void assert_core_reset();
+    rst_n = 1'b0;
+    core_reset_seen = 1;
+    model.core_reset(ptp_now);
+  endfunction
+
+  task automatic core_reset(int cycles);
+    assert_core_reset();
+    wait_cycles(cycles);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic wait_init_done(int limit);
+    for (int n = 0; n < limit; n++) begin
+      @(tick);
+      if (credit_init[0] === 1'b0 && credit_init[1] === 1'b0 && credit_init[2] === 1'b0 && credit_init[3] === 1'b0 &&
+          !init_seen[0] && !init_seen[1] && !init_seen[2] && !init_seen[3])
+        return;
+    end
+    fail("credit_init did not fall");
+  endtask
+
+  int      first_cell_edge[4];
+  int      axi_transfers;
+
+  // Sustained workload: permutation traffic on all four outputs, throughput over a steady window
+  task automatic test_workload();
+    int window;
+    real gbps;
+    window = 3000;
+    void'($value$plusargs("window=%d", window));
+    for (int p = 0; p < 4; p++)
+      set_port(p, 8'h0F, 16'd201);
+    commit();
+    for (int o = 0; o < 4; o++)
+      model.priority_check[o] = 1;
+    wait_cycles(60);
+    for (int i = 0; i < 4; i++)
+      generate_on[i] = 1;
+    wait_cycles(300);
+    window_words = 0;
+    window_on = 1;
+    wait_cycles(window);
+    window_on = 0;
+    gbps = real'(window_words) * 32.0 / (real'(window) * period_ns);
+    $display("egress words %0d in %0d cycles", window_words, window);
+    $display("FIGURE egress_gbps %0.3f", gbps);
+    if (gbps < 17.9)
+      fail($sformatf("egress throughput %0.3f Gb/s, the specification's figure is 17.9", gbps));
+    for (int i = 0; i < 4; i++)
+      generate_on[i] = 0;
+    wait_drained(3000);
+    check_counters();
+  endtask
+
+  // Register map, refusals, latency on every crosspoint and class, random ready
+  task automatic test_basic();
+    logic [31:0] value;
+    logic [1:0] resp;
+    int cycles;
+    read_expect(ID, 32'h4A58_4252, 32'hFFFF_FFFF, OKAY);
+    read_expect(CONFIG, QUEUES, 32'hF, OKAY);
+    read_expect(STATUS, 32'h1, 32'h1, OKAY);
+    for (int p = 0; p < 4; p++) begin
+      read_expect(port_reg(p, CELL_TIME), 32'h200, 32'hFFFF_FFFF, OKAY);
+      read_expect(port_reg(p, PREEMPT), 32'h0, 32'hFFFF_FFFF, OKAY);
+      read_expect(port_reg(p, LIST_STATUS), 32'h0, 32'h7, OKAY);
+      read_expect(port_reg(p, ADMIN_LENGTH), 32'h1, 32'hFFFF_FFFF, OKAY);
+      read_expect(port_reg(p, ADMIN_CYCLE), 32'hF424, 32'hFFFF_FFFF, OKAY);
+      read_expect(port_reg(p, OPER_LENGTH), 32'h0, 32'hFFFF_FFFF, OKAY);
+    end
+    for (int offset = ADMIN_BASE_LO; offset <= CHANGE_TIME_HI; offset += 4)
+      if (offset != ADMIN_CYCLE && offset != OPER_LENGTH)
+        read_expect(port_reg(1, offset), 32'h0, 32'hFFFF_FFFF, OKAY);
+
+    // refused accesses leave no trace
+    axi_write(port_reg(0, CELL_TIME), 32'h0000_0155, 4'h3, 0, resp, cycles);
+    if (resp !== SLVERR)
+      fail($sformatf("partial-strobe write answered %b", resp));
+    read_expect(port_reg(0, CELL_TIME), 32'h200, 32'hFFFF_FFFF, OKAY);
+    write_expect(ID, 32'h0, SLVERR);
+    write_expect(CONFIG, 32'h0, SLVERR);
+    write_expect(STATUS, 32'h0, SLVERR);
+    write_expect(port_reg(2, OPER_LENGTH), 32'h3, SLVERR);
+    write_expect(port_reg(3, DROP_FRAME), 32'h3, SLVERR);
+    write_expect(port_reg(0, OPER_LIST + 8), 32'hFF00_1000, SLVERR);
+    write_expect(16'h0010, 32'h1, SLVERR);
+    write_expect(port_reg(1, 'h700), 32'h1, SLVERR);
+    read_expect(COMMIT, 32'h0, 32'h0, SLVERR);
+    read_expect(port_reg(1, CONFIG_CHANGE), 32'h0, 32'h0, SLVERR);
+    read_expect(16'h0010, 32'h0, 32'h0, SLVERR);
+    read_expect(port_reg(0, 'h054), 32'h0, 32'h0, SLVERR);
+    read_expect(port_reg(2, 'hC00), 32'h0, 32'h0, SLVERR);
+    read_expect(16'h5000, 32'h0, 32'h0, SLVERR);
+    write_expect(port_reg(0, ADMIN_LIST + 12), 32'hFF00_003F, SLVERR);
+    write_expect(port_reg(0, ADMIN_LENGTH), 32'd0, SLVERR);
+    write_expect(port_reg(0, ADMIN_LENGTH), 32'd129, SLVERR);
+    write_expect(port_reg(0, ADMIN_CYCLE), 32'd63, SLVERR);
+    read_expect(port_reg(0, ADMIN_LENGTH), 32'h1, 32'hFFFF_FFFF, OKAY);
+    read_expect(port_reg(0, ADMIN_CYCLE), 32'hF424, 32'hFFFF_FFFF, OKAY);
+
+    // plain read-back, byte offsets ignored, read and write together
+    write_expect(port_reg(0, ADMIN_LIST + 12), 32'h3300_0040, OKAY);
+    read_expect(port_reg(0, ADMIN_LIST + 12), 32'h3300_0040, 32'hFFFF_FFFF, OKAY);
+    write_expect(port_reg(0, ADMIN_LENGTH), 32'd128, OKAY);
+    read_expect(port_reg(0, ADMIN_LENGTH), 32'd128, 32'hFFFF_FFFF, OKAY);
+    write_expect(port_reg(3, ADMIN_CYCLE_EXT), 32'd500, OKAY);
+    read_expect(port_reg(3, ADMIN_CYCLE_EXT), 32'd500, 32'hFFFF_FFFF, OKAY);
+    write_expect(port_reg(2, CELL_TIME), 32'h0000_0123, OKAY);
+    read_expect(port_reg(2, CELL_TIME) + 2, 32'h0000_0123, 32'hFFFF_FFFF, OKAY);
+    write_expect(port_reg(1, PREEMPT), 32'h0000_00F0, OKAY);
+    read_expect(port_reg(1, PREEMPT), 32'h0000_00F0, 32'hFFFF_FFFF, OKAY);
+    read_write_together(port_reg(3, ADMIN_BASE_LO), 32'hCAFE_0042);
+    read_write_together(port_reg(2, PREEMPT), 32'h0000_0033);
+
+    // latency on every crosspoint and class, towards idle outputs
+    for (int p = 0; p < 4; p++)
+      set_port(p, 8'h0F, 16'd201);
+    commit();
+    for (int o = 0; o < 4; o++)
+      model.priority_check[o] = 1;
+    for (int shift = 1; shift < 4; shift++)
+      for (int cls = 0; cls < 8; cls++) begin
+        for (int i = 0; i < 4; i++) begin
+          int dest;
+          int length;
+          dest = (i + shift) % 4;
+          length = 1 + random_below(200);
+          if ((cls + i) % 5 == 0)
+            queue_frame(i, dest, cls, length, !express_for(dest, cls));
+          else
+            queue_frame(i, dest, cls, length);
+        end
+        wait_drained(400);
+      end
+    if (model.latency_checked < 90)
+      fail($sformatf("latency checked on only %0d cells", model.latency_checked));
+
+    // own-port cells and a stray word are dropped or ignored
+    queue_frame(1, 1, 3, 100, -1, 0);
+    queue_frame(2, 2, 7, 30, -1, 0);
+    begin
+      jxbar_cell stray;
+      stray = make_cell(3, 0, 0, 1, 1, 1, 40);
+      stray.abort_word = 1;
+      sendq[3][0].push_back(stray);
+    end
+    wait_drained(200);
+
+    // random traffic with random ready: words are held while ready is low
+    for (int o = 0; o < 4; o++) begin
+      model.priority_check[o] = 0;
+      model.ready_steady[o] = 0;
+      ready_mode[o] = 1;
+      ready_percent[o] = 40 + 15 * o;
+    end
+    for (int n = 0; n < 1500; n++) begin
+      @(tick);
+      for (int i = 0; i < 4; i++)
+        if (sender_empty(i)) begin
+          int dest;
+          int cls;
+          dest = (i + 1 + random_below(3)) % 4;
+          cls = random_below(8);
+          queue_frame(i, dest, cls, 1 + random_below(300), (random_below(10) == 0) ? !express_for(dest, cls) : -1);
+        end
+    end
+    wait_drained(4000);
+    for (int o = 0; o < 4; o++) begin
+      ready_mode[o] = 0;
+      model.ready_steady[o] = 1;
+    end
+    check_counters();
+  endtask
+
+  task automatic read_write_together(logic [15:0] addr, logic [31:0] data);
+    jxbar_access request;
+    request = new(2, addr, data, 4'hF, 0);
+    axi_queue.push_back(request);
+    while (!request.done)
+      @(axi_done);
+    note_write(addr, data, cycle);
+  endtask
+
+
+  // Competing express frames, preemption boundaries, PREEMPT changed under a paused frame
+  task automatic test_express();
+    int preemptions_before;
+    for (int p = 0; p < 4; p++)
+      set_port(p, 8'h00, 16'd201);
+    commit();
+    for (int o = 0; o < 4; o++)
+      model.priority_check[o] = 1;
+
+    // three frames of one class, then of three classes, all held until they compete
+    for (int round = 0; round < 4; round++) begin
+      ready_mode[0] = 3;
+      model.ready_steady[0] = 0;
+      for (int src = 1; src < 4; src++)
+        queue_frame(src, 0, (round % 2 == 0) ? 7 : 4 + src, 180 - 20 * src);
+      if (round >= 2)
+        queue_frame(1, 0, 7, 120);
+      wait_cycles(60);
+      ready_mode[0] = 0;
+      wait_drained(600);
+      model.ready_steady[0] = 1;
+    end
+
+    // two frames of equal class taking turns
+    for (int round = 0; round < 3; round++) begin
+      queue_frame(2, 0, 6, 240);
+      queue_frame(3, 0, 6, 240);
+    end
+    wait_drained(800);
+
+    // express cells wait for boundaries with at least 64 bytes left
+    set_port(0, 8'h0F, 16'd201);
+    commit();
+    foreach (preempt_lengths[k]) begin
+      preemptions_before = model.preemptions[0];
+      ready_mode[0] = 3;
+      model.ready_steady[0] = 0;
+      queue_frame(1, 0, 2, preempt_lengths[k]);
+      wait_cycles(6);
+      queue_frame(2, 0, 6, 50);
+      queue_frame(3, 0, 7, 110);
+      wait_cycles(60);
+      ready_mode[0] = 0;
+      wait_drained(600);
+      model.ready_steady[0] = 1;
+      if (preempt_lengths[k] >= 124 && model.preemptions[0] == preemptions_before)
+        fail($sformatf("no express cell went inside the %0d-byte preemptable frame", preempt_lengths[k]));
+    end
+
+    // PREEMPT changed while a preemptable frame is paused by express traffic
+    ready_mode[0] = 3;
+    model.ready_steady[0] = 0;
+    queue_frame(1, 0, 3, 900);
+    wait_cycles(6);
+    for (int n = 0; n < 6; n++) begin
+      queue_frame(2, 0, 6, 120);
+      queue_frame(3, 0, 5, 120);
+    end
+    wait_cycles(40);
+    ready_mode[0] = 0;
+    wait_cycles(60);
+    if (!model.side_open[0][0])
+      fail("the preemptable frame is not open when PREEMPT changes");
+    write_expect(port_reg(0, PREEMPT), 32'h0000_0003, OKAY);
+    commit();
+    if (!model.side_open[0][0])
+      fail("the preemptable frame closed before the commit completed");
+    queue_frame(1, 0, 3, 130);
+    wait_drained(1500);
+    model.ready_steady[0] = 1;
+    check_counters();
+  endtask
+
+  int preempt_lengths[5] = '{100, 123, 124, 183, 600};
+
+  // Keep a port's sender backlogged with frames of one class
+  function automatic void keep_busy(int src, int dest, int cls, int min_length, int max_length);
+    if (sendq[src][stream_of(dest, cls)].size() < 2)
+      queue_frame(src, dest, cls, min_length + random_below(max_length - min_length + 1));
+  endfunction
+
+  function automatic longint next_base(longint margin, longint align);
+    return ((ptp_now + margin) / align + 1) * align;
+  endfunction
+
+  // Gate closes at 2.5 and 1 Gb/s, alternating preemptable windows, a short frame at a close
+  task automatic test_gates();
+    logic [31:0] list[];
+    longint change;
+    longint started;
+    int sent_before[4];
+    set_port(0, 8'h02, 16'd201);
+    set_port(1, 8'h00, 16'd291);
+    set_port(2, 8'h00, 16'd598);
+    set_port(3, 8'h0C, 16'd201);
+    commit();
+
+    // MAC rates: 12.8 ns a word on output 1, 32 ns on output 2
+    ready_mode[1] = 2;
+    ready_word_ps[1] = 12800;
+    ready_mode[2] = 2;
+    ready_word_ps[2] = 32000;
+    for (int o = 0; o < 4; o++)
+      model.ready_steady[o] = 0;
+
+    list = new[2];
+    list[0] = {8'hFF, 24'd1500};
+    list[1] = {8'hFD, 24'd1500};
+    program_list(0, list, -3000, 3000, change);
+    list[0] = {8'hFF, 24'd2000};
+    list[1] = {8'hF7, 24'd700};
+    program_list(1, list, -3000, 2700, change);
+    list[0] = {8'hFF, 24'd3000};
+    list[1] = {8'hEF, 24'd1000};
+    program_list(2, list, -3000, 4000, change);
+    list[0] = {8'h44, 24'd4000};
+    list[1] = {8'h48, 24'd4000};
+    program_list(3, list, -3000, 8000, change);
+    while (ptp_now < change + 100)
+      @(tick);
+    model.express_wait_bound[0] = 56;
+    for (int i = 0; i < 4; i++)
+      sent_before[i] = int'(cells_sent[i]);
+    started = cycle;
+    while (cycle < started + 2400) begin
+      @(tick);
+      keep_busy(2, 0, 1, 61, 110);
+      if ((cycle - started) % 70 == 0 && sendq[3][stream_of(0, 6)].size() == 0)
+        queue_frame(3, 0, 6, 40);
+      keep_busy(0, 3, 2, 900, 900);
+      keep_busy(1, 3, 3, 900, 900);
+      keep_busy(0, 1, 3, 1, 180);
+      keep_busy(2, 1, 1, 1, 180);
+      keep_busy(3, 2, 4, 1, 120);
+      keep_busy(1, 2, 0, 1, 120);
+    end
+    stop_senders();
+    wait_drained(4000);
+    model.express_wait_bound[0] = 0;
+    if (model.frames_of_class[3][2] < 2 || model.frames_of_class[3][3] < 2)
+      fail($sformatf("alternating windows gave %0d class-2 and %0d class-3 frames", model.frames_of_class[3][2],
+                     model.frames_of_class[3][3]));
+    if (model.frames_of_class[0][1] < 10)
+      fail($sformatf("only %0d short preemptable frames passed output 0", model.frames_of_class[0][1]));
+    check_counters();
+  endtask
+
+  // List rewrite during a pending swap, edit-and-swap twice, base times, AXI wait with short entries
+  task automatic test_lists();
+    logic [31:0] list[];
+    logic [31:0] value;
+    longint change;
+    int baseline;
+    int cycles;
+    logic [1:0] resp;
+    logic [31:0] data;
+    for (int p = 0; p < 4; p++)
+      set_port(p, 8'h00, 16'd201);
+    commit();
+    for (int o = 0; o < 4; o++)
+      model.ready_steady[o] = 0;
+
+    // AXI list access time with no list running
+    baseline = 1000;
+    for (int n = 0; n < 6; n++) begin
+      axi_read(port_reg(2, ADMIN_LIST + 4 * n), data, resp, cycles);
+      if (2 * cycles < baseline)
+        baseline = 2 * cycles;
+      axi_write(port_reg(2, ADMIN_LIST + 4 * n), {8'hFF, 24'd64}, 4'hF, 0, resp, cycles);
+      if (resp == OKAY)
+        note_write(port_reg(2, ADMIN_LIST + 4 * n), {8'hFF, 24'd64}, cycle);
+    end
+
+    // rewrite during a pending swap cancels it
+    list = new[4];
+    list[0] = {8'hFF, 24'd2000};
+    list[1] = {8'h7F, 24'd1000};
+    list[2] = {8'hBF, 24'd1000};
+    list[3] = {8'hFF, 24'd1000};
+    program_list(0, list, next_base(50000, 1000), 5000, change);
+    write_expect(port_reg(0, ADMIN_LIST + 8), {8'hCF, 24'd1500}, OKAY);
+    list[2] = {8'hCF, 24'd1500};
+    read_expect(port_reg(0, LIST_STATUS), 32'h2, 32'h7, OKAY);
+    read_expect(port_reg(0, OPER_LENGTH), 32'h0, 32'hFFFF_FFFF, OKAY);
+    foreach (list[e])
+      read_expect(port_reg(0, ADMIN_LIST + 4 * e), list[e], 32'hFFFF_FFFF, OKAY);
+    write_expect(port_reg(0, LIST_STATUS), 32'h2, OKAY);
+    read_expect(port_reg(0, LIST_STATUS), 32'h0, 32'h7, OKAY);
+
+    // ConfigChange while pending cancels and starts nothing
+    write_expect(port_reg(0, CONFIG_CHANGE), 32'h1, OKAY);
+    read_expect(port_reg(0, LIST_STATUS), 32'h1, 32'h7, OKAY);
+    write_expect(port_reg(0, CONFIG_CHANGE), 32'h1, OKAY);
+    read_expect(port_reg(0, LIST_STATUS), 32'h2, 32'h7, OKAY);
+    write_expect(port_reg(0, LIST_STATUS), 32'h2, OKAY);
+
+    // edit and swap twice, reading both lists back
+    for (int round = 0; round < 2; round++) begin
+      if (round == 1) begin
+        list[1] = {8'h5F, 24'd1200};
+        write_expect(port_reg(0, ADMIN_LIST + 4), list[1], OKAY);
+        write_expect(port_reg(0, CONFIG_CHANGE), 32'h1, OKAY);
+        change = model.gate[0].change_time;
+      end else begin
+        program_list(0, list, -3000, 5000, change);
+      end
+      while (ptp_now < change + 3000)
+        @(tick);
+      read_expect(port_reg(0, LIST_STATUS), 32'h4, 32'h7, OKAY);
+      read_expect(port_reg(0, OPER_LENGTH), 32'h4, 32'hFFFF_FFFF, OKAY);
+      read_expect(port_reg(0, OPER_CYCLE), 32'd5000, 32'hFFFF_FFFF, OKAY);
+      read_expect(port_reg(0, OPER_BASE_LO), model.gate[0].oper_base[31:0], 32'hFFFF_FFFF, OKAY);
+      read_expect(port_reg(0, OPER_BASE_HI), model.gate[0].oper_base[63:32], 32'hFFFF_FFFF, OKAY);
+      read_expect(port_reg(0, CHANGE_TIME_LO), change[31:0], 32'hFFFF_FFFF, OKAY);
+      foreach (list[e]) begin
+        read_expect(port_reg(0, OPER_LIST + 4 * e), list[e], 32'hFFFF_FFFF, OKAY);
+        read_expect(port_reg(0, ADMIN_LIST + 4 * e), list[e], 32'hFFFF_FFFF, OKAY);
+      end
+    end
+
+    // base in the past and in the future, with a class closed by the new list's first entry
+    list = new[2];
+    list[0] = {8'hFF, 24'd3000};
+    list[1] = {8'hDF, 24'd1000};
+    program_list(1, list, -3000, 4000, change);
+    list[0] = {8'hDF, 24'd1500};
+    list[1] = {8'hFF, 24'd2500};
+    for (int step = 0; step < 2; step++) begin
+      longint base;
+      base = (step == 0) ? ptp_now - 37123 : -6000;
+      while (model.gate[1].pending)
+        @(tick);
+      program_list(1, list, base, 4000, change);
+      if (step == 0 && change < ptp_now + 1000 - 8000)
+        fail("swap time with a past base time is not in the future");
+      while (ptp_now < change + 2500) begin
+        @(tick);
+        keep_busy(0, 1, 5, 1, 180);
+        keep_busy(2, 1, 5, 1, 180);
+        keep_busy(3, 1, 1, 1, 120);
+      end
+    end
+    stop_senders();
+    wait_drained(2000);
+
+    // 128 entries of 64 ns: AXI waits for the list SRAM within the specification's bound
+    list = new[128];
+    foreach (list[e])
+      list[e] = {(e == 5) ? 8'hFE : 8'hFF, 24'd64};
+    program_list(2, list, -3000, 128 * 64, change);
+    while (ptp_now < change + 3000)
+      @(tick);
+    longest_list_wait = 0;
+    for (int n = 0; n < 40; n++) begin
+      int e;
+      e = random_below(128);
+      keep_busy(3, 2, 3, 1, 200);
+      case (n % 3)
+        0: axi_read(port_reg(2, ADMIN_LIST + 4 * e), data, resp, cycles);
+        1: axi_read(port_reg(2, OPER_LIST + 4 * e), data, resp, cycles);
+        default: begin
+          axi_write(port_reg(2, ADMIN_LIST + 4 * e), list[e], 4'hF, 0, resp, cycles);
+          data = list[e];
+        end
+      endcase
+      if (resp !== OKAY || data !== list[e])
+        fail($sformatf("list access %0d to entry %0d answered %b with %h", n, e, resp, data));
+      if (2 * cycles - baseline > longest_list_wait)
+        longest_list_wait = 2 * cycles - baseline;
+    end
+    $display("FIGURE list_wait_max %0d", longest_list_wait);
+    if (longest_list_wait > 42)
+      fail($sformatf("a list access waited %0d core cycles, the specification's bound is 40", longest_list_wait));
+
+    // an access during the copy after a swap waits at most the copy, and sees the new list
+    list[5] = {8'hFD, 24'd64};
+    write_expect(port_reg(2, ADMIN_LIST + 20), list[5], OKAY);
+    write_expect(port_reg(2, CONFIG_CHANGE), 32'h1, OKAY);
+    change = model.gate[2].change_time;
+    while (ptp_now < change + 30)
+      @(tick);
+    axi_read(port_reg(2, OPER_LIST + 20), data, resp, cycles);
+    if (resp !== OKAY || data !== list[5])
+      fail($sformatf("operational entry 5 read during the copy gave %h (%b), expected %h", data, resp, list[5]));
+    if (2 * cycles - baseline > 342)
+      fail($sformatf("a list access during the copy waited %0d core cycles", 2 * cycles - baseline));
+    stop_senders();
+    wait_drained(2000);
+    check_counters();
+  endtask
+
+  // Hold an output until its queue is full and no credit has come for a while
+  task automatic wait_stuck(int src, int dest, int cls);
+    int q;
+    q = model.queue_of(cls);
+    for (int n = 0; n < 2000; n++) begin
+      @(tick);
+      if (sendq[src][stream_of(dest, cls)].size() > 0 && credits[src][dest][q] == 0 && active[src] == null &&
+          cycle - credit_quiet[src] > 40)
+        return;
+    end
+    fail($sformatf("queue %0d->%0d class %0d never filled", src, dest, cls));
+  endtask
+
+  // Overflow and own-port cells inside frames, frame errors, gaps inside cells
+  task automatic test_drops();
+    for (int p = 0; p < 4; p++)
+      set_port(p, 8'h0F, 16'd201);
+    commit();
+
+    // a full queue in the middle of a frame: the queued cells leave, then an abort word
+    ready_mode[0] = 3;
+    model.ready_steady[0] = 0;
+    queue_frame(1, 0, 2, 300);
+    wait_stuck(1, 0, 2);
+    foreach (sendq[1][stream_of(0, 2)][k])
+      sendq[1][stream_of(0, 2)][k].needs_credit = 0;
+    wait_cycles(120);
+    ready_mode[0] = 0;
+    wait_drained(600);
+    if (model.aborts_out[0] != 1)
+      fail("the frame that lost a cell was not closed by an abort word");
+
+    // a full queue on a first cell: no abort word
+    ready_mode[0] = 3;
+    queue_frame(3, 0, 1, 40);
+    queue_frame(3, 0, 1, 50);
+    queue_frame(3, 0, 1, 60);
+    wait_stuck(3, 0, 1);
+    sendq[3][stream_of(0, 1)][0].needs_credit = 0;
+    wait_cycles(30);
+    ready_mode[0] = 0;
+    wait_drained(600);
+    model.ready_steady[0] = 1;
+
+    // the same at 1 Gb/s with an express frame waiting
+    ready_mode[2] = 3;
+    model.ready_steady[2] = 0;
+    queue_frame(0, 2, 6, 600);
+    wait_stuck(0, 2, 6);
+    foreach (sendq[0][stream_of(2, 6)][k])
+      sendq[0][stream_of(2, 6)][k].needs_credit = 0;
+    wait_cycles(20);
+    ready_mode[2] = 2;
+    ready_word_ps[2] = 32000;
+    wait_drained(3000);
+    ready_mode[2] = 0;
+    model.ready_steady[2] = 1;
+
+    // own-port cells between the cells of a frame leave the frame alone
+    begin
+      jxbar_cell c;
+      queue_frame(2, 3, 5, 170);
+      c = make_cell(2, 2, 5, 0, 1, 1, 20);
+      sendq[2][stream_of(3, 5)].insert(1, c);
+      c = make_cell(2, 2, 4, 0, 0, 0, 150);
+      sendq[2][stream_of(3, 5)].insert(3, c);
+      wait_drained(400);
+    end
+
+    // frame errors: a cell without first and no open frame, a first cell into an open frame
+    begin
+      jxbar_cell c;
+      c = make_cell(3, 1, 4, express_for(1, 4), 0, 0, 170);
+      push_cell(c);
+      c = make_cell(3, 1, 4, express_for(1, 4), 0, 0, 110);
+      push_cell(c);
+      c = make_cell(3, 1, 4, express_for(1, 4), 0, 1, 50);
+      push_cell(c);
+      queue_frame(3, 1, 4, 100);
+      queue_frame(0, 2, 5, 170);
+      c = make_cell(0, 2, 5, express_for(2, 5), 1, 1, 33);
+      sendq[0][stream_of(2, 5)].insert(1, c);
+      wait_drained(600);
+    end
+
+    // gaps of one and several cycles inside cells
+    for (int k = 0; k < 16; k++) begin
+      int gap_at;
+      gap_at = (k * 5) % 15;
+      queue_frame(k % 4, (k % 4 + 1 + k % 3) % 4, k % 8, 1 + random_below(240), -1, 1, gap_at,
+                  (k % 2 == 0) ? 1 : 2 + random_below(12));
+      if (k % 4 == 3)
+        wait_drained(600);
+    end
+    for (int k = 0; k < 8; k++)
+      queue_frame(k % 4, (k % 4 + 2) % 4, 7 - k, 150, -1, 1, 14 - k, 1 + k);
+    wait_drained(1000);
+    check_counters();
+  endtask
+
+  // Start a core reset in the middle of a cell on output 0
+  task automatic reset_mid_cell();
+    for (int n = 0; n < 2000; n++) begin
+      @(tick);
+      if (model.in_cell[0] && model.word_index[0] >= 4 && model.word_index[0] <= 12 && active[1] != null &&
+          active_word[1] > 2)
+        break;
+    end
+    if (!(model.in_cell[0] && active[1] != null))
+      fail("no cell in flight for the mid-cell reset");
+    assert_core_reset();
+  endtask
+
+  task automatic count_core_accesses(int parity);
+    logic [31:0] data;
+    while (axi_transfers % 2 != parity)
+      read_value(port_reg(0, ADMIN_CYCLE), data);
+  endtask
+
+  // Core reset alone in mid-traffic, with credits outstanding and a list running
+  task automatic test_core_reset();
+    logic [31:0] list[];
+    longint change;
+    logic [1:0] resp;
+    logic [31:0] data;
+    int cycles;
+    for (int p = 0; p < 4; p++)
+      set_port(p, 8'h0F, 16'd201);
+    commit();
+    list = new[2];
+    list[0] = {8'hFF, 24'd5000};
+    list[1] = {8'hFE, 24'd1000};
+    program_list(1, list, -3000, 6000, change);
+    while (ptp_now < change + 100)
+      @(tick);
+    for (int i = 0; i < 4; i++)
+      generate_on[i] = 1;
+    wait_cycles(200);
+
+    for (int round = 0; round < 2; round++) begin
+      // odd, then even, number of transfers before the reset
+      write_expect(port_reg(2, ADMIN_BASE_LO), 32'h1111_0000 + round, OKAY);
+      count_core_accesses(1 - round);
+      reset_mid_cell();
+
+      // while the core is in reset only the register unit answers
+      read_expect(STATUS, 32'h0, 32'h1, OKAY);
+      read_expect(ID, 32'h4A58_4252, 32'hFFFF_FFFF, OKAY);
+      read_expect(port_reg(0, CELL_TIME), 32'd201, 32'hFFFF_FFFF, OKAY);
+      read_expect(port_reg(3, PREEMPT), 32'h0F, 32'hFFFF_FFFF, OKAY);
+      read_expect(port_reg(2, ADMIN_LENGTH), 32'h0, 32'h0, SLVERR);
+      read_expect(port_reg(1, DROP_FRAME), 32'h0, 32'h0, SLVERR);
+      read_expect(port_reg(1, OPER_LIST), 32'h0, 32'h0, SLVERR);
+      write_expect(port_reg(2, ADMIN_BASE_LO), 32'h2222_0000, SLVERR);
+      write_expect(port_reg(0, ADMIN_LIST), {8'hFF, 24'd100}, SLVERR);
+      write_expect(port_reg(0, CONFIG_CHANGE), 32'h1, SLVERR);
+      commit(SLVERR);
+
+      // release away from an axi_aclk edge; the access below meets the first edge after it
+      while (axi_aclk !== 1'b1)
+        @(tick);
+      rst_n = 1'b1;
+      if (round == 0) begin
+        reg_write(port_reg(2, ADMIN_BASE_LO), 32'h3333_0000, resp);
+        wait_init_done(400);
+        read_expect(port_reg(2, ADMIN_BASE_LO), (resp == OKAY) ? 32'h3333_0000 : 32'h0, 32'hFFFF_FFFF, OKAY);
+      end else begin
+        axi_read(port_reg(3, ADMIN_LENGTH), data, resp, cycles);
+        if (!(resp == SLVERR || (resp == OKAY && data == 32'h1)))
+          fail($sformatf("first read after the core reset answered %b with %h", resp, data));
+        wait_init_done(400);
+      end
+      for (int i = 0; i < 4; i++)
+        if (first_cell_edge[i] != init_fell_edge[i] + 1)
+          fail($sformatf("port %0d: first cell after the reset at edge %0d, credit_init fell before edge %0d", i,
+                         first_cell_edge[i], init_fell_edge[i] + 1));
+      read_expect(STATUS, 32'h1, 32'h1, OKAY);
+      read_expect(port_reg(1, LIST_STATUS), 32'h0, 32'h7, OKAY);
+      read_expect(port_reg(1, OPER_LENGTH), 32'h0, 32'hFFFF_FFFF, OKAY);
+      read_expect(port_reg(1, ADMIN_LENGTH), 32'h1, 32'hFFFF_FFFF, OKAY);
+      read_expect(port_reg(1, ADMIN_CYCLE), 32'hF424, 32'hFFFF_FFFF, OKAY);
+      read_expect(port_reg(0, CELL_TIME), 32'd201, 32'hFFFF_FFFF, OKAY);
+      write_expect(port_reg(2, ADMIN_BASE_LO), 32'h4444_0000 + round, OKAY);
+      read_expect(port_reg(2, ADMIN_BASE_LO), 32'h4444_0000 + round, 32'hFFFF_FFFF, OKAY);
+      wait_cycles(200);
+      commit();
+      wait_cycles(200);
+    end
+
+    // a transfer caught by the reset is answered SLVERR
+    core_reset_on_accept = 1;
+    reg_write(port_reg(3, ADMIN_BASE_LO), 32'h5555_0000, resp);
+    if (resp !== SLVERR)
+      fail($sformatf("write caught by a core reset answered %b", resp));
+    rst_n = 1'b1;
+    wait_init_done(400);
+    read_expect(port_reg(3, ADMIN_BASE_LO), 32'h0, 32'hFFFF_FFFF, OKAY);
+    core_reset_on_accept = 1;
+    axi_read(port_reg(3, ADMIN_CYCLE), data, resp, cycles);
+    if (resp !== SLVERR)
+      fail($sformatf("read caught by a core reset answered %b", resp));
+    rst_n = 1'b1;
+    wait_init_done(400);
+    commit();
+    wait_cycles(300);
+    for (int i = 0; i < 4; i++)
+      generate_on[i] = 0;
+    wait_drained(3000);
+    check_counters();
+  endtask
+
+  task automatic axi_reset(int cycles);
+    axi_aresetn = 1'b0;
+    wait_cycles(cycles);
+    for (int p = 0; p < 4; p++) begin
+      model.cell_time_axi[p] = 16'h200;
+      model.preempt_axi[p] = 8'h00;
+    end
+    while (axi_aclk !== 1'b1)
+      @(tick);
+    axi_aresetn = 1'b1;
+  endtask
+
+  // AXI reset alone in mid-traffic: the register unit restarts, the core keeps its copies and lists
+  task automatic test_axi_reset();
+    logic [31:0] list[];
+    longint change;
+    logic [1:0] resp;
+    logic [31:0] data;
+    int cycles;
+    for (int p = 0; p < 4; p++)
+      set_port(p, 8'h0F, (p == 0) ? 16'd300 : 16'd201);
+    commit();
+    for (int i = 0; i < 4; i++)
+      generate_on[i] = 1;
+    list = new[3];
+    list[0] = {8'hFF, 24'd1000};
+    list[1] = {8'h7F, 24'd500};
+    list[2] = {8'hFF, 24'd500};
+
+    for (int round = 0; round < 2; round++) begin
+      // the last access before the reset is a ConfigChange; a repeat would cancel it
+      program_list(2, list, next_base(400000, 1000), 2000, change);
+      if (axi_transfers % 2 == round)
+        read_value(ID, data);
+      write_expect(port_reg(2, ADMIN_CYCLE_EXT), 32'd0, OKAY);
+      write_expect(port_reg(2, CONFIG_CHANGE), 32'h1, OKAY);
+      write_expect(port_reg(2, CONFIG_CHANGE), 32'h1, OKAY);
+      read_expect(port_reg(2, LIST_STATUS), 32'h2, 32'h7, OKAY);
+      write_expect(port_reg(2, LIST_STATUS), 32'h2, OKAY);
+      write_expect(port_reg(2, CONFIG_CHANGE), 32'h1, OKAY);
+      if (round == 1) begin
+        // reset caught in a core write: no response, the write may or may not stand
+        axi_reset_on_accept = 1;
+        axi_write(port_reg(3, ADMIN_BASE_LO), 32'h6666_0000, 4'hF, 0, resp, cycles);
+        if (resp !== NORESP)
+          fail($sformatf("write caught by an AXI reset answered %b", resp));
+        wait_cycles(6);
+        for (int p = 0; p < 4; p++) begin
+          model.cell_time_axi[p] = 16'h200;
+          model.preempt_axi[p] = 8'h00;
+        end
+        while (axi_aclk !== 1'b1)
+          @(tick);
+        axi_aresetn = 1'b1;
+      end else begin
+        axi_reset(6);
+      end
+      read_expect(port_reg(2, LIST_STATUS), 32'h1, 32'h7, OKAY);
+      read_expect(port_reg(0, CELL_TIME), 32'h200, 32'hFFFF_FFFF, OKAY);
+      read_expect(port_reg(1, PREEMPT), 32'h0, 32'hFFFF_FFFF, OKAY);
+      read_expect(STATUS, 32'h1, 32'h1, OKAY);
+      read_expect(port_reg(2, ADMIN_LENGTH), 32'd3, 32'hFFFF_FFFF, OKAY);
+      read_expect(port_reg(2, ADMIN_CYCLE), 32'd2000, 32'hFFFF_FFFF, OKAY);
+      read_expect(port_reg(2, ADMIN_LIST + 4), list[1], 32'hFFFF_FFFF, OKAY);
+      read_expect(port_reg(2, CHANGE_TIME_LO), change[31:0], 32'hFFFF_FFFF, OKAY);
+      if (round == 1) begin
+        read_value(port_reg(3, ADMIN_BASE_LO), data);
+        if (data != 32'h6666_0000 && data != 32'h0)
+          fail($sformatf("ADMIN_BASE_LO after a write caught by the AXI reset is %h", data));
+        model.gate[3].admin_base[31:0] = data;
+      end
+      write_expect(port_reg(3, ADMIN_BASE_HI), 32'h5, OKAY);
+      read_expect(port_reg(3, ADMIN_BASE_HI), 32'h5, 32'hFFFF_FFFF, OKAY);
+      wait_cycles(300);
+    end
+
+    // the core copies change only at the next COMMIT
+    commit();
+    wait_cycles(300);
+    for (int i = 0; i < 4; i++)
+      generate_on[i] = 0;
+    wait_drained(3000);
+    check_counters();
+  endtask
+
+  // Classes sharing a queue below eight queues, and senders interleaving frames
+  task automatic test_pairs();
+    logic [31:0] value;
+    read_expect(CONFIG, QUEUES, 32'hF, OKAY);
+    write_expect(port_reg(1, PREEMPT), 32'h0000_0001, (QUEUES < 8) ? SLVERR : OKAY);
+    write_expect(port_reg(1, ADMIN_LIST), {8'hFE, 24'd1000}, (QUEUES < 8) ? SLVERR : OKAY);
+    write_expect(port_reg(1, ADMIN_LIST + 4), {8'h3C, 24'd1000}, OKAY);
+    read_expect(port_reg(1, PREEMPT), (QUEUES < 8) ? 32'h0 : 32'h1, 32'hFFFF_FFFF, OKAY);
+    if (QUEUES <= 4) begin
+      write_expect(port_reg(2, PREEMPT), 32'h0000_0040, SLVERR);
+      write_expect(port_reg(2, ADMIN_LIST), {8'hBF, 24'd1000}, SLVERR);
+    end
+    for (int p = 0; p < 4; p++)
+      set_port(p, 8'h0C, 16'd201);
+    commit();
+    for (int o = 0; o < 4; o++)
+      model.priority_check[o] = 1;
+
+    // paired classes from one sender into one queue, back to back
+    for (int k = 0; k < 8; k++) begin
+      queue_frame(1, 0, 2 + k % 2, 61 + 37 * k);
+      queue_frame(2, 0, 6 + k % 2, 30 + 29 * k);
+      queue_frame(3, 0, 3 - k % 2, 200);
+      queue_frame(0, 3, 4 + k % 2, 90);
+    end
+    wait_drained(3000);
+
+    // a sender interleaving frames in one queue, and frames to several outputs
+    for (int round = 0; round < 2; round++) begin
+      jxbar_cell x[$];
+      jxbar_cell c;
+      for (int j = 0; j < 3; j++)
+        x.push_back(make_cell(3, 1, 2, express_for(1, 2), j == 0, j == 2, 180 - 60 * j));
+      push_cell(x[0]);
+      push_cell(make_cell(3, 1, 3, express_for(1, 3), 1, 1, 50));
+      push_cell(x[1]);
+      push_cell(make_cell(3, 1, 3, express_for(1, 3), 1, 0, 100));
+      push_cell(make_cell(3, 1, 3, express_for(1, 3), 0, 1, 40));
+      push_cell(x[2]);
+      for (int j = 0; j < 4; j++) begin
+        queue_frame(0, 1 + j % 2, 2, 240);
+      end
+      wait_drained(2000);
+    end
+    check_counters();
+  endtask
+
+
+  // One process per test keeps each coroutine of a manageable size
+  event test_start;
+  event test_done;
+
+  initial begin
+    @(test_start);
+    if (test_name == "workload") begin
+      test_workload();
+      -> test_done;
+    end
+  end
+
+  initial begin
+    @(test_start);
+    if (test_name == "basic") begin
+      test_basic();
+      -> test_done;
+    end
+  end
+
+  initial begin
+    @(test_start);
+    if (test_name == "express") begin
+      test_express();
+      -> test_done;
+    end
+  end
+
+  initial begin
+    @(test_start);
+    if (test_name == "gates") begin
+      test_gates();
+      -> test_done;
+    end
+  end
+
+  initial begin
+    @(test_start);
+    if (test_name == "lists") begin
+      test_lists();
+      -> test_done;
+    end
+  end
+
+  initial begin
+    @(test_start);
+    if (test_name == "drops") begin
+      test_drops();
+      -> test_done;
+    end
+  end
+
+  initial begin
+    @(test_start);
+    if (test_name == "core_reset") begin
+      test_core_reset();
+      -> test_done;
+    end
+  end
+
+  initial begin
+    @(test_start);
+    if (test_name == "axi_reset") begin
+      test_axi_reset();
+      -> test_done;
+    end
+  end
+
+  initial begin
+    @(test_start);
+    if (test_name == "pairs") begin
+      test_pairs();
+      -> test_done;
+    end
+  end
+
+  initial begin
+    @(test_start);
+    if (!(test_name inside {"workload", "basic", "express", "gates", "lists", "drops", "core_reset", "axi_reset", "pairs"})) begin
+      fail($sformatf("unknown test %s", test_name));
+      -> test_done;
+    end
+  end
+
+  task automatic finish_run();
+    $display("FIGURE cycles %0d", cycle);
+    if (model.latency_checked > 0) begin
+      $display("latency checked on %0d cells, longest %0d cycles", model.latency_checked, model.max_latency);
+      $display("FIGURE latency_max %0d", model.max_latency);
+    end
+    for (int o = 0; o < 4; o++)
+      $display("output %0d: %0d cells, %0d frames, %0d abort words, %0d preemptions", o, model.cells_out[o],
+               model.frames_out[o], model.aborts_out[o], model.preemptions[o]);
+    if (model.errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors in test %s", model.errors, test_name);
+    end
+    $finish;
+  endtask
+
+  initial begin
+    model = new(QUEUES);
+    test_name = "workload";
+    void'($value$plusargs("test=%s", test_name));
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    rng = new(seed);
+    trace = 0;
+    void'($value$plusargs("trace=%d", trace));
+    watchdog_cycles = 60000;
+    void'($value$plusargs("watchdog=%d", watchdog_cycles));
+    ptp_offset = 64'h0000_0003_FFFF_6000;
+    cycle = 0;
+    ptp_now = ptp_offset;
+    ptp_time = 64'(ptp_offset);
+    checks_on = 0;
+    core_reset_seen = 0;
+    window_on = 0;
+    window_words = 0;
+    axi_write_busy = 0;
+    axi_read_busy = 0;
+    axi_transfers = 0;
+    core_reset_on_accept = 0;
+    axi_reset_on_accept = 0;
+    longest_list_wait = 0;
+    for (int i = 0; i < 4; i++) begin
+      ig_valid[i] = 1'b0;
+      ig_first[i] = 1'b0;
+      ig_data[i] = 32'b0;
+      eg_ready[i] = 1'b1;
+      active[i] = null;
+      active_word[i] = 0;
+      gap_left[i] = 0;
+      init_seen[i] = 0;
+      init_started[i] = 0;
+      init_cycles[i] = 0;
+      init_last_credit[i] = 0;
+      init_fell_edge[i] = 0;
+      first_cell_edge[i] = -1;
+      generate_on[i] = 0;
+      generate_slot[i] = 0;
+      serial_next[i] = 0;
+      credit_quiet[i] = 0;
+      cells_sent[i] = 0;
+      stream_turn[i] = 0;
+      ready_mode[i] = 0;
+      ready_percent[i] = 100;
+      ready_accumulator[i] = 0;
+      ready_word_ps[i] = 7142;
+      held_valid[i] = 0;
+      held_ready[i] = 1;
+      held_word[i] = '0;
+      for (int d = 0; d < 4; d++)
+        for (int q = 0; q < 8; q++)
+          credits[i][d][q] = 0;
+    end
+    rst_n = 1'b0;
+    axi_aresetn = 1'b0;
+    scan_en = 1'b0;
+    scan_in = 10'b0;
+    s_axi_awaddr = 16'b0;
+    s_axi_awvalid = 1'b0;
+    s_axi_wdata = 32'b0;
+    s_axi_wstrb = 4'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_bready = 1'b1;
+    s_axi_araddr = 16'b0;
+    s_axi_arvalid = 1'b0;
+    s_axi_rready = 1'b1;
+
+    // reset acts before any output is judged
+    repeat (3) @(tick);
+    checks_on = 1;
+    repeat (8) @(tick);
+    rst_n = 1'b1;
+    axi_aresetn = 1'b1;
+    wait_init_done(200);
+    wait_cycles(4);
+    $display("test %s, QUEUES %0d, seed %0d", test_name, QUEUES, seed);
+
+    -> test_start;
+    @(test_done);
+    finish_run();
+  end
+
+endmodule
