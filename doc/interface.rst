@@ -175,6 +175,9 @@ Sender obligations
   ``last`` set.
 - A credit is turned into the first word of a cell within 9 cycles to reach
   full rate on a single flow. A slower sender loses rate, not data.
+- The cells of a frame follow each other closely: word 0 of each later cell
+  arrives within 16 cycles of word 15 of the cell before, given a credit.
+  The guard band relies on this (see Gates and guard band).
 - While ``credit_init`` is high the sender clears its credit counters and
   counts the credits that arrive.
 
@@ -328,7 +331,12 @@ close:
 - later cell of an express frame: no check.
 
 A cell may start only if its class's gate is open and at least ``k * T``
-nanoseconds remain before the gate closes, as seen at the PTP sample. The
+nanoseconds remain before the gate closes, as seen at the PTP sample. Two
+rules add margin near a close. A cell with ``k`` of 2 or more that is not the
+last of its frame needs ``(k + 2) * T`` until its next cell is queued, so a
+late next cell does not strand the frame. A cell whose ``k * T`` fits exactly
+also waits until the words ahead of it have reached the MAC, because at a
+throttled port they would eat into ``T``. The
 engine looks ahead over the current entry and the next entry of the list,
 including a list swap between them. A class that is open through that
 window counts as closing at its end, unless it is open in every entry of the
@@ -339,7 +347,12 @@ before its gate closes, given a correct ``T``.
 When express traffic holds a preemptable frame until its gate closes, the
 frame waits at its legal boundary until the gate opens again, other
 preemptable frames wait behind it, and ``GATE_OVERRUN`` counts one event for
-each such wait.
+each such wait. It counts only when an express cell has passed the frame,
+the frame sits at a legal boundary and its gate is closed.
+
+Later cells of an express frame are not checked, because an express frame
+cannot pause. A sender that breaks the spacing rule above can therefore make
+a later express cell run past its gate's close.
 
 Latency
 ~~~~~~~

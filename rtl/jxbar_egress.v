@@ -93,6 +93,7 @@ module jxbar_egress #(
     reg [2:0]  lock_preempt_queue;
     reg        lock_preempt_long;
     reg        lock_preempt_held;
+    reg        lock_preempt_stretched;
     reg [1:0]  turn_express;
     reg [1:0]  turn_preempt;
 
@@ -118,6 +119,7 @@ module jxbar_egress #(
 
     reg [2:0]  in_flight;
     wire       transfer = out_valid && out_ready;
+    wire       drained = (in_flight == 3'd0) && !issued_valid;
 
     // Candidates, indexed by source x and queue q at [QUEUES*x+q]
     wire [CANDIDATES-1:0] gate_pass;
@@ -137,12 +139,27 @@ module jxbar_egress #(
                 wire not_locked = !locked_express[C] && !locked_preempt[C];
                 wire may_start = head_valid[C] && head_first[C] && gate_pass[C] && not_locked;
 
-                assign gate_pass[C] = gate_open[CLASS] && (gate_fit[6*CLASS +: 6] >= head_k[6*C +: 6]);
+                wire [5:0] fit = gate_fit[6*CLASS +: 6];
+                wire [5:0] need = head_k[6*C +: 6];
+
+                // A cell that needs exactly the cells left in the guard band waits until the
+                // words ahead of it have left, because at a slow MAC they would eat into T.
+                assign gate_pass[C] = gate_open[CLASS] && ((fit == 6'd63) || (fit > need) || ((fit == need) && drained));
                 assign locked_express[C] = lock_express && (lock_express_source == x) && (lock_express_queue == q);
                 assign locked_preempt[C] = lock_preempt && (lock_preempt_source == x) && (lock_preempt_queue == q);
                 assign start_express[C] = may_start && !preempt[CLASS];
                 assign start_preempt[C] = may_start && preempt[CLASS];
             end
+        end
+    endgenerate
+
+    // Gate of each queue, for the held preemptable frame
+    wire [QUEUES-1:0] queue_open;
+
+    generate
+        for (q = 0; q < QUEUES; q = q + 1) begin : g_queue_open
+            localparam CLASS = (q < PAIRS) ? 2 * q : q + PAIRS;
+            assign queue_open[q] = gate_open[CLASS];
         end
     endgenerate
 
@@ -172,7 +189,6 @@ module jxbar_egress #(
 
     // Frames in progress
     wire continue_express = |(locked_express & head_valid & ~head_first);
-    wire ready_preempt = |(locked_preempt & head_valid & ~head_first);
     wire continue_preempt = |(locked_preempt & head_valid & ~head_first & gate_pass);
     wire abort_express = |(locked_express & abort_pending);
     wire abort_preempt = |(locked_preempt & abort_pending);
@@ -327,8 +343,12 @@ module jxbar_egress #(
         end
     end
 
-    // A held frame is counted once, when its next cell first waits for the gate
-    wire preempt_waits = !busy && lock_preempt && ready_preempt && !continue_preempt;
+    // A frame that express cells have interrupted, waiting at a legal boundary
+    // while its gate is closed, counts once per wait
+    wire [7:0] queue_open_all = {{(8-QUEUES){1'b1}}, queue_open};
+    wire preempt_cell_busy = busy && !cell_express;
+    wire preempt_waits = lock_preempt && lock_preempt_stretched && lock_preempt_long &&
+                         !queue_open_all[lock_preempt_queue] && !preempt_cell_busy;
 
     always @(posedge clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
@@ -337,10 +357,12 @@ module jxbar_egress #(
             lock_preempt_queue <= 3'd0;
             lock_preempt_long <= 1'b0;
             lock_preempt_held <= 1'b0;
+            lock_preempt_stretched <= 1'b0;
             turn_preempt <= 2'd2;
         end else if (send_abort_preempt) begin
             lock_preempt <= 1'b0;
             lock_preempt_held <= 1'b0;
+            lock_preempt_stretched <= 1'b0;
         end else if (grant && !grant_express) begin
             lock_preempt <= !choice_last;
             lock_preempt_source <= source_index(choice_source[2:1]);
@@ -349,9 +371,15 @@ module jxbar_egress #(
             lock_preempt_held <= 1'b0;
             if (!lock_preempt) begin
                 turn_preempt <= source_index(choice_source[2:1]);
+                lock_preempt_stretched <= 1'b0;
             end
-        end else if (preempt_waits) begin
-            lock_preempt_held <= 1'b1;
+        end else begin
+            if (grant && lock_preempt) begin
+                lock_preempt_stretched <= 1'b1;
+            end
+            if (preempt_waits) begin
+                lock_preempt_held <= 1'b1;
+            end
         end
     end
 

@@ -1065,20 +1065,15 @@ module jxbar_gate #(
     end
 
     // Change time
-    wire change_clk;
     wire change_from_base = (seq_state == SEQ_CHANGE_BASE) && wide_borrow;
-    jxbar_clock_gate u_change_gate (
-        .clk       (clk),
-        .enable    (change_from_base || (seq_state == SEQ_CHANGE_FINISH)),
-        .scan_en   (scan_en),
-        .gated_clk (change_clk)
-    );
 
-    always @(posedge change_clk or negedge core_rst_n) begin
+    always @(posedge clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
             change_time <= 64'd0;
-        end else begin
-            change_time <= change_from_base ? admin_base : wide_value;
+        end else if (change_from_base) begin
+            change_time <= admin_base;
+        end else if (seq_state == SEQ_CHANGE_FINISH) begin
+            change_time <= wide_value;
         end
     end
 
@@ -1139,22 +1134,15 @@ module jxbar_gate #(
         end
     end
 
-    // Operational parameters, loaded at the swap
-    wire oper_clk;
-    jxbar_clock_gate u_oper_gate (
-        .clk       (clk),
-        .enable    (swap_now),
-        .scan_en   (scan_en),
-        .gated_clk (oper_clk)
-    );
-
-    always @(posedge oper_clk or negedge core_rst_n) begin
+    // Operational parameters, loaded at the swap. These and the admin words below
+    // are plain enabled flops on clk, so their reset never waits for a gated edge.
+    always @(posedge clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
             oper_last <= 7'd0;
             oper_base <= 64'd0;
             oper_cycle <= 32'd0;
             oper_extension <= 32'd0;
-        end else begin
+        end else if (swap_now) begin
             oper_last <= admin_last;
             oper_base <= admin_base;
             oper_cycle <= admin_cycle;
@@ -1162,57 +1150,21 @@ module jxbar_gate #(
         end
     end
 
-    // Admin parameters, one clock gate per register word
-    wire [4:0] admin_clk;
-    genvar w;
-    generate
-        for (w = 0; w < 5; w = w + 1) begin : g_admin_gate
-            jxbar_clock_gate u_admin_gate (
-                .clk       (clk),
-                .enable    (config_write_now && (word == 10'd4 + w)),
-                .scan_en   (scan_en),
-                .gated_clk (admin_clk[w])
-            );
-        end
-    endgenerate
-
-    always @(posedge admin_clk[0] or negedge core_rst_n) begin
+    // Admin parameters
+    always @(posedge clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
             admin_last <= 7'd0;
-        end else begin
-            admin_last <= cfg_wdata[6:0] - 7'd1;
-        end
-    end
-
-    always @(posedge admin_clk[1] or negedge core_rst_n) begin
-        if (!core_rst_n) begin
-            admin_base[31:0] <= 32'd0;
-        end else begin
-            admin_base[31:0] <= cfg_wdata;
-        end
-    end
-
-    always @(posedge admin_clk[2] or negedge core_rst_n) begin
-        if (!core_rst_n) begin
-            admin_base[63:32] <= 32'd0;
-        end else begin
-            admin_base[63:32] <= cfg_wdata;
-        end
-    end
-
-    always @(posedge admin_clk[3] or negedge core_rst_n) begin
-        if (!core_rst_n) begin
+            admin_base <= 64'd0;
             admin_cycle <= 32'd62500;
-        end else begin
-            admin_cycle <= cfg_wdata;
-        end
-    end
-
-    always @(posedge admin_clk[4] or negedge core_rst_n) begin
-        if (!core_rst_n) begin
             admin_extension <= 32'd0;
-        end else begin
-            admin_extension <= cfg_wdata;
+        end else if (config_write_now) begin
+            case (word)
+                10'd4: admin_last <= cfg_wdata[6:0] - 7'd1;
+                10'd5: admin_base[31:0] <= cfg_wdata;
+                10'd6: admin_base[63:32] <= cfg_wdata;
+                10'd7: admin_cycle <= cfg_wdata;
+                10'd8: admin_extension <= cfg_wdata;
+            endcase
         end
     end
 
@@ -1273,7 +1225,19 @@ module jxbar_gate #(
 
     assign cfg_done = config_done;
     assign cfg_error = config_error;
-    // Read data is valid in the cycle of cfg_done; the address holds until then
-    assign cfg_rdata = word_list ? ram_data : register_data;
+    // Register reads are taken when served, so that the address decode and the
+    // read mux never form one path with the wires to and from the register unit
+    reg [31:0] register_read;
+
+    always @(posedge clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            register_read <= 32'd0;
+        end else if ((config_state == CONFIG_ASK) && config_serve && !cfg_write) begin
+            register_read <= register_data;
+        end
+    end
+
+    // Read data is valid in the cycle of cfg_done
+    assign cfg_rdata = word_list ? ram_data : register_read;
 
 endmodule

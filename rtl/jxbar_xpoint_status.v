@@ -207,7 +207,18 @@ module jxbar_xpoint_status #(
             assign head_last[q] = stored ? slot_last[2*q+head] : event_last;
             assign head_express[q] = stored ? slot_express[2*q+head] : event_express;
             assign head_long[q] = stored ? slot_long[2*q+head] : event_long;
-            assign head_k[6*q +: 6] = stored ? slot_k[12*q+6*head +: 6] : event_k;
+
+            // A cell that must be followed by the next one without a pause asks for
+            // two spare cells of T until that cell is queued, so that a slow sender
+            // rarely leaves the frame waiting past its gate close. The margin applies
+            // only near a close, so the latency of a cell well inside its window is kept.
+            wire [5:0] cell_need = stored ? slot_k[12*q+6*head +: 6] : event_k;
+            wire       follower_due = !head_last[q] && (cell_need > 6'd1);
+            wire       other = !head;
+            wire       follower_known = occupied[2*q+other] || abort_now[q];
+            wire [5:0] need_pending = cell_need + 6'd2;
+
+            assign head_k[6*q +: 6] = (follower_due && !follower_known) ? need_pending : cell_need;
             assign head_slot[q] = head;
             assign abort_pending[q] = abort_now[q];
         end
