@@ -220,8 +220,13 @@ A queue's frame is open from its accepted first cell until its accepted last
 cell. A frame that is dropped is closed by its cell with ``last`` set; that
 cell is dropped too. When a cell of an open frame is dropped, the cells
 already queued for the frame still leave, and the output then closes the frame
-with one extra word (see Egress ports). A dropped cell returns no credit. Each
-dropped cell counts once.
+with one extra word (see Egress ports). Each dropped cell counts once.
+
+A dropped cell that finds room in its queue returns its credit on its lane
+within 4 cycles of its word 0, with the class from its header, because the
+sender spent a credit on it (for example on the next cell of a frame that was
+open at the sender across a core reset). A cell dropped for its own port or
+for a full queue returns none.
 
 Queues and classes
 ~~~~~~~~~~~~~~~~~~

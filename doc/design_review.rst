@@ -1,0 +1,176 @@
+Design review
+=============
+
+The plan was reviewed against the requirements alone, by working concrete
+cases through it. Each row gives a failing case, its severity, the fix now in
+the specification, and the testbench run (``+test=NAME``) or flow run that
+covers it. Status is open until that test exists and passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 9 30 14 8
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - Two 3-cell class-7 express frames from crosspoints 1 and 2 to output 0
+       left as A1 B1 A2 B2 A3 B3 on the express MAC, because crosspoints of
+       one class took turns per cell. A higher-class express cell also split a
+       lower-class express frame.
+     - serious
+     - A frame lock for each MAC side. Priority and turns apply only when a
+       frame starts.
+     - ``+test=express``
+     - open
+   * - R2
+     - A cell granted 19 cycles before its gate closes ended about 8 cycles
+       late at 2.5 Gb/s, 48 at 1 Gb/s, and 2 to 3 late with ``ready`` always
+       high, because the guard band ignored the MAC's rate and the 22 cycles
+       from the PTP sample to the last word.
+     - serious
+     - A per-port cell time ``T`` in nanoseconds, from the PTP sample to the
+       last word at the port's rate.
+     - ``+test=gates``
+     - open
+   * - R3
+     - A 1,500-byte preemptable frame started 8 cells before its close held
+       the lock through the next class's whole window. A 2-cell frame whose
+       last cell failed the guard band blocked a waiting express cell for the
+       closed window. An express frame was cut by its own close.
+     - serious
+     - Express frames and new preemptable frames start only if the whole
+       frame fits. A later preemptable cell starts only if the gate stays open
+       to the next legal pause. A frame stretched by express traffic waits at
+       a legal boundary and is counted.
+     - ``+test=gates``
+     - open
+   * - R4
+     - With ``QUEUES`` at 4, a class-3 first cell queued ahead of frame X's
+       second cell in the queue that classes 2 and 3 share stopped preemptable
+       traffic for good. A closed class-6 cell blocked an open class-7 cell
+       behind it for 850 us.
+     - serious
+     - Frames never interleave in a queue (a second open frame is dropped and
+       counted). Paired classes are scheduled as one and must share gate bits
+       and express settings. Credits name the freed cell's class.
+     - ``+test=pairs``, at ``QUEUES`` 4 and 8
+     - open
+   * - R5
+     - A core reset after one transfer left the request toggle at 1 and the
+       core's copy at 0, so the last access repeated. A write in flight was
+       answered OKAY although it never happened. An AXI reset alone made a
+       phantom access at address 0.
+     - serious
+     - A four-phase level handshake with each side low in reset, a caught
+       transfer answered SLVERR, and core copies loaded only on ``COMMIT``.
+     - ``+test=core_reset``, ``+test=axi_reset``
+     - open
+   * - R6
+     - A rewrite of the admin list during a pending swap put entries 0 to 40
+       of the new list and 41 to 127 of the old in service. After a plain flip
+       the admin half held the previous list, so an edit and swap installed a
+       list two generations old.
+     - serious
+     - An admin write while a swap is pending cancels it and sets a status
+       bit. After the flip the engine copies the operational list into the
+       admin half.
+     - ``+test=lists``
+     - open
+   * - R7
+     - Twelve SRAMs of 137 um, six 60 um channels and a 298 um single-port
+       band left 133 um for the joints and the south logic of a 2,434 um core,
+       and 40 um channels are unroutable on this kit.
+     - serious
+     - Single-port SRAMs at the north ends of the strips, a spine of nearly
+       full height with channels of at least 80 um, and a 150 um south band.
+     - first placement and global route, with channel widths and overflow
+     - open
+   * - R8
+     - After a core reset alone the sender kept its old credits and got two
+       new ones per queue, four for two slots, and overflowed the queue.
+     - moderate
+     - ``credit_init`` on each ingress port, high until the initial credits
+       are granted, while the sender clears its counters.
+     - ``+test=core_reset``, ``make model-bad``
+     - open
+   * - R9
+     - Class 3 made express while its frame was paused by express traffic
+       sent the rest of the frame to the express MAC.
+     - moderate
+     - Express status latched at the first cell. The header flag is compared
+       and a mismatch counted.
+     - ``+test=express``
+     - open
+   * - R10
+     - A 100-byte frame passed a rule of "length at least 64" and was
+       preempted with 40 bytes left.
+     - moderate
+     - At least 64 bytes after the cell, which is a header length of at least
+       124.
+     - ``+test=express``
+     - open
+   * - R11
+     - A one-cycle gap after word 4 put the writes of words 5 to 15 on the
+       same edges as their reads, which returned stale words.
+     - moderate
+     - The queue status counts words written and a read never passes the
+       count.
+     - ``+test=drops``, ``make model-bad``
+     - open
+   * - R12
+     - Cells 1 and 3 of a 3-cell frame left as one frame after cell 2 was
+       dropped, and a dropped last cell never released the lock.
+     - moderate
+     - The ingress unit discards the rest of the frame and the output closes
+       it with an abort word.
+     - ``+test=drops``
+     - open
+   * - R13
+     - A base time in the past swapped at once, 400 us out of phase. A class
+       open in the old list and closed by the new entry 0 ran 96 ns past the
+       swap.
+     - moderate
+     - Base time plus whole cycle times. The new entry 0 is prefetched and
+       the swap counts as a gate change.
+     - ``+test=lists``
+     - open
+   * - R14
+     - A list of 128 entries of 5 ns needed a read every cycle, and the engine
+       fell behind on every pass while AXI starved.
+     - moderate
+     - A minimum interval of 64 ns and a stated AXI wait bound.
+     - ``+test=lists``
+     - open
+   * - R15
+     - A 0 shifted through the reset synchronizer asserted the reset of about
+       5,000 flops in the middle of a shift.
+     - moderate
+     - Synchronized resets held inactive while ``scan_en`` is high.
+     - scan shift simulation through every chain
+     - open
+   * - R16
+     - Clock, ``scan_en`` and reset trees, hold buffers and ties add 5,000 to
+       8,000 cells, so tuning the synthesized count to 31,000 overshoots the
+       core sized for it.
+     - moderate
+     - 31,000 counts synthesized logic cells, about 7,000 more are budgeted,
+       ties are shared and the outline follows the measured area.
+     - first synthesis and placement counts
+     - open
+   * - R17
+     - The lock released at the last read cost a cycle per frame (17.4 Gb/s
+       with 2-cell frames). Latency was counted as 6 cycles where pin to pin
+       it is 7. The credit turnaround was unstated. A core reset in the middle
+       of a cell withdraws a word. A sender interleaving frames to several
+       outputs caps them at its own rate.
+     - minor
+     - Lock released at the grant. Latency 7 of 8 with "output idle" and
+       "gate open" defined. The sender has 9 cycles from credit to word 0.
+       The MAC discards a frame without ``last``. The workload sends each
+       frame back to back.
+     - ``+test=basic``, ``+test=workload``, ``+test=core_reset``
+     - open

@@ -1,0 +1,851 @@
+Jablonec-XBAR specification
+===========================
+
+Jablonec-XBAR is the fabric of a four-port automotive Ethernet gateway switch.
+Cells of 64 bytes arrive from the ingress queue manager on the west edge, wait
+in a buffer at their crosspoint, and leave towards the four MAC merge
+sublayers on the east edge. Every ingress port has a private buffer at each of
+the three outputs that it can reach, so no input ever blocks another, and the
+output side learns about waiting cells only from the occupancy of those
+buffers. This is the crosspoint-buffered switch of "CrossPoint: Distributed
+Switch Architecture" (section 1), where buffer occupancy is the whole
+handshake between input and output arbitration. Its randomized schedulers are
+not used. Each output instead runs strict priority under an IEEE 802.1Qbv gate
+list, with frame preemption at cell boundaries.
+
+The block is built in IHP SG13G2 at 140 MHz (7.142 ns at the slow corner,
+1.08 V and 125 C) with 16 SRAMs. It is implemented flat, as one level and top
+module ``jxbar``. A hardened crosspoint tile was rejected because its pins
+would cut the ingress and read buses that must run past the SRAMs anyway.
+Everything seen at the ports and registers is specified in the interface
+document, which is the contract for the RTL and the testbench. This document
+explains how the block meets it.
+
+Cells
+-----
+
+A cell is 16 words of 32 bits. Word 0 is the header, with the destination
+port, the traffic class, the sender's express flag, first and last flags and
+the frame length still to be sent from this cell on. Words 1 to 15 carry 60
+bytes of the frame. Cells leave unchanged, header included, so an output sends
+one word per cycle and one cell every 16 cycles while ``ready`` is high. Four
+outputs at one word per cycle carry 4 x 32 bits x 140 MHz = 17.9 Gb/s, which
+is the throughput that the sustained workload must show. The header layout is
+in the interface document.
+
+From the header the ingress unit derives three values that travel with the
+cell to the output. These are the 124-byte flag (``length >= 124``), the
+number of cells ``k`` that must complete before the gate may close, and the
+header's express flag, which the output compares with its ``PREEMPT``
+register.
+
+.. list-table:: Cells needed before the gate closes
+   :header-rows: 1
+
+   * - Cell
+     - ``k``
+   * - first cell of a frame
+     - ``ceil(length / 60)``
+   * - later cell of a preemptable frame
+     - 1 if ``length >= 124``, else ``ceil(length / 60)``
+   * - later cell of an express frame
+     - not checked
+
+Pipeline
+--------
+
+Word 0 of a cell moves through fixed stages. Edge n is the rising edge at
+which word 0 is sampled on the ingress pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+     - Place
+   * - n
+     - ingress input register
+     - west strip
+   * - n+1
+     - header decoded, slot chosen, start event launched
+     - west strip
+   * - n+2
+     - write register beside the SRAM, start event registered in the queue status
+     - channel, east strip
+   * - n+3
+     - port A writes word 0, arbitration result registered
+     - channel, east strip
+   * - n+4
+     - port B reads word 0
+     - channel
+   * - n+5
+     - read capture register beside the SRAM
+     - channel
+   * - n+6
+     - egress register launches word 0
+     - east strip
+
+The MAC samples word 0 at edge n+7. Counted pin to pin that is 7 cycles
+against the bound of 8, so at most one more register stage can be added
+anywhere on this path. The grant register at n+3 is also the read address of
+word 0, which is why the read follows the grant on the next edge. The bound
+applies when the output is idle (no frame open on either MAC side) and the
+gate is open (outside the guard band, with at least ``k * T`` to spare).
+
+Later words follow one cycle apart. The queue status counts the words written
+to each open slot from the ingress unit's word events, and the read control
+presents the address of word ``w`` to port B only while that count exceeds
+``w``. The count is registered one edge before the SRAM write of the same word
+and used one edge later, so a read always comes at least one edge after its
+write. A gap inside a cell delays the cell and never returns a stale word.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Instances
+     - Role
+   * - ingress unit
+     - ``jxbar_ingress``
+     - 4
+     - input register, header checks, slot choice, write pipeline, drop
+       counters, start, word and abort events, credit lanes
+   * - crosspoint
+     - ``jxbar_xpoint``
+     - 12
+     - one two-port SRAM with its write register and read capture register
+   * - queue status
+     - ``jxbar_xpoint_status``
+     - 12
+     - slot occupancy, words written, head-cell flags and abort marks, placed
+       with its output scheduler
+   * - output scheduler
+     - ``jxbar_egress``
+     - 4
+     - arbitration, frame locks, read control, skid buffer, egress register,
+       free events
+   * - gate engine
+     - ``jxbar_gate``
+     - 4
+     - 802.1Qbv list execution, list swap, gate and guard-band masks
+   * - register unit
+     - ``jxbar_regs``
+     - 1
+     - AXI4-Lite slave on ``axi_aclk``, per-port cell times and preemptable
+       classes, counters
+   * - PTP register
+     - ``jxbar_ptp_register``
+     - 1
+     - the PTP time registered next to its pins
+   * - wrappers
+     - ``jxbar_sram_2p``, ``jxbar_sram_1p``, ``jxbar_clock_gate``,
+       ``jxbar_sync``, ``jxbar_reset_sync``
+     -
+     - kit cells and macros behind a neutral interface
+
+Instances are named ``u_ingress_N``, ``u_xpoint_I_O`` and ``u_status_I_O`` for
+ingress port ``I`` and output ``O`` (``I`` differs from ``O``),
+``u_egress_N``, ``u_gate_N``, ``u_regs``, ``u_core_reset_sync`` and
+``u_axi_reset_sync``. ``QUEUES`` is a parameter of ``jxbar`` and is passed
+down. Inside the core the synchronized resets are ``core_rst_n`` and
+``axi_rst_n``, both active low with asynchronous assertion.
+
+Ingress unit to crosspoint and queue status
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each ingress unit drives three lanes, one for each destination. Lane ``k`` of
+ingress port ``i`` goes to output ``(i + k + 1) mod 4``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``write_valid``
+     - 3
+     - one bit a lane, a word (and for word 0 a start event) this cycle
+   * - ``abort_valid``
+     - 3
+     - the open frame of the addressed queue lost a cell
+   * - ``write_address``
+     - 8
+     - ``{queue, slot, word}``; for an abort, the slot of the frame's last
+       accepted cell
+   * - ``write_data``
+     - 32
+     - the word
+   * - ``cell_first``, ``cell_last``, ``cell_express``, ``cell_long``
+     - 1 each
+     - header flags of word 0
+   * - ``cell_k``
+     - 6
+     - cells needed before the gate closes
+   * - ``return_valid``, ``return_class``
+     - 3, 9
+     - free events coming back from the outputs, one a lane, with the class of
+       the freed cell
+
+Gate engine
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Direction
+     - Meaning
+   * - ``ptp_time[63:0]``
+     - in
+     - registered PTP sample
+   * - ``cell_time[15:0]``
+     - in
+     - core copy of ``CELL_TIME`` (``T`` in ns)
+   * - ``cfg_valid``, ``cfg_write``, ``cfg_addr[11:2]``, ``cfg_wdata[31:0]``
+     - in
+     - one register access at a time from the register unit
+   * - ``cfg_done``, ``cfg_rdata[31:0]``, ``cfg_error``
+     - out
+     - one-cycle answer, any number of cycles after the request
+   * - ``gate_open[7:0]``
+     - out
+     - registered, class ``c`` open now
+   * - ``gate_fit[47:0]``
+     - out
+     - registered, whole cells of ``T`` that fit before class ``c`` closes
+       (bits ``6c+5:6c``), 0 to 62, with 63 for never closes
+
+The engine answers every port-block address except ``CELL_TIME``,
+``PREEMPT`` and the counters, which the register unit holds itself.
+
+Register unit
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Direction
+     - Meaning
+   * - ``s_axi_*``
+     - both
+     - the AXI4-Lite slave of the top
+   * - ``cell_time[63:0]``, ``preempt[31:0]``
+     - out
+     - core copies, 16 and 8 bits per port, loaded on ``COMMIT``
+   * - ``cfg_valid[3:0]``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
+     - out
+     - requests to the gate engines
+   * - ``cfg_done[3:0]``, ``cfg_rdata[127:0]``, ``cfg_error[3:0]``
+     - in
+     - answers of the gate engines
+   * - ``drop_counts[191:0]``
+     - in
+     - per ingress port, frame, queue-full and own-port drops, 16 bits each
+   * - ``egress_counts[127:0]``
+     - in
+     - per output, gate overruns and express mismatches, 16 bits each
+
+Each output scheduler takes ``gate_open``, ``gate_fit`` and its ``preempt``
+copy, and the status of its three crosspoints. It returns the free events to
+the ingress units and its two counters to the register unit.
+
+Queues and slot addressing
+--------------------------
+
+Each crosspoint keeps ``QUEUES`` queues of two cells in one
+``RM_IHPSG13_2P_256x32_c2_bm_bist``. The address is ``{queue, slot, word}``
+with 3, 1 and 4 bits, so each queue takes 32 words and eight queues fill the
+256 words exactly. With ``QUEUES`` at 4, as delivered, the upper half of every
+two-port SRAM is unused. Port A writes and port B reads. Bit masks are tied to
+all ones, BIST inputs to zero, and ``A_DLY`` and ``B_DLY`` to one, with a tie
+cell shared by at most eight pins.
+
+Below eight queues, classes ``2q`` and ``2q + 1`` share queue ``q`` for
+``q < 8 - QUEUES`` and are scheduled as one class. The register unit refuses a
+write that gives them different gate bits or preemptable settings, because a
+shared queue whose head cell is blocked by its own class setting would block
+the other class behind it.
+
+The ingress unit keeps for every lane and queue a write slot bit, an open-frame
+bit, a discard bit and a count of cells held. It writes a cell into the slot
+that its write bit names and flips the bit. The count rises when a cell is
+accepted and falls when the free event for that queue arrives back from the
+output. The ingress unit's view of a queue is therefore never emptier than the
+queue status, so it never writes a slot that still holds a cell. The queue
+status keeps per slot an occupied bit, the words written, the head-cell flags
+and an abort mark, and per queue a grant pointer and an abort-now bit. The
+output frees a slot when it reads word 15 and sends the free event west.
+
+Credits
+~~~~~~~
+
+The free event crosses the die in one registered wire stage and becomes a
+credit on the lane that serves the output, within 3 cycles of the read of word
+15. A single flow at full rate therefore needs the sender to turn a credit into
+the first word of the next cell within 9 cycles, since one cell takes 16 cycles
+and the fabric's own share of the loop is 7 cycles (3 for the credit, 4 from
+the ingress pins to the first read).
+
+After a core reset each lane grants two credits for every queue, queue 0
+first, one credit a cycle on all three lanes at once. ``credit_init`` is high
+from the reset until the cycle after the last initial credit, which is
+``2 * QUEUES + 2`` cycles after the release at the earliest. While it is high
+the sender clears its counters and counts the credits that arrive, and the
+ingress unit ignores every cell. A sender that kept its credits over a core
+reset would otherwise hold four credits for two slots.
+
+A frame that loses a cell in the middle (its queue was full) is closed by an
+abort. The ingress unit sends an abort event naming the slot of the frame's
+last accepted cell. If that cell is still queued, the queue status marks the
+slot and the output sends the abort word after the cell. If the cell has
+already left, the queue status raises the queue's abort-now bit and the output
+sends the abort word at its next chance, before any new frame's first cell.
+
+Scheduling
+----------
+
+Each output keeps one frame lock for its express MAC and one for its
+preemptable MAC. A lock names the crosspoint and queue of the frame that holds
+it. Priority and turn-taking apply only when a frame starts: express before
+preemptable, then the higher class, then the crosspoints of that class in turn
+from the one after the crosspoint of the last frame started on that side.
+Once started, an express frame's cells are taken as they arrive, before any
+preemptable cell. A preemptable frame's next cell is taken when no express
+cell may go and its gate check passes.
+
+Arbitration takes one cycle. It reads the registered queue status, the
+registered ``gate_open`` and ``gate_fit`` masks and the locks, and writes the
+grant register. A cell can be granted when it is at the head of its queue and
+has not been granted yet. Its ``k`` is compared with the ``gate_fit`` of its
+class, which turns the guard band into a 6-bit compare and keeps the
+arbitration inside one cycle. A grant marks the cell as granted and moves the
+queue's grant pointer at the same edge, so the next arbitration already sees
+the cell behind it.
+
+The read control holds the cell being read and the grant register holds the
+next one. A new grant goes straight to the read control when it is free or
+reads the last word of its cell at that edge. A frame's lock is released at
+the grant of its last cell, not at its read, so the next frame is granted
+while the last cell is still being read and frames follow each other without
+a bubble. Releasing at the read would cost a cycle per frame, or 17.4 Gb/s with
+two-cell frames.
+
+An express cell may go between two cells of a preemptable frame only if the
+earlier cell carries the 124-byte flag. Its header length is then at least
+124, so at least 64 bytes of the frame remain after it. The lock keeps the
+flag of the preemptable frame's last granted cell for this check.
+
+A frame's express status is taken from the port's ``PREEMPT`` copy at its
+first cell and held to its last. The header's express flag is compared with
+it, and a mismatch is counted while the register wins. ``express`` on the
+egress port is therefore constant over a frame even when ``PREEMPT`` changes
+under a paused frame.
+
+The egress register holds its word while ``ready`` is low. The read control
+stops presenting addresses when the words already read would not fit behind
+the egress register, and the skid buffer takes the words in flight in the
+SRAM output, the capture register and the egress stage.
+
+Guard band
+~~~~~~~~~~
+
+The guard band is counted in nanoseconds from the PTP sample to the MAC
+accepting the last word at the port's rate. The port's ``CELL_TIME`` register
+gives ``T``, the time of one cell at that rate plus the pipeline. A 64-byte
+cell takes 204.8 ns at 2.5 Gb/s, and 12 cycles of pipeline add 85.7 ns, so
+``T`` is at least 291 ns. At 1 Gb/s it is at least 598 ns. A cell may start
+only if its class's gate is open and at least ``k * T`` remain before the gate
+closes.
+
+Each gate engine computes ``gate_fit`` from the PTP time, the list and ``T``
+ahead of the arbitration, and registers it. It looks over the current entry
+and the next entry of the list, a list swap between them included. A class
+that is open through that window counts as closing at its end, unless it is
+open in every entry of the running list, in which case it never closes. The
+check is therefore conservative. A frame can wait although its class would
+stay open longer, but no cell starts that cannot end before its gate closes,
+given a correct ``T``. The interface document states the two extra margins
+that apply near a close, and what happens after a PTP step or a new ``T``.
+
+As an example, take output 1 at 2.5 Gb/s with ``T`` at 291 ns and a
+preemptable class that closes in 1,000 ns. A three-cell frame of 150 bytes
+needs ``k = 3``, or 873 ns, and starts. Its second cell has 90 bytes left, so
+``k = 2`` and the cell needs 582 ns. An express frame may not cut in after the
+second cell, because its length is under 124. An express frame that held the
+preemptable frame past its close leaves it waiting at a legal boundary for
+the next open window. Other preemptable frames wait behind it, and
+``GATE_OVERRUN`` counts the event.
+
+Gate lists and swaps
+--------------------
+
+Each output's admin and operational lists live in one
+``RM_IHPSG13_1P_256x32_c2_bm_bist``, one list in each half. An entry holds
+eight gate bits and a 24-bit interval in nanoseconds of at least 64. The
+engine reads the operational list ahead of time and has priority on the single
+port, then comes its own copy work after a swap, then AXI. A 64 ns entry is
+nine cycles long, so the engine never needs the port more often than once in
+nine cycles, and an AXI access finds it free within the bound that the
+interface document states.
+
+On ``CONFIG_CHANGE`` the engine takes the admin length, base time, cycle time
+and extension at once, and computes the change time as the base time, or the
+base time plus the smallest whole number of cycle times that lies in the
+future, following IEEE 802.1Q "Enhancements for scheduled traffic". It
+prefetches the new list's first entry and treats the swap as a gate change in
+the guard band, so a class that the new list closes gets no cell that would
+run past the change time. At the change time the halves flip, and the engine
+then copies the new operational list into the admin half, so the admin list
+reads back as written. An admin write while a swap is pending cancels it and
+sets a status bit, so a list is never put in service half rewritten. A core
+reset also cancels it. The interface document gives the visible behaviour and
+the order of accesses that meet on the port.
+
+Clocks, resets and modes
+------------------------
+
+``clk`` is the 140 MHz core clock. ``axi_aclk`` is 70 MHz, derived outside the
+block from the same source, with a rising edge on every other rising edge of
+``clk``, and enters on its own pin. The constraints time the two clocks
+together as synchronous, and the sign-off configuration lists them as
+related.
+
+Transfers between the domains use a four-phase level handshake. The AXI side
+raises a request with the access held stable, the core side performs it and
+raises an acknowledge with the answer, the AXI side takes the answer and drops
+its request, and the core side drops its acknowledge. Both edges are timed
+paths, since the clocks are synchronous, and no synchronizer is used. A side
+in reset holds its half low, and a transfer caught by a reset of either side
+is abandoned and answered with SLVERR. Values that the core uses continuously
+(cell times and preemptable classes) are copied into the core only on an
+explicit ``COMMIT`` over this handshake.
+
+``rst_n`` resets the core domain and ``axi_aresetn`` the AXI domain. Each is
+asserted asynchronously and released through a two-stage synchronizer on its
+own clock. No port accepts a transfer while the logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - What the block does
+   * - core
+     - Every queue is emptied and egress ``valid`` falls at once. The MAC
+       discards a frame that has not seen its ``last``. All gates are open
+       with no list running, a pending swap is cancelled, the core copies and
+       counters return to their reset values, ``credit_init`` rises and the
+       initial credits are granted after the release. Register-unit registers
+       stay accessible, and core accesses answer SLVERR.
+   * - AXI
+     - The register unit returns to its reset values and starts no
+       handshake. The core, its copies, its lists and its counters are
+       untouched.
+
+The interface document lists every visible effect and the access in the first
+cycle after each release.
+
+There are two modes, ``func`` and ``shift``. In ``shift`` both clocks run at
+25 MHz (40 ns) with ``scan_en`` high. The synchronized resets are forced
+inactive while ``scan_en`` is high, because a 0 shifted through a reset
+synchronizer would otherwise reset thousands of flops in the middle of a
+shift. Both resets are applied before functional operation resumes. The block
+has 16 chains of at most 700 flops. Chains 0 to 13 hold ``clk`` flops and
+chains 14 and 15 hold ``axi_aclk`` flops, so no chain mixes clocks and none
+needs a lockup latch. No chain ends on a synchronizer's first stage. Clock
+gates use the kit's scan latch gate, whose test input is held by ``scan_en``.
+
+Floorplan
+---------
+
+The die is a rectangle 1.5 times taller than wide, sized for 52% utilization
+of cells and macros over the core. The figures below are the plan's. The
+outline is recomputed from the measured cell area of each synthesis, and this
+section is to be updated from it.
+
+.. list-table:: Core size
+   :header-rows: 1
+
+   * - Item
+     - Derivation
+     - Area (mm2)
+   * - two-port SRAMs
+     - 12 x 702.83 x 136.97 um
+     - 1.155
+   * - single-port SRAMs
+     - 4 x 416.64 x 118.78 um
+     - 0.198
+   * - cells
+     - 38,000 cells (31,000 synthesized and 7,000 for scan, trees, hold and
+       ties) at about 20.5 um2
+     - 0.78
+   * - core at 52%
+     - (1.353 + 0.78) / 0.52
+     - 4.10
+
+A core of 4.10 mm2 at a height of 1.5 times its width is 1,654 um wide and
+2,481 um tall. The die adds a margin of 10 um on every side.
+
+The twelve two-port SRAMs have all their pins on one long edge on Metal2. They
+form a central spine of six facing pairs. The lower SRAM of a pair is placed
+MX and the upper one R0, so both pin edges face the pair's channel, where the
+write registers and read capture registers sit. Pairs meet back to back with
+10 um between them. Below the spine a south band of 150 um holds the register
+unit, the PTP input register, the reset synchronizers and the clock entry, and
+20 um are left above it. The channel width follows from the core height.
+
+.. code-block:: text
+
+   channel = (2,481 - 150 - 20 - 12 x 136.97 - 5 x 10) / 6 = 102.8 um
+   spine   = 12 x 136.97 + 6 x 102.8 + 5 x 10            = 2,311 um
+
+No channel may be narrower than 80 um, because 40 um SRAM channels were found
+unroutable on this kit. The floorplan script computes the width from the core
+and caps it at 110 um, leaving any surplus north of the spine.
+
+A channel carries about 170 nets along its length (32 data bits, 8 address
+bits and controls into each of two write ports, 32 read bits out of each of
+two read ports, and the read addresses). At a horizontal pitch of 0.42 um a
+102 um channel has about 240 tracks on each horizontal layer, so the channels
+are less than half full before the signals that cross the spine.
+
+The spine leaves (1,654 - 703) / 2 = 475 um on each side. The west strip holds
+the four ingress units, each at the height of its pins. The east strip holds
+the four output schedulers with their queue status, each in the band of its
+three crosspoints, which are stacked together in the spine (output ``o``
+reads SRAM places 3o to 3o+2). The four single-port SRAMs sit at the north
+ends of the strips as rotated facing pairs, two west and two east, with their
+gate engines beside them. A pair takes 2 x 118.78 + 95 = 333 um of the strip,
+which leaves 143 um to the spine against the 120 um kept clear so that no
+channel entrance is blocked.
+
+Ingress pins are spread along the west edge and egress pins along the east
+edge, each port in its own quarter of the height between the south band and
+the single-port SRAMs. PTP, AXI, scan, clocks and resets are on the south
+edge. Signals route on Metal1 to Metal5.
+
+The first syntheses measured far more cells than the plan (52,294 logic cells
+at ``QUEUES`` 4, two thirds of them in the gate engines), and the outline
+grows with them. The run records give the current figures.
+
+Clocks
+------
+
+Both clock trees start at the south edge. The ``axi_aclk`` tree is balanced to
+the ``clk`` tree within 150 ps, because the handshake between the domains is
+timed as synchronous, and a larger skew would turn into hold repair on those
+paths and eat their setup margin.
+
+The SRAM clock pins are scheduled 0.3 to 0.5 ns ahead of the registers next to
+them. An early SRAM clock starts the read earlier, which adds the same time to
+the read path into the capture register. It also moves the SRAM's capture edge
+away from the launch of new address and data by the registers beside it, which
+covers most of the hold that the SRAM inputs need. Setup into the SRAMs pays
+for it, but those paths run from registers a few microns away.
+
+Power grid
+----------
+
+Metal1 rails follow the rows. TopMetal1 straps of 4 um at a 50.4 um pitch are
+the block's supply pins. Metal5 straps of 2.4 um at a 33.6 um pitch cross the
+two-port SRAMs' Metal4 supply pins and meet TopMetal1 above them. The rotated
+single-port SRAMs have their Metal4 pins parallel to Metal5, so the TopMetal1
+straps cross them and drop stacked vias. TopMetal2 is left to the chip.
+
+Static IR drop must stay under 3% per rail, which is 36 mV of the 1.2 V
+supply. The block is flat, so the whole limit belongs to it and nothing is
+shared between levels. The chip's own drop comes on top and is the
+integrator's budget.
+
+Budgets
+-------
+
+.. list-table:: Plan for cells and flops
+   :header-rows: 1
+
+   * - Unit
+     - Synthesized cells
+     - Flops
+   * - ingress units
+     - 3,000
+     - 650
+   * - crosspoint channels
+     - 4,200
+     - 1,030
+   * - queue status
+     - 5,000
+     - 1,600
+   * - output schedulers
+     - 5,500
+     - 800
+   * - gate engines
+     - 6,800
+     - 1,100
+   * - register unit
+     - 5,000
+     - 900
+   * - credits, PTP, resets
+     - 1,500
+     - 300
+   * - total
+     - 31,000
+     - 6,380
+
+The 31,000 count the synthesized logic cells, buffers and ties aside. Scan,
+the clock tree, the ``scan_en`` and reset trees, hold buffers and tie cells add
+about 7,000 cells, which the floorplan above includes.
+
+Long wires
+~~~~~~~~~~
+
+The start, word and abort events and the credits cross the die, up to 3 mm,
+and the read data runs from a channel to the east strip, up to 1.2 mm. Each of
+these has a register at both ends and one cycle to itself. A register path
+keeps 7.142 - 0.2 (uncertainty) - about 0.6 (clock to output and setup) =
+about 6.3 ns for wire and logic, several times what a buffered 3 mm wire
+needs. Every port is registered next to its pin.
+
+SRAM read path
+~~~~~~~~~~~~~~
+
+.. code-block:: text
+
+   cycle                               7.142 ns
+   SRAM clock to output (slow corner) -5.25
+   5% OCV on it                        -0.26
+   setup uncertainty                   -0.20
+   capture register setup             -about 0.2
+   left for the wire                   about 1.2 ns
+
+About 1.2 ns remain for the read data, which is enough to reach a register
+beside the SRAM but not to cross 1.2 mm of channel and strip and pass the
+output's three-way selection. The read capture register is therefore
+mandatory. The early SRAM clock adds another 0.3 to 0.5 ns.
+
+Hold into the SRAMs
+~~~~~~~~~~~~~~~~~~~
+
+The SRAM inputs need about 0.36 to 0.4 ns of hold at the fast corner. About
+820 input pins are active (twelve two-port SRAMs with about 54 each, four
+single-port SRAMs with about 43 each). One delay cell a pin
+(``sg13g2_dlygate4sd3_1``, 16.3 um2) is 13,400 um2, or 2% of the cell area
+against the 10% allowed. The early SRAM clock covers much of the same hold, so
+this is an upper figure. Placement leaves room beside the SRAM pins and the
+port registers, so that later hold buffers land within 5 um of their loads.
+
+Verification
+------------
+
+The self-checking testbench is written from the interface document alone,
+apart from the RTL. It checks every egress word and register answer against a
+reference model of the interface, and it has ten runs.
+
+.. list-table:: Testbench runs
+   :header-rows: 1
+
+   * - Run
+     - Covers
+   * - ``+test=basic``
+     - registers, latency on every crosspoint and class, own-port and stray
+       words, random traffic with random ``ready``
+   * - ``+test=workload``
+     - permutation traffic with each frame's cells back to back on all four
+       outputs, printing ``FIGURE egress_gbps``
+   * - ``+test=express``
+     - competing express frames, preemption boundaries, ``PREEMPT`` changed
+       under a paused frame
+   * - ``+test=gates``
+     - gate closes at 2.5 and 1 Gb/s, alternating preemptable windows, a
+       short frame at a close
+   * - ``+test=lists``
+     - list swaps, rewrites during a pending swap, base times, AXI waits
+   * - ``+test=drops``
+     - full queues and frame errors inside frames, gaps inside cells
+   * - ``+test=core_reset``
+     - core reset alone in mid-traffic and mid-cell, first access after it
+   * - ``+test=axi_reset``
+     - AXI reset alone in mid-traffic, first access after it
+   * - ``+test=pairs``
+     - classes sharing a queue below eight queues, interleaving senders
+   * - ``+test=ptp``
+     - PTP steps and a new ``T`` with lists running
+
+Murphi models
+~~~~~~~~~~~~~
+
+Two Murphi models check the credit protocol and the output pipeline with
+rumur. ``make model`` runs both and fails on any violation,
+on a cover point that is never reached, or when a run does not finish within
+five minutes. ``make model-bad`` runs broken copies made from the patches in
+``tests/cases`` and fails unless each one is caught.
+
+The credit model has one ingress unit, one queue of two slots and one output,
+with a core reset, ``credit_init`` and the initial credits. Messages travel on
+ordered channels with any delay. These are the start, word and abort events
+going east, the free events going west, and the credit pins with
+``credit_init`` as the sender samples them. A cell has two words. The sender
+keeps its obligations except that it may break one rule once per reset (a
+cell without a credit, or frame flags out of order), and it carries an open
+frame across a reset, which the interface allows. A message that a state does
+not expect (a start event for an occupied slot, a word for a slot that
+expects none, a free event for a slot that the ingress unit holds free, an
+abort for a cell that ends its frame) is an error.
+
+The pipeline model is one output, cycle by cycle, with two crosspoints of one
+express and one preemptable queue each, two slots a queue and two words a
+cell. It has the queue status with its occupied, granted and word counts, the
+grant pointers, both frame locks with the turn of each side, the grant
+register, the read control, the SRAM output, capture and skid stages and the
+write registers. Every decision is taken from the registers as they were
+before the edge. The ingress side refills a slot on the edge after it is
+freed, which is sooner than a credit allows.
+
+.. list-table:: Checks
+   :header-rows: 1
+
+   * - Property
+     - Credit model
+     - Pipeline model
+   * - ownership
+     - no slot written while it holds a cell, no slot read while free, the
+       ingress view never frees a slot early
+     - no slot read while free, no slot rewritten under its read (a
+       generation bit)
+   * - data
+     - no read passes the words written
+     - no read of a word before the edge after its write
+   * - order
+     - cells leave in queue order, frames never interleave, abort only inside
+       a frame
+     - no interleaving on either MAC, express inside a preemptable frame only
+       after a cell with the 124-byte flag, later cells only from the lock's
+       queue
+   * - credits
+     - a sender that keeps the credit rule holds exactly the free slots less
+       the credits in flight, and never meets a full queue
+     -
+   * - deadlock
+     - no state without a rule, and every credit comes back
+     - no state that can only repeat itself
+
+.. list-table:: Results (4 threads)
+   :header-rows: 1
+
+   * - Run
+     - States
+     - Rules fired
+     - Time
+     - Verdict
+   * - credit model
+     - 14,507
+     - 46,192
+     - under 1 s
+     - no error, every cover point reached
+   * - pipeline model
+     - 2,655,199
+     - 12,708,595
+     - 113 s
+     - no error, every cover point reached
+   * - credit model, ``credit_init`` never seen rising
+     - 109
+     - 195
+     - under 1 s
+     - credit balance violated
+   * - credit model, dropped cells keep their credit
+     - 75
+     - 156
+     - under 1 s
+     - credit balance violated
+   * - pipeline model, read address ahead of the word count
+     - 363
+     - 615
+     - under 1 s
+     - read passed the write
+
+The full pipeline model did not finish in ten minutes, so it was cut down.
+Traffic comes in rounds in which crosspoint 0 sends two frames and crosspoint
+1 one, each of one or two cells and of either class. A round may hold one gap
+inside a cell, one cycle with ``ready`` low and one close and reopen of the
+preemptable gate, and when it has drained the next round starts. The first
+cell of a two-cell preemptable frame may carry the 124-byte flag, which a real
+header carries only with three cells to go, since the flag is all that the
+scheduler reads. An empty queue restarts at slot 0, which the SRAM's slots
+being alike allows. The model leaves out the core reset, the credit delay, the
+guard-band arithmetic (the gate mask is free), stalls of more than one cycle,
+frames of three or more cells, shared queues below eight, the third
+crosspoint and the latency bound. The credit model leaves out classes, several
+queues on one lane, and the limit of one credit a lane per cycle.
+
+We decided the following while writing the models. The ingress unit writes the slot named by its write bit and
+frees its view of a slot only when the free event arrives. An abort is
+attached to the slot of the frame's last accepted cell, or raised at once if
+that cell has already left. ``credit_init`` falls only after the sender has
+seen it rise, which the ``2 * QUEUES + 2`` cycles of ``credit_init`` ensure
+for a sender that samples every cycle. The grant register is the read address
+of word 0. The ingress unit and the queue status in the RTL make the same
+choices for the slot and the abort, and the output scheduler registers the
+read address of word 0 with its grant.
+
+The credit model found one fault. A dropped cell returns no credit, so a
+sender loses a credit for good whenever a cell that it sent against a credit
+is dropped. The shortest case needs no broken rule. A sender has a frame open
+at a core reset, gets its two initial credits and sends the next cell of its
+frame. The cell has no ``first`` and the queue has no open frame, so it is
+dropped, and so is the rest of the frame, a credit each. With two cells left
+the queue has no credit and no cell and stays dead until the next core reset.
+The same happens after one cell sent without a credit, once a later frame
+meets the full queue and its remaining cells are dropped. The model passes
+with a dropped cell that finds room in its queue returning its credit at once
+(a cell that finds the queue full was sent without one). We adopted that rule.
+The ingress unit holds a returned credit for a cycle when a free event takes
+its lane in the same cycle.
+
+The pipeline model found no fault in the plan's pipeline. It needed the grant
+to address word 0 directly, since a separate read address stage would make
+the latency 8 cycles.
+
+The counterexamples and decisions give these testbench cases.
+
+.. list-table:: Cases from the models
+   :header-rows: 1
+
+   * - Case
+     - Expected
+   * - a frame open at the sender across a core reset, continued after
+       ``credit_init`` falls
+     - the cells are dropped and counted in ``DROP_FRAME``, and the queue
+       keeps two credits
+   * - one cell sent without a credit while a credit is in flight, then two
+       frames back to back into the same queue
+     - a full queue in the middle of the second frame, its queued cells, then
+       an abort word, and the queue's credits back to two
+   * - a full queue in the middle of a frame whose earlier cells have already
+       left
+     - the abort word at once, before any cell of the next frame
+   * - a full queue in the middle of a frame with its last accepted cell still
+       queued and the next frame's first cell in the other slot
+     - the queued cell, the abort word, then the next frame
+   * - a core reset with two credits outstanding, the sender sending on stale
+       credits until it sees ``credit_init``
+     - those cells are ignored and not counted, and no queue is ever found
+       full afterwards
+   * - a one-cycle gap after word 0 of a cell towards an idle output
+     - word 1 waits for its write and the egress data is correct
+   * - a two-cell preemptable frame whose first cell is under 124 bytes, with
+       an express frame arriving between its cells
+     - the express frame waits for the grant of the preemptable frame's last
+       cell
+   * - two frames back to back in one queue and a third from another
+       crosspoint, ``ready`` always high
+     - no idle cycle between the frames on the egress port
+
+RTL freeze
+----------
+
+The RTL is not frozen yet. It will be frozen when the testbench passes on RTL
+and netlists, the model findings above are settled in the interface, and the
+cell count is accepted. The limits are then joined by the outline at freeze.
