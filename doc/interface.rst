@@ -222,11 +222,16 @@ cell is dropped too. When a cell of an open frame is dropped, the cells
 already queued for the frame still leave, and the output then closes the frame
 with one extra word (see Egress ports). Each dropped cell counts once.
 
-A dropped cell that finds room in its queue returns its credit on its lane
-within 4 cycles of its word 0, with the class from its header, because the
-sender spent a credit on it (for example on the next cell of a frame that was
-open at the sender across a core reset). A cell dropped for its own port or
-for a full queue returns none.
+A dropped cell that finds room in its queue returns its credit on its lane,
+with the class from its header, because the sender spent a credit on it (for
+example on the next cell of a frame that was open at the sender across a core
+reset). The credit is on the pins within 4 cycles of the edge that samples
+word 0. A cell finds room when the ingress unit's own count of the queue's
+cells is below two at its header. That count falls when a freed slot's credit
+reaches the pins. This holds for every drop but the own-port one, so a later
+cell of a frame dropped for a full queue gets its credit back once the queue
+has room, and still counts in ``DROP_QUEUE_FULL``. A cell that finds the
+queue full, or whose destination is its own port, returns none.
 
 Queues and classes
 ~~~~~~~~~~~~~~~~~~

@@ -3,7 +3,8 @@
 // kept cells into the slot that the queue's write pointer names, one word per
 // cycle towards the crosspoint and its queue status. It keeps its own count of
 // the cells in each queue, lowered when the credit for a freed slot passes on to
-// the pins, and grants the initial credits after a core reset.
+// the pins, and grants the initial credits after a core reset. A dropped cell
+// that finds room in its queue gives its credit back on its lane.
 
 module jxbar_ingress #(
     parameter PORT = 0,
@@ -149,6 +150,9 @@ module jxbar_ingress #(
     wire accept = header && !rule_own && !rule_rest && !rule_second && !rule_orphan && !rule_full;
     wire lose_open = rule_full && !first;
     wire start_discard = rule_second || rule_orphan || rule_full;
+
+    // A dropped cell with room in its queue was sent against a credit
+    wire give_back = header && !rule_own && !accept && !entry_full;
 
     wire count_own = header && rule_own;
     wire count_full = header && (rule_full || (rule_rest && entry_discard_full));
@@ -302,9 +306,34 @@ module jxbar_ingress #(
     end
 
     // Credits: the initial two per queue after a core reset, then freed slots
+    // and dropped cells
     reg  [4:0] init_step;
     wire       init_sending = (init_step < INIT_CREDITS);
     wire [2:0] init_class = lowest_class(init_step[3:1]);
+
+    // Credit of a dropped cell. A freed slot's credit on the same lane goes
+    // first, and this one waits a cycle. One entry is enough because headers
+    // and freed slots each come at least 16 cycles apart.
+    reg [2:0] dropped;
+    reg [2:0] dropped_class;
+
+    wire [2:0] dropped_sent = init_sending ? 3'd0 : (dropped & ~returned);
+    wire [2:0] give_back_lane = give_back ? (3'b001 << lane) : 3'd0;
+
+    always @(posedge clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            dropped <= 3'd0;
+            dropped_class <= 3'd0;
+        end else begin
+            dropped <= give_back_lane | (dropped & ~dropped_sent);
+            if (give_back) begin
+                dropped_class <= traffic_class;
+            end
+        end
+    end
+
+    wire [8:0] dropped_classes = {dropped_class, dropped_class, dropped_class};
+    wire [8:0] dropped_mask = {{3{dropped_sent[2]}}, {3{dropped_sent[1]}}, {3{dropped_sent[0]}}};
 
     always @(posedge clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
@@ -319,8 +348,8 @@ module jxbar_ingress #(
                 credit_valid <= 3'b111;
                 credit_class <= {init_class, init_class, init_class};
             end else begin
-                credit_valid <= returned;
-                credit_class <= returned_class;
+                credit_valid <= returned | dropped;
+                credit_class <= (returned_class & ~dropped_mask) | (dropped_classes & dropped_mask);
             end
         end
     end
