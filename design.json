@@ -59,7 +59,8 @@
       "+test=drops",
       "+test=core_reset",
       "+test=axi_reset",
-      "+test=pairs"
+      "+test=pairs",
+      "+test=ptp"
     ]
   },
   "spec": "doc/specification.rst",

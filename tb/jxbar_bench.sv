@@ -2,15 +2,15 @@
 `timescale 1ns / 1ps
 
 module jxbar_bench #(
-    parameter int QUEUES = 8
+    parameter int QUEUES = 4
 ) (
     output logic        clk,
     output logic        axi_aclk,
     output logic        rst_n,
     output logic        axi_aresetn,
     output logic        scan_en,
-    output logic [9:0]  scan_in,
-    input  logic [9:0]  scan_out,
+    output logic [15:0] scan_in,
+    input  logic [15:0] scan_out,
     output logic        ig0_valid,
     output logic        ig0_first,
     output logic [31:0] ig0_data,
@@ -159,6 +159,8 @@ module jxbar_bench #(
   int      seed;
   longint  watchdog_cycles;
   longint  ptp_offset;
+  longint  ptp_offset_driven;
+  longint  ptp_step_edge;
 
   int      trace;
 
@@ -208,8 +210,11 @@ module jxbar_bench #(
   bit      axi_write_busy;
   bit      axi_read_busy;
   bit      core_reset_on_accept;
+  bit      axi_backpressure;
+  bit      side_accesses_done;
   bit      axi_reset_on_accept;
   int      longest_list_wait;
+  int      longest_change_wait;
 
   // Deterministic pseudo-random numbers
   jxbar_random rng;
@@ -310,8 +315,9 @@ module jxbar_bench #(
       ig_first[i] = random32() % 2;
       ig_data[i] = random32();
 
-      // one stream per destination queue; streams take turns and each keeps its own order
-      for (int k = 0; k < 32; k++) begin
+      // one stream per destination queue; streams take turns and each keeps its own order, but a
+      // frame under way goes first, so that its next cell follows within 16 cycles given a credit
+      for (int k = 0; k < 64; k++) begin
         jxbar_cell c;
         int s;
         int q;
@@ -319,6 +325,8 @@ module jxbar_bench #(
         if (sendq[i][s].size() == 0)
           continue;
         c = sendq[i][s][0];
+        if (k < 32 && (c.first || c.abort_word))
+          continue;
         if (c.abort_word) begin
           // a lone word without first, outside any cell
           void'(sendq[i][s].pop_front());
@@ -328,8 +336,9 @@ module jxbar_bench #(
           stream_turn[i] = (s + 1) % 32;
           break;
         end
+        // a cell to its own port has no queue and so no credit
         q = model.queue_of(c.cls);
-        if (c.needs_credit && model.would_accept(c)) begin
+        if (c.needs_credit && c.dest != i) begin
           if (credits[i][c.dest][q] == 0)
             continue;
           credits[i][c.dest][q]--;
@@ -428,10 +437,10 @@ module jxbar_bench #(
           cls = int'(credit_class[i][3 * k +: 3]);
           q = model.queue_of(cls);
           credit_quiet[i] = cycle;
-          credits[i][d][q]++;
+          if (model.credit(i, d, cls, cycle))
+            credits[i][d][q]++;
           if (credits[i][d][q] > 2)
             fail($sformatf("port %0d: %0d credits for destination %0d queue %0d", i, credits[i][d][q], d, q));
-          model.credit(i, d, cls);
         end else if (credit_valid[i][k] !== 1'b0) begin
           fail($sformatf("port %0d: credit_valid %b", i, credit_valid[i]));
         end
@@ -506,10 +515,15 @@ module jxbar_bench #(
   always @(negedge clk) begin
     ptp_now = ptp_offset + longint'($realtime);
     ptp_time = 64'(ptp_now);
+    if (ptp_offset != ptp_offset_driven) begin
+      ptp_offset_driven = ptp_offset;
+      ptp_step_edge = cycle + 1;
+    end
     for (int o = 0; o < 4; o++)
       model.gate[o].advance(ptp_now);
     if (checks_on) begin
       take_credits();
+      model.check_given_back(cycle);
       run_macs();
       check_axi_idle();
     end else begin
@@ -545,7 +559,9 @@ module jxbar_bench #(
     int cycles;
     bit aw_done;
     bit w_done;
+    bit b_waiting;
     int n;
+    b_waiting = 0;
     addr = request.addr;
     data = request.data;
     strb = request.strb;
@@ -572,7 +588,10 @@ module jxbar_bench #(
       #(period_ns / 4.0);
       aw_hs = s_axi_awvalid && s_axi_awready === 1'b1;
       w_hs = s_axi_wvalid && s_axi_wready === 1'b1;
-      b_hs = s_axi_bvalid === 1'b1;
+      b_hs = s_axi_bvalid === 1'b1 && s_axi_bready;
+      if (b_waiting && s_axi_bvalid !== 1'b1)
+        fail($sformatf("write response for %h withdrawn before it was taken", addr));
+      b_waiting = s_axi_bvalid === 1'b1 && !s_axi_bready;
       if (b_hs && !(aw_done && w_done))
         fail($sformatf("write response for %h before its address and data were taken", addr));
       if (b_hs)
@@ -616,7 +635,9 @@ module jxbar_bench #(
           axi_aresetn = 1'b0;
         end
       end
+      s_axi_bready = !axi_backpressure || random_below(3) == 0;
       if (b_hs) begin
+        s_axi_bready = 1'b1;
         axi_write_busy = 0;
         axi_transfers++;
         if (resp !== OKAY && resp !== SLVERR)
@@ -641,7 +662,11 @@ module jxbar_bench #(
     logic [1:0] resp;
     int cycles;
     bit ar_done;
+    bit r_waiting;
+    logic [31:0] r_held;
+    logic [1:0] r_held_resp;
     int n;
+    r_waiting = 0;
     addr = request.addr;
     ar_done = 0;
     resp = NORESP;
@@ -656,7 +681,12 @@ module jxbar_bench #(
       bit r_hs;
       #(period_ns / 4.0);
       ar_hs = s_axi_arvalid && s_axi_arready === 1'b1;
-      r_hs = s_axi_rvalid === 1'b1;
+      r_hs = s_axi_rvalid === 1'b1 && s_axi_rready;
+      if (r_waiting && (s_axi_rvalid !== 1'b1 || s_axi_rdata !== r_held || s_axi_rresp !== r_held_resp))
+        fail($sformatf("read data for %h changed before it was taken", addr));
+      r_waiting = s_axi_rvalid === 1'b1 && !s_axi_rready;
+      r_held = s_axi_rdata;
+      r_held_resp = s_axi_rresp;
       if (r_hs && !ar_done)
         fail($sformatf("read data for %h before its address was taken", addr));
       if (r_hs) begin
@@ -681,7 +711,9 @@ module jxbar_bench #(
           assert_core_reset();
         end
       end
+      s_axi_rready = !axi_backpressure || random_below(3) == 0;
       if (r_hs) begin
+        s_axi_rready = 1'b1;
         axi_read_busy = 0;
         axi_transfers++;
         if (resp !== OKAY && resp !== SLVERR)
@@ -883,6 +915,9 @@ module jxbar_bench #(
   task automatic program_list(int o, logic [31:0] entries[], longint base, longint cycle_time, output longint change);
     logic [31:0] low;
     logic [31:0] high;
+    logic [1:0] resp;
+    int wait_low;
+    int wait_high;
     foreach (entries[e])
       write_expect(port_reg(o, ADMIN_LIST + 4 * e), entries[e], OKAY);
     write_expect(port_reg(o, ADMIN_LENGTH), entries.size(), OKAY);
@@ -895,9 +930,16 @@ module jxbar_bench #(
     write_expect(port_reg(o, ADMIN_CYCLE), cycle_time[31:0], OKAY);
     write_expect(port_reg(o, ADMIN_CYCLE_EXT), 32'h0, OKAY);
     write_expect(port_reg(o, CONFIG_CHANGE), 32'h1, OKAY);
+
+    // the first read waits for the change time, the second one is served at once
+    axi_read(port_reg(o, CHANGE_TIME_LO), low, resp, wait_low);
+    axi_read(port_reg(o, CHANGE_TIME_HI), high, resp, wait_high);
+    if (2 * (wait_low - wait_high) > longest_change_wait)
+      longest_change_wait = 2 * (wait_low - wait_high);
+    if (2 * (wait_low - wait_high) > 82)
+      fail($sformatf("output %0d: CHANGE_TIME read waited %0d core cycles, the specification's bound is 80", o,
+                     2 * (wait_low - wait_high)));
     read_expect(port_reg(o, ADMIN_BASE_LO), base[31:0], 32'hFFFF_FFFF, OKAY);
-    read_value(port_reg(o, CHANGE_TIME_LO), low);
-    read_value(port_reg(o, CHANGE_TIME_HI), high);
     change = longint'({high, low});
     if (!model.gate[o].pending) begin
       fail($sformatf("output %0d: bench expected a pending swap", o));
@@ -910,6 +952,25 @@ module jxbar_bench #(
 
   function automatic bit express_for(int dest, int cls);
     return !model.preempt[dest][cls];
+  endfunction
+
+  // Below eight queues a class closes with its pair and is preemptable with it, so tests stay legal
+  function automatic logic [7:0] gates_of(logic [7:0] bits);
+    logic [7:0] paired;
+    paired = bits;
+    for (int q = 0; q < 8 - QUEUES; q++)
+      if (!(bits[2 * q] && bits[2 * q + 1]))
+        paired[2 * q +: 2] = 2'b00;
+    return paired;
+  endfunction
+
+  function automatic logic [7:0] preempt_of(logic [7:0] bits);
+    logic [7:0] paired;
+    paired = bits;
+    for (int q = 0; q < 8 - QUEUES; q++)
+      if (bits[2 * q] || bits[2 * q + 1])
+        paired[2 * q +: 2] = 2'b11;
+    return paired;
   endfunction
 
   function automatic int stream_of(int dest, int cls);
@@ -1019,6 +1080,8 @@ module jxbar_bench #(
   task automatic check_counters();
     for (int p = 0; p < 4; p++) begin
       logic [31:0] value;
+      $display("port %0d expects drops own %0d full %0d frame %0d, mismatches %0d", p, model.drop_own[p],
+               model.drop_full[p], model.drop_frame[p], model.mismatch[p]);
       read_expect(port_reg(p, DROP_OWN_PORT), model.drop_own[p], 32'hFFFF, OKAY);
       read_expect(port_reg(p, DROP_QUEUE_FULL), model.drop_full[p], 32'hFFFF, OKAY);
       read_expect(port_reg(p, DROP_FRAME), model.drop_frame[p], 32'hFFFF, OKAY);
@@ -1182,6 +1245,30 @@ module jxbar_bench #(
     end
     wait_drained(200);
 
+    // every crosspoint and class on both MAC sides, with the header's express flag clear
+    for (int round = 0; round < 2; round++) begin
+      for (int p = 0; p < 4; p++)
+        set_port(p, (round == 0) ? 8'hF0 : 8'h0F, 16'd201);
+      commit();
+      wait_cycles(20);
+      for (int k = 1; k < 4; k++) begin
+        for (int cls = 0; cls < 8; cls++)
+          for (int i = 0; i < 4; i++)
+            queue_frame(i, (i + k) % 4, cls, 30 + 20 * cls, 0);
+        wait_drained(1500);
+      end
+    end
+
+    // every queue of every crosspoint towards an idle output, so that the header is taken as it
+    // arrives, with the header's express flag changing from one cell in a slot to the next
+    for (int k = 1; k < 4; k++)
+      for (int q = 0; q < QUEUES; q++)
+        for (int n = 0; n < 4; n++) begin
+          for (int i = 0; i < 4; i++)
+            queue_frame(i, (i + k) % 4, sweep_class(n, q), 40, n / 2);
+          wait_drained(200);
+        end
+
     // random traffic with random ready: words are held while ready is low
     for (int o = 0; o < 4; o++) begin
       model.priority_check[o] = 0;
@@ -1189,6 +1276,19 @@ module jxbar_bench #(
       ready_mode[o] = 1;
       ready_percent[o] = 40 + 15 * o;
     end
+    axi_backpressure = 1;
+    side_accesses_done = 0;
+    fork
+      begin
+      for (int n = 0; n < 12; n++) begin
+        read_expect(port_reg(n % 4, ADMIN_CYCLE), 32'hF424, 32'hFFFF_FFFF, OKAY);
+        write_expect(port_reg(n % 4, ADMIN_BASE_LO), 32'h0100_0000 * n, OKAY);
+        read_expect(port_reg(n % 4, ADMIN_BASE_LO), 32'h0100_0000 * n, 32'hFFFF_FFFF, OKAY);
+        read_expect(port_reg(n % 4, CELL_TIME), 32'd201, 32'hFFFF_FFFF, OKAY);
+      end
+      side_accesses_done = 1;
+      end
+    join_none
     for (int n = 0; n < 1500; n++) begin
       @(tick);
       for (int i = 0; i < 4; i++)
@@ -1201,6 +1301,9 @@ module jxbar_bench #(
         end
     end
     wait_drained(4000);
+    while (!side_accesses_done)
+      @(tick);
+    axi_backpressure = 0;
     for (int o = 0; o < 4; o++) begin
       ready_mode[o] = 0;
       model.ready_steady[o] = 1;
@@ -1221,6 +1324,9 @@ module jxbar_bench #(
   // Competing express frames, preemption boundaries, PREEMPT changed under a paused frame
   task automatic test_express();
     int preemptions_before;
+    int overruns;
+    logic [31:0] list[];
+    longint change;
     for (int p = 0; p < 4; p++)
       set_port(p, 8'h00, 16'd201);
     commit();
@@ -1288,6 +1394,28 @@ module jxbar_bench #(
     queue_frame(1, 0, 3, 130);
     wait_drained(1500);
     model.ready_steady[0] = 1;
+
+    // express traffic holds a long preemptable frame until its gate closes: it waits at a boundary,
+    // resumes when the gate opens again, and counts in GATE_OVERRUN
+    model.priority_check[0] = 0;
+    set_port(0, 8'h03, 16'd201);
+    commit();
+    list = new[2];
+    list[0] = {8'hFF, 24'd2000};
+    list[1] = {8'hFC, 24'd2000};
+    program_list(0, list, -3000, 4000, change);
+    while (ptp_now < change + 4100)
+      @(tick);
+    overruns = model.overrun_events[0];
+    queue_frame(1, 0, 1, 360);
+    wait_cycles(20);
+    for (int n = 0; n < 6; n++) begin
+      queue_frame(2, 0, 6, 240);
+      queue_frame(3, 0, 7, 240);
+    end
+    wait_drained(3000);
+    if (model.overrun_events[0] == overruns)
+      fail("express traffic did not hold the preemptable frame across its gate close");
     check_counters();
   endtask
 
@@ -1309,10 +1437,11 @@ module jxbar_bench #(
     longint change;
     longint started;
     int sent_before[4];
-    set_port(0, 8'h02, 16'd201);
+    int gate_cycles;
+    set_port(0, preempt_of(8'h02), 16'd201);
     set_port(1, 8'h00, 16'd291);
     set_port(2, 8'h00, 16'd598);
-    set_port(3, 8'h0C, 16'd201);
+    set_port(3, 8'h3C, 16'd201);
     commit();
 
     // MAC rates: 12.8 ns a word on output 1, 32 ns on output 2
@@ -1325,41 +1454,44 @@ module jxbar_bench #(
 
     list = new[2];
     list[0] = {8'hFF, 24'd1500};
-    list[1] = {8'hFD, 24'd1500};
+    list[1] = {gates_of(8'hFD), 24'd1500};
     program_list(0, list, -3000, 3000, change);
     list[0] = {8'hFF, 24'd2000};
-    list[1] = {8'hF7, 24'd700};
+    list[1] = {gates_of(8'hF7), 24'd700};
     program_list(1, list, -3000, 2700, change);
     list[0] = {8'hFF, 24'd3000};
-    list[1] = {8'hEF, 24'd1000};
+    list[1] = {gates_of(8'hEF), 24'd1000};
     program_list(2, list, -3000, 4000, change);
-    list[0] = {8'h44, 24'd4000};
-    list[1] = {8'h48, 24'd4000};
+    list[0] = {8'hCC, 24'd4000};
+    list[1] = {8'hF0, 24'd4000};
     program_list(3, list, -3000, 8000, change);
     while (ptp_now < change + 100)
       @(tick);
     model.express_wait_bound[0] = 56;
     for (int i = 0; i < 4; i++)
       sent_before[i] = int'(cells_sent[i]);
+    gate_cycles = 8000;
+    void'($value$plusargs("gate_cycles=%d", gate_cycles));
     started = cycle;
-    while (cycle < started + 2400) begin
+    while (cycle < started + gate_cycles) begin
       @(tick);
       keep_busy(2, 0, 1, 61, 110);
       if ((cycle - started) % 70 == 0 && sendq[3][stream_of(0, 6)].size() == 0)
         queue_frame(3, 0, 6, 40);
       keep_busy(0, 3, 2, 900, 900);
-      keep_busy(1, 3, 3, 900, 900);
+      keep_busy(1, 3, 4, 900, 900);
       keep_busy(0, 1, 3, 1, 180);
       keep_busy(2, 1, 1, 1, 180);
       keep_busy(3, 2, 4, 1, 120);
       keep_busy(1, 2, 0, 1, 120);
+      keep_busy(1, 2, 4, 61, 120);
     end
     stop_senders();
     wait_drained(4000);
     model.express_wait_bound[0] = 0;
-    if (model.frames_of_class[3][2] < 2 || model.frames_of_class[3][3] < 2)
-      fail($sformatf("alternating windows gave %0d class-2 and %0d class-3 frames", model.frames_of_class[3][2],
-                     model.frames_of_class[3][3]));
+    if (model.frames_of_class[3][2] < 2 || model.frames_of_class[3][4] < 2)
+      fail($sformatf("alternating windows gave %0d class-2 and %0d class-4 frames", model.frames_of_class[3][2],
+                     model.frames_of_class[3][4]));
     if (model.frames_of_class[0][1] < 10)
       fail($sformatf("only %0d short preemptable frames passed output 0", model.frames_of_class[0][1]));
     check_counters();
@@ -1394,8 +1526,8 @@ module jxbar_bench #(
     // rewrite during a pending swap cancels it
     list = new[4];
     list[0] = {8'hFF, 24'd2000};
-    list[1] = {8'h7F, 24'd1000};
-    list[2] = {8'hBF, 24'd1000};
+    list[1] = {gates_of(8'h7F), 24'd1000};
+    list[2] = {gates_of(8'hBF), 24'd1000};
     list[3] = {8'hFF, 24'd1000};
     program_list(0, list, next_base(50000, 1000), 5000, change);
     write_expect(port_reg(0, ADMIN_LIST + 8), {8'hCF, 24'd1500}, OKAY);
@@ -1407,6 +1539,23 @@ module jxbar_bench #(
     write_expect(port_reg(0, LIST_STATUS), 32'h2, OKAY);
     read_expect(port_reg(0, LIST_STATUS), 32'h0, 32'h7, OKAY);
 
+    // on every output a rewrite cancels a pending swap, and a write of ones to LIST_STATUS starts none
+    for (int o = 1; o < 4; o++) begin
+      program_list(o, list, next_base(50000, 1000), 5000, change);
+      write_expect(port_reg(o, ADMIN_LENGTH), 32'd4, OKAY);
+      read_expect(port_reg(o, LIST_STATUS), 32'h2, 32'h7, OKAY);
+    end
+    for (int o = 0; o < 4; o++) begin
+      write_expect(port_reg(o, LIST_STATUS), 32'h7, OKAY);
+      read_expect(port_reg(o, LIST_STATUS), 32'h0, 32'h7, OKAY);
+    end
+
+    // an admin write right behind ConfigChange cancels the swap while its change time is computed
+    write_expect(port_reg(3, CONFIG_CHANGE), 32'h1, OKAY);
+    write_expect(port_reg(3, ADMIN_CYCLE_EXT), 32'h0, OKAY);
+    read_expect(port_reg(3, LIST_STATUS), 32'h2, 32'h7, OKAY);
+    write_expect(port_reg(3, LIST_STATUS), 32'h2, OKAY);
+
     // ConfigChange while pending cancels and starts nothing
     write_expect(port_reg(0, CONFIG_CHANGE), 32'h1, OKAY);
     read_expect(port_reg(0, LIST_STATUS), 32'h1, 32'h7, OKAY);
@@ -1417,7 +1566,7 @@ module jxbar_bench #(
     // edit and swap twice, reading both lists back
     for (int round = 0; round < 2; round++) begin
       if (round == 1) begin
-        list[1] = {8'h5F, 24'd1200};
+        list[1] = {gates_of(8'h5F), 24'd1200};
         write_expect(port_reg(0, ADMIN_LIST + 4), list[1], OKAY);
         write_expect(port_reg(0, CONFIG_CHANGE), 32'h1, OKAY);
         change = model.gate[0].change_time;
@@ -1441,9 +1590,9 @@ module jxbar_bench #(
     // base in the past and in the future, with a class closed by the new list's first entry
     list = new[2];
     list[0] = {8'hFF, 24'd3000};
-    list[1] = {8'hDF, 24'd1000};
+    list[1] = {gates_of(8'hDF), 24'd1000};
     program_list(1, list, -3000, 4000, change);
-    list[0] = {8'hDF, 24'd1500};
+    list[0] = {gates_of(8'hDF), 24'd1500};
     list[1] = {8'hFF, 24'd2500};
     for (int step = 0; step < 2; step++) begin
       longint base;
@@ -1466,7 +1615,7 @@ module jxbar_bench #(
     // 128 entries of 64 ns: AXI waits for the list SRAM within the specification's bound
     list = new[128];
     foreach (list[e])
-      list[e] = {(e == 5) ? 8'hFE : 8'hFF, 24'd64};
+      list[e] = {(e == 5) ? 8'hFC : 8'hFF, 24'd64};
     program_list(2, list, -3000, 128 * 64, change);
     while (ptp_now < change + 3000)
       @(tick);
@@ -1493,7 +1642,7 @@ module jxbar_bench #(
       fail($sformatf("a list access waited %0d core cycles, the specification's bound is 40", longest_list_wait));
 
     // an access during the copy after a swap waits at most the copy, and sees the new list
-    list[5] = {8'hFD, 24'd64};
+    list[5] = {8'hF3, 24'd64};
     write_expect(port_reg(2, ADMIN_LIST + 20), list[5], OKAY);
     write_expect(port_reg(2, CONFIG_CHANGE), 32'h1, OKAY);
     change = model.gate[2].change_time;
@@ -1558,8 +1707,7 @@ module jxbar_bench #(
     model.ready_steady[2] = 0;
     queue_frame(0, 2, 6, 600);
     wait_stuck(0, 2, 6);
-    foreach (sendq[0][stream_of(2, 6)][k])
-      sendq[0][stream_of(2, 6)][k].needs_credit = 0;
+    sendq[0][stream_of(2, 6)][0].needs_credit = 0;
     wait_cycles(20);
     ready_mode[2] = 2;
     ready_word_ps[2] = 32000;
@@ -1606,8 +1754,76 @@ module jxbar_bench #(
     for (int k = 0; k < 8; k++)
       queue_frame(k % 4, (k % 4 + 2) % 4, 7 - k, 150, -1, 1, 14 - k, 1 + k);
     wait_drained(1000);
+
+    // every crosspoint: gaps early and late in its cells while the output reads behind the writes
+    for (int k = 1; k < 4; k++)
+      for (int round = 0; round < 2; round++) begin
+        for (int i = 0; i < 4; i++)
+          queue_frame(i, (i + k) % 4, (round == 0) ? 7 : 1, 170, -1, 1, (round == 0) ? 2 + i : 9 + i, 6);
+        wait_drained(600);
+      end
+
+    // every queue of every crosspoint loses a cell inside a frame while all outputs stall, after
+    // one or two cells of that queue have freed either slot
+    for (int q = 0; q < QUEUES; q++)
+      for (int parity = 0; parity < 2; parity++) begin
+        for (int i = 0; i < 4; i++)
+          for (int k = 1; k < 4; k++)
+            for (int n = 0; n <= parity; n++)
+              queue_frame(i, (i + k) % 4, sweep_class(i + k, q), 50);
+        wait_drained(1000);
+        for (int o = 0; o < 4; o++) begin
+          ready_mode[o] = 3;
+          model.ready_steady[o] = 0;
+        end
+        for (int i = 0; i < 4; i++)
+          for (int k = 1; k < 4; k++) begin
+            int cls;
+            cls = sweep_class(i + k + parity, q);
+            queue_frame(i, (i + k) % 4, cls, 240);
+            foreach (sendq[i][stream_of((i + k) % 4, cls)][n])
+              if (sendq[i][stream_of((i + k) % 4, cls)][n].length <= 120)
+                sendq[i][stream_of((i + k) % 4, cls)][n].needs_credit = 0;
+          end
+        for (int n = 0; n < 2000 && !senders_idle(); n++)
+          @(tick);
+        wait_cycles(20);
+        for (int o = 0; o < 4; o++)
+          ready_mode[o] = 0;
+        wait_drained(3000);
+        for (int o = 0; o < 4; o++)
+          model.ready_steady[o] = 1;
+      end
+    for (int o = 0; o < 4; o++)
+      if (model.aborts_out[o] < 6 * QUEUES)
+        fail($sformatf("output %0d closed %0d frames with an abort word, expected at least %0d", o,
+                       model.aborts_out[o], 6 * QUEUES));
+
+    // every queue of every crosspoint: a cell with no open frame and its rest, a first cell inside a frame
+    for (int i = 0; i < 4; i++)
+      for (int k = 1; k < 4; k++)
+        for (int q = 0; q < QUEUES; q++) begin
+          int d;
+          int cls;
+          jxbar_cell c;
+          d = (i + k) % 4;
+          cls = sweep_class(i + k + 1, q);
+          push_cell(make_cell(i, d, cls, express_for(d, cls), 0, 0, 150));
+          push_cell(make_cell(i, d, cls, express_for(d, cls), 0, 1, 90));
+          queue_frame(i, d, cls, 110);
+          c = make_cell(i, d, cls, express_for(d, cls), 1, 1, 20 + q);
+          sendq[i][stream_of(d, cls)].insert(sendq[i][stream_of(d, cls)].size() - 1, c);
+        end
+    wait_drained(8000);
     check_counters();
   endtask
+
+  // A class of queue q, taking both classes of a shared queue in turn
+  function automatic int sweep_class(int turn, int q);
+    if (q < 8 - QUEUES)
+      return 2 * q + turn % 2;
+    return model.lowest_class(q);
+  endfunction
 
   // Start a core reset in the middle of a cell on output 0
   task automatic reset_mid_cell();
@@ -1640,7 +1856,7 @@ module jxbar_bench #(
     commit();
     list = new[2];
     list[0] = {8'hFF, 24'd5000};
-    list[1] = {8'hFE, 24'd1000};
+    list[1] = {gates_of(8'hFE), 24'd1000};
     program_list(1, list, -3000, 6000, change);
     while (ptp_now < change + 100)
       @(tick);
@@ -1717,6 +1933,20 @@ module jxbar_bench #(
     for (int i = 0; i < 4; i++)
       generate_on[i] = 0;
     wait_drained(3000);
+
+    // a list runs again after the resets, with traffic near its closes
+    list[0] = {8'hFF, 24'd2000};
+    list[1] = {gates_of(8'hFE), 24'd1000};
+    program_list(1, list, -3000, 3000, change);
+    while (ptp_now < change + 9000) begin
+      @(tick);
+      keep_busy(0, 1, 0, 61, 180);
+      keep_busy(2, 1, 7, 1, 60);
+    end
+    stop_senders();
+    wait_drained(2000);
+    if (model.frames_of_class[1][0] < 4)
+      fail($sformatf("only %0d class-0 frames passed output 1 after the resets", model.frames_of_class[1][0]));
     check_counters();
   endtask
 
@@ -1746,7 +1976,7 @@ module jxbar_bench #(
       generate_on[i] = 1;
     list = new[3];
     list[0] = {8'hFF, 24'd1000};
-    list[1] = {8'h7F, 24'd500};
+    list[1] = {gates_of(8'h7F), 24'd500};
     list[2] = {8'hFF, 24'd500};
 
     for (int round = 0; round < 2; round++) begin
@@ -1853,6 +2083,144 @@ module jxbar_bench #(
   endtask
 
 
+  // Class 0, closed in every third entry, kept backlogged towards every output, and every 48 cycles
+  // a frame of class 7, which is open in every entry and would otherwise take the whole output
+  function automatic void keep_outputs_busy();
+    for (int o = 0; o < 4; o++) begin
+      if (cycle % 48 == 12 * o)
+        queue_frame((o + 1) % 4, o, 7, 1 + random_below(60));
+      keep_busy((o + 2) % 4, o, 0, 1, 120);
+    end
+  endfunction
+
+  // Step the PTP time and watch every output: nothing starts while the engines relocate, then traffic resumes
+  task automatic ptp_step(longint delta);
+    longint step;
+    longint resumed[4];
+    int frames[4];
+    int class0[4];
+    keep_outputs_busy();
+    wait_cycles(40);
+    ptp_offset += delta;
+    @(tick);
+    step = ptp_step_edge;
+    for (int o = 0; o < 4; o++)
+      class0[o] = model.frames_of_class[o][0];
+    model.step_edge = step + 16;
+    for (int o = 0; o < 4; o++) begin
+      model.guard_closed_until[o] = step + resync_cycles() + 16;
+      frames[o] = model.frames_out[o];
+      resumed[o] = -1;
+    end
+    while (cycle < step + 3 * resync_cycles()) begin
+      @(tick);
+      keep_outputs_busy();
+      for (int o = 0; o < 4; o++)
+        if (model.frames_out[o] != frames[o]) begin
+          frames[o] = model.frames_out[o];
+          if (cycle + 1 >= step + 12 && cycle + 1 <= step + 64)
+            fail($sformatf("output %0d: a frame started at edge %0d, %0d cycles after a PTP step of %0d ns", o,
+                           cycle + 1, cycle + 1 - step, delta));
+          if (cycle + 1 > step + 64 && resumed[o] < 0)
+            resumed[o] = cycle + 1;
+        end
+    end
+    for (int o = 0; o < 4; o++) begin
+      if (resumed[o] < 0 || resumed[o] > step + resync_cycles() + 16)
+        fail($sformatf("output %0d: no frame started within %0d cycles of a PTP step of %0d ns (first after %0d)", o,
+                       resync_cycles() + 16, delta, resumed[o] - step));
+      else if (resumed[o] - step > longest_resync)
+        longest_resync = int'(resumed[o] - step);
+    end
+    $display("PTP step of %0d ns at edge %0d: outputs resume after %0d, %0d, %0d and %0d cycles", delta, step,
+             resumed[0] - step, resumed[1] - step, resumed[2] - step, resumed[3] - step);
+
+    // class 0 is open for more than half of the list, so it flows again as well
+    for (int o = 0; o < 4; o++)
+      if (model.frames_of_class[o][0] - class0[o] < 1)
+        fail($sformatf("output %0d: %0d class-0 frames in %0d cycles after a PTP step of %0d ns", o,
+                       model.frames_of_class[o][0] - class0[o], 3 * resync_cycles(), delta));
+  endtask
+
+  // The specification gives about 2.1 us for a relocation; we allow 10% more, in cycles
+  function automatic int resync_cycles();
+    return int'(2310.0 / period_ns);
+  endfunction
+
+  int longest_resync;
+
+  // PTP steps back and forward, a jump too small to be a step, and a new T with lists running
+  task automatic test_ptp();
+    logic [31:0] list[];
+    longint change;
+    longint committed;
+    int checked;
+    longest_resync = 0;
+    for (int p = 0; p < 4; p++)
+      set_port(p, 8'h00, 16'd201);
+    commit();
+    // twelve entries, so that the engines relocate into every part of a long list
+    list = new[12];
+    foreach (list[e])
+      list[e] = {(e % 3 == 2) ? gates_of(8'hFE) : 8'hFF, 24'(300 + 37 * e)};
+    for (int o = 0; o < 4; o++)
+      program_list(o, list, -3000, 7500, change);
+    while (ptp_now < change + 8000) begin
+      @(tick);
+      keep_outputs_busy();
+    end
+
+    ptp_step(-5000);
+    ptp_step(4321);
+    ptp_step(-20);
+
+    // a step forward over the change time of a pending swap starts the new list in its place
+    list = new[3];
+    list[0] = {gates_of(8'hFE), 24'd900};
+    list[1] = {8'hFF, 24'd1300};
+    list[2] = {gates_of(8'hFE), 24'd400};
+    program_list(1, list, -6000, 3000, change);
+    ptp_step(change - ptp_now + 1700);
+    read_expect(port_reg(1, LIST_STATUS), 32'h4, 32'h7, OKAY);
+    read_expect(port_reg(1, OPER_LENGTH), 32'd3, 32'hFFFF_FFFF, OKAY);
+    $display("FIGURE ptp_resync_max %0d", longest_resync);
+
+    // a jump of 50 ns more than a cycle is no step: an idle output takes a cell at once
+    stop_senders();
+    wait_drained(1000);
+    checked = model.latency_checked;
+    ptp_offset += 50;
+    wait_cycles(2);
+    for (int o = 0; o < 4; o++)
+      queue_frame((o + 3) % 4, o, 7, 50);
+    wait_drained(400);
+    if (model.latency_checked < checked + 4)
+      fail($sformatf("latency checked on %0d cells after a small PTP jump, expected 4", model.latency_checked - checked));
+
+    // a new T closes the guard bands for a while; afterwards an idle output takes a cell at once
+    for (int p = 0; p < 4; p++)
+      write_expect(port_reg(p, CELL_TIME), 32'd260, OKAY);
+    for (int o = 0; o < 4; o++)
+      model.guard_closed_until[o] = cycle + 400 + resync_cycles() + 16;
+    commit();
+    committed = cycle;
+    for (int o = 0; o < 4; o++)
+      model.guard_closed_until[o] = committed + resync_cycles() + 16;
+    while (cycle < committed + resync_cycles() + 20) begin
+      @(tick);
+      keep_outputs_busy();
+    end
+    stop_senders();
+    wait_drained(1000);
+    checked = model.latency_checked;
+    for (int o = 0; o < 4; o++)
+      queue_frame((o + 1) % 4, o, 7, 100);
+    wait_drained(400);
+    if (model.latency_checked < checked + 4)
+      fail($sformatf("latency checked on %0d cells after a new T, expected 4", model.latency_checked - checked));
+    check_counters();
+  endtask
+
   // One process per test keeps each coroutine of a manageable size
   event test_start;
   event test_done;
@@ -1931,7 +2299,16 @@ module jxbar_bench #(
 
   initial begin
     @(test_start);
-    if (!(test_name inside {"workload", "basic", "express", "gates", "lists", "drops", "core_reset", "axi_reset", "pairs"})) begin
+    if (test_name == "ptp") begin
+      test_ptp();
+      -> test_done;
+    end
+  end
+
+  initial begin
+    @(test_start);
+    if (!(test_name inside {"workload", "basic", "express", "gates", "lists", "drops", "core_reset", "axi_reset", "pairs",
+                            "ptp"})) begin
       fail($sformatf("unknown test %s", test_name));
       -> test_done;
     end
@@ -1939,10 +2316,13 @@ module jxbar_bench #(
 
   task automatic finish_run();
     $display("FIGURE cycles %0d", cycle);
+    if (longest_change_wait > 0)
+      $display("FIGURE change_time_wait_max %0d", longest_change_wait);
     if (model.latency_checked > 0) begin
       $display("latency checked on %0d cells, longest %0d cycles", model.latency_checked, model.max_latency);
       $display("FIGURE latency_max %0d", model.max_latency);
     end
+    $display("credits given back for dropped cells: %0d", model.credits_given_back);
     for (int o = 0; o < 4; o++)
       $display("output %0d: %0d cells, %0d frames, %0d abort words, %0d preemptions", o, model.cells_out[o],
                model.frames_out[o], model.aborts_out[o], model.preemptions[o]);
@@ -1969,6 +2349,8 @@ module jxbar_bench #(
     cycle = 0;
     ptp_now = ptp_offset;
     ptp_time = 64'(ptp_offset);
+    ptp_offset_driven = ptp_offset;
+    ptp_step_edge = -1;
     checks_on = 0;
     core_reset_seen = 0;
     window_on = 0;
@@ -1978,7 +2360,9 @@ module jxbar_bench #(
     axi_transfers = 0;
     core_reset_on_accept = 0;
     axi_reset_on_accept = 0;
+    axi_backpressure = 0;
     longest_list_wait = 0;
+    longest_change_wait = 0;
     for (int i = 0; i < 4; i++) begin
       ig_valid[i] = 1'b0;
       ig_first[i] = 1'b0;
@@ -2010,10 +2394,10 @@ module jxbar_bench #(
         for (int q = 0; q < 8; q++)
           credits[i][d][q] = 0;
     end
-    rst_n = 1'b0;
-    axi_aresetn = 1'b0;
+    rst_n = 1'b1;
+    axi_aresetn = 1'b1;
     scan_en = 1'b0;
-    scan_in = 10'b0;
+    scan_in = 16'b0;
     s_axi_awaddr = 16'b0;
     s_axi_awvalid = 1'b0;
     s_axi_wdata = 32'b0;
@@ -2023,6 +2407,12 @@ module jxbar_bench #(
     s_axi_araddr = 16'b0;
     s_axi_arvalid = 1'b0;
     s_axi_rready = 1'b1;
+
+    // Both resets start high and fall after the synchronizers have filled with ones. A flop whose
+    // asynchronous reset only starts low from a random state never sees an edge in simulation.
+    repeat (6) @(tick);
+    rst_n = 1'b0;
+    axi_aresetn = 1'b0;
 
     // reset acts before any output is judged
     repeat (3) @(tick);

@@ -409,6 +409,9 @@ package jxbar_model_pkg;
     jxbar_cell expected[4][4][8][$];
     jxbar_cell uncredited[4][4][8][$];
 
+    // dropped cells that found room and so return their credit
+    jxbar_cell given_back[4][4][8][$];
+
     // counters as the registers should show them
     int drop_own[4];
     int drop_full[4];
@@ -449,6 +452,14 @@ package jxbar_model_pkg;
     bit ready_steady[4];
     int express_wait_bound[4];
     longint ready_high_since[4];
+
+    // guard bands closed after a PTP step or a new T: no latency bound, no gate check across the step
+    longint guard_closed_until[4];
+    longint step_edge;
+    longint cell_edge0[4];
+    longint side_first_edge[4][2];
+    longint side_prev_edge[4][2];
+    longint side_tail_edge[4][2];
     int latency_bound;
     int max_latency;
     int latency_checked;
@@ -461,6 +472,7 @@ package jxbar_model_pkg;
     int aborts_out[4];
     int preemptions[4];
     int frames_of_class[4][8];
+    int credits_given_back;
 
     function new(int queue_count);
       queues = queue_count;
@@ -469,12 +481,15 @@ package jxbar_model_pkg;
       latency_bound = 8;
       max_latency = 0;
       latency_checked = 0;
+      credits_given_back = 0;
+      step_edge = -1;
       for (int o = 0; o < 4; o++) begin
         gate[o] = new();
         priority_check[o] = 0;
         ready_steady[o] = 1;
         express_wait_bound[o] = 0;
         ready_high_since[o] = 0;
+        guard_closed_until[o] = -1;
         for (int c = 0; c < 8; c++)
           frames_of_class[o][c] = 0;
         preempt[o] = 8'h00;
@@ -522,6 +537,7 @@ package jxbar_model_pkg;
             occupancy[i][d][q] = 0;
             expected[i][d][q].delete();
             uncredited[i][d][q].delete();
+            given_back[i][d][q].delete();
           end
         drop_own[i] = 0;
         drop_full[i] = 0;
@@ -613,12 +629,14 @@ package jxbar_model_pkg;
           count(drop_frame[i]);
         if (c.last)
           dropping[i][d][q] = 0;
+        give_back(c);
         return 0;
       end
       if ((c.first && open[i][d][q]) || (!c.first && !open[i][d][q])) begin
         count(drop_frame[i]);
         dropping[i][d][q] = !c.last;
         drop_kind[i][d][q] = 2;
+        give_back(c);
         return 0;
       end
       if (occupancy[i][d][q] >= 2) begin
@@ -647,7 +665,8 @@ package jxbar_model_pkg;
 
       // latency applies to a new frame towards an idle output whose gate will not close
       c.latency_check = 0;
-      if (c.first && ready_steady[d] && !outstanding(d) && gate[d].never_closes(c.cls, ptp)) begin
+      if (c.first && ready_steady[d] && !outstanding(d) && gate[d].never_closes(c.cls, ptp) &&
+          at_edge > guard_closed_until[d]) begin
         c.latency_check = 1;
         tie_cell[d] = c;
         tie_edge[d] = at_edge;
@@ -661,20 +680,45 @@ package jxbar_model_pkg;
       return 1;
     endfunction
 
-    // A credit from the pins, after the initial ones
-    function void credit(int i, int d, int cls);
+    // A dropped cell returns its credit when the ingress unit counts fewer than two cells in its queue
+    function void give_back(jxbar_cell c);
+      if (occupancy[c.src][c.dest][c.queue] < 2)
+        given_back[c.src][c.dest][c.queue].push_back(c);
+    endfunction
+
+    // A credit from the pins, after the initial ones, seen after edge at_edge; returns 1 if the
+    // sender spent it, so that a credit given back for a cell sent without one is not counted
+    function bit credit(int i, int d, int cls, longint at_edge);
       int q;
       jxbar_cell c;
       q = queue_of(cls);
+      if (given_back[i][d][q].size() > 0 && given_back[i][d][q][0].cls == cls) begin
+        c = given_back[i][d][q].pop_front();
+        credits_given_back++;
+        return c.needs_credit;
+      end
       if (uncredited[i][d][q].size() == 0) begin
         error($sformatf("credit on port %0d for destination %0d class %0d with no cell in that queue", i, d, cls));
-        return;
+        return 1;
       end
       c = uncredited[i][d][q].pop_front();
       occupancy[i][d][q]--;
       if (c.cls != cls)
         error($sformatf("credit on port %0d for destination %0d carries class %0d, freed cell has class %0d",
                         i, d, cls, c.cls));
+      return 1;
+    endfunction
+
+    // A dropped cell's credit is on the pins within 4 cycles of the edge that samples its word 0
+    function void check_given_back(longint at_edge);
+      for (int i = 0; i < 4; i++)
+        for (int d = 0; d < 4; d++)
+          for (int q = 0; q < 8; q++)
+            if (given_back[i][d][q].size() > 0 && at_edge > given_back[i][d][q][0].in_edge + 4) begin
+              error($sformatf("port %0d: no credit returned within 4 cycles for the dropped %s", i,
+                              given_back[i][d][q][0].describe()));
+              void'(given_back[i][d][q].pop_front());
+            end
     endfunction
 
     // Register effects of a write answered OKAY
@@ -832,7 +876,7 @@ package jxbar_model_pkg;
           error($sformatf("output %0d: last is %b on word %0d of %s", o, last, word_index[o], c.describe()));
         word_index[o]++;
         if (word_index[o] == 16)
-          end_cell(o, ptp);
+          end_cell(o, ptp, at_edge);
         return;
       end
 
@@ -902,7 +946,7 @@ package jxbar_model_pkg;
                             o, c.describe(), side_prev_len[o][0]));
           side_stretched[o][0] = 1;
         end
-        if (s == 0 && side_open[o][0] && !c.first)
+        if (s == 0 && side_open[o][0] && !c.first && side_stretched[o][0] && side_prev_edge[o][0] > step_edge)
           if (gate[o].closed_within(c.cls, side_prev_end[o][0], ptp))
             count(overrun_events[o]);
         if (c.latency_check) begin
@@ -922,6 +966,7 @@ package jxbar_model_pkg;
           side_queue[o][s] = c.queue;
           side_cls[o][s] = c.cls;
           side_first_t0[o][s] = ptp;
+          side_first_edge[o][s] = at_edge;
           side_stretched[o][s] = 0;
           side_late[o][s] = 0;
           side_tail_t0[o][s] = -1;
@@ -934,35 +979,42 @@ package jxbar_model_pkg;
         end else begin
           if (at_edge - c.in_edge <= 9)
             side_late[o][s] = 1;
-          if (s == 0 && c.length < 124 && side_tail_t0[o][s] < 0)
+          if (s == 0 && c.length < 124 && side_tail_t0[o][s] < 0) begin
             side_tail_t0[o][s] = ptp;
+            side_tail_edge[o][s] = at_edge;
+          end
         end
         current[o] = c;
         in_cell[o] = 1;
         word_index[o] = 1;
         cell_t0[o] = ptp;
+        cell_edge0[o] = at_edge;
         cell_express[o] = s;
       end
     endfunction
 
     // Last word of a cell accepted: gate checks on the cell and, at the frame end, on the frame
-    function void end_cell(int o, longint ptp);
+    function void end_cell(int o, longint ptp, longint at_edge);
       jxbar_cell c;
       int s;
       c = current[o];
       s = cell_express[o];
       in_cell[o] = 0;
       cells_out[o]++;
-      if (c.gap_cycles == 0 && gate[o].closed_within(c.cls, cell_t0[o], ptp))
+      if (c.gap_cycles == 0 && cell_edge0[o] > step_edge && side_first_edge[o][s] > step_edge &&
+          gate[o].closed_within(c.cls, cell_t0[o], ptp))
         error($sformatf("output %0d: %s ran from PTP %0d to %0d across a close of its gate", o, c.describe(),
                         cell_t0[o], ptp));
       side_prev_len[o][s] = c.length;
       side_prev_end[o][s] = ptp;
+      side_prev_edge[o][s] = at_edge;
       if (c.last) begin
-        if (!side_stretched[o][s] && !side_late[o][s] && gate[o].closed_within(c.cls, side_first_t0[o][s], ptp))
+        if (!side_stretched[o][s] && !side_late[o][s] && side_first_edge[o][s] > step_edge &&
+            gate[o].closed_within(c.cls, side_first_t0[o][s], ptp))
           error($sformatf("output %0d: frame ending with %s ran from PTP %0d to %0d across a close at %0d",
                           o, c.describe(), side_first_t0[o][s], ptp, gate[o].next_close(c.cls, side_first_t0[o][s], 100000)));
-        if (side_tail_t0[o][s] >= 0 && !side_late[o][s] && gate[o].closed_within(c.cls, side_tail_t0[o][s], ptp))
+        if (side_tail_t0[o][s] >= 0 && !side_late[o][s] && side_tail_edge[o][s] > step_edge &&
+            gate[o].closed_within(c.cls, side_tail_t0[o][s], ptp))
           error($sformatf("output %0d: last cells of the frame ending with %s crossed a gate close", o, c.describe()));
         if (side_stretched[o][s])
           stretched[o]++;

@@ -8,8 +8,8 @@ module jxbar_tb;
   logic        rst_n;
   logic        axi_aresetn;
   logic        scan_en;
-  logic [9:0]  scan_in;
-  logic [9:0]  scan_out;
+  logic [15:0] scan_in;
+  logic [15:0] scan_out;
 
   logic        ig0_valid;
   logic        ig0_first;

@@ -1,15 +1,15 @@
-// Testbench of jxbar with four queues per crosspoint
+// Testbench of jxbar with eight queues per crosspoint
 `timescale 1ns / 1ps
 
-module jxbar_q4_tb;
+module jxbar_q8_tb;
 
   logic        clk;
   logic        axi_aclk;
   logic        rst_n;
   logic        axi_aresetn;
   logic        scan_en;
-  logic [9:0]  scan_in;
-  logic [9:0]  scan_out;
+  logic [15:0] scan_in;
+  logic [15:0] scan_out;
   logic        ig0_valid;
   logic        ig0_first;
   logic [31:0] ig0_data;
@@ -85,13 +85,13 @@ module jxbar_q4_tb;
   logic        s_axi_rready;
 
   jxbar #(
-      .QUEUES(4)
+      .QUEUES(8)
   ) dut (
       .*
   );
 
   jxbar_bench #(
-      .QUEUES(4)
+      .QUEUES(8)
   ) bench (
       .*
   );
