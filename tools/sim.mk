@@ -2,14 +2,15 @@
 #
 #   make -f tools/sim.mk bench         every run of jxbar_tb in Verilator
 #   make -f tools/sim.mk bench-poppy   the same runs in poppy, four-state
-#   make -f tools/sim.mk bench-q4      the runs of jxbar_q4_tb (QUEUES = 4) in Verilator
+#   make -f tools/sim.mk bench-q8      the runs of jxbar_q8_tb (QUEUES = 8) in Verilator
+#   make -f tools/sim.mk bench-q8-poppy the same in poppy
 #   make -f tools/sim.mk bench RUNS=gates SEED=3
 
 SIM_BUILD ?= build/tb
 BENCH_PERIOD ?= 7.142
 SEED ?= 1
-RUNS ?= workload basic express gates lists drops core_reset axi_reset pairs
-Q4_RUNS ?= workload basic drops pairs
+RUNS ?= workload basic express gates lists drops core_reset axi_reset pairs ptp
+Q8_RUNS ?= workload basic express gates lists drops pairs ptp
 SIM_THREADS ?= 4
 
 SRAM_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
@@ -24,7 +25,7 @@ KIT_FILES = \
 RTL_FILES = $(sort $(wildcard rtl/*.v))
 TB_FILES = tb/jxbar_model.sv tb/jxbar_bench.sv
 BENCH_FILES = $(KIT_FILES) $(RTL_FILES) $(TB_FILES) tb/jxbar_tb.sv
-Q4_FILES = $(KIT_FILES) $(RTL_FILES) $(TB_FILES) tests/jxbar_q4_tb.sv
+Q8_FILES = $(KIT_FILES) $(RTL_FILES) $(TB_FILES) tests/jxbar_q8_tb.sv
 
 VERILATOR_FLAGS = --binary --timing --timescale 1ns/1ps -j $(SIM_THREADS) \
 	-Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-ZERODLY \
@@ -44,15 +45,15 @@ define judge
 	done; echo "$$pass passed, $$fail failed"; [ $$fail -eq 0 ]
 endef
 
-.PHONY: bench bench-poppy bench-q4
+.PHONY: bench bench-poppy bench-q8 bench-q8-poppy
 
 $(SIM_BUILD)/verilator/jxbar_tb: $(BENCH_FILES)
 	@mkdir -p $(SIM_BUILD)/verilator
 	verilator $(VERILATOR_FLAGS) --top-module jxbar_tb --Mdir $(SIM_BUILD)/verilator/obj -o ../jxbar_tb $(BENCH_FILES)
 
-$(SIM_BUILD)/q4/jxbar_q4_tb: $(Q4_FILES)
-	@mkdir -p $(SIM_BUILD)/q4
-	verilator $(VERILATOR_FLAGS) --top-module jxbar_q4_tb --Mdir $(SIM_BUILD)/q4/obj -o ../jxbar_q4_tb $(Q4_FILES)
+$(SIM_BUILD)/q8/jxbar_q8_tb: $(Q8_FILES)
+	@mkdir -p $(SIM_BUILD)/q8
+	verilator $(VERILATOR_FLAGS) --top-module jxbar_q8_tb --Mdir $(SIM_BUILD)/q8/obj -o ../jxbar_q8_tb $(Q8_FILES)
 
 bench: $(SIM_BUILD)/verilator/jxbar_tb
 	@for run in $(RUNS); do \
@@ -62,13 +63,13 @@ bench: $(SIM_BUILD)/verilator/jxbar_tb
 	done
 	$(call judge,$(RUNS),$(SIM_BUILD)/verilator)
 
-bench-q4: $(SIM_BUILD)/q4/jxbar_q4_tb
-	@for run in $(Q4_RUNS); do \
+bench-q8: $(SIM_BUILD)/q8/jxbar_q8_tb
+	@for run in $(Q8_RUNS); do \
 	  $< +verilator+seed+$(SEED) +verilator+rand+reset+2 +test=$$run +seed=$(SEED) +period_ns=$(BENCH_PERIOD) \
-	    > $(SIM_BUILD)/q4/$$run.log 2>&1; \
-	  grep -h -e '^FIGURE' $(SIM_BUILD)/q4/$$run.log | sed "s/^/q4 $$run: /"; \
+	    > $(SIM_BUILD)/q8/$$run.log 2>&1; \
+	  grep -h -e '^FIGURE' $(SIM_BUILD)/q8/$$run.log | sed "s/^/q8 $$run: /"; \
 	done
-	$(call judge,$(Q4_RUNS),$(SIM_BUILD)/q4)
+	$(call judge,$(Q8_RUNS),$(SIM_BUILD)/q8)
 
 bench-poppy: $(BENCH_FILES)
 	@mkdir -p $(SIM_BUILD)/poppy
@@ -79,3 +80,13 @@ bench-poppy: $(BENCH_FILES)
 	  grep -h -e '^FIGURE' $(SIM_BUILD)/poppy/$$run.log | sed "s/^/poppy $$run: /"; \
 	done
 	$(call judge,$(RUNS),$(SIM_BUILD)/poppy)
+
+bench-q8-poppy: $(Q8_FILES)
+	@mkdir -p $(SIM_BUILD)/q8-poppy
+	@printf '%s\n' $(Q8_FILES) > $(SIM_BUILD)/q8-poppy/files.f
+	@for run in $(Q8_RUNS); do \
+	  poppy sim -f $(SIM_BUILD)/q8-poppy/files.f --top jxbar_q8_tb --timescale 1ns/1ps --threads $(SIM_THREADS) \
+	    --seed $(SEED) -nospecify +test=$$run +seed=$(SEED) +period_ns=$(BENCH_PERIOD) > $(SIM_BUILD)/q8-poppy/$$run.log 2>&1; \
+	  grep -h -e '^FIGURE' $(SIM_BUILD)/q8-poppy/$$run.log | sed "s/^/poppy q8 $$run: /"; \
+	done
+	$(call judge,$(Q8_RUNS),$(SIM_BUILD)/q8-poppy)
