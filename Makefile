@@ -10,9 +10,10 @@ RTL_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('desi
 FUNC_SDC = constraints/jxbar_func.sdc
 
 include $(wildcard tools/*.mk)
+include model/model.mk
 .DEFAULT_GOAL := place
 
-.PHONY: synth stages floorplan place placed_def timing check-placed check-floorplan check-floorplan-bad early signoff-function ci clean-flow
+.PHONY: synth stages floorplan place cts global_route route finish signoff check-clocks check-clocks-bad picture placed_def timing check-placed check-floorplan check-floorplan-bad early signoff-function ci clean-flow
 
 synth: $(SYNTH_DIR)/jxbar.v
 
@@ -43,12 +44,28 @@ stages: $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc
 	$(call stage,tapcell,2_3_floorplan_tapcell.odb,flow/tapcell.tcl)
 	$(call stage,pdn,2_4_floorplan_pdn.odb,flow/pdn.tcl)
 	$(call stage,place,3_1_place_gp_skip_io.odb,flow/place.mk flow/scan_stitch.tcl)
+	$(call stage,cts,4_1_cts.odb,flow/cts.mk flow/cts_prepare.tcl flow/clock_schedule.tcl flow/clock_arrival.tcl)
+	$(call stage,global_route,5_1_grt.odb,flow/global_route.mk flow/global_route.tcl)
+	$(call stage,detail_route,5_2_route.odb,flow/detail_route.mk)
+	$(call stage,fill,5_3_fillcell.odb,flow/fill.mk)
 
 floorplan: stages
 	$(ORFS) floorplan
 
 place: stages
 	$(ORFS) place
+
+cts: stages
+	$(ORFS) cts
+
+global_route: stages
+	$(ORFS) grt
+
+route: stages
+	$(ORFS) route
+
+finish: stages
+	$(ORFS) finish
 
 # The placed design as DEF, for the floorplan check and the early sign-off
 placed_def: $(RESULTS)/3_place.def
@@ -90,11 +107,36 @@ check-placed: $(RESULTS)/3_place.odb
 early: check-placed
 	signoff run signoff/jxbar.toml --early $(RESULTS)/3_place.def
 
+# Sign-off's checks of the RTL and testbench, and the bench at QUEUES 8
 signoff-function:
-	signoff run signoff/jxbar.toml --only lock,design,bench
+	signoff run signoff/jxbar.toml --only lock,design,bench,mutants --out build/signoff/function
 
-# Landing checks of the layout: flow through placement, its checks, early sign-off
-ci: signoff-function place check-placed early check-floorplan check-floorplan-bad
+# The whole flow to GDS, then the whole sign-off and the clock targets (outside CI)
+signoff: finish
+	signoff run signoff/jxbar.toml --out build/signoff/full; status=$$?; \
+	$(MAKE) --no-print-directory check-clocks || status=1; exit $$status
+
+# Clock targets on the routed layout: axi_aclk balanced to clk, SRAM clocks ahead
+check-clocks: $(RESULTS)/6_final.odb
+	CHECK_DATABASE=$(ROOT)/$< CHECK_SPEF=$(ROOT)/$(RESULTS)/6_final.spef \
+	    $(call pnr_script,flow/check_clocks.tcl,$(FLOW_DIR)/checks/clocks.log) \
+	    || { grep FAULT $(FLOW_DIR)/checks/clocks.log; exit 1; }
+	@grep -E "^(slow|fast): clk|clock targets" $(FLOW_DIR)/checks/clocks.log
+
+# The check must fail on the placed layout, which has no clock tree yet
+check-clocks-bad: $(RESULTS)/3_place.odb
+	@mkdir -p $(FLOW_DIR)/checks
+	@if CHECK_DATABASE=$(ROOT)/$< CHECK_SPEF= \
+	    $(call pnr_script,flow/check_clocks.tcl,$(FLOW_DIR)/checks/clocks_bad.log); then \
+	    echo "the clock check passed a layout without a tree"; exit 1; fi
+	@grep -q "FAULT u_xpoint_1_0.u_sram.u_macro is" $(FLOW_DIR)/checks/clocks_bad.log
+	@echo "the clock check fails on the layout without a tree, as it must"
+
+picture: doc/layout.png
+
+# Landing checks of the layout: flow through placement, its checks, early sign-off and the
+# equivalence of the placed netlist with the RTL (and its check seen to fail on a bad copy)
+ci: signoff-function bench-q8 place check-placed early check-floorplan check-floorplan-bad equiv equiv-bad
 
 clean-flow:
 	rm -rf $(FLOW_DIR)/results $(FLOW_DIR)/logs $(FLOW_DIR)/objects $(FLOW_DIR)/reports $(STAMPS)

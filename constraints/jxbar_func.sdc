@@ -25,6 +25,14 @@ if {![info exists ::env(JXBAR_SCAN_FREE)]} {
     # scan_en is held low in functional mode. The flow exports JXBAR_SCAN_FREE to leave it
     # free, so that placement and repair see the shift paths (hold at the fast corner) too.
     set_case_analysis 0 [get_ports scan_en]
+} else {
+    # scan_en only changes while the tester runs both clocks at the 40 ns shift period, so
+    # its paths (to every SCE and, through the reset synchronizers, every reset pin) get
+    # whole periods of their own clock within 40 ns in the flow, and hold at the launch edge.
+    set_multicycle_path 5 -setup -from [get_ports scan_en] -to [get_clocks clk]
+    set_multicycle_path 4 -hold -end -from [get_ports scan_en] -to [get_clocks clk]
+    set_multicycle_path 2 -setup -from [get_ports scan_en] -to [get_clocks axi_aclk]
+    set_multicycle_path 1 -hold -end -from [get_ports scan_en] -to [get_clocks axi_aclk]
 }
 
 # Board
@@ -70,18 +78,28 @@ set_output_delay {*}$axi -max 7.1 $axi_out
 set_output_delay {*}$axi -min 0.0 $axi_out
 
 # Scan, south
-# The tester's budget is a quarter of each chain's clock period. Chains 0 to 7 hold clk
-# flops, chains 8 and 9 axi_aclk flops.
-set scan_core [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_input_delay {*}$core -max 1.79 $scan_core
-set_input_delay {*}$core -min 0.0 $scan_core
-set scan_axi [get_ports {scan_in[8] scan_in[9]}]
-set_input_delay {*}$axi -max 3.57 $scan_axi
-set_input_delay {*}$axi -min 0.0 $scan_axi
-set scan_out_core [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+# The tester's budget is a quarter of each chain's clock period. The two highest chains
+# hold axi_aclk flops and the others clk flops, however wide the scan ports are.
+set scan_in_core [get_ports scan_en]
+set scan_in_axi {}
+set scan_out_core {}
+set scan_out_axi {}
+set scan_chains [llength [get_ports {scan_in[*]}]]
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    if {$chain < $scan_chains - 2} {
+        lappend scan_in_core [get_ports "scan_in\[$chain\]"]
+        lappend scan_out_core [get_ports "scan_out\[$chain\]"]
+    } else {
+        lappend scan_in_axi [get_ports "scan_in\[$chain\]"]
+        lappend scan_out_axi [get_ports "scan_out\[$chain\]"]
+    }
+}
+set_input_delay {*}$core -max 1.79 $scan_in_core
+set_input_delay {*}$core -min 0.0 $scan_in_core
+set_input_delay {*}$axi -max 3.57 $scan_in_axi
+set_input_delay {*}$axi -min 0.0 $scan_in_axi
 set_output_delay {*}$core -max 1.79 $scan_out_core
 set_output_delay {*}$core -min 0.0 $scan_out_core
-set scan_out_axi [get_ports {scan_out[8] scan_out[9]}]
 set_output_delay {*}$axi -max 3.57 $scan_out_axi
 set_output_delay {*}$axi -min 0.0 $scan_out_axi
 

@@ -32,18 +32,28 @@ set core [at_mean_arrival clk]
 set axi [at_mean_arrival axi_aclk]
 
 # Scan chains, south
-# The tester's budget is a quarter of the shift period. Chains 0 to 7 hold clk flops,
-# chains 8 and 9 axi_aclk flops.
-set scan_core [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_input_delay {*}$core -max 10.0 $scan_core
-set_input_delay {*}$core -min 0.0 $scan_core
-set scan_axi [get_ports {scan_in[8] scan_in[9]}]
-set_input_delay {*}$axi -max 10.0 $scan_axi
-set_input_delay {*}$axi -min 0.0 $scan_axi
-set scan_out_core [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+# The tester's budget is a quarter of the shift period. The two highest chains hold
+# axi_aclk flops and the others clk flops, however wide the scan ports are.
+set scan_in_core {}
+set scan_in_axi {}
+set scan_out_core {}
+set scan_out_axi {}
+set scan_chains [llength [get_ports {scan_in[*]}]]
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    if {$chain < $scan_chains - 2} {
+        lappend scan_in_core [get_ports "scan_in\[$chain\]"]
+        lappend scan_out_core [get_ports "scan_out\[$chain\]"]
+    } else {
+        lappend scan_in_axi [get_ports "scan_in\[$chain\]"]
+        lappend scan_out_axi [get_ports "scan_out\[$chain\]"]
+    }
+}
+set_input_delay {*}$core -max 10.0 $scan_in_core
+set_input_delay {*}$core -min 0.0 $scan_in_core
+set_input_delay {*}$axi -max 10.0 $scan_in_axi
+set_input_delay {*}$axi -min 0.0 $scan_in_axi
 set_output_delay {*}$core -max 10.0 $scan_out_core
 set_output_delay {*}$core -min 0.0 $scan_out_core
-set scan_out_axi [get_ports {scan_out[8] scan_out[9]}]
 set_output_delay {*}$axi -max 10.0 $scan_out_axi
 set_output_delay {*}$axi -min 0.0 $scan_out_axi
 

@@ -28,3 +28,7 @@ export CORNERS = slow fast
 # Stages
 include $(FLOW_ROOT)/flow/floorplan.mk
 include $(FLOW_ROOT)/flow/place.mk
+include $(FLOW_ROOT)/flow/cts.mk
+include $(FLOW_ROOT)/flow/global_route.mk
+include $(FLOW_ROOT)/flow/detail_route.mk
+include $(FLOW_ROOT)/flow/fill.mk

@@ -2,11 +2,19 @@
 
 # Die
 # The core holds the cells and macros at 52% utilization, and the die is 1.5 times taller
-# than wide. CELL_AREA is the standard cell area expected at the end of the flow: the
-# placed area at QUEUES 8 with scan flops and placement repair (1.42 to 1.50 mm2 over the
-# first placements) and about 7% for the clock tree and hold buffers.
+# than wide. The cell area is measured on the synthesized netlist, each flop at the size of
+# its scan twin, and grown by CELL_GROWTH for placement repair, the clock tree, hold
+# buffers and ties. The growth was measured from that area to the routed cell area: 1.10
+# after placement and 1.13 at the end.
 UTILIZATION = 0.52
-CELL_AREA = 1600000
+CELL_GROWTH = 1.13
+SYNTH_NETLIST = $(FLOW_ROOT)/build/flow/synth/jxbar.v
+SYNTH_CELL_AREA := $(shell awk ' \
+    FNR == NR && $$1 == "MACRO" { name = $$2 } \
+    FNR == NR && $$1 == "SIZE" { size[name] = $$2 * $$4 } \
+    FNR != NR && $$1 ~ /^sg13g2_/ { cell = $$1; sub(/^sg13g2_dfrbp/, "sg13g2_sdfrbp", cell); total += size[cell] } \
+    END { printf "%.0f", total }' $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $(SYNTH_NETLIST))
+CELL_AREA := $(shell awk 'BEGIN { printf "%.0f", $(SYNTH_CELL_AREA) * $(CELL_GROWTH) }')
 MACRO_AREA = 1353154
 CORE_MARGIN_UM = 10.08
 DIE_SIZE := $(shell awk 'BEGIN { \

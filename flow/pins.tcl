@@ -47,17 +47,19 @@ for {set port 0} {$port < 4} {incr port} {
     ::jxbar::spread $names east [expr {$bottom + $margin}] [expr {$top - $margin}]
 }
 
-# South, west to east: PTP time, scan 0 to 4, clocks and resets, scan 5 to 9, AXI
-set width [expr {$die_ux - $die_lx}]
+# South, west to east: PTP time, the lower half of the scan chains, clocks and resets, the
+# upper half of the scan chains, AXI
 proc ::jxbar::at {share} {
     lassign [die] die_lx die_ly die_ux
     expr {$die_lx + $share * ($die_ux - $die_lx)}
 }
 ::jxbar::spread [::jxbar::ports {ptp_time*}] south [::jxbar::at 0.04] [::jxbar::at 0.36]
+set chain_count [llength [get_ports {scan_in[*]}]]
+if {[llength [get_ports {scan_out[*]}]] != $chain_count} { error "scan_in and scan_out differ in width" }
 set scan_west {}
 set scan_east {}
-for {set chain 0} {$chain < 10} {incr chain} {
-    if {$chain < 5} {
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    if {$chain < $chain_count / 2} {
         lappend scan_west "scan_in\[$chain\]" "scan_out\[$chain\]"
     } else {
         lappend scan_east "scan_in\[$chain\]" "scan_out\[$chain\]"

@@ -1,9 +1,9 @@
 # Scan chains, stitched by location after global placement
-# Chains 0 to 7 take the clk flops and chains 8 and 9 the axi_aclk flops, so no chain
-# mixes clocks and none needs a lockup latch. Each clock's flops are cut into vertical
-# strips of equal count, one chain a strip. A chain runs north through the west half of
-# its strip and back south through the east half, so both ends lie near the south edge,
-# where its pins are.
+# One chain for each bit of scan_in. The two highest chains take the axi_aclk flops and the
+# others the clk flops, so no chain mixes clocks and none needs a lockup latch. Each clock's
+# flops are cut into vertical strips of equal count, one chain a strip. A chain runs north
+# through the west half of its strip and back south through the east half, so both ends
+# lie near the south edge, where its pins are.
 
 set block [ord::get_db_block]
 set max_length 700
@@ -63,8 +63,18 @@ proc ::jxbar_chains {flops count} {
     return $chains
 }
 
-puts "scan flops: [llength [dict get $domains clk]] on clk, [llength [dict get $domains axi_aclk]] on axi_aclk"
-set chains [concat [::jxbar_chains [dict get $domains clk] 8] [::jxbar_chains [dict get $domains axi_aclk] 2]]
+# Chains from the scan ports
+set chain_count 0
+while {[$block findBTerm "scan_in\[$chain_count\]"] ne "NULL"} { incr chain_count }
+set axi_chains 2
+set core_chains [expr {$chain_count - $axi_chains}]
+if {$core_chains < 1} { error "$chain_count scan inputs leave no chain for clk" }
+if {[$block findBTerm "scan_out\[$chain_count\]"] ne "NULL" || [$block findBTerm "scan_out\[[expr {$chain_count - 1}]\]"] eq "NULL"} {
+    error "scan_in and scan_out differ in width"
+}
+
+puts "scan flops: [llength [dict get $domains clk]] on clk in $core_chains chains, [llength [dict get $domains axi_aclk]] on axi_aclk in $axi_chains chains"
+set chains [concat [::jxbar_chains [dict get $domains clk] $core_chains] [::jxbar_chains [dict get $domains axi_aclk] $axi_chains]]
 
 # Rewire: scan_in[k] to the first SCD, each Q to the next SCD, the last Q to scan_out[k].
 # The scan outputs lose their tie cells (or the buffers after a shared one).
@@ -119,3 +129,37 @@ foreach order $chains {
     puts "scan chain $index: [llength $order] flops, [[lindex $order 0] getName] to [[lindex $order end] getName]"
     incr index
 }
+
+# Port buffers
+# The flow buffered the ports before the chains existed, so each scan port gets its buffer
+# here, at the port's place on the core's edge, and is legalized with the rest.
+proc ::jxbar_port_buffer {bterm} {
+    set block [ord::get_db_block]
+    regsub -all {[][]} [$bterm getName] _ stem
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] ${stem}buffer]
+    set box [$bterm getBBox]
+    $buffer setLocation [$box xMin] [[$block getCoreArea] yMin]
+    $buffer setPlacementStatus PLACED
+    set outer [$bterm getNet]
+    set inner [odb::dbNet_create $block ${stem}buffered]
+    if {[$bterm getIoType] eq "INPUT"} {
+        foreach iterm [$outer getITerms] {
+            $iterm disconnect
+            $iterm connect $inner
+        }
+        [$buffer findITerm A] connect $outer
+        [$buffer findITerm X] connect $inner
+    } else {
+        $bterm disconnect
+        $bterm connect $inner
+        [$buffer findITerm A] connect $outer
+        [$buffer findITerm X] connect $inner
+    }
+}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    ::jxbar_port_buffer [$block findBTerm "scan_in\[$chain\]"]
+    ::jxbar_port_buffer [$block findBTerm "scan_out\[$chain\]"]
+}
+
+# Supplies of the new buffers
+global_connect

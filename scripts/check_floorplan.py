@@ -13,7 +13,7 @@ CHANNEL_MIN = 80.0
 PAIR_GAP = (5.0, 20.0)
 SPINE_SHARE = 0.80
 GATE_CLEARANCE = 120.0
-CHAINS = {"clk": range(0, 8), "axi_aclk": range(8, 10)}
+AXI_CHAINS = 2
 CHAIN_MAX = 700
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 GRID_LAYERS = ["Metal1", "Metal4", "Metal5", "TopMetal1"]
@@ -381,8 +381,16 @@ def check_chains(design, masters):
     plain = [name for name, component in design["components"].items() if re.match(r"sg13g2_dfr", component["master"])]
     if plain:
         fail(f"{len(plain)} flops are not scan flops, such as {plain[0]}")
+    # One chain for each scan_in bit; the two highest chains are on axi_aclk
+    chain_count = len([name for name in design["pins"] if re.fullmatch(r"scan_in\[\d+\]", name)])
+    outputs = len([name for name in design["pins"] if re.fullmatch(r"scan_out\[\d+\]", name)])
+    if chain_count <= AXI_CHAINS or outputs != chain_count:
+        fail(f"{chain_count} scan inputs and {outputs} scan outputs do not make chains for both clocks")
+        return
+    note(f"{chain_count} scan chains, {chain_count - AXI_CHAINS} on clk and {AXI_CHAINS} on axi_aclk")
+    chains_of = {"clk": range(0, chain_count - AXI_CHAINS), "axi_aclk": range(chain_count - AXI_CHAINS, chain_count)}
     seen = set()
-    for clock, chains in CHAINS.items():
+    for clock, chains in chains_of.items():
         for chain in chains:
             net = net_of_port.get(f"scan_in[{chain}]")
             end = net_of_port.get(f"scan_out[{chain}]")

@@ -69,4 +69,4 @@ reason = "AXI reset from outside the block, asserted asynchronously and released
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "flops become scan flops after the floorplan and are stitched into ten chains after global placement"
+reason = "flops become scan flops after the floorplan and are stitched after global placement into one chain for each bit of scan_in"
