@@ -30,3 +30,11 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 # A layout step in a session of its own: $(call pnr_script,SCRIPT,LOG)
 pnr_script = env FLOW_ROOT=$(ROOT) RESULTS_DIR=$(ROOT)/$(RESULTS) $(PNR_EXE) -no_init -threads $(THREADS) -exit $(1) > $(2) 2>&1
+
+# Layout picture: openroad draws the routed DEF off screen, and ImageMagick cuts the
+# palette to keep the file small
+doc/layout.png: $(RESULTS)/6_final.def flow/layout_picture.tcl
+	env QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(ROOT)/$< LAYOUT_PNG=$(ROOT)/$(FLOW_DIR)/layout_full.png \
+	    openroad -no_init -exit flow/layout_picture.tcl > $(FLOW_DIR)/layout_picture.log 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/layout_picture.log; exit 1; }
+	convert $(FLOW_DIR)/layout_full.png -colors 32 $@

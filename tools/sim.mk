@@ -22,10 +22,10 @@ KIT_FILES = \
 	$(SRAM_MODELS)/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
 	$(CELL_MODELS)/sg13g2_udp.v \
 	$(CELL_MODELS)/sg13g2_stdcell.v
-RTL_FILES = $(sort $(wildcard rtl/*.v))
+SIM_RTL_FILES = $(sort $(wildcard rtl/*.v))
 TB_FILES = tb/jxbar_model.sv tb/jxbar_bench.sv
-BENCH_FILES = $(KIT_FILES) $(RTL_FILES) $(TB_FILES) tb/jxbar_tb.sv
-Q8_FILES = $(KIT_FILES) $(RTL_FILES) $(TB_FILES) tests/jxbar_q8_tb.sv
+BENCH_FILES = $(KIT_FILES) $(SIM_RTL_FILES) $(TB_FILES) tb/jxbar_tb.sv
+Q8_FILES = $(KIT_FILES) $(SIM_RTL_FILES) $(TB_FILES) tests/jxbar_q8_tb.sv
 
 VERILATOR_FLAGS = --binary --timing --timescale 1ns/1ps -j $(SIM_THREADS) \
 	-Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-ZERODLY \

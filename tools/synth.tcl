@@ -45,7 +45,8 @@ set_dont_touch $clock_gates
 
 read_sdc -read_dir $::env(SIGNOFF_SDC_DIR) $::env(SYNTH_SDC)
 
-synthesize -effort medium
+# Inner stages guide the equivalence check
+synthesize -effort medium -stages $out_dir/stages
 report_results
 
 write_netlist -flat -paths $out_dir/jxbar.v
