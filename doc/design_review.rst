@@ -4,7 +4,10 @@ Design review
 The plan was reviewed against the requirements alone, by working concrete
 cases through it. Each row gives a failing case, its severity, the fix now in
 the specification, and the testbench run (``+test=NAME``) or flow run that
-covers it. Status is open until that test exists and passes.
+covers it. Status is open until that test exists and passes. Passes means every run
+named passed at commit 50c18ef, at ``QUEUES`` 4 and 8 where the bench has
+both. Rows R18 to R20 come from later work on the plan and got the same
+treatment.
 
 .. list-table::
    :header-rows: 1
@@ -25,7 +28,7 @@ covers it. Status is open until that test exists and passes.
      - A frame lock for each MAC side. Priority and turns apply only when a
        frame starts.
      - ``+test=express``
-     - open
+     - passes
    * - R2
      - A cell granted 19 cycles before its gate closes ended about 8 cycles
        late at 2.5 Gb/s, 48 at 1 Gb/s, and 2 to 3 late with ``ready`` always
@@ -35,7 +38,7 @@ covers it. Status is open until that test exists and passes.
      - A per-port cell time ``T`` in nanoseconds, from the PTP sample to the
        last word at the port's rate.
      - ``+test=gates``
-     - open
+     - passes
    * - R3
      - A 1,500-byte preemptable frame started 8 cells before its close held
        the lock through the next class's whole window. A 2-cell frame whose
@@ -47,7 +50,7 @@ covers it. Status is open until that test exists and passes.
        to the next legal pause. A frame stretched by express traffic waits at
        a legal boundary and is counted.
      - ``+test=gates``
-     - open
+     - passes
    * - R4
      - With ``QUEUES`` at 4, a class-3 first cell queued ahead of frame X's
        second cell in the queue that classes 2 and 3 share stopped preemptable
@@ -58,7 +61,7 @@ covers it. Status is open until that test exists and passes.
        counted). Paired classes are scheduled as one and must share gate bits
        and express settings. Credits name the freed cell's class.
      - ``+test=pairs``, at ``QUEUES`` 4 and 8
-     - open
+     - passes
    * - R5
      - A core reset after one transfer left the request toggle at 1 and the
        core's copy at 0, so the last access repeated. A write in flight was
@@ -68,7 +71,7 @@ covers it. Status is open until that test exists and passes.
      - A four-phase level handshake with each side low in reset, a caught
        transfer answered SLVERR, and core copies loaded only on ``COMMIT``.
      - ``+test=core_reset``, ``+test=axi_reset``
-     - open
+     - passes
    * - R6
      - A rewrite of the admin list during a pending swap put entries 0 to 40
        of the new list and 41 to 127 of the old in service. After a plain flip
@@ -79,7 +82,7 @@ covers it. Status is open until that test exists and passes.
        bit. After the flip the engine copies the operational list into the
        admin half.
      - ``+test=lists``
-     - open
+     - passes
    * - R7
      - Twelve SRAMs of 137 um, six 60 um channels and a 298 um single-port
        band left 133 um for the joints and the south logic of a 2,434 um core,
@@ -96,7 +99,7 @@ covers it. Status is open until that test exists and passes.
      - ``credit_init`` on each ingress port, high until the initial credits
        are granted, while the sender clears its counters.
      - ``+test=core_reset``, ``make model-bad``
-     - open
+     - passes
    * - R9
      - Class 3 made express while its frame was paused by express traffic
        sent the rest of the frame to the express MAC.
@@ -104,7 +107,7 @@ covers it. Status is open until that test exists and passes.
      - Express status latched at the first cell. The header flag is compared
        and a mismatch counted.
      - ``+test=express``
-     - open
+     - passes
    * - R10
      - A 100-byte frame passed a rule of "length at least 64" and was
        preempted with 40 bytes left.
@@ -112,7 +115,7 @@ covers it. Status is open until that test exists and passes.
      - At least 64 bytes after the cell, which is a header length of at least
        124.
      - ``+test=express``
-     - open
+     - passes
    * - R11
      - A one-cycle gap after word 4 put the writes of words 5 to 15 on the
        same edges as their reads, which returned stale words.
@@ -120,7 +123,7 @@ covers it. Status is open until that test exists and passes.
      - The queue status counts words written and a read never passes the
        count.
      - ``+test=drops``, ``make model-bad``
-     - open
+     - passes
    * - R12
      - Cells 1 and 3 of a 3-cell frame left as one frame after cell 2 was
        dropped, and a dropped last cell never released the lock.
@@ -128,7 +131,7 @@ covers it. Status is open until that test exists and passes.
      - The ingress unit discards the rest of the frame and the output closes
        it with an abort word.
      - ``+test=drops``
-     - open
+     - passes
    * - R13
      - A base time in the past swapped at once, 400 us out of phase. A class
        open in the old list and closed by the new entry 0 ran 96 ns past the
@@ -137,14 +140,14 @@ covers it. Status is open until that test exists and passes.
      - Base time plus whole cycle times. The new entry 0 is prefetched and
        the swap counts as a gate change.
      - ``+test=lists``
-     - open
+     - passes
    * - R14
      - A list of 128 entries of 5 ns needed a read every cycle, and the engine
        fell behind on every pass while AXI starved.
      - moderate
      - A minimum interval of 64 ns and a stated AXI wait bound.
      - ``+test=lists``
-     - open
+     - passes
    * - R15
      - A 0 shifted through the reset synchronizer asserted the reset of about
        5,000 flops in the middle of a shift.
@@ -160,7 +163,7 @@ covers it. Status is open until that test exists and passes.
      - 31,000 counts synthesized logic cells, about 7,000 more are budgeted,
        ties are shared and the outline follows the measured area.
      - first synthesis and placement counts
-     - open
+     - open, 52,294 logic cells (run s2)
    * - R17
      - The lock released at the last read cost a cycle per frame (17.4 Gb/s
        with 2-cell frames). Latency was counted as 6 cycles where pin to pin
@@ -173,4 +176,30 @@ covers it. Status is open until that test exists and passes.
        The MAC discards a frame without ``last``. The workload sends each
        frame back to back.
      - ``+test=basic``, ``+test=workload``, ``+test=core_reset``
+     - passes
+   * - R18
+     - The first synthesis had 11,333 flops against 6,380 planned, so ten
+       chains of at most 700 flops could not hold them.
+     - moderate
+     - Sixteen chains, 0 to 13 on ``clk`` and 14 and 15 on ``axi_aclk``,
+       each at most 700 flops.
+     - ``make check-floorplan`` on the placed design
      - open
+   * - R19
+     - A sender with a frame open across a core reset sent its next cell
+       after ``credit_init`` fell. The cell and the rest of the frame were
+       dropped without returning their credits, and the queue stayed without
+       credit until the next core reset.
+     - serious
+     - A dropped cell that finds room in its queue returns its credit.
+     - ``make model``, ``+test=drops``
+     - passes
+   * - R20
+     - At a MAC throttled to 1 Gb/s, a cell whose fit was exact was granted
+       while four words of the cell before were still queued, and its last
+       word left 56 ns after its gate closed.
+     - serious
+     - A cell whose fit is exact waits until the words ahead of it have
+       reached the MAC.
+     - ``+test=gates``
+     - passes

@@ -70,3 +70,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops become scan flops after the floorplan and are stitched after global placement into one chain for each bit of scan_in"
+
+# Registers are 32-bit words at byte addresses, so bits 1:0 of an AXI address select
+# nothing (the register map ignores them)
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "AXI byte address bits below the 32-bit word are ignored by the register map"

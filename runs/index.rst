@@ -1,0 +1,100 @@
+Runs
+====
+
+Each row is a run that decided something. Slack is at the slow corner in the
+``func`` mode, hold at the fast corner, both from the flow's own timer unless
+the row says sign-off. Area is the standard-cell area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cell area (mm2)
+     - Record
+   * - p1
+     - b3680e9
+     - global placement
+     - -0.266
+     - -1.013
+     - -0.676 (before repair)
+     - not routed
+     - not routed
+     - 1.417
+     - :doc:`p1-first-placement`
+   * - s2
+     - 756dbe2
+     - synthesis
+     - not placed
+     - not placed
+     - not placed
+     - not routed
+     - not routed
+     - not placed
+     - :doc:`s2-queues`
+   * - p3
+     - 756dbe2, flow before 7723da1
+     - global placement
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not routed
+     - not read
+     - :doc:`p3-sixteen-chains`
+   * - p4
+     - cf650f9, flow before 7723da1
+     - detailed placement
+     - -3.38
+     - -21,288
+     - -27.5 (axi_aclk)
+     - not routed
+     - not routed
+     - not read
+     - :doc:`p4-scan-enable-recovery`
+   * - c5
+     - cf650f9, flow before 7723da1
+     - clock tree
+     - -0.475 before the tree
+     - not read
+     - not read
+     - not routed
+     - not routed
+     - not read
+     - :doc:`c5-clock-tree`
+   * - g6
+     - cf650f9, flow before 7723da1
+     - global route
+     - +0.65 (flow)
+     - 0
+     - not read
+     - 24 edges
+     - not routed
+     - not read
+     - :doc:`g6-global-route`
+   * - r7
+     - cf650f9, flow before 7723da1
+     - GDS, sign-off timing
+     - +0.150 (sign-off)
+     - 0
+     - +0.017 (sign-off)
+     - 24 edges
+     - 0
+     - not read
+     - :doc:`r7-first-route`
+   * - r8
+     - 885affe
+     - GDS, sign-off timing
+     - +0.238 (sign-off)
+     - 0
+     - +0.016 (sign-off)
+     - 21 edges
+     - 0
+     - 1.194
+     - :doc:`r8-routed`
