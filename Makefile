@@ -13,6 +13,7 @@ include $(wildcard tools/*.mk)
 include model/model.mk
 .DEFAULT_GOAL := place
 
+.PHONY: check-layout check-layout-bad
 .PHONY: synth stages floorplan place cts global_route route finish signoff check-clocks check-clocks-bad picture placed_def timing check-placed check-floorplan check-floorplan-bad early signoff-function ci clean-flow
 
 synth: $(SYNTH_DIR)/jxbar.v
@@ -81,6 +82,19 @@ check_floorplan = python3 scripts/check_floorplan.py --lef $(LEF_FILES) --settin
 check-floorplan: $(RESULTS)/3_place.def
 	$(check_floorplan) --def $<
 
+# The routed layout: the floorplan targets again, and hold buffers under 10% of cell area
+check-layout: $(RESULTS)/6_final.def
+	$(check_floorplan) --stage routed --def $<
+
+# The check must fail on a routed layout whose gate engine cells are named as hold buffers
+check-layout-bad: $(RESULTS)/6_final.def
+	@mkdir -p $(FLOW_DIR)/checks
+	sed 's/^\( *- \)u_gate_/\1hold0u_gate_/' $< > $(FLOW_DIR)/checks/hold_heavy.def
+	@if $(check_floorplan) --stage routed --def $(FLOW_DIR)/checks/hold_heavy.def > $(FLOW_DIR)/checks/layout_bad.log 2>&1; then \
+	    cat $(FLOW_DIR)/checks/layout_bad.log; echo "the layout check passed a hold-heavy layout"; exit 1; fi
+	@grep "FAIL hold buffers take" $(FLOW_DIR)/checks/layout_bad.log
+	@echo "the layout check fails on the hold-heavy layout, as it must"
+
 # The check must fail on a floorplan whose lowest crosspoint SRAM is turned the wrong way
 check-floorplan-bad:
 	@if $(check_floorplan) --stage floorplan --def tests/cases/floorplan_flipped_sram.def > $(FLOW_DIR)/check_bad.log 2>&1; then \
@@ -114,7 +128,9 @@ signoff-function:
 # The whole flow to GDS, then the whole sign-off and the clock targets (outside CI)
 signoff: finish
 	signoff run signoff/jxbar.toml --out build/signoff/full; status=$$?; \
-	$(MAKE) --no-print-directory check-clocks || status=1; exit $$status
+	for check in check-clocks check-layout check-layout-bad scan-shift scan-shift-bad reset-x reset-x-bad; do \
+	    $(MAKE) --no-print-directory $$check || status=1; \
+	done; exit $$status
 
 # Clock targets on the routed layout: axi_aclk balanced to clk, SRAM clocks ahead
 check-clocks: $(RESULTS)/6_final.odb
@@ -136,7 +152,7 @@ picture: doc/layout.png
 
 # Landing checks of the layout: flow through placement, its checks, early sign-off and the
 # equivalence of the placed netlist with the RTL (and its check seen to fail on a bad copy)
-ci: signoff-function bench-q8 place check-placed early check-floorplan check-floorplan-bad equiv equiv-bad
+ci: signoff-function bench-q8 place check-placed early check-floorplan check-floorplan-bad equiv equiv-bad reset-x reset-x-bad
 
 clean-flow:
 	rm -rf $(FLOW_DIR)/results $(FLOW_DIR)/logs $(FLOW_DIR)/objects $(FLOW_DIR)/reports $(STAMPS)

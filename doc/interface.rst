@@ -45,7 +45,11 @@ Chains 0 to 13 hold ``clk`` flops and chains 14 and 15 hold ``axi_aclk`` flops.
 No chain holds more than 700 flops.
 In the ``shift`` mode both clocks run at 25 MHz with ``scan_en`` high, and the
 synchronized resets are held inactive while ``scan_en`` is high, so a shift
-never resets a chain. Both resets must be applied before functional operation
+never resets a chain. ``rst_n`` and ``axi_aresetn`` should stay high while
+shifting, because a raw reset still clears the two flops of its own
+synchronizer, which sit in the chains. ``scan_en`` changes only while both
+clocks run at the shift period, at least five ``clk`` periods before the next
+capture edge. Both resets must be applied before functional operation
 resumes.
 
 All ports but ``s_axi_*`` are timed on ``clk``. The ``s_axi_*`` ports are

@@ -15,6 +15,7 @@ SPINE_SHARE = 0.80
 GATE_CLEARANCE = 120.0
 AXI_CHAINS = 2
 CHAIN_MAX = 700
+HOLD_SHARE = 0.10
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 GRID_LAYERS = ["Metal1", "Metal4", "Metal5", "TopMetal1"]
 SOUTH_PORTS = ("ptp_", "s_axi_", "scan_", "clk", "axi_aclk", "rst_n", "axi_aresetn")
@@ -286,6 +287,28 @@ def check_utilization(design, masters, core):
         fail(f"utilization {100 * utilization:.1f}% is outside {100 * UTILIZATION:.0f} +- {100 * UTILIZATION_TOLERANCE:.0f}%")
 
 
+# Hold buffers are the cells that hold repair adds, named hold<N> by the flow
+def check_hold_buffers(design, masters):
+    cells = 0.0
+    hold = 0.0
+    count = 0
+    for name, component in design["components"].items():
+        master = masters.get(component["master"])
+        if master is None or master["class"] != "CORE":
+            continue
+        if component["master"].startswith(("sg13g2_fill", "sg13g2_decap")):
+            continue
+        area = master["size"][0] * master["size"][1]
+        cells += area
+        if re.match(r"hold\d", name):
+            hold += area
+            count += 1
+    share = hold / cells if cells else 1.0
+    note(f"hold buffers {count}, {hold:.0f} um2, {100 * share:.2f}% of cell area")
+    if share >= HOLD_SHARE:
+        fail(f"hold buffers take {100 * share:.2f}% of cell area, at or over {100 * HOLD_SHARE:.0f}%")
+
+
 def check_pins(design, rams):
     dbu = design["dbu"]
     die_lx, die_ly, die_ux, die_uy = [value / dbu for value in design["die"]]
@@ -366,16 +389,21 @@ def check_chains(design, masters):
                 drivers[net] = instance
             if pin == "SCD":
                 scd_on[net].append(instance)
-            if master_name.startswith("sg13g2_buf_") and pin == "A":
-                buffers_on[net].append(instance)
+            if master_name.startswith(("sg13g2_buf_", "sg13g2_dlygate")) and pin == "A":
+                buffers_on[net].append((instance, "X", False))
+            if master_name.startswith("sg13g2_inv_") and pin == "A":
+                buffers_on[net].append((instance, "Y", True))
 
-    # Repair may put buffers between a Q and the next SCD or the scan output
+    # Repair may put buffers, inverter pairs and hold delay cells between a Q and the next
+    # SCD or the scan output; only nets of the same polarity as the Q count.
     def behind_buffers(net):
-        nets = [net]
-        for current in nets:
-            for buffer in buffers_on.get(current, []):
-                nets.append(pin_nets.get((buffer, "X")))
-        return [current for current in nets if current is not None]
+        nets = [(net, False)]
+        for current, inverted in nets:
+            for buffer, output, inverts in buffers_on.get(current, []):
+                following = pin_nets.get((buffer, output))
+                if following is not None and (following, inverted != inverts) not in nets:
+                    nets.append((following, inverted != inverts))
+        return [current for current, inverted in nets if not inverted]
     net_of_port = {name: pin["net"] for name, pin in design["pins"].items()}
     flops = {name for name, component in design["components"].items() if component["master"].startswith("sg13g2_sdf")}
     plain = [name for name, component in design["components"].items() if re.match(r"sg13g2_dfr", component["master"])]
@@ -422,7 +450,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--settings", nargs="+", required=True)
-    parser.add_argument("--stage", choices=["floorplan", "placed"], default="placed")
+    parser.add_argument("--stage", choices=["floorplan", "placed", "routed"], default="placed")
     arguments = parser.parse_args()
 
     for path in [arguments.def_file, *arguments.lef, *arguments.settings]:
@@ -445,9 +473,11 @@ def main():
     check_keepouts(design, masters, rams, settings)
     check_pins(design, rams)
     check_layers(design, settings)
-    if arguments.stage == "placed":
+    if arguments.stage in ("placed", "routed"):
         check_utilization(design, masters, core)
         check_chains(design, masters)
+    if arguments.stage == "routed":
+        check_hold_buffers(design, masters)
 
     if failures:
         print(f"floorplan check: {len(failures)} failed")

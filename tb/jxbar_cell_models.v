@@ -1,0 +1,18 @@
+// Scan clock gate for gate-level simulation with cells from Liberty, which leaves it out
+module sg13g2_slgcp_1 (
+    input  wire CLK,
+    input  wire GATE,
+    input  wire SCE,
+    output wire GCLK
+);
+
+    reg enable;
+
+    // Transparent while the clock is low
+    always @(CLK or GATE or SCE)
+        if (!CLK)
+            enable = GATE | SCE;
+
+    assign GCLK = CLK & enable;
+
+endmodule
