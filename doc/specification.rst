@@ -528,9 +528,15 @@ edge, each port in its own quarter of the height between the south band and
 the single-port SRAMs. PTP, AXI, scan, clocks and resets are on the south
 edge. Signals route on Metal1 to Metal5.
 
-The first syntheses measured far more cells than the plan (52,294 logic cells
-at ``QUEUES`` 4, two thirds of them in the gate engines), and the outline
-grows with them. The run records give the current figures.
+The first syntheses measured far more cells than the plan (57,128 logic cells
+at ``QUEUES`` 4 in the current netlist, two thirds of them in the gate
+engines), and the outline grows with them. The routed layout of run r8 has
+1.194 mm2 of standard cells, a core of 1,805.8 by 2,714.0 um and a die of
+1,825.9 by 2,738.0 um, 1.500 times taller than wide at 52.0% utilization.
+The spine is 2,352 um tall (87% of the core), with channels of 108.7 to
+112.5 um, and each gate-list SRAM pair is 219 um clear of the spine. This is
+the outline at which the layout closes, and the one to join the limits as
+its die area of 4.999 mm2.
 
 Clocks
 ------
@@ -846,6 +852,9 @@ The counterexamples and decisions give these testbench cases.
 RTL freeze
 ----------
 
-The RTL is not frozen yet. It will be frozen when the testbench passes on RTL
-and netlists, the model findings above are settled in the interface, and the
-cell count is accepted. The limits are then joined by the outline at freeze.
+The RTL is frozen at commit cf650f9. The testbench passes on the RTL and on
+the synthesized and final netlists, coverage is 97.9% of lines and 97.2% of
+branches, and the model findings are settled in the interface. The cell
+count is not accepted: it stays open, far over the planned 31,000. From the
+freeze on, an RTL change needs a reason from a report, a review row or a
+failing test, named in its commit message.
