@@ -90,8 +90,9 @@ treatment.
      - serious
      - Single-port SRAMs at the north ends of the strips, a spine of nearly
        full height with channels of at least 80 um, and a 150 um south band.
-     - first placement and global route, with channel widths and overflow
-     - open
+     - runs g6 and r8: channels of 108.7 to 112.5 um, detailed routing
+       with no violation
+     - passes, with 21 edges of global-route overflow open
    * - R8
      - After a core reset alone the sender kept its old credits and got two
        new ones per queue, four for two slots, and overflowed the queue.
@@ -153,8 +154,9 @@ treatment.
        5,000 flops in the middle of a shift.
      - moderate
      - Synchronized resets held inactive while ``scan_en`` is high.
-     - scan shift simulation through every chain
-     - open
+     - ``make scan-shift``, both raw resets pulsed in the middle of the
+       shift
+     - passes
    * - R16
      - Clock, ``scan_en`` and reset trees, hold buffers and ties add 5,000 to
        8,000 cells, so tuning the synthesized count to 31,000 overshoots the
@@ -162,8 +164,8 @@ treatment.
      - moderate
      - 31,000 counts synthesized logic cells, about 7,000 more are budgeted,
        ties are shared and the outline follows the measured area.
-     - first synthesis and placement counts
-     - open, 52,294 logic cells (run s2)
+     - first synthesis and placement counts, runs s2 and r8
+     - open, 57,128 logic cells at ``QUEUES`` 4 (run r8)
    * - R17
      - The lock released at the last read cost a cycle per frame (17.4 Gb/s
        with 2-cell frames). Latency was counted as 6 cycles where pin to pin
@@ -183,8 +185,8 @@ treatment.
      - moderate
      - Sixteen chains, 0 to 13 on ``clk`` and 14 and 15 on ``axi_aclk``,
        each at most 700 flops.
-     - ``make check-floorplan`` on the placed design
-     - open
+     - ``make check-floorplan`` and ``make check-layout``, runs p3 and r8
+     - passes
    * - R19
      - A sender with a frame open across a core reset sent its next cell
        after ``credit_init`` fell. The cell and the rest of the frame were
