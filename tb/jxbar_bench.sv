@@ -190,6 +190,27 @@ module jxbar_bench #(
   longint  credit_quiet[4];
   longint  cells_sent[4];
 
+  // Sender faults that single cases ask for
+  bit      hold_credits[4][4];
+  int      held_credits[4][4][8];
+  int      credit_limit[4];
+  bit      keep_frames[4];
+  jxbar_cell ignored_cells[4][$];
+  jxbar_cell ignored_active[4];
+  int      ignored_word[4];
+
+  // Egress words as the MAC took them
+  typedef struct {
+    longint      at_edge;
+    logic        first;
+    logic        last;
+    logic        abort;
+    logic        express;
+    logic [31:0] data;
+  } egress_record;
+  bit           record_on;
+  egress_record transfers[4][$];
+
   // MAC side per output
   int      ready_mode[4];
   int      ready_percent[4];
@@ -282,13 +303,18 @@ module jxbar_bench #(
   // Sender: a cell only against a credit of its queue, words on consecutive cycles unless a gap is asked for
   function automatic void drive_senders();
     for (int i = 0; i < 4; i++) begin
+      if (ignored_active[i] != null || (ignored_cells[i].size() > 0 && (!rst_n || init_seen[i]))) begin
+        drive_ignored(i);
+        continue;
+      end
       if (!rst_n || init_seen[i]) begin
         ig_valid[i] = 1'b0;
         ig_first[i] = 1'b0;
         ig_data[i] = random32();
         active[i] = null;
-        for (int s = 0; s < 32; s++)
-          sendq[i][s].delete();
+        if (!keep_frames[i])
+          for (int s = 0; s < 32; s++)
+            sendq[i][s].delete();
         continue;
       end
       if (active[i] == null && generate_on[i] && sender_empty(i))
@@ -364,6 +390,22 @@ module jxbar_bench #(
     end
   endfunction
 
+  // Cells sent on stale credits across a core reset; the fabric must ignore them, so the model never sees them
+  function automatic void drive_ignored(int i);
+    if (ignored_active[i] == null) begin
+      ignored_active[i] = ignored_cells[i].pop_front();
+      ignored_word[i] = 0;
+      if (trace[4 + ignored_active[i].dest % 4])
+        $display("%0d port %0d sends on a stale credit %s", cycle + 1, i, ignored_active[i].describe());
+    end
+    ig_valid[i] = 1'b1;
+    ig_first[i] = (ignored_word[i] == 0);
+    ig_data[i] = ignored_active[i].words[ignored_word[i]];
+    ignored_word[i]++;
+    if (ignored_word[i] == 16)
+      ignored_active[i] = null;
+  endfunction
+
   function automatic bit sender_empty(int i);
     for (int s = 0; s < 32; s++)
       if (sendq[i][s].size() > 0)
@@ -389,8 +431,10 @@ module jxbar_bench #(
           init_started[i] = 0;
           init_cycles[i] = 0;
           for (int d = 0; d < 4; d++)
-            for (int q = 0; q < 8; q++)
+            for (int q = 0; q < 8; q++) begin
               credits[i][d][q] = 0;
+              held_credits[i][d][q] = 0;
+            end
         end
         if (credit_valid[i] !== 3'b000) begin
           int q;
@@ -437,9 +481,13 @@ module jxbar_bench #(
           cls = int'(credit_class[i][3 * k +: 3]);
           q = model.queue_of(cls);
           credit_quiet[i] = cycle;
-          if (model.credit(i, d, cls, cycle))
-            credits[i][d][q]++;
-          if (credits[i][d][q] > 2)
+          if (model.credit(i, d, cls, cycle)) begin
+            if (hold_credits[i][d])
+              held_credits[i][d][q]++;
+            else
+              credits[i][d][q]++;
+          end
+          if (credits[i][d][q] + held_credits[i][d][q] > credit_limit[i])
             fail($sformatf("port %0d: %0d credits for destination %0d queue %0d", i, credits[i][d][q], d, q));
         end else if (credit_valid[i][k] !== 1'b0) begin
           fail($sformatf("port %0d: credit_valid %b", i, credit_valid[i]));
@@ -487,6 +535,8 @@ module jxbar_bench #(
       if (eg_valid[o] === 1'b1 && ready && trace[o] && (eg_first[o] || eg_last[o]))
         $display("%0d output %0d: first %b last %b abort %b express %b data %h", cycle + 1, o, eg_first[o],
                  eg_last[o], eg_abort[o], eg_express[o], eg_data[o]);
+      if (eg_valid[o] === 1'b1 && ready && record_on)
+        transfers[o].push_back('{cycle + 1, eg_first[o], eg_last[o], eg_abort[o], eg_express[o], eg_data[o]});
       if (eg_valid[o] === 1'b1 && ready) begin
         if (window_on)
           window_words++;
@@ -1373,6 +1423,41 @@ module jxbar_bench #(
         fail($sformatf("no express cell went inside the %0d-byte preemptable frame", preempt_lengths[k]));
     end
 
+    // A two-cell preemptable frame whose first cell has under 124 bytes, and an express frame that
+    // arrives between its cells. The second cell comes 12 cycles late, within the sender's 16, so the
+    // output idles, and the express frame still waits for the grant of that last cell.
+    begin
+      jxbar_cell first_cell;
+      jxbar_cell last_cell;
+      jxbar_cell express_cell;
+      longint sent;
+      int k;
+      first_cell = make_cell(1, 0, 2, 0, 1, 0, 100);
+      last_cell = make_cell(1, 0, 2, 0, 0, 1, 40);
+      express_cell = make_cell(2, 0, 6, 1, 1, 1, 50);
+      start_record();
+      sent = cells_sent[1];
+      push_cell(first_cell);
+      while (cells_sent[1] == sent)
+        @(tick);
+      wait_cycles(17);
+      push_cell(express_cell);
+      wait_cycles(11);
+      push_cell(last_cell);
+      wait_drained(400);
+      record_on = 0;
+      k = header_at(0, last_cell);
+      if (header_at(0, first_cell) != 0 || k != 16 || header_at(0, express_cell) != 32)
+        fail("the express frame did not follow the last cell of the short preemptable frame");
+      else if (express_cell.in_edge > last_cell.in_edge || express_cell.in_edge < first_cell.in_edge + 16)
+        fail("the express frame did not arrive between the cells of the preemptable frame");
+      else if (transfers[0][32].at_edge != transfers[0][31].at_edge + 1)
+        fail($sformatf("the express frame started %0d cycles after the preemptable frame ended",
+                       transfers[0][32].at_edge - transfers[0][31].at_edge));
+      else if (transfers[0][16].at_edge - transfers[0][15].at_edge < 2)
+        fail("the output did not wait for the late cell of the preemptable frame");
+    end
+
     // PREEMPT changed while a preemptable frame is paused by express traffic
     ready_mode[0] = 3;
     model.ready_steady[0] = 0;
@@ -1671,6 +1756,36 @@ module jxbar_bench #(
     fail($sformatf("queue %0d->%0d class %0d never filled", src, dest, cls));
   endtask
 
+  // Egress record of one case
+  function automatic void start_record();
+    for (int o = 0; o < 4; o++)
+      transfers[o].delete();
+    record_on = 1;
+  endfunction
+
+  function automatic int header_at(int o, jxbar_cell c);
+    foreach (transfers[o][k])
+      if (transfers[o][k].first === 1'b1 && transfers[o][k].data === c.words[0])
+        return k;
+    return -1;
+  endfunction
+
+  function automatic bit abort_at(int o, int k);
+    if (k < 0 || k >= transfers[o].size())
+      return 0;
+    return transfers[o][k].abort === 1'b1 && transfers[o][k].first === 1'b0;
+  endfunction
+
+  // Wait until the port has sent every cell queued for it
+  task automatic wait_sent(int i, int limit);
+    for (int n = 0; n < limit; n++) begin
+      @(tick);
+      if (sender_empty(i) && active[i] == null && ignored_active[i] == null)
+        return;
+    end
+    fail($sformatf("port %0d did not send its cells within %0d cycles", i, limit));
+  endtask
+
   // Overflow and own-port cells inside frames, frame errors, gaps inside cells
   task automatic test_drops();
     for (int p = 0; p < 4; p++)
@@ -1816,6 +1931,164 @@ module jxbar_bench #(
         end
     wait_drained(8000);
     check_counters();
+    drop_cases();
+    check_counters();
+  endtask
+
+  // Cases of the credit and pipeline models on output 0, queue of class 2 from port 1
+  task automatic drop_cases();
+    int q;
+    int aborts;
+    int full_before;
+    int outs;
+    int k;
+    jxbar_cell c;
+    jxbar_cell cells[$];
+    q = model.queue_of(2);
+
+    // One cell sent without a credit while a credit is on its way to the sender, which breaks the
+    // credit rule on purpose. The sender then holds three credits for two slots, and two frames back
+    // to back run the queue full in the middle of the second one.
+    hold_credits[1][0] = 1;
+    queue_frame(1, 0, 2, 120);
+    for (int n = 0; n < 400 && !(senders_idle() && model.drained() && held_credits[1][0][q] == 2); n++)
+      @(tick);
+    if (held_credits[1][0][q] != 2 || credits[1][0][q] != 0)
+      fail($sformatf("port 1 holds %0d credits and %0d on their way, expected 0 and 2", credits[1][0][q],
+                     held_credits[1][0][q]));
+    c = make_cell(1, 0, 2, 0, 1, 1, 40);
+    c.needs_credit = 0;
+    push_cell(c);
+    credit_limit[1] = 3;
+    wait_sent(1, 100);
+    hold_credits[1][0] = 0;
+    credits[1][0][q] += held_credits[1][0][q];
+    held_credits[1][0][q] = 0;
+    for (int n = 0; n < 400 && !(model.drained() && credits[1][0][q] == 3); n++)
+      @(tick);
+    if (credits[1][0][q] != 3)
+      fail($sformatf("the cell sent without a credit was not written (port 1 holds %0d credits)", credits[1][0][q]));
+    ready_mode[0] = 3;
+    model.ready_steady[0] = 0;
+    start_record();
+    aborts = model.aborts_out[0];
+    full_before = model.drop_full[1];
+    queue_frame(1, 0, 2, 50);
+    queue_frame(1, 0, 2, 170);
+    cells = sendq[1][stream_of(0, 2)];
+    wait_stuck(1, 0, 2);
+    if (model.drop_full[1] != full_before + 1 || model.expected[1][0][q].size() != 3 ||
+        !model.expected[1][0][q][2].abort_word)
+      fail("the queue was not found full at the second cell of the second frame");
+    ready_mode[0] = 0;
+    wait_drained(600);
+    model.ready_steady[0] = 1;
+    credit_limit[1] = 2;
+    k = header_at(0, cells[1]);
+    if (model.aborts_out[0] != aborts + 1 || header_at(0, cells[0]) < 0 || k < 0 || !abort_at(0, k + 16))
+      fail("the second frame did not leave as its queued cell and an abort word");
+    if (model.drop_full[1] != full_before + 2)
+      fail($sformatf("%0d cells of the second frame counted as full-queue drops, expected 2",
+                     model.drop_full[1] - full_before));
+    if (credits[1][0][q] != 2)
+      fail($sformatf("port 1 holds %0d credits for the queue after the frames, expected 2", credits[1][0][q]));
+
+    // A full queue in the middle of a frame whose earlier cells have already left. The abort word goes
+    // right after the frame's last queued cell, before the next frame of the queue and before a
+    // waiting frame of a higher class on the same side.
+    start_record();
+    aborts = model.aborts_out[0];
+    outs = model.cells_out[0];
+    queue_frame(1, 0, 2, 420);
+    cells = sendq[1][stream_of(0, 2)];
+    for (int n = 0; n < 400 && model.cells_out[0] < outs + 3; n++)
+      @(tick);
+    ready_mode[0] = 3;
+    model.ready_steady[0] = 0;
+    wait_stuck(1, 0, 2);
+
+    // the sender breaks the credit rule for the rest of the frame
+    foreach (sendq[1][stream_of(0, 2)][n])
+      sendq[1][stream_of(0, 2)][n].needs_credit = 0;
+    queue_frame(1, 0, 2, 60);
+    queue_frame(3, 0, 3, 60);
+    for (int n = 0; n < 400 && !(sendq[1][stream_of(0, 2)].size() == 1 && active[1] == null && sender_empty(3) &&
+                                 active[3] == null); n++)
+      @(tick);
+    wait_cycles(20);
+    ready_mode[0] = 0;
+    wait_drained(800);
+    model.ready_steady[0] = 1;
+    k = -1;
+    foreach (transfers[0][n])
+      if (abort_at(0, n))
+        k = n;
+    if (model.aborts_out[0] != aborts + 1 || k < 16 * 4)
+      fail("the frame that lost a cell after its first cells had left was not closed by an abort word");
+    else if (transfers[0][k - 16].first !== 1'b1 || transfers[0][k - 16].data[6] === 1'b1 ||
+             transfers[0][k - 16].data[20:19] != 2'd1 || header_at(0, cells[0]) != 0)
+      fail("the abort word does not follow the last queued cell of its frame");
+    else
+      $display("abort word %0d cycles after the last word of its frame", transfers[0][k].at_edge - transfers[0][k - 1].at_edge);
+
+    // A full queue in the middle of a frame while its last accepted cell is still queued and the next
+    // frame's first cell takes the other slot. The sender breaks the credit rule for the last cell.
+    ready_mode[0] = 3;
+    model.ready_steady[0] = 0;
+    start_record();
+    aborts = model.aborts_out[0];
+    queue_frame(1, 0, 2, 150);
+    queue_frame(1, 0, 2, 50);
+    cells = sendq[1][stream_of(0, 2)];
+    sendq[1][stream_of(0, 2)][2].needs_credit = 0;
+    for (int n = 0; n < 400 && sendq[1][stream_of(0, 2)].size() > 1; n++)
+      @(tick);
+    wait_cycles(20);
+    if (model.expected[1][0][q].size() != 3 || !model.expected[1][0][q][2].abort_word)
+      fail("the last cell of the frame did not find its queue full");
+    outs = model.cells_out[0];
+    ready_mode[0] = 0;
+    while (model.cells_out[0] == outs)
+      @(tick);
+    ready_mode[0] = 3;
+    wait_sent(1, 200);
+    wait_cycles(10);
+    // the last accepted cell may have started on the egress already
+    k = (model.in_cell[0] && model.current[0] == cells[1]) ? 1 : 0;
+    if (model.expected[1][0][q].size() != 3 - k || (k == 0 && model.expected[1][0][q][0] != cells[1]) ||
+        !model.expected[1][0][q][1 - k].abort_word || model.expected[1][0][q][2 - k] != cells[3])
+      fail("the queue does not hold the frame's last accepted cell and the next frame's first cell");
+    ready_mode[0] = 0;
+    wait_drained(600);
+    model.ready_steady[0] = 1;
+    k = header_at(0, cells[1]);
+    if (model.aborts_out[0] != aborts + 1 || k < 0 || !abort_at(0, k + 16) || header_at(0, cells[3]) != k + 17)
+      fail("the queued cell, the abort word and the next frame did not leave in that order");
+
+    // a one-cycle gap after word 0 towards an idle output, on every crosspoint
+    for (int shift = 1; shift < 4; shift++) begin
+      for (int i = 0; i < 4; i++)
+        queue_frame(i, (i + shift) % 4, 7 - 2 * i, 100, -1, 1, 0, 1);
+      wait_drained(400);
+    end
+
+    // two frames back to back in one queue and a third from another crosspoint, ready always high:
+    // the egress port sends a word on every cycle from the first to the last
+    for (int round = 0; round < 2; round++) begin
+      int cls;
+      cls = (round == 0) ? 2 : 6;
+      start_record();
+      queue_frame(1, 0, cls, 120);
+      queue_frame(1, 0, cls, 120);
+      queue_frame(2, 0, cls, 120);
+      wait_drained(600);
+      if (transfers[0].size() != 6 * 16)
+        fail($sformatf("%0d words of the three frames left output 0, expected %0d", transfers[0].size(), 6 * 16));
+      else if (transfers[0][6 * 16 - 1].at_edge - transfers[0][0].at_edge != 6 * 16 - 1)
+        fail($sformatf("class %0d frames took %0d cycles on output 0 for %0d words", cls,
+                       transfers[0][6 * 16 - 1].at_edge - transfers[0][0].at_edge + 1, 6 * 16));
+    end
+    record_on = 0;
   endtask
 
   // A class of queue q, taking both classes of a shared queue in turn
@@ -1933,6 +2206,67 @@ module jxbar_bench #(
     for (int i = 0; i < 4; i++)
       generate_on[i] = 0;
     wait_drained(3000);
+
+    // A frame open at the sender across a core reset. Its later cells find no open frame, are
+    // dropped and counted in DROP_FRAME, and each returns its credit, so the queue keeps two.
+    begin
+      int q;
+      q = model.queue_of(5);
+      keep_frames[2] = 1;
+      ready_mode[3] = 3;
+      model.ready_steady[3] = 0;
+      queue_frame(2, 3, 5, 290);
+      wait_stuck(2, 3, 5);
+      core_reset(6);
+      ready_mode[3] = 0;
+      wait_init_done(400);
+      wait_sent(2, 400);
+      wait_drained(400);
+      keep_frames[2] = 0;
+      model.ready_steady[3] = 1;
+      if (model.drop_frame[2] != 3 || credits[2][3][q] != 2)
+        fail($sformatf("the rest of a frame open across the reset: %0d DROP_FRAME, %0d credits, expected 3 and 2",
+                       model.drop_frame[2], credits[2][3][q]));
+      read_expect(port_reg(2, DROP_FRAME), 32'd3, 32'hFFFF, OKAY);
+      read_expect(port_reg(2, DROP_QUEUE_FULL), 32'd0, 32'hFFFF, OKAY);
+    end
+
+    // A core reset with two credits outstanding. The sender goes on sending on them until it sees
+    // credit_init, which breaks its obligation: one cell during the reset and one whose word 0 comes
+    // after the release while credit_init is still high. Both are ignored and not counted, and the
+    // queue fills from empty with the new credits without ever being found full.
+    begin
+      jxbar_cell stale;
+      if (credits[0][1][model.queue_of(4)] != 2)
+        fail("port 0 does not hold two credits before the reset");
+      assert_core_reset();
+      ignored_cells[0].push_back(make_cell(0, 1, 4, 0, 1, 1, 50));
+      wait_cycles(17);
+      rst_n = 1'b1;
+      stale = make_cell(0, 1, 4, 0, 1, 1, 60);
+      ignored_cells[0].push_back(stale);
+      wait_cycles(2);
+      if (credit_init[0] !== 1'b1 || ignored_active[0] != stale || ignored_word[0] > 2)
+        fail("the second cell on a stale credit did not start while credit_init was high");
+      wait_init_done(400);
+      if (ignored_active[0] == null)
+        fail("the second cell on a stale credit ended before credit_init fell");
+      wait_sent(0, 100);
+      ready_mode[1] = 3;
+      model.ready_steady[1] = 0;
+      queue_frame(0, 1, 4, 240);
+      queue_frame(0, 1, 4, 60);
+      wait_stuck(0, 1, 4);
+      ready_mode[1] = 0;
+      wait_drained(800);
+      model.ready_steady[1] = 1;
+      for (int p = 0; p < 4; p++) begin
+        read_expect(port_reg(p, DROP_OWN_PORT), 32'd0, 32'hFFFF, OKAY);
+        read_expect(port_reg(p, DROP_QUEUE_FULL), 32'd0, 32'hFFFF, OKAY);
+        read_expect(port_reg(p, DROP_FRAME), 32'd0, 32'hFFFF, OKAY);
+      end
+      commit();
+    end
 
     // a list runs again after the resets, with traffic near its closes
     list[0] = {8'hFF, 24'd2000};
@@ -2382,6 +2716,10 @@ module jxbar_bench #(
       serial_next[i] = 0;
       credit_quiet[i] = 0;
       cells_sent[i] = 0;
+      credit_limit[i] = 2;
+      keep_frames[i] = 0;
+      ignored_active[i] = null;
+      ignored_word[i] = 0;
       stream_turn[i] = 0;
       ready_mode[i] = 0;
       ready_percent[i] = 100;
@@ -2390,10 +2728,15 @@ module jxbar_bench #(
       held_valid[i] = 0;
       held_ready[i] = 1;
       held_word[i] = '0;
-      for (int d = 0; d < 4; d++)
-        for (int q = 0; q < 8; q++)
+      for (int d = 0; d < 4; d++) begin
+        hold_credits[i][d] = 0;
+        for (int q = 0; q < 8; q++) begin
           credits[i][d][q] = 0;
+          held_credits[i][d][q] = 0;
+        end
+      end
     end
+    record_on = 0;
     rst_n = 1'b1;
     axi_aresetn = 1'b1;
     scan_en = 1'b0;
