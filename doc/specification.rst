@@ -831,7 +831,7 @@ The counterexamples and decisions give these testbench cases.
        an abort word, and the queue's credits back to two
    * - a full queue in the middle of a frame whose earlier cells have already
        left
-     - the abort word at once, before any cell of the next frame
+     - the abort word as the next transfer, before any cell of the next frame
    * - a full queue in the middle of a frame with its last accepted cell still
        queued and the next frame's first cell in the other slot
      - the queued cell, the abort word, then the next frame
