@@ -98,3 +98,23 @@ the row says sign-off. Area is the standard-cell area.
      - 0
      - 1.194
      - :doc:`r8-routed`
+   * - s9
+     - e287f21
+     - whole sign-off
+     - +0.238
+     - 0
+     - +0.016
+     - 21 edges
+     - DRC: FILL
+     - 1.194
+     - :doc:`s9-first-signoff`
+   * - m10
+     - fcddc47
+     - whole sign-off from a clean checkout, stopped in DRC
+     - +0.238
+     - 0
+     - +0.016
+     - 21 edges
+     - not reached
+     - 1.194
+     - :doc:`m10-clean-signoff`
