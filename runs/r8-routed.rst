@@ -35,6 +35,10 @@ antenna violation. A second run gave the same figures.
    PASS  electrical
    PASS  clocks
 
+At placement the flow's timer read setup WNS +0.376 ns in ``func`` at the slow
+corner (ideal clocks, estimated wires, scan flops, clock gates, 5% derates and
+200 ps uncertainty), and hold -0.674 ns before hold repair.
+
 Hold at the fast corner has only 16 ps, so the ECO revision's 60 ps hold
 uncertainty will need repair. Only the timing groups of sign-off were run
 here.
