@@ -47,7 +47,9 @@
       "tb/jxbar_bench.sv",
       "tb/jxbar_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "seconds": 40,
     "plusargs": [
