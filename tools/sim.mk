@@ -26,8 +26,9 @@ SIM_RTL_FILES = $(sort $(wildcard rtl/*.v))
 TB_FILES = tb/jxbar_model.sv tb/jxbar_bench.sv
 BENCH_FILES = $(KIT_FILES) $(SIM_RTL_FILES) $(TB_FILES) tb/jxbar_tb.sv
 Q8_FILES = $(KIT_FILES) $(SIM_RTL_FILES) $(TB_FILES) tests/jxbar_q8_tb.sv
+TB_HEADERS = tb/jxbar_ports.svh
 
-VERILATOR_FLAGS = --binary --timing --timescale 1ns/1ps -j $(SIM_THREADS) \
+VERILATOR_FLAGS = --binary --timing --timescale 1ns/1ps -j $(SIM_THREADS) -Itb \
 	-Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-ZERODLY \
 	--x-initial unique --x-assign unique \
 	-MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1"
@@ -47,11 +48,11 @@ endef
 
 .PHONY: bench bench-poppy bench-q8 bench-q8-poppy
 
-$(SIM_BUILD)/verilator/jxbar_tb: $(BENCH_FILES)
+$(SIM_BUILD)/verilator/jxbar_tb: $(BENCH_FILES) $(TB_HEADERS)
 	@mkdir -p $(SIM_BUILD)/verilator
 	verilator $(VERILATOR_FLAGS) --top-module jxbar_tb --Mdir $(SIM_BUILD)/verilator/obj -o ../jxbar_tb $(BENCH_FILES)
 
-$(SIM_BUILD)/q8/jxbar_q8_tb: $(Q8_FILES)
+$(SIM_BUILD)/q8/jxbar_q8_tb: $(Q8_FILES) $(TB_HEADERS)
 	@mkdir -p $(SIM_BUILD)/q8
 	verilator $(VERILATOR_FLAGS) --top-module jxbar_q8_tb --Mdir $(SIM_BUILD)/q8/obj -o ../jxbar_q8_tb $(Q8_FILES)
 
@@ -71,9 +72,9 @@ bench-q8: $(SIM_BUILD)/q8/jxbar_q8_tb
 	done
 	$(call judge,$(Q8_RUNS),$(SIM_BUILD)/q8)
 
-bench-poppy: $(BENCH_FILES)
+bench-poppy: $(BENCH_FILES) $(TB_HEADERS)
 	@mkdir -p $(SIM_BUILD)/poppy
-	@printf '%s\n' $(BENCH_FILES) > $(SIM_BUILD)/poppy/files.f
+	@printf '%s\n' +incdir+tb $(BENCH_FILES) > $(SIM_BUILD)/poppy/files.f
 	@for run in $(RUNS); do \
 	  poppy sim -f $(SIM_BUILD)/poppy/files.f --top jxbar_tb --timescale 1ns/1ps --threads $(SIM_THREADS) \
 	    --seed $(SEED) -nospecify +test=$$run +seed=$(SEED) +period_ns=$(BENCH_PERIOD) > $(SIM_BUILD)/poppy/$$run.log 2>&1; \
@@ -81,9 +82,9 @@ bench-poppy: $(BENCH_FILES)
 	done
 	$(call judge,$(RUNS),$(SIM_BUILD)/poppy)
 
-bench-q8-poppy: $(Q8_FILES)
+bench-q8-poppy: $(Q8_FILES) $(TB_HEADERS)
 	@mkdir -p $(SIM_BUILD)/q8-poppy
-	@printf '%s\n' $(Q8_FILES) > $(SIM_BUILD)/q8-poppy/files.f
+	@printf '%s\n' +incdir+tb $(Q8_FILES) > $(SIM_BUILD)/q8-poppy/files.f
 	@for run in $(Q8_RUNS); do \
 	  poppy sim -f $(SIM_BUILD)/q8-poppy/files.f --top jxbar_q8_tb --timescale 1ns/1ps --threads $(SIM_THREADS) \
 	    --seed $(SEED) -nospecify +test=$$run +seed=$(SEED) +period_ns=$(BENCH_PERIOD) > $(SIM_BUILD)/q8-poppy/$$run.log 2>&1; \
