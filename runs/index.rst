@@ -105,7 +105,7 @@ the row says sign-off. Area is the standard-cell area.
      - 0
      - +0.016
      - 21 edges
-     - 0 so far, 2 of 9 rule sets unfinished
+     - 0 so far, 1 of 9 rule sets unfinished
      - 1.194
      - :doc:`s9-first-signoff`
    * - m10

@@ -35,9 +35,9 @@ every corner, with the configuration of commit e287f21.
      - 27 of 30 / 18 of 20
 
 DRC ran the kit's deck in nine parts. The main, front-end and well tables and
-extra rule sets 1, 2, 3 and 5 found no error. Extra sets 0 (well rules) and 4
-(latch-up), which run flat on one core each, had not finished after 100
-minutes, so the DRC check is not finished and stands open.
+extra rule sets 0 to 3 and 5 found no error. Extra set 4 (the latch-up rules
+LU.c and LU.c1), which runs flat on one core, had not finished after more
+than two hours, so the DRC check is not finished and stands open.
 
 The structure failure is by design: registers are 32-bit words, and the
 register map ignores address bits 1:0. They are now listed with that reason
