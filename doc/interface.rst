@@ -64,9 +64,10 @@ Reset of one domain alone
    * - Event
      - Effect
    * - ``rst_n`` asserted
-     - Every queue is emptied. ``egN_valid`` falls at once, also in the middle
-       of a cell or frame (the MAC discards a frame that has not seen
-       ``last``). ``igN_credit_valid`` falls and ``igN_credit_init`` rises.
+     - Every queue is emptied. At the first ``clk`` edge after ``rst_n``
+       falls, ``egN_valid`` falls, also in the middle of a cell or frame (the
+       MAC discards a frame that has not seen ``last``), ``igN_credit_valid``
+       falls and ``igN_credit_init`` rises.
        Cells on the ingress ports are ignored. Every gate list stops and all
        gates are open. A pending list swap is cancelled. The core copies of
        cell times and preemptable classes return to their reset values, the
@@ -88,8 +89,18 @@ Reset of one domain alone
    * - ``axi_aresetn`` released
      - Two ``axi_aclk`` edges later the slave accepts requests.
 
-While ``axi_aresetn`` is low the slave holds ``s_axi_awready``,
-``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid`` low.
+From the first ``axi_aclk`` edge after ``axi_aresetn`` falls, and while it
+stays low, the slave holds ``s_axi_awready``, ``s_axi_wready``,
+``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid`` low.
+
+Every output pin but ``scan_out``, and every signal that one clock domain
+passes to the other, comes from a register that is reset on its own clock's edge by that domain's
+synchronized reset. These signals therefore change only on a rising edge of
+their clock, also when a reset is asserted, and a reset of one domain never
+shows the other domain a half-cleared access or answer. The synchronizer
+stretches a reset pulse that is shorter than a cycle over at least two edges.
+``scan_out`` carries the last register of a chain and has a meaning only in
+scan shift, so it may change at a reset in functional operation.
 While ``rst_n`` is low, or until its synchronizer has released it, every
 access to a core register or list (see Register map) completes with SLVERR and
 no effect. Registers of the register unit itself stay accessible.
@@ -179,11 +190,11 @@ Sender obligations
   ``last`` set.
 - A credit is turned into the first word of a cell within 9 cycles to reach
   full rate on a single flow. A slower sender loses rate, not data.
-- The cells of a frame follow each other closely: word 0 of each later cell
-  arrives within 16 cycles of word 15 of the cell before, given a credit.
-  The guard band relies on this (see Gates and guard band).
-- While ``credit_init`` is high the sender clears its credit counters and
-  counts the credits that arrive.
+- When ``credit_init`` rises, the sender sets its credit counters to zero.
+  Word 0 of a cell may still arrive up to 9 cycles after the edge at which
+  ``credit_init`` rose, and none later. The sender counts every credit that
+  arrives from the rise on, while ``credit_init`` is still high and after it
+  has fallen.
 
 Ingress checks
 ~~~~~~~~~~~~~~
@@ -258,7 +269,10 @@ After a core reset, each lane grants two credits for every queue, queue 0
 first, at one credit a cycle on each of the three lanes at once, so the
 initial credits take ``2 * QUEUES`` cycles. An initial credit carries the
 lowest class of its queue. ``credit_init`` falls in the cycle after the last
-initial credit.
+initial credit. It is high for at least ``2 * QUEUES + 2`` cycles (10 at
+``QUEUES`` = 4), also after the shortest reset, so a cell that the sender
+started on a credit from before the reset arrives while it is high and is
+ignored as a whole. Its later words arrive outside a cell and are discarded.
 
 Egress ports (east)
 -------------------
@@ -316,7 +330,8 @@ It keeps one frame lock for the express MAC and one for the preemptable MAC.
   higher class, then the crosspoints of that class in turn (round robin,
   from the one after the crosspoint of the last frame started on that side).
 - Once started, an express frame's cells are taken as they arrive, before any
-  preemptable cell.
+  preemptable cell, as long as each passes its gate check. An express frame
+  that meets its gate close is closed by an abort (see Gates and guard band).
 - A preemptable frame's next cell is taken when no express cell may go and its
   gate check passes. An express cell may go between two cells of a
   preemptable frame only if the header ``length`` of the earlier cell is at
@@ -340,9 +355,7 @@ cell, ``k`` is the number of cells that must complete before the gate may
 close:
 
 - first cell of a frame: ``ceil(length / 60)``, the whole frame;
-- later cell of a preemptable frame: 1 if ``length >= 124``, else
-  ``ceil(length / 60)``;
-- later cell of an express frame: no check.
+- later cell of a frame: 1 if ``length >= 124``, else ``ceil(length / 60)``.
 
 A cell may start only if its class's gate is open and at least ``k * T``
 nanoseconds remain before the gate closes, as seen at the PTP sample. Two
@@ -364,9 +377,19 @@ preemptable frames wait behind it, and ``GATE_OVERRUN`` counts one event for
 each such wait. It counts only when an express cell has passed the frame,
 the frame sits at a legal boundary and its gate is closed.
 
-Later cells of an express frame are not checked, because an express frame
-cannot pause. A sender that breaks the spacing rule above can therefore make
-a later express cell run past its gate's close.
+An express frame cannot pause, so a later express cell that fails its gate
+check closes the frame instead. This happens when the frame's cells come
+slower than the line rate, for example because the sender interleaves them
+with cells for other outputs. The output sends the abort word at once (one
+word with ``last``, ``abort`` and ``express`` set, ``first`` clear and data
+zero) and ``GATE_OVERRUN`` counts one event. The frame's remaining cells are
+then taken from the queue as they arrive and discarded. Their slots are freed
+and their credits return as for a cell that was sent. The discard ends with
+the frame's last cell, or silently when the ingress unit aborts the frame. A
+cell whose ``k * T`` fits exactly and that only waits for the words ahead of
+it to reach the MAC is not cut. A frame starts only when all of it fits, so a
+frame whose cells follow each other closely (word 0 of each later cell within
+16 cycles of word 15 of the cell before) is never cut.
 
 Latency
 ~~~~~~~
@@ -384,7 +407,11 @@ every edge. It should advance by the clock period on average; it may step in
 whole nanoseconds. A step backwards or of more than 64 ns in one cycle closes
 all guard bands (every fit reads zero) while the engines find their place in
 the list again, which takes at least 64 cycles and at most about 2.1 us.
-``gate_open`` keeps its value from before the step meanwhile.
+``gate_open`` keeps its value from before the step meanwhile. No frame starts
+in that time, and an express frame whose next cell reaches the head of its
+queue in that time is closed by an abort (see Gates and guard band). A new
+``T`` after ``COMMIT`` does the same, and so does a swap that is cancelled, or
+computed, after the engine has read the list past its change time.
 
 AXI4-Lite slave
 ---------------
@@ -579,8 +606,8 @@ over a handshake between the clock domains, except ``CELL_TIME`` and
      - ``GATE_OVERRUN``
      - RO
      - 0
-     - Output N, preemptable frames held past their gate close, 16-bit,
-       saturating
+     - Output N, preemptable frames held past their gate close and express
+       frames closed by an abort at their gate close, 16-bit, saturating
    * - 0x800 + 4e
      - ``ADMIN_LIST[e]``
      - RW

@@ -46,10 +46,8 @@ register.
      - ``k``
    * - first cell of a frame
      - ``ceil(length / 60)``
-   * - later cell of a preemptable frame
+   * - later cell of a frame
      - 1 if ``length >= 124``, else ``ceil(length / 60)``
-   * - later cell of an express frame
-     - not checked
 
 Pipeline
 --------
@@ -315,8 +313,30 @@ it. Priority and turn-taking apply only when a frame starts: express before
 preemptable, then the higher class, then the crosspoints of that class in turn
 from the one after the crosspoint of the last frame started on that side.
 Once started, an express frame's cells are taken as they arrive, before any
-preemptable cell. A preemptable frame's next cell is taken when no express
-cell may go and its gate check passes.
+preemptable cell, as long as each passes its gate check. A preemptable frame's
+next cell is taken when no express cell may go and its gate check passes.
+
+An express frame cannot wait for its gate to reopen, so a later express cell
+that fails the check closes the frame. The scheduler sends the abort word on
+the express side at once, counts the event in ``GATE_OVERRUN`` and keeps the
+frame's lock in a discard state. In that state each further cell of the frame
+is granted as it reaches the head of its queue, and only its word 15 is read,
+once written, which frees the slot and returns the credit without a word on
+the egress port. The discard ends with the frame's last cell, or when the
+ingress unit aborts the frame, whose abort word is then dropped. A later
+express cell is held to its own ``k`` (1 for a long rest, otherwise the cells
+left) without the margin for a missing next cell, and a cell that fits
+exactly still waits for the words ahead of it rather than being cut. Cells
+come late when the sender interleaves them with cells for other outputs,
+which the interface allows. Take a 1,500-byte express frame (25 cells) at
+2.5 Gb/s with ``T`` of 291 ns that starts 8 us before its gate closes, and a
+sender that sends one cell to this output in every three. A cell then comes
+every 48 cycles (343 ns) and the frame needs about 8.6 us. Up to cell 22 the
+rest is at least 124 bytes and each cell needs only its own ``T``, so 23
+cells go out, and cell 23 (120 bytes left, ``k = 2``) finds 111 ns left and
+is cut. The frame is therefore cut at its first cell that no longer fits, not
+as soon as the rest is bound to miss the close, which costs the express MAC
+the time of the cells already sent.
 
 Arbitration takes one cycle. It reads the registered queue status, the
 registered ``gate_open`` and ``gate_fit`` masks and the locks, and writes the
@@ -429,13 +449,36 @@ explicit ``COMMIT`` over this handshake.
 asserted asynchronously and released through a two-stage synchronizer on its
 own clock. No port accepts a transfer while the logic behind it is in reset.
 
+A reset asserted on its own comes at a time unrelated to the other clock. If
+the AXI request and its data were cleared at that moment, the core could
+sample the request still high with part of the data already cleared, and
+store a wrong cell time, and the same holds for the core's answer and for the
+egress and credit pins seen by the MACs and senders. Timing the two clocks as
+synchronous does not cover a change that an asynchronous reset launches. So
+every register that drives an output pin or a signal read by the other
+domain is reset synchronously, on its own clock's edge, by its domain's
+synchronized reset. These are the whole register unit, the egress output
+registers and the credit pins. Request and data are then cleared on one edge
+and the other side, timed as synchronous, sees either the whole access or
+none. The gate engines are reset the same way, because their registers drive
+the list SRAM's enable, write and address directly. A reset that cleared them
+between edges could change the address in the middle of a copy or a list
+write and write a half-cleared address, while the list contents must survive
+a core reset. The rest of each domain keeps its asynchronous reset. A reset pulse
+shorter than a cycle still reaches these registers, because the synchronizer
+holds its output low for at least two edges. The one exposure left is the
+edge at which the synchronizer output falls, where a register reset this way
+can resolve late. That happens once per reset and only as the domain enters
+reset.
+
 .. list-table::
    :header-rows: 1
 
    * - Reset alone
      - What the block does
    * - core
-     - Every queue is emptied and egress ``valid`` falls at once. The MAC
+     - Every queue is emptied and egress ``valid`` falls at the next ``clk``
+       edge. The MAC
        discards a frame that has not seen its ``last``. All gates are open
        with no list running, a pending swap is cancelled, the core copies and
        counters return to their reset values, ``credit_init`` rises and the

@@ -3,8 +3,9 @@
 // frame locks, gate masks, guard band and preemption rules, then reads the cell
 // word by word, never ahead of the words written. Reads in flight are bounded by
 // the free places of the egress register and its skid buffer, so a word read
-// while ready was low is never lost. Freed slots go back west as credits from
-// the queue status.
+// while ready was low is never lost. An express frame whose next cell misses its
+// gate is closed by an abort word, and its remaining cells are read only at word
+// 15, to free their slots, and never reach the port.
 
 module jxbar_egress #(
     parameter QUEUES = 8
@@ -84,8 +85,10 @@ module jxbar_egress #(
     reg [3:0]  cell_word;
     reg        cell_express;
     reg        cell_last;
+    reg        cell_discard;
 
     reg        lock_express;
+    reg        lock_express_discard;
     reg [1:0]  lock_express_source;
     reg [2:0]  lock_express_queue;
     reg        lock_preempt;
@@ -187,8 +190,43 @@ module jxbar_egress #(
         end
     endgenerate
 
+    // Head cell of the express frame in progress
+    reg [5:0] lock_need;
+    reg       lock_long;
+    reg [5:0] lock_fit;
+    reg       lock_open;
+    integer   lock_c;
+
+    always @(*) begin
+        lock_need = 6'd0;
+        lock_long = 1'b0;
+        for (lock_c = 0; lock_c < CANDIDATES; lock_c = lock_c + 1) begin
+            if (locked_express[lock_c]) begin
+                lock_need = lock_need | head_k[6*lock_c +: 6];
+                lock_long = lock_long | head_long[lock_c];
+            end
+        end
+        lock_fit = 6'd0;
+        lock_open = 1'b0;
+        for (lock_c = 0; lock_c < QUEUES; lock_c = lock_c + 1) begin
+            if (lock_express_queue == lock_c) begin
+                lock_fit = gate_fit[6*((lock_c < PAIRS) ? 2 * lock_c : lock_c + PAIRS) +: 6];
+                lock_open = gate_open[(lock_c < PAIRS) ? 2 * lock_c : lock_c + PAIRS];
+            end
+        end
+    end
+
+    // A later express cell is held to its own k, without the margin that the queue
+    // status adds for a missing next cell, since a late next cell is cut anyway.
+    // Plain k is 1 for a long rest and at most 3 otherwise, so 4 and 5 carry the margin.
+    wire [5:0] lock_plain = lock_long ? 6'd1 : (lock_need >= 6'd4) ? lock_need - 6'd2 : lock_need;
+    wire       lock_pass = lock_open && ((lock_fit == 6'd63) || (lock_fit > lock_plain) || ((lock_fit == lock_plain) && drained));
+
     // Frames in progress
-    wire continue_express = |(locked_express & head_valid & ~head_first);
+    wire express_next = |(locked_express & head_valid & ~head_first);
+    wire continue_express = !lock_express_discard && express_next && lock_pass;
+    wire cut_express = lock_express && !lock_express_discard && express_next &&
+                       (!lock_open || ((lock_fit != 6'd63) && (lock_fit < lock_plain)));
     wire continue_preempt = |(locked_preempt & head_valid & ~head_first & gate_pass);
     wire abort_express = |(locked_express & abort_pending);
     wire abort_preempt = |(locked_preempt & abort_pending);
@@ -262,11 +300,17 @@ module jxbar_egress #(
     // keeps the issue decision out of the counter's input.
     wire room = (in_flight < WORD_ROOM - 3'd1) || ((in_flight == WORD_ROOM - 3'd1) && !issued_valid);
     wire between = !busy && room;
-    wire send_abort_express = between && abort_express;
-    wire send_abort_preempt = between && !abort_express && abort_preempt;
-    wire send_abort = send_abort_express || send_abort_preempt;
-    wire grant = between && !send_abort && (go_express || go_preempt);
-    wire next_word = busy && room && word_ready;
+
+    // A discarded frame's abort from the ingress ends the discard without a second abort word
+    wire end_discard = between && lock_express_discard && abort_express;
+    wire send_abort_express = between && !lock_express_discard && abort_express;
+    wire send_cut = between && !abort_express && cut_express;
+    wire send_abort_preempt = between && !abort_express && !cut_express && abort_preempt;
+    wire send_abort = send_abort_express || send_cut || send_abort_preempt;
+    wire grant_discard = between && lock_express_discard && !abort_express && express_next;
+    wire grant = between && !send_abort && !end_discard && !grant_discard && (go_express || go_preempt);
+    wire next_word = busy && !cell_discard && room && word_ready;
+    wire discard_read = busy && cell_discard && word_ready;
     wire issue = grant || next_word || send_abort;
     wire frame_start = grant && choice_first;
 
@@ -277,9 +321,9 @@ module jxbar_egress #(
             grant_valid <= 3'd0;
             abort_done <= 3'd0;
         end else begin
-            read_valid <= grant ? choice_source : (next_word ? (3'b001 << cell_source) : 3'd0);
-            grant_valid <= grant ? choice_source : 3'd0;
-            abort_done <= send_abort_express ? (3'b001 << lock_express_source) :
+            read_valid <= grant ? choice_source : ((next_word || discard_read) ? (3'b001 << cell_source) : 3'd0);
+            grant_valid <= grant ? choice_source : (grant_discard ? side_source[1] : 3'd0);
+            abort_done <= (send_abort_express || end_discard) ? (3'b001 << lock_express_source) :
                           send_abort_preempt ? (3'b001 << lock_preempt_source) : 3'd0;
         end
     end
@@ -291,7 +335,7 @@ module jxbar_egress #(
         end else begin
             read_address <= {cell_queue, cell_slot, cell_word};
         end
-        if (send_abort_express) begin
+        if (send_abort_express || end_discard || grant_discard) begin
             grant_queue <= lock_express_queue;
         end else if (send_abort_preempt) begin
             grant_queue <= lock_preempt_queue;
@@ -310,6 +354,7 @@ module jxbar_egress #(
             cell_word <= 4'd0;
             cell_express <= 1'b0;
             cell_last <= 1'b0;
+            cell_discard <= 1'b0;
         end else if (grant) begin
             busy <= 1'b1;
             cell_source <= source_index(choice_source[2:1]);
@@ -318,9 +363,21 @@ module jxbar_egress #(
             cell_word <= 4'd1;
             cell_express <= grant_express;
             cell_last <= choice_last;
+            cell_discard <= 1'b0;
+        end else if (grant_discard) begin
+            busy <= 1'b1;
+            cell_source <= lock_express_source;
+            cell_queue <= lock_express_queue;
+            cell_slot <= side_slot[1];
+            cell_word <= 4'd15;
+            cell_express <= 1'b1;
+            cell_last <= side_last[1];
+            cell_discard <= 1'b1;
         end else if (next_word) begin
             busy <= (cell_word != 4'd15);
             cell_word <= cell_word + 4'd1;
+        end else if (discard_read) begin
+            busy <= 1'b0;
         end
     end
 
@@ -328,11 +385,18 @@ module jxbar_egress #(
     always @(posedge clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
             lock_express <= 1'b0;
+            lock_express_discard <= 1'b0;
             lock_express_source <= 2'd0;
             lock_express_queue <= 3'd0;
             turn_express <= 2'd2;
-        end else if (send_abort_express) begin
+        end else if (send_abort_express || end_discard) begin
             lock_express <= 1'b0;
+            lock_express_discard <= 1'b0;
+        end else if (send_cut) begin
+            lock_express_discard <= 1'b1;
+        end else if (grant_discard) begin
+            lock_express <= !side_last[1];
+            lock_express_discard <= !side_last[1];
         end else if (grant && grant_express) begin
             lock_express <= !choice_last;
             lock_express_source <= source_index(choice_source[2:1]);
@@ -386,20 +450,25 @@ module jxbar_egress #(
     // Counters, one edge after their events to keep the adders off the grant path
     reg count_mismatch;
     reg count_overrun;
+    reg count_cut;
 
     always @(posedge clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
             count_mismatch <= 1'b0;
             count_overrun <= 1'b0;
+            count_cut <= 1'b0;
             express_mismatch <= 16'd0;
             gate_overrun <= 16'd0;
         end else begin
             count_mismatch <= frame_start && (choice_flag != grant_express);
             count_overrun <= preempt_waits && !lock_preempt_held;
+            count_cut <= send_cut;
             if (count_mismatch && (express_mismatch != 16'hFFFF)) begin
                 express_mismatch <= express_mismatch + 16'd1;
             end
-            if (count_overrun && (gate_overrun != 16'hFFFF)) begin
+            if ((count_overrun && count_cut) && (gate_overrun < 16'hFFFE)) begin
+                gate_overrun <= gate_overrun + 16'd2;
+            end else if ((count_overrun || count_cut) && (gate_overrun != 16'hFFFF)) begin
                 gate_overrun <= gate_overrun + 16'd1;
             end
         end
@@ -424,7 +493,7 @@ module jxbar_egress #(
         issued_first <= grant;
         issued_last <= send_abort || (next_word && (cell_word == 4'd15) && cell_last);
         issued_abort <= send_abort;
-        issued_express <= send_abort ? send_abort_express : (grant ? grant_express : cell_express);
+        issued_express <= send_abort ? (send_abort_express || send_cut) : (grant ? grant_express : cell_express);
         read_source <= issued_source;
         read_first <= issued_first;
         read_last <= issued_last;
@@ -512,8 +581,9 @@ module jxbar_egress #(
     wire [35:0] next_out = skid_empty ? arriving : skid_entry[skid_head];
     wire        out_next_valid = !skid_empty || captured_valid;
 
-    // Reset in full, so that the pins are known from reset on
-    always @(posedge clk or negedge core_rst_n) begin
+    // Reset in full and on the clock edge, so that the pins are known from reset
+    // on and change only with clk, also when rst_n is asserted
+    always @(posedge clk) begin
         if (!core_rst_n) begin
             out_valid <= 1'b0;
             out_first <= 1'b0;

@@ -187,7 +187,7 @@ module jxbar_gate #(
         ptp_previous <= ptp_time;
     end
 
-    always @(posedge clk or negedge core_rst_n) begin
+    always @(posedge clk) begin
         if (!core_rst_n) begin
             advance <= 7'd0;
             advance_small <= 1'b1;
@@ -212,7 +212,7 @@ module jxbar_gate #(
     wire [15:0] cell_floor = (cell_time < SHORTEST_CELL) ? SHORTEST_CELL : cell_time;
     wire        cell_change = (cell_floor != cell_unit);
 
-    always @(posedge clk or negedge core_rst_n) begin
+    always @(posedge clk) begin
         if (!core_rst_n) begin
             cell_unit <= 16'd512;
         end else begin
@@ -303,7 +303,7 @@ module jxbar_gate #(
     reg config_change_word;
     reg config_status_word;
 
-    always @(posedge clk or negedge core_rst_n) begin
+    always @(posedge clk) begin
         if (!core_rst_n) begin
             config_refused <= 1'b0;
             word_list <= 1'b0;
@@ -545,7 +545,7 @@ module jxbar_gate #(
         end
     end
 
-    always @(posedge clk or negedge core_rst_n) begin
+    always @(posedge clk) begin
         if (!core_rst_n) begin
             for (s = 0; s < SLOTS; s = s + 1) begin
                 slot_valid[s] <= 1'b0;
@@ -570,7 +570,7 @@ module jxbar_gate #(
     // Divider
     wire divider_adjust = (seq_state == SEQ_LOCATE_CASE) && locate_swap_soon;
 
-    always @(posedge clk or negedge core_rst_n) begin
+    always @(posedge clk) begin
         if (!core_rst_n) begin
             divider_state <= DIVIDER_EMPTY;
             divider_step <= 3'd0;
@@ -661,7 +661,7 @@ module jxbar_gate #(
         end
     endgenerate
 
-    always @(posedge clk or negedge core_rst_n) begin
+    always @(posedge clk) begin
         if (!core_rst_n) begin
             gate_fit_register <= {8{6'd63}};
         end else begin
@@ -669,7 +669,7 @@ module jxbar_gate #(
         end
     end
 
-    always @(posedge clk or negedge core_rst_n) begin
+    always @(posedge clk) begin
         if (!core_rst_n) begin
             gate_open_register <= 8'hFF;
         end else if (!list_active) begin
@@ -699,7 +699,7 @@ module jxbar_gate #(
     wire        gen_needs_fetch = (gen_mode == MODE_LIST) && !gen_hold && !gen_extend && !gen_first_valid;
     wire        gen_waits = (gen_mode == MODE_IDLE) && !change_valid;
 
-    always @(posedge clk or negedge core_rst_n) begin
+    always @(posedge clk) begin
         if (!core_rst_n) begin
             gen_state <= GEN_START;
             gen_fetched <= 1'b0;
@@ -754,7 +754,7 @@ module jxbar_gate #(
     wire [23:0] walk_entry_left;
     wire [31:0] locate_position;
 
-    always @(posedge clk or negedge core_rst_n) begin
+    always @(posedge clk) begin
         if (!core_rst_n) begin
             gen_gates <= 8'hFF;
             gen_candidate <= 24'd0;
@@ -769,7 +769,7 @@ module jxbar_gate #(
         end
     end
 
-    always @(posedge clk or negedge core_rst_n) begin
+    always @(posedge clk) begin
         if (!core_rst_n) begin
             gen_mode <= MODE_NONE;
             gen_run <= 1'b0;
@@ -850,7 +850,7 @@ module jxbar_gate #(
     end
 
     // The generator reads the admin half from the swap it passes until the swap takes place
-    always @(posedge clk or negedge core_rst_n) begin
+    always @(posedge clk) begin
         if (!core_rst_n) begin
             gen_new <= 1'b0;
         end else if (cancel_clear) begin
@@ -884,7 +884,7 @@ module jxbar_gate #(
     assign walk_entry_found = (seq_remainder < {8'd0, walk_interval});
     assign walk_entry_left = walk_interval - seq_remainder[23:0];
 
-    always @(posedge clk or negedge core_rst_n) begin
+    always @(posedge clk) begin
         if (!core_rst_n) begin
             locate_swap_soon <= 1'b0;
             locate_new <= 1'b0;
@@ -896,7 +896,7 @@ module jxbar_gate #(
         end
     end
 
-    always @(posedge clk or negedge core_rst_n) begin
+    always @(posedge clk) begin
         if (!core_rst_n) begin
             seq_state <= SEQ_IDLE;
             seq_scratch <= 64'd0;
@@ -1028,7 +1028,7 @@ module jxbar_gate #(
 
     wire seq_change_done = (seq_state == SEQ_CHANGE_DECIDE);
 
-    always @(posedge clk or negedge core_rst_n) begin
+    always @(posedge clk) begin
         if (!core_rst_n) begin
             change_valid <= 1'b0;
             relocate_request <= 1'b0;
@@ -1067,7 +1067,7 @@ module jxbar_gate #(
     // Change time
     wire change_from_base = (seq_state == SEQ_CHANGE_BASE) && wide_borrow;
 
-    always @(posedge clk or negedge core_rst_n) begin
+    always @(posedge clk) begin
         if (!core_rst_n) begin
             change_time <= 64'd0;
         end else if (change_from_base) begin
@@ -1081,7 +1081,7 @@ module jxbar_gate #(
 
     wire copy_last = copying && (copy_phase == 2'd3) && (copy_index == 7'd126) && grant_copy;
 
-    always @(posedge clk or negedge core_rst_n) begin
+    always @(posedge clk) begin
         if (!core_rst_n) begin
             pending <= 1'b0;
             cancelled <= 1'b0;
@@ -1136,7 +1136,7 @@ module jxbar_gate #(
 
     // Operational parameters, loaded at the swap. These and the admin words below
     // are plain enabled flops on clk, so their reset never waits for a gated edge.
-    always @(posedge clk or negedge core_rst_n) begin
+    always @(posedge clk) begin
         if (!core_rst_n) begin
             oper_last <= 7'd0;
             oper_base <= 64'd0;
@@ -1151,7 +1151,7 @@ module jxbar_gate #(
     end
 
     // Admin parameters
-    always @(posedge clk or negedge core_rst_n) begin
+    always @(posedge clk) begin
         if (!core_rst_n) begin
             admin_last <= 7'd0;
             admin_base <= 64'd0;
@@ -1170,7 +1170,7 @@ module jxbar_gate #(
 
     // Register access
 
-    always @(posedge clk or negedge core_rst_n) begin
+    always @(posedge clk) begin
         if (!core_rst_n) begin
             config_state <= CONFIG_IDLE;
             config_age <= 6'd0;
@@ -1229,7 +1229,7 @@ module jxbar_gate #(
     // read mux never form one path with the wires to and from the register unit
     reg [31:0] register_read;
 
-    always @(posedge clk or negedge core_rst_n) begin
+    always @(posedge clk) begin
         if (!core_rst_n) begin
             register_read <= 32'd0;
         end else if ((config_state == CONFIG_ASK) && config_serve && !cfg_write) begin

@@ -338,13 +338,20 @@ module jxbar_ingress #(
     always @(posedge clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
             init_step <= 5'd0;
+        end else if (init_sending) begin
+            init_step <= init_step + 5'd1;
+        end
+    end
+
+    // Credit pins reset on the clock edge, so that they change only with clk
+    always @(posedge clk) begin
+        if (!core_rst_n) begin
             credit_init <= 1'b1;
             credit_valid <= 3'd0;
             credit_class <= 9'd0;
         end else begin
             credit_init <= init_sending;
             if (init_sending) begin
-                init_step <= init_step + 5'd1;
                 credit_valid <= 3'b111;
                 credit_class <= {init_class, init_class, init_class};
             end else begin

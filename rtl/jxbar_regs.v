@@ -181,8 +181,11 @@ module jxbar_regs #(
         end
     end
 
+    // The AXI half resets on the clock edge, so that what the core samples and the
+    // AXI pins change only with axi_aclk, also when axi_aresetn is asserted alone.
+
     // Address and data capture
-    always @(posedge axi_aclk or negedge axi_rst_n) begin
+    always @(posedge axi_aclk) begin
         if (!axi_rst_n) begin
             write_address_full <= 1'b0;
             write_data_full <= 1'b0;
@@ -227,7 +230,7 @@ module jxbar_regs #(
     end
 
     // Access sequence
-    always @(posedge axi_aclk or negedge axi_rst_n) begin
+    always @(posedge axi_aclk) begin
         if (!axi_rst_n) begin
             axi_state <= AXI_IDLE;
             access_write <= 1'b0;
@@ -310,7 +313,7 @@ module jxbar_regs #(
     // Local registers
     wire local_write = (axi_state == AXI_DECODE) && access_write && decode_local && !access_refused;
     integer n;
-    always @(posedge axi_aclk or negedge axi_rst_n) begin
+    always @(posedge axi_aclk) begin
         if (!axi_rst_n) begin
             for (n = 0; n < 4; n = n + 1) begin
                 cell_time_register[n] <= CELL_TIME_RESET;
@@ -367,7 +370,8 @@ module jxbar_regs #(
     wire [3:0] port_select = 4'd1 << core_port;
     wire       gate_done = |(cfg_done & port_select);
 
-    always @(posedge clk or negedge core_rst_n) begin
+    // Reset on the clock edge, so that the AXI half never samples a half-cleared answer
+    always @(posedge clk) begin
         if (!core_rst_n) begin
             core_state <= CORE_IDLE;
             core_alive_flag <= 1'b0;
