@@ -128,7 +128,7 @@ signoff-function:
 # The whole flow to GDS, then the whole sign-off and the clock targets (outside CI)
 signoff: finish
 	signoff run signoff/jxbar.toml --out build/signoff/full; status=$$?; \
-	for check in check-clocks check-layout check-layout-bad scan-shift scan-shift-bad reset-x reset-x-bad; do \
+	for check in check-clocks check-layout check-layout-bad scan-shift scan-shift-bad reset-x reset-x-bad reset-edge reset-edge-bad; do \
 	    $(MAKE) --no-print-directory $$check || status=1; \
 	done; exit $$status
 
@@ -152,7 +152,7 @@ picture: doc/layout.png
 
 # Landing checks of the layout: flow through placement, its checks, early sign-off and the
 # equivalence of the placed netlist with the RTL (and its check seen to fail on a bad copy)
-ci: signoff-function bench-q8 place check-placed early check-floorplan check-floorplan-bad equiv equiv-bad reset-x reset-x-bad
+ci: signoff-function bench-q8 place check-placed early check-floorplan check-floorplan-bad equiv equiv-bad reset-x reset-x-bad reset-edge reset-edge-bad
 
 clean-flow:
 	rm -rf $(FLOW_DIR)/results $(FLOW_DIR)/logs $(FLOW_DIR)/objects $(FLOW_DIR)/reports $(STAMPS)
