@@ -150,3 +150,48 @@ reset-x-bad:
 	    echo "PASS reset-x-bad: $$(grep '^FAIL bad:' $(DFT_DIR)/reset_bad/verdict.log | cut -c11-)" > $(DFT_DIR)/reset_bad/expected.log; \
 	else echo "FAIL reset-x-bad: no failure on $$port" > $(DFT_DIR)/reset_bad/expected.log; fi
 	$(call dft_tally,$(DFT_DIR)/reset_bad/expected.log)
+
+# Reset edge bench: with one reset asserted alone between edges, every port and every
+# crossing of the register unit changes only on a rising edge of its own clock.
+# The netlist has no inner names, so its run watches the ports alone.
+RESET_EDGE_DIR = build/reset_edge
+RESET_EDGE_CASE = tests/cases/reset_edge_async_egress.patch
+
+.PHONY: reset-edge reset-edge-bad
+
+# $(call reset_edge_run,NAME,DESIGN FILES,OPTIONS): verdict in $(RESET_EDGE_DIR)/NAME/verdict.log
+define reset_edge_run
+	@mkdir -p $(RESET_EDGE_DIR)/$(1)
+	@printf '%s\n' +incdir+tb $(3) $(DFT_KIT_MODELS) $(2) tb/jxbar_reset_edge_tb.sv > $(RESET_EDGE_DIR)/$(1)/files.f
+	@start=$$(date +%s); \
+	$(DFT_POPPY) -f $(RESET_EDGE_DIR)/$(1)/files.f --top jxbar_reset_edge_tb +label=$(1) > $(RESET_EDGE_DIR)/$(1)/run.log 2>&1; \
+	status=$$?; end=$$(date +%s); \
+	{ if [ $$status -eq 0 ] && grep -q '^PASS $(1):' $(RESET_EDGE_DIR)/$(1)/run.log; then grep '^PASS $(1):' $(RESET_EDGE_DIR)/$(1)/run.log; \
+	  else echo "FAIL $(1): exit $$status, $$(grep -m 1 '^FAIL $(1):' $(RESET_EDGE_DIR)/$(1)/run.log || tail -n 1 $(RESET_EDGE_DIR)/$(1)/run.log)"; \
+	       grep -e ' between edges$$' -e '^ERROR ' $(RESET_EDGE_DIR)/$(1)/run.log | head -8 | sed 's/^/NOTE /'; fi; \
+	  grep '^NOTE $(1):' $(RESET_EDGE_DIR)/$(1)/run.log; \
+	  echo "NOTE $(1) ran $$((end - start)) s"; } > $(RESET_EDGE_DIR)/$(1)/verdict.log
+endef
+
+reset-edge:
+	@rm -f $(RESET_EDGE_DIR)/rtl/verdict.log $(RESET_EDGE_DIR)/synth/verdict.log
+	@$(MAKE) --no-print-directory $(SYNTH_DIR)/jxbar.v || true
+	$(call reset_edge_run,rtl,$(DFT_RTL))
+	$(call reset_edge_run,synth,$(SYNTH_DIR)/jxbar.v,+define+PORTS_ONLY)
+	$(call dft_tally,$(RESET_EDGE_DIR)/rtl/verdict.log $(RESET_EDGE_DIR)/synth/verdict.log)
+
+# A copy of the RTL whose egress register is reset asynchronously again. The run must
+# fail, and name an egress port.
+reset-edge-bad:
+	@rm -rf $(RESET_EDGE_DIR)/bad
+	@mkdir -p $(RESET_EDGE_DIR)/bad
+	@cp -r rtl $(RESET_EDGE_DIR)/bad/
+	@patch -s -p1 -d $(RESET_EDGE_DIR)/bad < $(RESET_EDGE_CASE) > $(RESET_EDGE_DIR)/bad/patch.log 2>&1 \
+	    || echo "FAIL bad: $(RESET_EDGE_CASE) does not apply" > $(RESET_EDGE_DIR)/bad/patch.verdict
+	$(call reset_edge_run,bad,$(addprefix $(RESET_EDGE_DIR)/bad/,$(DFT_RTL)))
+	@if [ ! -e $(RESET_EDGE_DIR)/bad/patch.verdict ] && grep -q '^FAIL bad:' $(RESET_EDGE_DIR)/bad/verdict.log \
+	    && grep -q '^FAIL eg[0-3]_[a-z]* changed at ' $(RESET_EDGE_DIR)/bad/run.log; then \
+	    echo "PASS reset-edge-bad: $$(grep -m 1 '^FAIL eg[0-3]_' $(RESET_EDGE_DIR)/bad/run.log)" > $(RESET_EDGE_DIR)/bad/expected.log; \
+	else echo "FAIL reset-edge-bad: $$(cat $(RESET_EDGE_DIR)/bad/patch.verdict 2>/dev/null || echo no egress port changed between edges)" \
+	    > $(RESET_EDGE_DIR)/bad/expected.log; fi
+	$(call dft_tally,$(RESET_EDGE_DIR)/bad/expected.log)
