@@ -14,7 +14,7 @@ include model/model.mk
 .DEFAULT_GOAL := place
 
 .PHONY: check-layout check-layout-bad
-.PHONY: synth stages floorplan place cts global_route route finish signoff check-clocks check-clocks-bad picture placed_def timing check-placed check-floorplan check-floorplan-bad early signoff-function ci clean-flow
+.PHONY: synth stages floorplan place cts global_route route finish signoff check-clocks check-clocks-bad picture views placed_def timing check-placed check-floorplan check-floorplan-bad early signoff-function ci clean-flow
 
 synth: $(SYNTH_DIR)/jxbar.v
 
@@ -149,6 +149,20 @@ check-clocks-bad: $(RESULTS)/3_place.odb
 	@echo "the clock check fails on the layout without a tree, as it must"
 
 picture: doc/layout.png
+
+# Hand-off views of the routed block: GDS, LEF abstract, netlist, SPEF, SDC and a
+# Liberty model for each corner
+VIEW_DIR = $(FLOW_DIR)/views
+
+views: $(RESULTS)/6_final.odb
+	@mkdir -p $(VIEW_DIR)
+	cp $(RESULTS)/6_final.gds $(VIEW_DIR)/jxbar.gds
+	cp $(RESULTS)/6_final.spef $(VIEW_DIR)/jxbar.spef
+	@for corner in layout slow typ fast; do \
+	    VIEW_CORNER=$$corner VIEW_DIR=$(ROOT)/$(VIEW_DIR) VIEW_DATABASE=$(ROOT)/$< VIEW_SPEF=$(ROOT)/$(RESULTS)/6_final.spef \
+	        $(call pnr_script,flow/write_views.tcl,$(VIEW_DIR)/$$corner.log) || { tail -20 $(VIEW_DIR)/$$corner.log; exit 1; }; \
+	done
+	@ls $(VIEW_DIR)
 
 # Landing checks of the layout: flow through placement, its checks, early sign-off and the
 # equivalence of the placed netlist with the RTL (and its check seen to fail on a bad copy)
