@@ -19,3 +19,7 @@ export JXBAR_SDC = $(SDC_FILE)
 
 # Hold into the SRAMs needs a margin of about 0.1 ns
 export HOLD_SLACK_MARGIN = 0.1
+
+# The output arbitration path is repaired to 50 ps rather than to zero, because
+# sign-off's extraction can read a few picoseconds worse than the flow's
+export SETUP_SLACK_MARGIN = 0.05
