@@ -219,7 +219,8 @@ applies decides.
      - Dropped
      - the counter of the first drop of the frame
    * - ``first`` set while the queue has an open frame
-     - Dropped, and the rest of this new frame too
+     - Dropped, and the rest of this new frame too. The open frame is closed
+       by an abort, as if it had lost a cell.
      - ``DROP_FRAME``
    * - ``first`` clear while the queue has no open frame
      - Dropped, and the rest of this frame too
@@ -233,9 +234,13 @@ applies decides.
 
 A queue's frame is open from its accepted first cell until its accepted last
 cell. A frame that is dropped is closed by its cell with ``last`` set; that
-cell is dropped too. When a cell of an open frame is dropped, the cells
-already queued for the frame still leave, and the output then closes the frame
-with one extra word (see Egress ports). Each dropped cell counts once.
+cell is dropped too. When a cell of an open frame is dropped, or a new frame
+starts while it is open, the cells already queued for the open frame still
+leave, and the output then closes it with one extra word (see Egress ports).
+The queue then takes the sender's next frame, so a sender that left a frame
+unfinished costs that frame and the one that it started too early, and no
+more. If the sender goes on with the left frame after all, its cells arrive
+with no frame open and are dropped. Each dropped cell counts once.
 
 A dropped cell that finds room in its queue returns its credit on its lane,
 with the class from its header, because the sender spent a credit on it (for
@@ -367,9 +372,19 @@ throttled port they would eat into ``T``. The
 engine looks ahead over the current entry and the next entry of the list,
 including a list swap between them. A class that is open through that
 window counts as closing at its end, unless it is open in every entry of the
-running list, in which case it never closes. A frame can therefore wait while
+running list (known from the end of the copy after its swap), in which case
+it never closes. A frame can therefore wait while
 its class would in fact stay open longer. No cell is started that cannot end
 before its gate closes, given a correct ``T``.
+
+Software must keep this look-ahead in mind when it writes a list. A frame of
+``k`` cells starts only where the rest of the current entry and the whole
+next entry give its class at least ``(k + 2) * T`` (or ``k * T`` once its
+second cell is queued), or where its class is open in every entry and no swap
+is pending. For example, with ``T`` of 291 ns a 1,500-byte frame (25 cells)
+needs about 7.9 us. A class that is open for 10 us in two entries of 5 us
+takes it at the start of the first entry, but a class that is open for 10 us
+in ten entries of 1 us never does, because at most 2 us are seen ahead.
 
 When express traffic holds a preemptable frame until its gate closes, the
 frame waits at its legal boundary until the gate opens again, other
@@ -377,19 +392,29 @@ preemptable frames wait behind it, and ``GATE_OVERRUN`` counts one event for
 each such wait. It counts only when an express cell has passed the frame,
 the frame sits at a legal boundary and its gate is closed.
 
-An express frame cannot pause, so a later express cell that fails its gate
-check closes the frame instead. This happens when the frame's cells come
-slower than the line rate, for example because the sender interleaves them
-with cells for other outputs. The output sends the abort word at once (one
-word with ``last``, ``abort`` and ``express`` set, ``first`` clear and data
-zero) and ``GATE_OVERRUN`` counts one event. The frame's remaining cells are
-then taken from the queue as they arrive and discarded. Their slots are freed
-and their credits return as for a cell that was sent. The discard ends with
-the frame's last cell, or silently when the ingress unit aborts the frame. A
-cell whose ``k * T`` fits exactly and that only waits for the words ahead of
-it to reach the MAC is not cut. A frame starts only when all of it fits, so a
-frame whose cells follow each other closely (word 0 of each later cell within
-16 cycles of word 15 of the cell before) is never cut.
+An express frame cannot pause, so a later express cell that meets its
+gate's close closes the frame instead. This happens when the frame's cells
+come slower than the line rate, for example because the sender interleaves
+them with cells for other outputs. A later express cell is cut when its
+class's gate is closed, or when its ``k * T`` does not fit before a close
+that the engine has seen in the next entry. Where the only bound is the end
+of the look-ahead (the class is open through both entries), or the fits read
+zero for a resynchronisation, the cell waits until the engine sees further.
+A cell whose ``k * T`` fits exactly and that only waits for the words ahead
+of it to reach the MAC is not cut either.
+
+At a cut the output sends the abort word at once (one word with ``last``,
+``abort`` and ``express`` set, ``first`` clear and data zero) and
+``GATE_OVERRUN`` counts one event. The frame's remaining cells are then
+taken from the queue as they arrive and discarded. Their slots are freed and
+their credits return as for a cell that was sent. The discard ends with the
+frame's last cell, or silently when the ingress unit aborts the frame. Until
+then the express side of the output starts no other frame, so a sender that
+is slow with the rest of a cut frame holds up the output's express traffic.
+A frame starts only when all of it fits, so a frame whose cells follow each
+other closely (word 0 of each later cell within 16 cycles of word 15 of the
+cell before) and whose MAC takes its words at the line rate is cut only when
+a list swap or a resynchronisation moves its close.
 
 Latency
 ~~~~~~~
@@ -408,10 +433,10 @@ whole nanoseconds. A step backwards or of more than 64 ns in one cycle closes
 all guard bands (every fit reads zero) while the engines find their place in
 the list again, which takes at least 64 cycles and at most about 2.1 us.
 ``gate_open`` keeps its value from before the step meanwhile. No frame starts
-in that time, and an express frame whose next cell reaches the head of its
-queue in that time is closed by an abort (see Gates and guard band). A new
-``T`` after ``COMMIT`` does the same, and so does a swap that is cancelled, or
-computed, after the engine has read the list past its change time.
+in that time, and the next cell of an express frame waits (see Gates and
+guard band). A new ``T`` after ``COMMIT`` does the same, and so does a swap
+that is cancelled, or computed, after the engine has read the list past its
+change time.
 
 AXI4-Lite slave
 ---------------

@@ -326,7 +326,12 @@ the egress port. The discard ends with the frame's last cell, or when the
 ingress unit aborts the frame, whose abort word is then dropped. A later
 express cell is held to its own ``k`` (1 for a long rest, otherwise the cells
 left) without the margin for a missing next cell, and a cell that fits
-exactly still waits for the words ahead of it rather than being cut. Cells
+exactly still waits for the words ahead of it rather than being cut. The cut
+needs a firm close: the gate engine marks a class's fit as firm when the
+window's next segment closes the class. A fit that only ends at the window's
+end, or reads zero while the engine resynchronises after a PTP step, a new
+``T`` or a relocated swap, makes the cell wait instead, because the class may
+well stay open. Cells
 come late when the sender interleaves them with cells for other outputs,
 which the interface allows. Take a 1,500-byte express frame (25 cells) at
 2.5 Gb/s with ``T`` of 291 ns that starts 8 us before its gate closes, and a
@@ -790,8 +795,8 @@ freed, which is sooner than a credit allows.
      - Time
      - Verdict
    * - credit model
-     - 14,507
-     - 46,192
+     - 18,179
+     - 58,764
      - under 1 s
      - no error, every cover point reached
    * - pipeline model
@@ -800,10 +805,10 @@ freed, which is sooner than a credit allows.
      - 113 s
      - no error, every cover point reached
    * - credit model, ``credit_init`` never seen rising
-     - 109
-     - 195
+     - 134
+     - 310
      - under 1 s
-     - credit balance violated
+     - sender credit counter overflow
    * - credit model, dropped cells keep their credit
      - 75
      - 156
@@ -852,6 +857,11 @@ with a dropped cell that finds room in its queue returning its credit at once
 (a cell that finds the queue full was sent without one). We adopted that rule.
 The ingress unit holds a returned credit for a cycle when a free event takes
 its lane in the same cycle.
+
+A later review found that a second first cell in a queue with an open frame
+left that frame open for good when the sender had given it up, so the queue
+dropped every later frame. The credit model now closes the open frame by an abort
+in that case, as the ingress unit does, and still passes.
 
 The pipeline model found no fault in the plan's pipeline. It needed the grant
 to address word 0 directly, since a separate read address stage would make

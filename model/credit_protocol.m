@@ -32,7 +32,7 @@ type
 
   CreditKind : enum { init_rise, credit, init_fall };
 
-  IngressMode : enum { idle, open, dropping, open_dropping };
+  IngressMode : enum { idle, open, dropping };
 
   StatusSlot : record
     occupied : boolean;
@@ -289,9 +289,11 @@ begin
     end;
 
   case open:
+    -- a second first cell drops the new frame and closes the open one by an abort
     if first then
       ingress_drop();
-      ingress_mode := last ? open : open_dropping;
+      east_push(abort_event, 0, false, false, 0);
+      ingress_mode := last ? idle : dropping;
     elsif ingress_busy[ingress_write_slot] then
       ingress_drop();
       east_push(abort_event, 0, false, false, 0);
@@ -313,9 +315,6 @@ begin
       ingress_mode := last ? idle : open;
     end;
 
-  case open_dropping:
-    ingress_drop();
-    ingress_mode := last ? open : open_dropping;
   end;
 
   if !ingress_writing then

@@ -167,6 +167,7 @@ module jxbar #(
     wire [3:0]   cfg_error;
     wire [31:0]  gate_open;
     wire [191:0] gate_fit;
+    wire [31:0]  gate_firm;
     wire         core_alive;
 
     jxbar_ingress #(
@@ -885,6 +886,7 @@ module jxbar #(
         .scan_en          (scan_en),
         .gate_open        (gate_open[7:0]),
         .gate_fit         (gate_fit[47:0]),
+        .gate_firm        (gate_firm[7:0]),
         .preempt          (preempt[7:0]),
         .head_valid       (head_valid[3*QUEUES*0+:3*QUEUES]),
         .head_first       (head_first[3*QUEUES*0+:3*QUEUES]),
@@ -923,6 +925,7 @@ module jxbar #(
         .scan_en          (scan_en),
         .gate_open        (gate_open[15:8]),
         .gate_fit         (gate_fit[95:48]),
+        .gate_firm        (gate_firm[15:8]),
         .preempt          (preempt[15:8]),
         .head_valid       (head_valid[3*QUEUES*1+:3*QUEUES]),
         .head_first       (head_first[3*QUEUES*1+:3*QUEUES]),
@@ -961,6 +964,7 @@ module jxbar #(
         .scan_en          (scan_en),
         .gate_open        (gate_open[23:16]),
         .gate_fit         (gate_fit[143:96]),
+        .gate_firm        (gate_firm[23:16]),
         .preempt          (preempt[23:16]),
         .head_valid       (head_valid[3*QUEUES*2+:3*QUEUES]),
         .head_first       (head_first[3*QUEUES*2+:3*QUEUES]),
@@ -999,6 +1003,7 @@ module jxbar #(
         .scan_en          (scan_en),
         .gate_open        (gate_open[31:24]),
         .gate_fit         (gate_fit[191:144]),
+        .gate_firm        (gate_firm[31:24]),
         .preempt          (preempt[31:24]),
         .head_valid       (head_valid[3*QUEUES*3+:3*QUEUES]),
         .head_first       (head_first[3*QUEUES*3+:3*QUEUES]),
@@ -1045,7 +1050,8 @@ module jxbar #(
         .cfg_rdata  (cfg_rdata[31:0]),
         .cfg_error  (cfg_error[0]),
         .gate_open  (gate_open[7:0]),
-        .gate_fit   (gate_fit[47:0])
+        .gate_fit   (gate_fit[47:0]),
+        .gate_firm  (gate_firm[7:0])
     );
 
     jxbar_gate #(
@@ -1064,7 +1070,8 @@ module jxbar #(
         .cfg_rdata  (cfg_rdata[63:32]),
         .cfg_error  (cfg_error[1]),
         .gate_open  (gate_open[15:8]),
-        .gate_fit   (gate_fit[95:48])
+        .gate_fit   (gate_fit[95:48]),
+        .gate_firm  (gate_firm[15:8])
     );
 
     jxbar_gate #(
@@ -1083,7 +1090,8 @@ module jxbar #(
         .cfg_rdata  (cfg_rdata[95:64]),
         .cfg_error  (cfg_error[2]),
         .gate_open  (gate_open[23:16]),
-        .gate_fit   (gate_fit[143:96])
+        .gate_fit   (gate_fit[143:96]),
+        .gate_firm  (gate_firm[23:16])
     );
 
     jxbar_gate #(
@@ -1102,7 +1110,8 @@ module jxbar #(
         .cfg_rdata  (cfg_rdata[127:96]),
         .cfg_error  (cfg_error[3]),
         .gate_open  (gate_open[31:24]),
-        .gate_fit   (gate_fit[191:144])
+        .gate_fit   (gate_fit[191:144]),
+        .gate_firm  (gate_firm[31:24])
     );
 
     jxbar_regs #(

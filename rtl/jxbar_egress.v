@@ -16,6 +16,7 @@ module jxbar_egress #(
 
     input  wire [7:0]            gate_open,
     input  wire [47:0]           gate_fit,
+    input  wire [7:0]            gate_firm,
     input  wire [7:0]            preempt,
 
     input  wire [3*QUEUES-1:0]   head_valid,
@@ -195,6 +196,7 @@ module jxbar_egress #(
     reg       lock_long;
     reg [5:0] lock_fit;
     reg       lock_open;
+    reg       lock_firm;
     integer   lock_c;
 
     always @(*) begin
@@ -208,10 +210,12 @@ module jxbar_egress #(
         end
         lock_fit = 6'd0;
         lock_open = 1'b0;
+        lock_firm = 1'b0;
         for (lock_c = 0; lock_c < QUEUES; lock_c = lock_c + 1) begin
             if (lock_express_queue == lock_c) begin
                 lock_fit = gate_fit[6*((lock_c < PAIRS) ? 2 * lock_c : lock_c + PAIRS) +: 6];
                 lock_open = gate_open[(lock_c < PAIRS) ? 2 * lock_c : lock_c + PAIRS];
+                lock_firm = gate_firm[(lock_c < PAIRS) ? 2 * lock_c : lock_c + PAIRS];
             end
         end
     end
@@ -222,11 +226,13 @@ module jxbar_egress #(
     wire [5:0] lock_plain = lock_long ? 6'd1 : (lock_need >= 6'd4) ? lock_need - 6'd2 : lock_need;
     wire       lock_pass = lock_open && ((lock_fit == 6'd63) || (lock_fit > lock_plain) || ((lock_fit == lock_plain) && drained));
 
-    // Frames in progress
+    // Frames in progress. A later express cell is cut only at a closed gate or a known
+    // close; where the close is only the end of the look-ahead, or the fits are down for
+    // a resync, the cell waits for the engine to see further.
     wire express_next = |(locked_express & head_valid & ~head_first);
     wire continue_express = !lock_express_discard && express_next && lock_pass;
     wire cut_express = lock_express && !lock_express_discard && express_next &&
-                       (!lock_open || ((lock_fit != 6'd63) && (lock_fit < lock_plain)));
+                       (!lock_open || (lock_firm && (lock_fit < lock_plain)));
     wire continue_preempt = |(locked_preempt & head_valid & ~head_first & gate_pass);
     wire abort_express = |(locked_express & abort_pending);
     wire abort_preempt = |(locked_preempt & abort_pending);

@@ -24,7 +24,8 @@ module jxbar_gate #(
     output wire [31:0] cfg_rdata,
     output wire        cfg_error,
     output wire [7:0]  gate_open,
-    output wire [47:0] gate_fit
+    output wire [47:0] gate_fit,
+    output wire [7:0]  gate_firm
 );
 
     // Setup time of a swap and lead of a relocation, in ns
@@ -131,6 +132,7 @@ module jxbar_gate #(
 
     reg [7:0]  gate_open_register;
     reg [47:0] gate_fit_register;
+    reg [7:0]  gate_firm_register;
 
     // Generator
     reg [1:0]  gen_mode;
@@ -647,6 +649,7 @@ module jxbar_gate #(
     wire list_active = running || pending;
     wire fit_closed = (hold_count != 7'd0) || relocating;
     wire [47:0] fit_value;
+    wire [7:0]  firm_value;
 
     generate
         for (c = 0; c < 8; c = c + 1) begin : g_fit
@@ -658,14 +661,21 @@ module jxbar_gate #(
                                            (fit_closed || !open_now) ? 6'd0 :
                                            never_closes ? 6'd63 :
                                            (closing == 6'd63) ? 6'd62 : closing;
+
+            // The close is firm when the next segment is known to close the class. A fit
+            // that ends at the window's end, or reads zero for a resync, is only a bound.
+            assign firm_value[c] = list_active && !fit_closed && open_now && !never_closes &&
+                                   slot_valid[1] && !slot_gates[1][c];
         end
     endgenerate
 
     always @(posedge clk) begin
         if (!core_rst_n) begin
             gate_fit_register <= {8{6'd63}};
+            gate_firm_register <= 8'd0;
         end else begin
             gate_fit_register <= fit_value;
+            gate_firm_register <= firm_value;
         end
     end
 
@@ -681,6 +691,7 @@ module jxbar_gate #(
 
     assign gate_open = gate_open_register;
     assign gate_fit = gate_fit_register;
+    assign gate_firm = gate_firm_register;
 
     // Generator
 

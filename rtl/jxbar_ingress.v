@@ -148,7 +148,9 @@ module jxbar_ingress #(
     wire rule_orphan = !rule_own && !rule_rest && !first && !entry_open;
     wire rule_full = !rule_own && !rule_rest && !rule_second && !rule_orphan && entry_full;
     wire accept = header && !rule_own && !rule_rest && !rule_second && !rule_orphan && !rule_full;
-    wire lose_open = rule_full && !first;
+    // A second first cell means that the sender left the open frame, so that frame is
+    // closed by an abort; otherwise the queue would take no new frame again.
+    wire lose_open = (rule_full && !first) || rule_second;
     wire start_discard = rule_second || rule_orphan || rule_full;
 
     // A dropped cell with room in its queue was sent against a credit
