@@ -10,19 +10,22 @@ estimate_parasitics -placement
 # The register unit trades data with core registers on every other clk edge, so the AXI
 # tree must meet the clk tree within 150 ps. It holds a fortieth of the sinks and comes
 # out up to a nanosecond earlier, so buffers in series go ahead of its root. These
-# estimates put the long clk trunks about 140 ps earlier than sign-off's extraction at the
-# slow corner does (1.735 against 1.922 ns, while the short AXI tree moved 50 ps), so
-# the AXI tree is left 30 to 130 ps later than clk here, and lands as far on the other
-# side there.
+# estimates differ from sign-off's extraction by up to 140 ps in either direction for the
+# difference of the two trees (r8: -137 ps, s14: +67 ps), so the AXI tree is set 0 to
+# 50 ps later than clk here: strong buffers first, then small ones for the last step,
+# since one sg13g2_buf_4 moves it by about 100 ps.
 set core_mean [::jxbar::flop_arrival clk]
 set axi_mean [::jxbar::flop_arrival axi_aclk]
 set balance_buffers 0
-while {$axi_mean - $core_mean < 0.03 && $balance_buffers < 40} {
-    set root [get_nets -of_objects [get_ports axi_aclk]]
-    insert_buffer -buffer_cell sg13g2_buf_4 -net $root -buffer_name axi_balance -net_name axi_balance
-    incr balance_buffers
-    estimate_parasitics -placement
-    set axi_mean [::jxbar::flop_arrival axi_aclk]
+foreach {cell aim} {sg13g2_buf_4 -0.08 sg13g2_buf_1 0.0} {
+    while {$axi_mean - $core_mean < $aim && $balance_buffers < 40} {
+        set root [get_nets -of_objects [get_ports axi_aclk]]
+        insert_buffer -buffer_cell $cell -net $root -buffer_name axi_balance -net_name axi_balance
+        incr balance_buffers
+        estimate_parasitics -placement
+        set axi_mean [::jxbar::flop_arrival axi_aclk]
+        puts [format "clock balance: %s, axi_aclk %+.3f ns from clk" $cell [expr {$axi_mean - $core_mean}]]
+    }
 }
 puts [format "clock balance: clk %.3f ns, axi_aclk %.3f ns at the flops, %d buffers ahead of the AXI tree" \
     $core_mean $axi_mean $balance_buffers]
@@ -33,9 +36,10 @@ if {abs($core_mean - $axi_mean) > 0.15} { error "axi_aclk stays [format %.3f [ex
 # that is fed from a plain branch of the clk tree, chosen so that the pins see the clock
 # 0.3 to 0.5 ns ahead of the flops around the SRAM. That gives the read data the time and
 # the SRAM inputs the hold margin. The tree builder takes no latency for single pins.
-# Sign-off's extraction adds up to 90 ps to the lead, so the window here ends at 0.45 ns.
-set lead 0.37
-set lead_least 0.3
+# Sign-off's extraction has moved single leads by -107 to +90 ps from these estimates
+# (runs r8 and s14), so the estimate aims at 0.41 ns and keeps inside 0.37 to 0.45 ns.
+set lead 0.41
+set lead_least 0.37
 set lead_most 0.45
 set neighbourhood 120.0
 set reach 900.0
