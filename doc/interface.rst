@@ -238,9 +238,12 @@ cell is dropped too. When a cell of an open frame is dropped, or a new frame
 starts while it is open, the cells already queued for the open frame still
 leave, and the output then closes it with one extra word (see Egress ports).
 The queue then takes the sender's next frame, so a sender that left a frame
-unfinished costs that frame and the one that it started too early, and no
-more. If the sender goes on with the left frame after all, its cells arrive
-with no frame open and are dropped. Each dropped cell counts once.
+unfinished costs that frame and the one that it started too early. If the
+sender goes on with the left frame after all, its cells arrive with no frame
+open and are dropped, until a later frame starts. The ingress unit cannot
+tell whose a cell without ``first`` is, so a cell of the left frame that
+comes after a later frame has started joins that frame. Each dropped cell
+counts once.
 
 A dropped cell that finds room in its queue returns its credit on its lane,
 with the class from its header, because the sender spent a credit on it (for
@@ -400,6 +403,13 @@ class's gate is closed, or when its ``k * T`` does not fit before a close
 that the engine has seen in the next entry. Where the only bound is the end
 of the look-ahead (the class is open through both entries), or the fits read
 zero for a resynchronisation, the cell waits until the engine sees further.
+During a resynchronisation the gates keep their values from before it, so a
+class that they show closed still cuts the cell. While a swap is pending, a
+class that is open in every entry is bounded by the look-ahead too, so with
+entries shorter than a later cell's ``k * T`` the cell waits until the change
+time comes within the next entry. That wait can last as long as the swap is
+ahead (20 us in a testbench case), and the output's express side waits with
+it. The same holds for up to 2 us during the copy after a swap.
 A cell whose ``k * T`` fits exactly and that only waits for the words ahead
 of it to reach the MAC is not cut either.
 

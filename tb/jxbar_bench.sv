@@ -184,6 +184,8 @@ module jxbar_bench #(
   int      init_cycles[4];
   longint  init_last_credit[4];
   longint  init_fell_edge[4];
+  longint  init_rise[4];
+  int      init_high[4];
   bit      generate_on[4];
   int      generate_slot[4];
   int      serial_next[4];
@@ -195,6 +197,7 @@ module jxbar_bench #(
   int      held_credits[4][4][8];
   int      credit_limit[4];
   bit      keep_frames[4];
+  bit      interleave[4];
   jxbar_cell ignored_cells[4][$];
   jxbar_cell ignored_active[4];
   int      ignored_word[4];
@@ -202,6 +205,7 @@ module jxbar_bench #(
   // Egress words as the MAC took them
   typedef struct {
     longint      at_edge;
+    longint      ptp;
     logic        first;
     logic        last;
     logic        abort;
@@ -351,7 +355,7 @@ module jxbar_bench #(
         if (sendq[i][s].size() == 0)
           continue;
         c = sendq[i][s][0];
-        if (k < 32 && (c.first || c.abort_word))
+        if (k < 32 && !interleave[i] && (c.first || c.abort_word))
           continue;
         if (c.abort_word) begin
           // a lone word without first, outside any cell
@@ -427,6 +431,8 @@ module jxbar_bench #(
       if (init === 1'b1) begin
         if (!init_seen[i]) begin
           init_seen[i] = 1;
+          init_rise[i] = cycle;
+          init_high[i] = 0;
           first_cell_edge[i] = -1;
           init_started[i] = 0;
           init_cycles[i] = 0;
@@ -436,6 +442,7 @@ module jxbar_bench #(
               held_credits[i][d][q] = 0;
             end
         end
+        init_high[i]++;
         if (credit_valid[i] !== 3'b000) begin
           int q;
           q = init_cycles[i] / 2;
@@ -536,7 +543,7 @@ module jxbar_bench #(
         $display("%0d output %0d: first %b last %b abort %b express %b data %h", cycle + 1, o, eg_first[o],
                  eg_last[o], eg_abort[o], eg_express[o], eg_data[o]);
       if (eg_valid[o] === 1'b1 && ready && record_on)
-        transfers[o].push_back('{cycle + 1, eg_first[o], eg_last[o], eg_abort[o], eg_express[o], eg_data[o]});
+        transfers[o].push_back('{cycle + 1, ptp_now, eg_first[o], eg_last[o], eg_abort[o], eg_express[o], eg_data[o]});
       if (eg_valid[o] === 1'b1 && ready) begin
         if (window_on)
           window_words++;
@@ -565,7 +572,17 @@ module jxbar_bench #(
   always @(negedge clk) begin
     ptp_now = ptp_offset + longint'($realtime);
     ptp_time = 64'(ptp_now);
+    model.note_edge(cycle + 1, ptp_now);
     if (ptp_offset != ptp_offset_driven) begin
+      // a step for the engines: the checks on either side of it hold off from this edge on, and
+      // the engines hold the gates from before it
+      if (ptp_offset < ptp_offset_driven || real'(ptp_offset - ptp_offset_driven) + period_ns > 64.0) begin
+        model.step_edge = cycle + 1 + 16;
+        for (int o = 0; o < 4; o++) begin
+          model.hold_from[o] = ptp_offset_driven + longint'($realtime) - 200;
+          model.hold_to[o] = ptp_offset_driven + longint'($realtime);
+        end
+      end
       ptp_offset_driven = ptp_offset;
       ptp_step_edge = cycle + 1;
     end
@@ -905,11 +922,21 @@ module jxbar_bench #(
 
   task automatic reg_write(logic [15:0] addr, logic [31:0] data, output logic [1:0] resp);
     int cycles;
+    int o;
     longint issued;
     issued = cycle;
+
+    // the core may take a ConfigChange before its answer comes back
+    o = int'(addr[15:12]) - 1;
+    if (o >= 0 && o < 4 && (int'(addr[11:0]) & 'hFFC) == CONFIG_CHANGE) begin
+      model.change_writing[o] = 1;
+      model.change_issued[o] = ptp_now;
+    end
     axi_write(addr, data, 4'hF, random_below(3), resp, cycles);
     if (resp == OKAY)
       note_write(addr, data, issued);
+    if (o >= 0 && o < 4)
+      model.change_writing[o] = 0;
   endtask
 
   task automatic write_expect(logic [15:0] addr, logic [31:0] data, logic [1:0] want);
@@ -946,7 +973,16 @@ module jxbar_bench #(
 
   task automatic commit(logic [1:0] want = OKAY);
     logic [1:0] resp;
+    bit new_time[4];
     for (int p = 0; p < 4; p++) begin
+      new_time[p] = model.cell_time_axi[p] != model.cell_time[p] &&
+                    (model.gate[p].list_running(ptp_now) || model.gate[p].pending);
+      if (new_time[p] && model.guard_closed_until[p] < cycle + 400 + resync_cycles() + 16)
+        model.guard_closed_until[p] = cycle + 400 + resync_cycles() + 16;
+      if (new_time[p]) begin
+        model.hold_from[p] = ptp_now;
+        model.hold_to[p] = ptp_now + longint'(800.0 * period_ns);
+      end
       model.preempt_other[p] = model.preempt[p];
       model.preempt[p] = model.preempt_axi[p];
       model.preempt_window_end[p] = 64'h3FFF_FFFF_FFFF_FFFF;
@@ -959,6 +995,12 @@ module jxbar_bench #(
         model.preempt[p] = model.preempt_other[p];
         model.preempt_window_end[p] = -1;
       end
+    else
+      for (int p = 0; p < 4; p++)
+        if (new_time[p]) begin
+          model.guard_closed_until[p] = cycle + resync_cycles() + 16;
+          model.hold_to[p] = ptp_now;
+        end
   endtask
 
   // Admin list, parameters and ConfigChange; returns the change time read back
@@ -1137,11 +1179,14 @@ module jxbar_bench #(
       read_expect(port_reg(p, DROP_FRAME), model.drop_frame[p], 32'hFFFF, OKAY);
       read_expect(port_reg(p, EXPRESS_MISMATCH), model.mismatch[p], 32'hFFFF, OKAY);
       read_value(port_reg(p, GATE_OVERRUN), value);
-      if (model.stretched[p] == 0 && value[15:0] != 0)
-        fail($sformatf("output %0d: GATE_OVERRUN %0d with no preemptable frame held by express traffic", p, value));
-      if (model.overrun_events[p] > 0 && value[15:0] == 0)
-        fail($sformatf("output %0d: GATE_OVERRUN 0, %0d frames waited across a gate close", p,
-                       model.overrun_events[p]));
+      if (model.stretched[p] == 0 && value[15:0] != model.cuts[p])
+        fail($sformatf("output %0d: GATE_OVERRUN %0d, expected %0d for the express frames cut", p, value,
+                       model.cuts[p]));
+      if (value[15:0] < model.cuts[p])
+        fail($sformatf("output %0d: GATE_OVERRUN %0d, %0d express frames were cut", p, value, model.cuts[p]));
+      if (model.overrun_events[p] > 0 && value[15:0] <= model.cuts[p])
+        fail($sformatf("output %0d: GATE_OVERRUN %0d for %0d waits across a gate close and %0d express frames cut",
+                       p, value, model.overrun_events[p], model.cuts[p]));
     end
   endtask
 
@@ -1501,7 +1546,140 @@ module jxbar_bench #(
     wait_drained(3000);
     if (model.overrun_events[0] == overruns)
       fail("express traffic did not hold the preemptable frame across its gate close");
+    express_cut_case();
     check_counters();
+  endtask
+
+  // Express frames of 25 cells towards output 2 (T 291 ns) and a class 6 gate that closes for 3 us
+  // every 15 us. Port 0 interleaves the first frame's cells with cells for outputs 1 and 3, so they
+  // come one per 48 cycles, slower than T, and the frame meets the close: it must end with one abort
+  // word, count in GATE_OVERRUN and free its remaining cells unseen. A frame fed back to back that
+  // fits is never cut.
+  task automatic express_cut_case();
+    logic [31:0] list[];
+    logic [31:0] overrun_before;
+    logic [31:0] value;
+    longint change;
+    longint close;
+    int q;
+    int sent;
+    int k;
+    int at;
+    int abort_words;
+    jxbar_cell frame[$];
+    jxbar_cell later[$];
+    q = model.queue_of(6);
+    set_port(2, 8'h00, 16'd291);
+    commit();
+    list = new[2];
+    list[0] = {8'hFF, 24'd12000};
+    list[1] = {gates_of(8'hBF), 24'd3000};
+    program_list(2, list, -3000, 15000, change);
+    read_value(port_reg(2, GATE_OVERRUN), overrun_before);
+
+    // first cell 7.7 us ahead of the close
+    close = change + 12000;
+    while (close - 7700 < ptp_now + 100)
+      close += 15000;
+    while (ptp_now < close - 7700 - 30)
+      @(tick);
+    start_record();
+    interleave[0] = 1;
+    queue_frame(0, 2, 6, 1500);
+    frame = sendq[0][stream_of(2, 6)];
+    queue_frame(0, 1, 5, 1500);
+    queue_frame(0, 3, 4, 1500);
+    stream_turn[0] = stream_of(2, 6);
+    wait_sent(0, 2000);
+    interleave[0] = 0;
+    wait_drained(1000);
+
+    // the cells that left, then the abort word right behind the last of them
+    sent = 0;
+    while (sent < frame.size() && header_at(2, frame[sent]) >= 0)
+      sent++;
+    for (int j = sent; j < frame.size(); j++)
+      if (header_at(2, frame[j]) >= 0)
+        fail($sformatf("output 2: cell %0d of the cut express frame left after cell %0d was missing", j, sent));
+    abort_words = 0;
+    foreach (transfers[2][n])
+      if (transfers[2][n].abort === 1'b1)
+        abort_words++;
+    if (sent == 0 || sent == frame.size()) begin
+      fail($sformatf("output 2: %0d of %0d cells of the slowly fed express frame left, expected a cut before its close",
+                     sent, frame.size()));
+    end else begin
+      at = header_at(2, frame[sent - 1]) + 16;
+      if (at >= transfers[2].size() || transfers[2][at].first !== 1'b0 || transfers[2][at].last !== 1'b1 ||
+          transfers[2][at].abort !== 1'b1 || transfers[2][at].express !== 1'b1 || transfers[2][at].data !== 32'b0)
+        fail("output 2: the cut express frame does not end with an abort word right after its last cell");
+      else
+        $display("express frame cut after %0d of %0d cells: abort word at PTP %0d, %0d ns before its gate closes",
+                 sent, frame.size(), transfers[2][at].ptp, close - transfers[2][at].ptp);
+    end
+    if (abort_words != 1)
+      fail($sformatf("output 2: %0d abort words for one cut express frame", abort_words));
+
+    // every cell that left had k * T before the close, from 12 cycles ahead of its word 0
+    for (int j = 0; j < sent; j++) begin
+      at = header_at(2, frame[j]);
+      k = cells_needed(frame[j].first, frame[j].length);
+      if (transfers[2][at].ptp - longint'(12.0 * period_ns) + longint'(k) * 291 > close)
+        fail($sformatf("output 2: cell %0d of the express frame (k %0d) started at PTP %0d, its gate closes at %0d", j,
+                       k, transfers[2][at].ptp, close));
+    end
+    read_value(port_reg(2, GATE_OVERRUN), value);
+    if (value[15:0] != overrun_before[15:0] + 1)
+      fail($sformatf("output 2: GATE_OVERRUN went from %0d to %0d for one cut express frame", overrun_before[15:0],
+                     value[15:0]));
+    if (credits[0][2][q] != 2)
+      fail($sformatf("port 0 holds %0d credits for output 2 queue %0d after the cut frame, expected 2",
+                     credits[0][2][q], q));
+
+    // the next frame of the queue waits for the gate to open again
+    if (ptp_now > close + 2000)
+      fail("the cut frame took too long to leave the sender for the closed window to be tested");
+    queue_frame(0, 2, 6, 240);
+    later = sendq[0][stream_of(2, 6)];
+    wait_drained(1500);
+    at = header_at(2, later[0]);
+    if (at < 0 || header_at(2, later[3]) < 0)
+      fail("output 2: the express frame after the cut did not pass");
+    else if (transfers[2][at].ptp < close + 3000)
+      fail($sformatf("output 2: the express frame after the cut started at PTP %0d, its gate opens at %0d",
+                     transfers[2][at].ptp, close + 3000));
+
+    // a frame fed back to back towards a 2.5 Gb/s MAC, with 25 cells of T just fitting, is not cut
+    ready_mode[2] = 2;
+    ready_word_ps[2] = 12800;
+    model.ready_steady[2] = 0;
+    close += 15000;
+    while (ptp_now < close - 7450)
+      @(tick);
+    start_record();
+    queue_frame(0, 2, 6, 1500);
+    frame = sendq[0][stream_of(2, 6)];
+    wait_drained(3000);
+    ready_mode[2] = 0;
+    model.ready_steady[2] = 1;
+    sent = 0;
+    foreach (frame[j])
+      if (header_at(2, frame[j]) >= 0)
+        sent++;
+    abort_words = 0;
+    foreach (transfers[2][n])
+      if (transfers[2][n].abort === 1'b1)
+        abort_words++;
+    if (sent != frame.size() || abort_words != 0)
+      fail($sformatf("output 2: the express frame fed back to back lost %0d cells and got %0d abort words",
+                     frame.size() - sent, abort_words));
+    else
+      $display("express frame fed back to back: %0d cells, last word %0d ns before its gate closes", sent,
+               close - transfers[2][transfers[2].size() - 1].ptp);
+    read_value(port_reg(2, GATE_OVERRUN), value);
+    if (value[15:0] != overrun_before[15:0] + 1)
+      fail($sformatf("output 2: GATE_OVERRUN is %0d after the frame fed back to back, expected %0d", value[15:0],
+                     overrun_before[15:0] + 1));
   endtask
 
   int preempt_lengths[5] = '{100, 123, 124, 183, 600};
@@ -1740,7 +1918,243 @@ module jxbar_bench #(
       fail($sformatf("a list access during the copy waited %0d core cycles", 2 * cycles - baseline));
     stop_senders();
     wait_drained(2000);
+    lookahead_case();
+    lookahead_swap_case();
+    copy_case(baseline);
     check_counters();
+  endtask
+
+  // A 25-cell frame towards output 3 (T 291 ns, 2.5 Gb/s MAC) needs 25 T before its class closes.
+  // Under a running list of 1 us entries that keeps class 4 open in every entry, it starts at once.
+  // With a swap 1 us ahead whose new list keeps class 4 open for 500 ns and then closes it for 1 us,
+  // it must wait for the class to open again, although the old list alone never closes it.
+  task automatic lookahead_case();
+    logic [31:0] list[];
+    longint change;
+    int at;
+    jxbar_cell frame[$];
+    set_port(3, 8'h00, 16'd291);
+    commit();
+    ready_mode[3] = 2;
+    ready_word_ps[3] = 12800;
+    model.ready_steady[3] = 0;
+
+    // class 4 open in every entry, no swap pending
+    list = new[4];
+    list[0] = {8'hFF, 24'd1000};
+    list[1] = {gates_of(8'h7F), 24'd1000};
+    list[2] = {gates_of(8'hFE), 24'd1000};
+    list[3] = {gates_of(8'hF7), 24'd1000};
+    program_list(3, list, -3000, 4000, change);
+    while (ptp_now < change + 3000)
+      @(tick);
+    start_record();
+    queue_frame(1, 3, 4, 1500);
+    frame = sendq[1][stream_of(3, 4)];
+    wait_drained(3000);
+    at = header_at(3, frame[0]);
+    if (at < 0 || transfers[3][at].at_edge - frame[0].in_edge > 20)
+      fail($sformatf("output 3: a 25-cell frame of a class open in every entry did not start at once (%0d cycles)",
+                     (at < 0) ? -1 : transfers[3][at].at_edge - frame[0].in_edge));
+    else
+      $display("25-cell frame under a list that never closes its class: word 0 out %0d cycles after it came in",
+               transfers[3][at].at_edge - frame[0].in_edge);
+
+    // swap 1 us ahead, class 4 closed from 500 ns to 1500 ns after it
+    list = new[3];
+    list[0] = {8'hFF, 24'd500};
+    list[1] = {gates_of(8'hEF), 24'd1000};
+    list[2] = {8'hFF, 24'd9000};
+    program_list(3, list, -3000, 10500, change);
+    if (ptp_now > change - 1100)
+      fail("the swap came too soon to send the frame 1 us ahead of it");
+    while (ptp_now < change - 1020)
+      @(tick);
+    start_record();
+    queue_frame(1, 3, 4, 1500);
+    frame = sendq[1][stream_of(3, 4)];
+    wait_drained(4000);
+    at = header_at(3, frame[0]);
+    if (at < 0)
+      fail("output 3: the 25-cell frame sent 1 us ahead of the swap did not leave");
+    else if (transfers[3][at].ptp < change + 1500)
+      fail($sformatf("output 3: the frame sent 1 us ahead of the swap started at PTP %0d, its class is closed from %0d to %0d",
+                     transfers[3][at].ptp, change + 500, change + 1500));
+    else
+      $display("25-cell frame sent 1 us ahead of the swap: word 0 out %0d ns after the class opens again",
+               transfers[3][at].ptp - change - 1500);
+    ready_mode[3] = 0;
+    model.ready_steady[3] = 1;
+  endtask
+
+  // Output 3 runs a list of 100 ns entries, all of which open class 4, so a 25-cell express frame of
+  // class 4 starts at once. CONFIG_CHANGE in the middle of the frame schedules a swap 2 us ahead to
+  // a list that opens class 4 for 20 us. While the swap is pending, the engine sees only two entries
+  // of 100 ns, less than T: the later cells must wait for the swap to come into view, not be cut.
+  task automatic lookahead_swap_case();
+    logic [31:0] list[];
+    longint change;
+    longint base;
+    longint gap;
+    int aborts;
+    int cuts;
+    jxbar_cell frame[$];
+    list = new[8];
+    foreach (list[e])
+      list[e] = {gates_of((e % 2 == 0) ? 8'hFE : 8'h7F), 24'd100};
+    program_list(3, list, -3000, 800, change);
+    while (ptp_now < change + 3000)
+      @(tick);
+    write_expect(port_reg(3, ADMIN_LIST), {8'hFF, 24'd20000}, OKAY);
+    write_expect(port_reg(3, ADMIN_LIST + 4), {gates_of(8'hEF), 24'd1000}, OKAY);
+    write_expect(port_reg(3, ADMIN_LENGTH), 32'd2, OKAY);
+    write_expect(port_reg(3, ADMIN_CYCLE), 32'd21000, OKAY);
+    cuts = model.cuts[3];
+    start_record();
+    queue_frame(1, 3, 4, 1500);
+    frame = sendq[1][stream_of(3, 4)];
+    while (header_at(3, frame[4]) < 0)
+      @(tick);
+    base = ptp_now + 2600;
+    write_expect(port_reg(3, ADMIN_BASE_LO), base[31:0], OKAY);
+    write_expect(port_reg(3, ADMIN_BASE_HI), base[63:32], OKAY);
+    write_expect(port_reg(3, CONFIG_CHANGE), 32'h1, OKAY);
+    change = model.gate[3].change_time;
+    wait_drained(1500);
+    aborts = 0;
+    foreach (transfers[3][n])
+      if (transfers[3][n].abort === 1'b1)
+        aborts++;
+    foreach (frame[j])
+      if (header_at(3, frame[j]) < 0)
+        aborts++;
+    gap = 0;
+    for (int j = 1; j < frame.size(); j++)
+      if (header_at(3, frame[j]) > 0 && header_at(3, frame[j - 1]) >= 0)
+        if (transfers[3][header_at(3, frame[j])].at_edge - transfers[3][header_at(3, frame[j - 1])].at_edge > gap)
+          gap = transfers[3][header_at(3, frame[j])].at_edge - transfers[3][header_at(3, frame[j - 1])].at_edge;
+    if (aborts > 0 || model.cuts[3] != cuts)
+      fail("output 3: the express frame under a pending swap lost cells or got an abort word");
+    else if (gap < 16 + 40 || transfers[3][transfers[3].size() - 1].ptp < change - 500)
+      fail($sformatf("output 3: the express frame did not wait for the swap at %0d to come into view (longest gap %0d cycles)",
+                     change, gap));
+    else
+      $display("express frame under a pending swap: whole, its next cell waited %0d cycles", gap - 16);
+    record_on = 0;
+  endtask
+
+  // Accesses right after a swap wait for the copy of the new list into the admin half. ADMIN_LIST[100]
+  // written then is not overwritten by the copy, CONFIG_CHANGE written then schedules a swap and
+  // cancels none, and the swaps put exactly the admin list as written into service.
+  task automatic copy_case(int baseline);
+    logic [31:0] list[];
+    logic [31:0] entry;
+    logic [31:0] data;
+    logic [31:0] low;
+    logic [31:0] high;
+    logic [1:0] resp;
+    longint change;
+    longint base;
+    longint issued;
+    int cycles;
+    int polls;
+    int stale;
+    list = new[110];
+    foreach (list[e])
+      list[e] = {gates_of(8'hFF ^ 8'(1 << (e % 8))), 24'(150 + 3 * e)};
+    program_list(0, list, -3000, 6000, change);
+    while (ptp_now < change + 20)
+      @(tick);
+
+    // ADMIN_LIST[100] right after the swap
+    entry = {gates_of(8'h3C), 24'd777};
+    axi_write(port_reg(0, ADMIN_LIST + 400), entry, 4'hF, 0, resp, cycles);
+    if (resp == OKAY)
+      note_write(port_reg(0, ADMIN_LIST + 400), entry, cycle);
+    list[100] = entry;
+    $display("ADMIN_LIST[100] written right after a swap: answered after %0d core cycles, %0d over a plain access",
+             2 * cycles, 2 * cycles - baseline);
+    if (resp !== OKAY || 2 * cycles - baseline > 342)
+      fail($sformatf("output 0: ADMIN_LIST[100] written during the copy answered %b after %0d core cycles", resp,
+                     2 * cycles - baseline));
+    read_value(port_reg(0, LIST_STATUS), data);
+    if (data[2:0] != 3'b100)
+      fail($sformatf("output 0: LIST_STATUS %h after ADMIN_LIST[100] was written during the copy, expected 4", data));
+    read_value(port_reg(0, ADMIN_LIST + 400), data);
+    if (data != entry)
+      fail($sformatf("output 0: ADMIN_LIST[100] reads %h after the copy, %h was written during it", data, entry));
+
+    // a new base time, then CONFIG_CHANGE
+    base = next_base(6000, 1000);
+    write_expect(port_reg(0, ADMIN_BASE_LO), base[31:0], OKAY);
+    write_expect(port_reg(0, ADMIN_BASE_HI), base[63:32], OKAY);
+    write_expect(port_reg(0, CONFIG_CHANGE), 32'h1, OKAY);
+    read_value(port_reg(0, CHANGE_TIME_LO), low);
+    read_value(port_reg(0, CHANGE_TIME_HI), high);
+    change = longint'({high, low});
+    if (change != base || change != model.gate[0].change_time)
+      fail($sformatf("output 0: change time %0d after the copy, expected the base time %0d", change, base));
+    read_expect(port_reg(0, LIST_STATUS), 32'h5, 32'h7, OKAY);
+
+    // OPER_BASE keeps the old base until the change time
+    polls = 0;
+    while (ptp_now < change - 700)
+      @(tick);
+    while (ptp_now < change - 150) begin
+      issued = ptp_now;
+      read_value(port_reg(0, OPER_BASE_LO), data);
+      polls++;
+      if (data == base[31:0])
+        fail($sformatf("output 0: the swap due at %0d was seen at %0d", change, issued));
+    end
+    if (polls < 2)
+      fail("output 0: OPER_BASE was not read before the change time");
+
+    // CONFIG_CHANGE right after the second swap, which a late swap would take as a cancel
+    while (ptp_now < change + 20)
+      @(tick);
+    issued = cycle;
+    axi_write(port_reg(0, CONFIG_CHANGE), 32'h1, 4'hF, 0, resp, cycles);
+    if (resp == OKAY)
+      note_write(port_reg(0, CONFIG_CHANGE), 32'h1, issued);
+    $display("CONFIG_CHANGE written right after a swap: answered after %0d core cycles, %0d over a plain access",
+             2 * cycles, 2 * cycles - baseline);
+    if (resp !== OKAY || 2 * cycles - baseline > 342)
+      fail($sformatf("output 0: CONFIG_CHANGE written during the copy answered %b after %0d core cycles", resp,
+                     2 * cycles - baseline));
+    read_value(port_reg(0, LIST_STATUS), data);
+    if (data[2:0] != 3'b101)
+      fail($sformatf("output 0: LIST_STATUS %h after CONFIG_CHANGE was written during the copy, expected 5", data));
+    read_value(port_reg(0, OPER_BASE_LO), data);
+    if (data != base[31:0])
+      fail($sformatf("output 0: OPER_BASE_LO %h after the change time %0d, expected the new base %h", data, base,
+                     base[31:0]));
+    read_value(port_reg(0, CHANGE_TIME_LO), low);
+    read_value(port_reg(0, CHANGE_TIME_HI), high);
+    change = longint'({high, low});
+    if (change != model.gate[0].change_time)
+      fail($sformatf("output 0: change time %0d after CONFIG_CHANGE during the copy, expected %0d", change,
+                     model.gate[0].change_time));
+
+    // both halves hold the list as written, also after the third swap
+    stale = 0;
+    foreach (list[e]) begin
+      read_value(port_reg(0, OPER_LIST + 4 * e), data);
+      if (data != list[e])
+        stale++;
+      read_value(port_reg(0, ADMIN_LIST + 4 * e), data);
+      if (data != list[e])
+        stale++;
+    end
+    while (ptp_now < change + 3000)
+      @(tick);
+    read_expect(port_reg(0, LIST_STATUS), 32'h4, 32'h7, OKAY);
+    read_expect(port_reg(0, OPER_LENGTH), 32'd110, 32'hFFFF_FFFF, OKAY);
+    read_value(port_reg(0, OPER_LIST + 400), data);
+    if (data != entry)
+      stale++;
+    if (stale > 0)
+      fail($sformatf("output 0: %0d entries of the lists after the swaps differ from the list as written", stale));
   endtask
 
   // Hold an output until its queue is full and no credit has come for a while
@@ -1932,7 +2346,88 @@ module jxbar_bench #(
     wait_drained(8000);
     check_counters();
     drop_cases();
+    frame_inside_frame_case();
     check_counters();
+  endtask
+
+  // Port 0 opens frame B in its class-3 queue to output 1 while frame A is open there, with A's first
+  // cell queued and the output stalled. A's queued cell must leave, then A's abort word, and every
+  // later cell of A and B is dropped into DROP_FRAME with its credit returned. Frame C then passes
+  // and the sender holds two credits again. The sender abandons A (0), finishes A after B (1), or
+  // goes back to A in the middle of B and finishes B last (2).
+  task automatic frame_inside_frame_case();
+    int q;
+    int frames;
+    int given;
+    int at;
+    int drops;
+    bit express;
+    jxbar_cell a[$];
+    jxbar_cell b[$];
+    jxbar_cell c[$];
+    q = model.queue_of(3);
+    express = express_for(1, 3);
+    for (int variant = 0; variant < 3; variant++) begin
+      if (credits[0][1][q] != 2 || model.occupancy[0][1][q] != 0)
+        fail("port 0's class-3 queue to output 1 is not empty with two credits at the start");
+      frames = model.drop_frame[0];
+      given = model.credits_given_back;
+      ready_mode[1] = 3;
+      model.ready_steady[1] = 0;
+      start_record();
+      a.delete();
+      b.delete();
+      for (int j = 0; j < 3; j++)
+        a.push_back(make_cell(0, 1, 3, express, j == 0, j == 2, 170 - 60 * j));
+      if (variant < 2) begin
+        b.push_back(make_cell(0, 1, 3, express, 1, 0, 100));
+        b.push_back(make_cell(0, 1, 3, express, 0, 1, 40));
+      end else begin
+        for (int j = 0; j < 3; j++)
+          b.push_back(make_cell(0, 1, 3, express, j == 0, j == 2, 150 - 60 * j));
+      end
+      push_cell(a[0]);
+      push_cell(b[0]);
+      push_cell(b[1]);
+      if (variant > 0) begin
+        push_cell(a[1]);
+        push_cell(a[2]);
+      end
+      if (variant == 2)
+        push_cell(b[2]);
+      drops = b.size() + ((variant > 0) ? 2 : 0);
+      wait_sent(0, 400);
+      wait_cycles(10);
+      if (model.drop_frame[0] != frames + drops || model.credits_given_back != given + drops || credits[0][1][q] != 1)
+        fail($sformatf("frame B inside frame A, case %0d: DROP_FRAME %0d, credits given back %0d, held %0d, expected %0d, %0d and 1",
+                       variant, model.drop_frame[0] - frames, model.credits_given_back - given, credits[0][1][q],
+                       drops, drops));
+      read_expect(port_reg(0, DROP_FRAME), frames + drops, 32'hFFFF, OKAY);
+
+      // frame C, then the output runs again
+      queue_frame(0, 1, 3, 100);
+      c = sendq[0][stream_of(1, 3)];
+      wait_cycles(40);
+      ready_mode[1] = 0;
+      wait_drained(600);
+      model.ready_steady[1] = 1;
+      at = header_at(1, a[0]);
+      if (at < 0 || !abort_at(1, at + 16) || transfers[1][at + 16].last !== 1'b1 ||
+          transfers[1][at + 16].express !== express || transfers[1][at + 16].data !== 32'b0)
+        fail($sformatf("output 1, case %0d: frame A did not end with its queued cell and an abort word", variant));
+      else if (header_at(1, c[0]) != at + 17 || header_at(1, c[1]) != at + 33 || transfers[1].size() != at + 49)
+        fail($sformatf("output 1, case %0d: frame C did not follow the abort word of frame A alone", variant));
+      foreach (b[j])
+        if (header_at(1, b[j]) >= 0)
+          fail($sformatf("output 1, case %0d: cell %0d of frame B left", variant, j));
+      for (int j = 1; j < 3; j++)
+        if (header_at(1, a[j]) >= 0)
+          fail($sformatf("output 1, case %0d: cell %0d of frame A left after its abort", variant, j));
+      if (credits[0][1][q] != 2)
+        fail($sformatf("port 0 holds %0d credits for its class-3 queue to output 1 after case %0d", credits[0][1][q],
+                       variant));
+    end
+    record_on = 0;
   endtask
 
   // Cases of the credit and pipeline models on output 0, queue of class 2 from port 1
@@ -2267,6 +2762,7 @@ module jxbar_bench #(
       end
       commit();
     end
+    short_reset_case();
 
     // a list runs again after the resets, with traffic near its closes
     list[0] = {8'hFF, 24'd2000};
@@ -2282,6 +2778,93 @@ module jxbar_bench #(
     if (model.frames_of_class[1][0] < 4)
       fail($sformatf("only %0d class-0 frames passed output 1 after the resets", model.frames_of_class[1][0]));
     check_counters();
+  endtask
+
+  // Core resets of a quarter cycle between two edges and of exactly one cycle, in mid-traffic. Port 0
+  // sends a cell on a stale credit with word 0 nine cycles after the edge at which credit_init rose,
+  // the latest it may. The cell is ignored as a whole, every queue gets exactly two credits, and the
+  // queues then fill to two cells without a full-queue drop.
+  task automatic short_reset_case();
+    jxbar_cell stale;
+    int filled;
+    for (int kind = 0; kind < 2; kind++) begin
+      for (int i = 0; i < 4; i++)
+        generate_on[i] = 1;
+      wait_cycles(150);
+      for (int i = 0; i < 4; i++)
+        generate_on[i] = 0;
+      if (!model.outstanding(0) && !model.outstanding(1) && !model.outstanding(2) && !model.outstanding(3))
+        fail("no traffic in flight at the short core reset");
+      assert_core_reset();
+      if (kind == 0)
+        #(period_ns / 4.0);
+      else
+        wait_cycles(1);
+      rst_n = 1'b1;
+      while (!init_seen[0])
+        @(tick);
+      while (cycle < init_rise[0] + 7)
+        @(tick);
+      stale = make_cell(0, 1, 4, 0, 1, 1, 60);
+      ignored_cells[0].push_back(stale);
+      @(tick);
+      if (ignored_active[0] != stale || ignored_word[0] != 1 || cycle != init_rise[0] + 8)
+        fail("the cell on a stale credit did not start 9 cycles after credit_init rose");
+      wait_init_done(100);
+      wait_sent(0, 100);
+      for (int i = 0; i < 4; i++) begin
+        $display("core reset of %s: credit_init high for %0d cycles on port %0d",
+                 (kind == 0) ? "a quarter cycle" : "one cycle", init_high[i], i);
+        if (init_high[i] < 2 * QUEUES + 2)
+          fail($sformatf("port %0d: credit_init high for %0d cycles after a core reset of %s, at least %0d expected", i,
+                         init_high[i], (kind == 0) ? "a quarter cycle" : "one cycle", 2 * QUEUES + 2));
+      end
+      wait_cycles(20);
+      for (int i = 0; i < 4; i++)
+        for (int d = 0; d < 4; d++)
+          for (int q = 0; q < QUEUES; q++)
+            if (d != i && credits[i][d][q] != 2)
+              fail($sformatf("port %0d holds %0d credits for output %0d queue %0d after the short core reset", i,
+                             credits[i][d][q], d, q));
+      for (int p = 0; p < 4; p++) begin
+        read_expect(port_reg(p, DROP_OWN_PORT), 32'd0, 32'hFFFF, OKAY);
+        read_expect(port_reg(p, DROP_QUEUE_FULL), 32'd0, 32'hFFFF, OKAY);
+        read_expect(port_reg(p, DROP_FRAME), 32'd0, 32'hFFFF, OKAY);
+      end
+
+      // every queue of every crosspoint fills to two cells while the outputs stall
+      for (int o = 0; o < 4; o++) begin
+        ready_mode[o] = 3;
+        model.ready_steady[o] = 0;
+      end
+      for (int i = 0; i < 4; i++)
+        for (int k = 1; k < 4; k++)
+          for (int q = 0; q < QUEUES; q++)
+            queue_frame(i, (i + k) % 4, model.lowest_class(q), 180);
+      for (int n = 0; n < 1000; n++) begin
+        filled = 0;
+        for (int i = 0; i < 4; i++)
+          for (int d = 0; d < 4; d++)
+            for (int q = 0; q < QUEUES; q++)
+              if (d != i && model.occupancy[i][d][q] == 2)
+                filled++;
+        if (filled == 12 * QUEUES)
+          break;
+        @(tick);
+      end
+      wait_cycles(40);
+      if (filled != 12 * QUEUES)
+        fail($sformatf("%0d of %0d queues filled to two cells after the short core reset", filled, 12 * QUEUES));
+      for (int o = 0; o < 4; o++)
+        ready_mode[o] = 0;
+      wait_drained(3000);
+      for (int o = 0; o < 4; o++)
+        model.ready_steady[o] = 1;
+      for (int p = 0; p < 4; p++)
+        read_expect(port_reg(p, DROP_QUEUE_FULL), 32'd0, 32'hFFFF, OKAY);
+      check_counters();
+      commit();
+    end
   endtask
 
   task automatic axi_reset(int cycles);
@@ -2366,7 +2949,73 @@ module jxbar_bench #(
     for (int i = 0; i < 4; i++)
       generate_on[i] = 0;
     wait_drained(3000);
+    config_change_case();
     check_counters();
+  endtask
+
+  // Output 3 runs no list and has T of 1200 ns, so the engine's 1 us setup ahead of a swap gives
+  // no cell at all. An express frame of 25 cells fed back to back gets CONFIG_CHANGE in its middle,
+  // with a swap 400 us ahead whose list keeps class 7 open. Its later cells may wait while the engine
+  // takes the change, but the frame is never cut.
+  task automatic config_change_case();
+    logic [31:0] overrun;
+    logic [31:0] value;
+    longint base;
+    longint issued;
+    longint answered;
+    int aborts;
+    int first_out;
+    int last_out;
+    jxbar_cell frame[$];
+    set_port(3, 8'h0F, 16'd1200);
+    commit();
+    write_expect(port_reg(3, ADMIN_LIST), {8'hFF, 24'd1000}, OKAY);
+    write_expect(port_reg(3, ADMIN_LENGTH), 32'd1, OKAY);
+    write_expect(port_reg(3, ADMIN_CYCLE), 32'd1000, OKAY);
+    write_expect(port_reg(3, ADMIN_CYCLE_EXT), 32'd0, OKAY);
+    read_value(port_reg(3, GATE_OVERRUN), overrun);
+    for (int round = 0; round < 3; round++) begin
+      read_expect(port_reg(3, LIST_STATUS), 32'h0, 32'h5, OKAY);
+      base = next_base(400000, 1000);
+      write_expect(port_reg(3, ADMIN_BASE_LO), base[31:0], OKAY);
+      write_expect(port_reg(3, ADMIN_BASE_HI), base[63:32], OKAY);
+      start_record();
+      queue_frame(1, 3, 7, 1500);
+      frame = sendq[1][stream_of(3, 7)];
+      while (header_at(3, frame[3 + 4 * round]) < 0)
+        @(tick);
+      issued = cycle;
+      write_expect(port_reg(3, CONFIG_CHANGE), 32'h1, OKAY);
+      answered = cycle;
+      wait_drained(1500);
+      aborts = 0;
+      foreach (transfers[3][n])
+        if (transfers[3][n].abort === 1'b1)
+          aborts++;
+      first_out = header_at(3, frame[0]);
+      last_out = header_at(3, frame[frame.size() - 1]);
+      foreach (frame[j])
+        if (header_at(3, frame[j]) < 0)
+          aborts++;
+      if (aborts > 0 || first_out < 0 || last_out < 0)
+        fail($sformatf("output 3: the express frame under CONFIG_CHANGE with no list running lost cells or got an abort word (round %0d)",
+                       round));
+      else if (transfers[3][first_out].at_edge > issued || transfers[3][last_out].at_edge < answered)
+        fail($sformatf("output 3: CONFIG_CHANGE did not fall inside the express frame (round %0d)", round));
+      else
+        $display("express frame with CONFIG_CHANGE inside: %0d cells, %0d cycles from first to last word", frame.size(),
+                 transfers[3][transfers[3].size() - 1].at_edge - transfers[3][first_out].at_edge);
+      read_expect(port_reg(3, LIST_STATUS), 32'h1, 32'h5, OKAY);
+
+      // a second CONFIG_CHANGE cancels the swap, so that the next round starts one again
+      write_expect(port_reg(3, CONFIG_CHANGE), 32'h1, OKAY);
+      write_expect(port_reg(3, LIST_STATUS), 32'h2, OKAY);
+    end
+    read_value(port_reg(3, GATE_OVERRUN), value);
+    if (value[15:0] != overrun[15:0])
+      fail($sformatf("output 3: GATE_OVERRUN went from %0d to %0d with no express frame cut", overrun[15:0],
+                     value[15:0]));
+    record_on = 0;
   endtask
 
   // Classes sharing a queue below eight queues, and senders interleaving frames
@@ -2552,7 +3201,58 @@ module jxbar_bench #(
     wait_drained(400);
     if (model.latency_checked < checked + 4)
       fail($sformatf("latency checked on %0d cells after a new T, expected 4", model.latency_checked - checked));
+    express_step_case(4321);
+    express_step_case(-5000);
     check_counters();
+  endtask
+
+  // An express frame of class 7, which every entry of output 0's list opens, runs towards output 0
+  // when PTP steps. Its next cell must wait while the engine resyncs, and the frame leaves whole.
+  task automatic express_step_case(longint delta);
+    logic [31:0] overrun;
+    logic [31:0] value;
+    longint step;
+    longint gap;
+    int cuts;
+    int aborts;
+    jxbar_cell frame[$];
+    read_value(port_reg(0, GATE_OVERRUN), overrun);
+    cuts = model.cuts[0];
+    start_record();
+    queue_frame(1, 0, 7, 1500);
+    frame = sendq[1][stream_of(0, 7)];
+    while (header_at(0, frame[4]) < 0)
+      @(tick);
+    ptp_offset += delta;
+    @(tick);
+    step = ptp_step_edge;
+    model.step_edge = step + 16;
+    for (int o = 0; o < 4; o++)
+      model.guard_closed_until[o] = step + resync_cycles() + 16;
+    wait_drained(resync_cycles() + 1000);
+    aborts = 0;
+    foreach (transfers[0][n])
+      if (transfers[0][n].abort === 1'b1)
+        aborts++;
+    foreach (frame[j])
+      if (header_at(0, frame[j]) < 0)
+        aborts++;
+    gap = 0;
+    for (int j = 1; j < frame.size(); j++)
+      if (header_at(0, frame[j]) > 0 && header_at(0, frame[j - 1]) >= 0)
+        if (transfers[0][header_at(0, frame[j])].at_edge - transfers[0][header_at(0, frame[j - 1])].at_edge > gap)
+          gap = transfers[0][header_at(0, frame[j])].at_edge - transfers[0][header_at(0, frame[j - 1])].at_edge;
+    if (aborts > 0 || model.cuts[0] != cuts)
+      fail($sformatf("output 0: the express frame across a PTP step of %0d ns lost cells or got an abort word", delta));
+    else if (gap < 16 + 64)
+      fail($sformatf("output 0: no cell of the express frame waited across the PTP step of %0d ns (longest gap %0d cycles)",
+                     delta, gap));
+    else
+      $display("express frame across a PTP step of %0d ns: whole, its next cell waited %0d cycles", delta, gap - 16);
+    read_value(port_reg(0, GATE_OVERRUN), value);
+    if (value[15:0] != overrun[15:0])
+      fail($sformatf("output 0: GATE_OVERRUN went from %0d to %0d across the PTP step", overrun[15:0], value[15:0]));
+    record_on = 0;
   endtask
 
   // One process per test keeps each coroutine of a manageable size
@@ -2658,8 +3358,8 @@ module jxbar_bench #(
     end
     $display("credits given back for dropped cells: %0d", model.credits_given_back);
     for (int o = 0; o < 4; o++)
-      $display("output %0d: %0d cells, %0d frames, %0d abort words, %0d preemptions", o, model.cells_out[o],
-               model.frames_out[o], model.aborts_out[o], model.preemptions[o]);
+      $display("output %0d: %0d cells, %0d frames, %0d abort words, %0d preemptions, %0d express frames cut", o,
+               model.cells_out[o], model.frames_out[o], model.aborts_out[o], model.preemptions[o], model.cuts[o]);
     if (model.errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -2677,6 +3377,7 @@ module jxbar_bench #(
     rng = new(seed);
     trace = 0;
     void'($value$plusargs("trace=%d", trace));
+    void'($value$plusargs("max_errors=%d", model.max_errors));
     watchdog_cycles = 60000;
     void'($value$plusargs("watchdog=%d", watchdog_cycles));
     ptp_offset = 64'h0000_0003_FFFF_6000;
@@ -2718,6 +3419,9 @@ module jxbar_bench #(
       cells_sent[i] = 0;
       credit_limit[i] = 2;
       keep_frames[i] = 0;
+      interleave[i] = 0;
+      init_rise[i] = -1;
+      init_high[i] = 0;
       ignored_active[i] = null;
       ignored_word[i] = 0;
       stream_turn[i] = 0;
@@ -2754,6 +3458,7 @@ module jxbar_bench #(
     // Both resets start high and fall after the synchronizers have filled with ones. A flop whose
     // asynchronous reset only starts low from a random state never sees an edge in simulation.
     repeat (6) @(tick);
+    model.period_ns = period_ns;
     rst_n = 1'b0;
     axi_aresetn = 1'b0;
 

@@ -65,6 +65,13 @@ package jxbar_model_pkg;
     return (length + 59) / 60;
   endfunction
 
+  // Cells that must complete before the gate may close
+  function automatic int cells_needed(bit first, int length);
+    if (!first && length >= 124)
+      return 1;
+    return cells_of(length);
+  endfunction
+
   // xorshift generator, so that a run repeats exactly for its seed
   class jxbar_random;
     logic [31:0] state;
@@ -129,6 +136,7 @@ package jxbar_model_pkg;
     int gap_after;
     int gap_cycles;
     longint in_edge;
+    longint in_ptp;
     bit latency_check;
     int frame;
 
@@ -139,6 +147,7 @@ package jxbar_model_pkg;
       gap_cycles = 0;
       latency_check = 0;
       in_edge = 0;
+      in_ptp = 0;
       frame = 0;
     endfunction
 
@@ -237,8 +246,7 @@ package jxbar_model_pkg;
       return t;
     endfunction
 
-    // A swap was accepted at change time `at`: the admin values become operational there
-    function void schedule(longint at);
+    function jxbar_epoch admin_epoch(longint at);
       jxbar_epoch next;
       next = new();
       next.start = at;
@@ -248,7 +256,12 @@ package jxbar_model_pkg;
       next.cycle = admin_cycle;
       for (int e = 0; e < 128; e++)
         next.list[e] = admin_list[e];
-      epochs.push_back(next);
+      return next;
+    endfunction
+
+    // A swap was accepted at change time `at`: the admin values become operational there
+    function void schedule(longint at);
+      epochs.push_back(admin_epoch(at));
       pending = 1;
       change_time = at;
     endfunction
@@ -382,6 +395,52 @@ package jxbar_model_pkg;
       return 1;
     endfunction
 
+    // Close of a class as the engine sees it at t: at the end of the current or the next entry, a
+    // swap between them included, or never if the class is open in every entry of the running list
+    // and no swap is pending
+    function longint seen_close(int cls, longint t);
+      logic [7:0] gates;
+      longint first_end;
+      longint second_end;
+      if (never_closes(cls, t))
+        return 64'h3FFF_FFFF_FFFF_FFFF;
+      state_at(t, gates, first_end);
+      if (!gates[cls])
+        return t;
+      state_at(first_end, gates, second_end);
+      if (!gates[cls])
+        return first_end;
+      return second_end;
+    endfunction
+
+    // Firm close of a class at t: now if it is closed, the end of the current entry if the next
+    // entry closes it, else none. An end of the look-ahead is only a bound and never firm.
+    function longint firm_close(int cls, longint t);
+      logic [7:0] gates;
+      longint first_end;
+      longint second_end;
+      state_at(t, gates, first_end);
+      if (!gates[cls])
+        return t;
+      if (never_closes(cls, t))
+        return 64'h3FFF_FFFF_FFFF_FFFF;
+      state_at(first_end, gates, second_end);
+      if (!gates[cls])
+        return first_end;
+      return 64'h3FFF_FFFF_FFFF_FFFF;
+    endfunction
+
+    // The same while a ConfigChange is on its way, its swap taken as pending from the write on
+    function longint firm_close_changing(int cls, longint t, longint issued);
+      longint close;
+      if (pending)
+        return firm_close(cls, t);
+      epochs.push_back(admin_epoch(swap_time(issued)));
+      close = firm_close(cls, t);
+      void'(epochs.pop_back());
+      return close;
+    endfunction
+
     function bit list_running(longint t);
       int slot;
       slot = -1;
@@ -419,6 +478,23 @@ package jxbar_model_pkg;
     int mismatch[4];
     int overrun_events[4];
     int stretched[4];
+    int cuts[4];
+
+    // an express frame closed at its gate close: its later cells are read and dropped
+    bit cut_discard[4][4][8];
+
+    // ConfigChange writes not yet answered, with the PTP time they started at
+    bit change_writing[4];
+    longint change_issued[4];
+
+    // PTP time of each recent edge, and the stretch whose gates an engine holds while it resyncs
+    longint edge_ptp[8192];
+    longint hold_from[4];
+    longint hold_to[4];
+
+    // core copy of CELL_TIME, and the clock period for the pipeline share of T
+    logic [15:0] cell_time[4];
+    real period_ns;
 
     // register unit copies as software wrote them
     logic [15:0] cell_time_axi[4];
@@ -483,6 +559,7 @@ package jxbar_model_pkg;
       latency_checked = 0;
       credits_given_back = 0;
       step_edge = -1;
+      period_ns = 7.142;
       for (int o = 0; o < 4; o++) begin
         gate[o] = new();
         priority_check[o] = 0;
@@ -496,6 +573,10 @@ package jxbar_model_pkg;
         preempt_other[o] = 8'h00;
         preempt_window_end[o] = -1;
         cell_time_axi[o] = 16'h200;
+        cell_time[o] = 16'h200;
+        change_writing[o] = 0;
+        hold_from[o] = 0;
+        hold_to[o] = -1;
         preempt_axi[o] = 8'h00;
         cells_out[o] = 0;
         frames_out[o] = 0;
@@ -535,6 +616,7 @@ package jxbar_model_pkg;
             dropping[i][d][q] = 0;
             drop_kind[i][d][q] = 0;
             occupancy[i][d][q] = 0;
+            cut_discard[i][d][q] = 0;
             expected[i][d][q].delete();
             uncredited[i][d][q].delete();
             given_back[i][d][q].delete();
@@ -545,6 +627,7 @@ package jxbar_model_pkg;
         mismatch[i] = 0;
         overrun_events[i] = 0;
         stretched[i] = 0;
+        cuts[i] = 0;
         in_cell[i] = 0;
         word_index[i] = 0;
         tie_cell[i] = null;
@@ -562,6 +645,7 @@ package jxbar_model_pkg;
       for (int o = 0; o < 4; o++) begin
         preempt[o] = 8'h00;
         preempt_window_end[o] = -1;
+        cell_time[o] = 16'h200;
         gate[o].core_reset(now);
       end
     endfunction
@@ -616,6 +700,7 @@ package jxbar_model_pkg;
       i = c.src;
       d = c.dest;
       c.in_edge = at_edge;
+      c.in_ptp = ptp;
       if (d == i) begin
         count(drop_own[i]);
         return 0;
@@ -632,7 +717,16 @@ package jxbar_model_pkg;
         give_back(c);
         return 0;
       end
-      if ((c.first && open[i][d][q]) || (!c.first && !open[i][d][q])) begin
+      if (c.first && open[i][d][q]) begin
+        // the sender left the open frame: it is closed by an abort, and the new frame is dropped
+        count(drop_frame[i]);
+        lose_open(c);
+        dropping[i][d][q] = !c.last;
+        drop_kind[i][d][q] = 2;
+        give_back(c);
+        return 0;
+      end
+      if (!c.first && !open[i][d][q]) begin
         count(drop_frame[i]);
         dropping[i][d][q] = !c.last;
         drop_kind[i][d][q] = 2;
@@ -640,18 +734,9 @@ package jxbar_model_pkg;
         return 0;
       end
       if (occupancy[i][d][q] >= 2) begin
-        jxbar_cell marker;
         count(drop_full[i]);
-        if (open[i][d][q]) begin
-          marker = new();
-          marker.abort_word = 1;
-          marker.src = i;
-          marker.dest = d;
-          marker.queue = q;
-          marker.cls = c.cls;
-          expected[i][d][q].push_back(marker);
-          open[i][d][q] = 0;
-        end
+        if (open[i][d][q])
+          lose_open(c);
         dropping[i][d][q] = !c.last;
         drop_kind[i][d][q] = 1;
         return 0;
@@ -662,6 +747,15 @@ package jxbar_model_pkg;
       end
       if (c.last)
         open[i][d][q] = 0;
+
+      // a later cell of a cut frame takes its slot and its credit, but never leaves
+      if (cut_discard[i][d][q]) begin
+        if (c.last)
+          cut_discard[i][d][q] = 0;
+        occupancy[i][d][q]++;
+        uncredited[i][d][q].push_back(c);
+        return 1;
+      end
 
       // latency applies to a new frame towards an idle output whose gate will not close
       c.latency_check = 0;
@@ -678,6 +772,30 @@ package jxbar_model_pkg;
       expected[i][d][q].push_back(c);
       uncredited[i][d][q].push_back(c);
       return 1;
+    endfunction
+
+    // The open frame of the dropped cell's queue ends with an abort word after its queued cells. The
+    // ingress abort ends the discard of a cut frame without a word.
+    function void lose_open(jxbar_cell c);
+      jxbar_cell marker;
+      int i;
+      int d;
+      int q;
+      i = c.src;
+      d = c.dest;
+      q = c.queue;
+      open[i][d][q] = 0;
+      if (cut_discard[i][d][q]) begin
+        cut_discard[i][d][q] = 0;
+        return;
+      end
+      marker = new();
+      marker.abort_word = 1;
+      marker.src = i;
+      marker.dest = d;
+      marker.queue = q;
+      marker.cls = c.cls;
+      expected[i][d][q].push_back(marker);
     endfunction
 
     // A dropped cell returns its credit when the ingress unit counts fewer than two cells in its queue
@@ -731,6 +849,7 @@ package jxbar_model_pkg;
             preempt_other[p] = preempt[p];
             preempt[p] = preempt_axi[p];
             preempt_window_end[p] = now_cycle + 48;
+            cell_time[p] = cell_time_axi[p];
           end
         return;
       end
@@ -891,6 +1010,13 @@ package jxbar_model_pkg;
             error($sformatf("output %0d: abort word with express %0d and no frame open on that side", o, s));
             return;
           end
+          if (s == 1 && expected[side_src[o][1]][o][side_queue[o][1]].size() > 0) begin
+            h = expected[side_src[o][1]][o][side_queue[o][1]][0];
+            if (!h.abort_word) begin
+              gate_cut(o, at_edge, ptp);
+              return;
+            end
+          end
           if (expected[side_src[o][s]][o][side_queue[o][s]].size() == 0 ||
               !expected[side_src[o][s]][o][side_queue[o][s]][0].abort_word) begin
             error($sformatf("output %0d: abort word for frame from port %0d queue %0d, which lost no cell",
@@ -949,6 +1075,7 @@ package jxbar_model_pkg;
         if (s == 0 && side_open[o][0] && !c.first && side_stretched[o][0] && side_prev_edge[o][0] > step_edge)
           if (gate[o].closed_within(c.cls, side_prev_end[o][0], ptp))
             count(overrun_events[o]);
+        check_fit(o, c, at_edge, ptp);
         if (c.latency_check) begin
           longint latency;
           latency = at_edge - c.in_edge;
@@ -990,6 +1117,93 @@ package jxbar_model_pkg;
         cell_t0[o] = ptp;
         cell_edge0[o] = at_edge;
         cell_express[o] = s;
+      end
+    endfunction
+
+    // PTP time sampled at an edge
+    function void note_edge(longint at_edge, longint ptp);
+      edge_ptp[at_edge % 8192] = ptp;
+    endfunction
+
+    // Guard bands closed by a PTP step or a new T, where the engine holds its gates and fits
+    function bit guard_closed(int o, longint at_edge);
+      return at_edge <= guard_closed_until[o] + 20 || (step_edge >= 0 && at_edge <= step_edge + 20);
+    endfunction
+
+    // A cell starts only with k * T ahead of its gate's close. Word 0 reaches the MAC at most
+    // 12 cycles after the PTP sample while ready stays high, so the close must lie beyond that.
+    function void check_fit(int o, jxbar_cell c, longint at_edge, longint ptp);
+      int k;
+      longint fit_end;
+      if (ready_high_since[o] > at_edge - 32 || guard_closed(o, at_edge))
+        return;
+      k = cells_needed(c.first, c.length);
+      fit_end = ptp - longint'(12.0 * period_ns) + longint'(k) * longint'(cell_time[o]);
+      if (gate[o].closed_within(c.cls, ptp, fit_end))
+        error($sformatf("output %0d: %s (k %0d, T %0d) started at PTP %0d with its gate closing at %0d", o,
+                        c.describe(), k, cell_time[o], ptp, gate[o].next_close(c.cls, ptp, 100000)));
+    endfunction
+
+    // Express abort word with the frame's next cell queued: the output cut the frame at its gate close
+    function void gate_cut(int o, longint at_edge, longint ptp);
+      jxbar_cell h;
+      int i;
+      int q;
+      int k;
+      longint first_edge;
+      string reason;
+      i = side_src[o][1];
+      q = side_queue[o][1];
+      h = expected[i][o][q][0];
+      k = cells_needed(h.first, h.length);
+
+      count(cuts[o]);
+      side_open[o][1] = 0;
+      if (h.first) begin
+        error($sformatf("output %0d: express abort word while the queue's head is the first cell of a new frame", o));
+        return;
+      end
+
+      // Legal only if, at some edge between the cell's arrival and the abort, its gate was closed or
+      // its k * T missed a firm close. The end of the look-ahead, or fits read zero for a resync,
+      // make the cell wait instead. While an engine resyncs it holds the gates from before.
+      reason = "";
+      first_edge = h.in_edge - 4;
+      if (first_edge < at_edge - 8191)
+        first_edge = at_edge - 8191;
+      // with the MAC taking every word, the abort word reaches it a few cycles after the decision
+      if (ready_high_since[o] <= at_edge - 40 && first_edge < at_edge - 24)
+        first_edge = at_edge - 24;
+      if (first_edge < 0)
+        first_edge = 0;
+      for (longint e = at_edge; e >= first_edge && reason == ""; e--) begin
+        longint t;
+        longint close;
+        t = edge_ptp[e % 8192];
+        if (change_writing[o])
+          close = gate[o].firm_close_changing(h.cls, t, change_issued[o]);
+        else
+          close = gate[o].firm_close(h.cls, t);
+        if (close <= t)
+          reason = $sformatf("its gate closed %0d cycles before", at_edge - e);
+        else if (close < t + longint'(k) * longint'(cell_time[o]))
+          reason = $sformatf("a firm close %0d ns ahead %0d cycles before", close - t, at_edge - e);
+      end
+      if (reason == "" && guard_closed(o, at_edge) && gate[o].closed_within(h.cls, hold_from[o], hold_to[o]))
+        reason = "its gate held closed during a resync";
+      if (reason == "")
+        error($sformatf("output %0d: express frame cut at PTP %0d before %s (k %0d, T %0d), no firm close in reach, its gate seen open to %0d",
+                        o, ptp, h.describe(), k, cell_time[o], gate[o].seen_close(h.cls, ptp)));
+      else
+        $display("output %0d: express frame cut at PTP %0d before %s (k %0d, T %0d): %s", o, ptp, h.describe(), k,
+                 cell_time[o], reason);
+
+      // cells of the frame already queued are dropped, the rest as they arrive
+      cut_discard[i][o][q] = 1;
+      while (expected[i][o][q].size() > 0 && cut_discard[i][o][q]) begin
+        h = expected[i][o][q].pop_front();
+        if (h.abort_word || h.last)
+          cut_discard[i][o][q] = 0;
       end
     endfunction
 
