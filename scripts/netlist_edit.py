@@ -45,6 +45,7 @@ def main():
     parser.add_argument("--cut-link", help="CHAIN:POSITION, whose SCD is tied to 0 (positions from scan_in)")
     parser.add_argument("--order", help="chain order from scan_chains.py")
     parser.add_argument("--untie-reset", help="output port, whose register gets RESET_B tied high")
+    parser.add_argument("--untie-reset-register", help="register instance that gets RESET_B tied high")
     args = parser.parse_args()
 
     with open(args.netlist) as handle:
@@ -65,8 +66,11 @@ def main():
         instance = port_register(Netlist(args.netlist), args.untie_reset)
         text = tie(text, instance, "RESET_B", "1'b1")
         print(f"reset of {instance}, which drives {args.untie_reset}, tied inactive")
+    elif args.untie_reset_register:
+        text = tie(text, args.untie_reset_register, "RESET_B", "1'b1")
+        print(f"reset of {args.untie_reset_register} tied inactive")
     else:
-        parser.error("give --cut-link or --untie-reset")
+        parser.error("give --cut-link, --untie-reset or --untie-reset-register")
     with open(args.output, "w") as handle:
         handle.write(text)
     return 0

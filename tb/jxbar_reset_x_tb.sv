@@ -123,8 +123,9 @@ module jxbar_reset_x_tb;
     initial begin
         if (!$value$plusargs("label=%s", label)) label = "jxbar";
 
-        // Both resets with clocks running, then checks from a few cycles in
-        repeat (3) @(negedge clk);
+        // Both resets with clocks running, then checks from a few cycles in. Pin registers
+        // reset on their clock's edge, so the cycles are counted on the slower clock.
+        repeat (3) @(negedge axi_aclk);
         checking = 1'b1;
         repeat (RESET_CYCLES) @(negedge clk);
         rst_n = 1'b1;
