@@ -114,7 +114,10 @@ scan-shift-bad:
 
 # Reset bench: RTL with the kit's SRAM and cell models, netlists with the kit's cell models
 DFT_KIT_MODELS = $(DFT_SRAM_MODELS) $(DFT_KIT_CELLS)
-DFT_RESET_CASE = tests/cases/reset_x_untied_output.args
+# The pin registers reset on the clock edge and have no reset pin to untie, so the bad
+# case unties the skid buffer count behind eg0_valid, which must then show as unknown
+DFT_RESET_CASE = tests/cases/reset_x_untied_skid.args
+DFT_RESET_PORT = eg0_valid
 
 $(DFT_DIR)/reset_bad/netlist.v: $(SYNTH_DIR)/jxbar.v scripts/netlist_edit.py $(DFT_RESET_CASE)
 	@mkdir -p $(@D)
@@ -145,7 +148,7 @@ reset-x-bad:
 	@rm -f $(DFT_DIR)/reset_bad/verdict.log $(DFT_DIR)/reset_bad/expected.log
 	@$(MAKE) --no-print-directory $(DFT_DIR)/reset_bad/netlist.v || true
 	$(call dft_reset_run,bad,$(DFT_DIR)/reset_bad/netlist.v)
-	@port=$$(sed 's/.*--untie-reset *//' $(DFT_RESET_CASE)); \
+	@port=$(DFT_RESET_PORT); \
 	if grep -q '^FAIL bad:' $(DFT_DIR)/reset_bad/verdict.log && grep -q "^NOTE unknown $$port " $(DFT_DIR)/reset_bad/verdict.log; then \
 	    echo "PASS reset-x-bad: $$(grep '^FAIL bad:' $(DFT_DIR)/reset_bad/verdict.log | cut -c11-)" > $(DFT_DIR)/reset_bad/expected.log; \
 	else echo "FAIL reset-x-bad: no failure on $$port" > $(DFT_DIR)/reset_bad/expected.log; fi
