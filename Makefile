@@ -14,7 +14,7 @@ include model/model.mk
 .DEFAULT_GOAL := place
 
 .PHONY: check-layout check-layout-bad
-.PHONY: synth stages floorplan place cts global_route route finish signoff check-clocks check-clocks-bad picture views placed_def timing check-placed check-floorplan check-floorplan-bad early signoff-function ci clean-flow
+.PHONY: synth stages floorplan place cts global_route route finish signoff check-clocks check-clocks-bad picture views eco-signoff placed_def timing check-placed check-floorplan check-floorplan-bad early signoff-function ci clean-flow
 
 synth: $(SYNTH_DIR)/jxbar.v
 
@@ -128,7 +128,7 @@ signoff-function:
 # The whole flow to GDS, then the whole sign-off and the clock targets (outside CI)
 signoff: finish
 	signoff run signoff/jxbar.toml --out build/signoff/full; status=$$?; \
-	for check in check-clocks check-layout check-layout-bad scan-shift scan-shift-bad reset-x reset-x-bad reset-edge reset-edge-bad; do \
+	for check in check-clocks check-layout check-layout-bad scan-shift scan-shift-bad reset-x reset-x-bad reset-edge reset-edge-bad eco-signoff; do \
 	    $(MAKE) --no-print-directory $$check || status=1; \
 	done; exit $$status
 
@@ -149,6 +149,10 @@ check-clocks-bad: $(RESULTS)/3_place.odb
 	@echo "the clock check fails on the layout without a tree, as it must"
 
 picture: doc/layout.png
+
+# The ECO revision from the routed base, and its sign-off at its own targets (outside CI)
+eco-signoff: eco
+	signoff run signoff/jxbar_eco.toml --out build/signoff/eco
 
 # Hand-off views of the routed block: GDS, LEF abstract, netlist, SPEF, SDC and a
 # Liberty model for each corner
