@@ -128,12 +128,13 @@ signoff-function:
 # The whole flow to GDS, then the whole sign-off and the clock targets (outside CI)
 signoff: finish
 	signoff run signoff/jxbar.toml --out build/signoff/full; status=$$?; \
-	for check in check-clocks check-layout check-layout-bad scan-shift scan-shift-bad reset-x reset-x-bad reset-edge reset-edge-bad eco-signoff; do \
+	for check in check-clocks check-clocks-bad check-layout check-layout-bad scan-shift scan-shift-bad reset-x reset-x-bad reset-edge reset-edge-bad eco-signoff; do \
 	    $(MAKE) --no-print-directory $$check || status=1; \
 	done; exit $$status
 
 # Clock targets on the routed layout: axi_aclk balanced to clk, SRAM clocks ahead
 check-clocks: $(RESULTS)/6_final.odb
+	@mkdir -p $(FLOW_DIR)/checks
 	CHECK_DATABASE=$(ROOT)/$< CHECK_SPEF=$(ROOT)/$(RESULTS)/6_final.spef \
 	    $(call pnr_script,flow/check_clocks.tcl,$(FLOW_DIR)/checks/clocks.log) \
 	    || { grep FAULT $(FLOW_DIR)/checks/clocks.log; exit 1; }
