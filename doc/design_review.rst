@@ -7,7 +7,8 @@ the specification, and the testbench run (``+test=NAME``) or flow run that
 covers it. Status is open until that test exists and passes. Passes means every run
 named passed at commit 50c18ef, at ``QUEUES`` 4 and 8 where the bench has
 both. Rows R18 to R20 come from later work on the plan and got the same
-treatment.
+treatment. Rows R21 to R26 come from a second review of the plan against the
+requirements, and their status refers to commit 73a9176.
 
 .. list-table::
    :header-rows: 1
@@ -204,4 +205,75 @@ treatment.
      - A cell whose fit is exact waits until the words ahead of it have
        reached the MAC.
      - ``+test=gates``
+     - passes
+   * - R21
+     - A 1,500-byte express frame at 2.5 Gb/s that starts 6 us before its
+       gate closes, with the sender alternating its cells with two other
+       outputs, gets one cell every 343 ns and needs 8.6 us. The plan ran a
+       started express frame to its last cell, so about seven cells started
+       after the close.
+     - serious
+     - Every later express cell passes the gate check. One that fails closes
+       the frame with an abort word, counts in ``GATE_OVERRUN``, and the
+       rest of the frame is discarded with its credits returned.
+     - ``+test=express``
+     - passes
+   * - R22
+     - The plan prefetched only the new list's first entry before a swap. With
+       the swap 1 us away and the class open for 500 ns in the new list, a
+       4.8 us frame would start and run 3.3 us into the closed window.
+       Counting the end of the known entries as a close would keep a class
+       that is open in every entry from ever taking the frame.
+     - serious
+     - The engine looks over the current and the next entry, a swap between
+       them included. A class open through that window counts as closing at
+       its end, unless it is open in every entry of the running list with no
+       swap pending. A frame longer than that window still waits while its
+       class stays open over several but not all entries, and a started
+       express frame can wait while a swap is pending. Both are stated in
+       the interface and left open.
+     - ``+test=lists``
+     - passes; deeper look-ahead open
+   * - R23
+     - A reset asserted alone, between edges of the other clock, cleared the
+       AXI request and data at a time unrelated to ``clk``. The core could
+       take the request with half-cleared data and store a wrong cell time,
+       and a core reset did the same to the AXI answer, the egress and credit
+       pins, and the list SRAM inputs.
+     - serious
+     - Registers that drive a pin, a signal of the other domain or the list
+       SRAM are reset on their own clock's edge by the synchronized reset.
+     - ``make reset-edge`` and ``make reset-edge-bad``
+     - passes
+   * - R24
+     - Read literally, "the sender clears its counters while ``credit_init``
+       is high" clears the initial credits too. Clearing at the rise instead
+       still let a short reset fail, since a sender with a 9-cycle turnaround
+       could send a cell on an old credit after the core had left reset.
+     - serious
+     - The sender clears its counters when ``credit_init`` rises, counts every
+       credit from then on and sends word 0 of no cell later than 9 cycles
+       after the rise. ``credit_init`` stays high for at least
+       ``2 * QUEUES + 2`` cycles, so such a cell is ignored whole.
+     - ``+test=core_reset``
+     - passes
+   * - R25
+     - A sender that wrongly opened a second frame in a queue with two
+       credits lost both: the cells were dropped, never stored, never read,
+       and the queue stayed without credit until a core reset.
+     - serious
+     - A dropped cell that finds room returns its credit (the rule of R19).
+       The queue also stayed dead when the sender had left the first frame,
+       so a second first cell now closes the open frame by an abort.
+     - ``+test=drops``, ``make model``
+     - passes
+   * - R26
+     - After a swap the engine copies up to 128 entries (at least 256
+       cycles). A new ``CONFIG_CHANGE`` in that time could flip the halves
+       in the middle of the copy, and an admin write answered OKAY could be
+       overwritten by the copy.
+     - moderate
+     - Every access to the port's core registers and lists waits until the
+       copy has ended (at most 300 cycles), and the wait bound includes it.
+     - ``+test=lists``
      - passes

@@ -711,22 +711,29 @@ reference model of the interface, and it has ten runs.
        outputs, printing ``FIGURE egress_gbps``
    * - ``+test=express``
      - competing express frames, preemption boundaries, ``PREEMPT`` changed
-       under a paused frame
+       under a paused frame, an express frame fed at a third of the line rate
+       and cut at its gate close
    * - ``+test=gates``
      - gate closes at 2.5 and 1 Gb/s, alternating preemptable windows, a
        short frame at a close
    * - ``+test=lists``
-     - list swaps, rewrites during a pending swap, base times, AXI waits
+     - list swaps, rewrites during a pending swap, base times, AXI waits, a
+       long frame across a swap that closes its class, accesses during the
+       copy after a swap
    * - ``+test=drops``
-     - full queues and frame errors inside frames, gaps inside cells
+     - full queues and frame errors inside frames, gaps inside cells, a
+       second frame opened in a queue with an open frame
    * - ``+test=core_reset``
-     - core reset alone in mid-traffic and mid-cell, first access after it
+     - core reset alone in mid-traffic and mid-cell, first access after it,
+       resets of a quarter and of one cycle with a cell on a stale credit
    * - ``+test=axi_reset``
-     - AXI reset alone in mid-traffic, first access after it
+     - AXI reset alone in mid-traffic, first access after it,
+       ``CONFIG_CHANGE`` with no list running under an express frame
    * - ``+test=pairs``
      - classes sharing a queue below eight queues, interleaving senders
    * - ``+test=ptp``
-     - PTP steps and a new ``T`` with lists running
+     - PTP steps and a new ``T`` with lists running, an express frame across
+       two steps
 
 Murphi models
 ~~~~~~~~~~~~~
@@ -905,9 +912,11 @@ The counterexamples and decisions give these testbench cases.
 RTL freeze
 ----------
 
-The RTL is frozen at commit cf650f9. The testbench passes on the RTL and on
-the synthesized and final netlists, coverage is 97.9% of lines and 97.2% of
-branches, and the model findings are settled in the interface. The cell
-count is not accepted: it stays open, far over the planned 31,000. From the
-freeze on, an RTL change needs a reason from a report, a review row or a
-failing test, named in its commit message.
+The RTL was frozen at commit cf650f9. From the freeze on, an RTL change
+needs a reason from a report, a review row or a failing test, named in its
+commit message. Two changes followed a second review of the plan: commit
+8e72312 (review rows R21 and R23) and commit e112b32 (a failing testbench
+run and review row R25). On the RTL of e112b32 the testbench passes on the
+RTL and on the synthesized and final netlists, coverage is 97.8% of lines
+and 97.2% of branches, and the model findings are settled in the interface.
+The cell count is not accepted: it stays open, far over the planned 31,000.

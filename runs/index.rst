@@ -118,3 +118,73 @@ the row says sign-off. Area is the standard-cell area.
      - not reached
      - 1.194
      - :doc:`m10-clean-signoff`
+   * - m11
+     - 586c1ef
+     - whole sign-off from a clean checkout, stopped in DRC by memory
+     - +0.238
+     - 0
+     - +0.016
+     - 21 edges
+     - 0 so far, 2 of 9 rule sets unfinished
+     - 1.194
+     - :doc:`m11-clean-signoff`
+   * - s12
+     - 8e72312, flow 6853c34
+     - sign-off without function, DRC and LVS
+     - +0.001 (sign-off)
+     - 0
+     - +0.043 (sign-off)
+     - not read
+     - not run
+     - not read
+     - :doc:`s12-review-changes`
+   * - s13
+     - flow bda4911
+     - sign-off timing
+     - +0.195 (sign-off)
+     - 0
+     - +0.020 (sign-off)
+     - not read
+     - not run
+     - not read
+     - :doc:`s12-review-changes`
+   * - s14
+     - e112b32
+     - sign-off without function, DRC and LVS
+     - +0.193 (sign-off)
+     - 0
+     - +0.033 (sign-off)
+     - not read
+     - not run
+     - 1.220
+     - :doc:`s12-review-changes`
+   * - s15
+     - e112b32, flow 73b676d
+     - sign-off without function, DRC and LVS
+     - +0.271 (sign-off)
+     - 0
+     - +0.059 (sign-off)
+     - 19 edges
+     - not run
+     - 1.220
+     - :doc:`s15-review-layout`
+   * - r17
+     - 73a9176, layout of s15
+     - sign-off function group and figure record
+     - +0.271 (sign-off)
+     - 0
+     - +0.059 (sign-off)
+     - as s15
+     - not run
+     - 1.220
+     - :doc:`r17-function`
+   * - e18
+     - b58ba0e, base of s15
+     - ECO revision, sign-off without function, DRC and LVS
+     - +0.309 (sign-off)
+     - 0
+     - +0.070 (sign-off, 60 ps)
+     - incremental
+     - not run
+     - 1.224
+     - :doc:`e18-eco`
