@@ -392,8 +392,10 @@ in ten entries of 1 us never does, because at most 2 us are seen ahead.
 When express traffic holds a preemptable frame until its gate closes, the
 frame waits at its legal boundary until the gate opens again, other
 preemptable frames wait behind it, and ``GATE_OVERRUN`` counts one event for
-each such wait. It counts only when an express cell has passed the frame,
-the frame sits at a legal boundary and its gate is closed.
+each such wait. It counts only when an express cell has gone out between two
+of the frame's cells, the frame sits at a legal boundary (its last granted
+cell has been read) and its gate is closed. A wait and a cut in the same
+cycle count two.
 
 An express frame cannot pause, so a later express cell that meets its
 gate's close closes the frame instead. This happens when the frame's cells

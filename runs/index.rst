@@ -188,3 +188,13 @@ the row says sign-off. Area is the standard-cell area.
      - not run
      - 1.224
      - :doc:`e18-eco`
+   * - m19
+     - 13cbbde
+     - clean rebuild to GDS and ECO, own checks
+     - as s15
+     - 0
+     - as s15
+     - 19 edges
+     - not run
+     - 1.220
+     - :doc:`m19-clean-rebuild`

@@ -531,7 +531,10 @@ module jxbar_bench #(
             ready = 1'b0;
           end
         end
-        default: ready = 1'b0;
+        default: begin
+          ready = 1'b0;
+          model.pause_edge[o] = cycle + 1;
+        end
       endcase
       eg_ready[o] = ready;
       if (!ready)
@@ -1547,6 +1550,7 @@ module jxbar_bench #(
     if (model.overrun_events[0] == overruns)
       fail("express traffic did not hold the preemptable frame across its gate close");
     express_cut_case();
+    overrun_cut_case();
     check_counters();
   endtask
 
@@ -1680,6 +1684,156 @@ module jxbar_bench #(
     if (value[15:0] != overrun_before[15:0] + 1)
       fail($sformatf("output 2: GATE_OVERRUN is %0d after the frame fed back to back, expected %0d", value[15:0],
                      overrun_before[15:0] + 1));
+  endtask
+
+  // Output 3 (T 201 ns) closes class 2, which is preemptable, and class 6, which is express, at one
+  // instant. Port 0 feeds a 25-cell class 2 frame one cell per 40 cycles, and the first cell of a
+  // two-cell class 6 frame from port 1 passes it. The MAC pauses after word 0 of a class 2 cell that
+  // reaches it within 700 ns of the close, until 200 ns after the close, and the express frame's last
+  // cell is sent during the pause. At the first free scheduling cycle after the paused cell, the
+  // preemptable frame starts to wait and the express frame is cut, so GATE_OVERRUN counts two
+  // events in one cycle.
+  task automatic overrun_cut_case();
+    logic [31:0] list[];
+    logic [31:0] overrun_before;
+    logic [31:0] value;
+    longint change;
+    longint close;
+    longint reopen;
+    int waits_before;
+    int cuts_before;
+    int pushed;
+    int seen;
+    int held;
+    int at;
+    int passed_at;
+    int resumed_at;
+    int abort_words;
+    bit last_sent;
+    string missed;
+    jxbar_cell frame[$];
+    jxbar_cell express_first;
+    jxbar_cell express_last;
+
+    set_port(3, preempt_of(8'h04), 16'd201);
+    commit();
+    list = new[2];
+    list[0] = {8'hFF, 24'd9000};
+    list[1] = {gates_of(8'hBB), 24'd1500};
+    program_list(3, list, -3000, 10500, change);
+    close = change + 9000;
+    while (close - 6000 < ptp_now + 200)
+      close += 10500;
+    reopen = close + 1500;
+    read_value(port_reg(3, GATE_OVERRUN), overrun_before);
+    waits_before = model.overrun_events[3];
+    cuts_before = model.cuts[3];
+
+    for (int j = 0; j < 25; j++)
+      frame.push_back(make_cell(0, 3, 2, 0, j == 0, j == 24, 1500 - 60 * j));
+    express_first = make_cell(1, 3, 6, 1, 1, 0, 120);
+    express_last = make_cell(1, 3, 6, 1, 0, 1, 60);
+
+    // the whole frame fits 6 us ahead of the close; its later cells come slower than the line rate
+    while (ptp_now < close - 6000)
+      @(tick);
+    start_record();
+    model.ready_steady[3] = 0;
+    pushed = 0;
+    seen = 0;
+    held = -1;
+    last_sent = 0;
+    for (int n = 0; n < 4000 && !(pushed == frame.size() && held >= 0 && ready_mode[3] == 0); n++) begin
+      if (n % 40 == 0 && pushed < frame.size()) begin
+        push_cell(frame[pushed]);
+        pushed++;
+      end
+      if (n == 420)
+        push_cell(express_first);
+
+      // pause behind word 0 of a preemptable cell just ahead of the close
+      while (seen < transfers[3].size()) begin
+        if (held < 0 && transfers[3][seen].first === 1'b1 && transfers[3][seen].express === 1'b0 &&
+            transfers[3][seen].ptp >= close - 700)
+          for (int j = 1; j < frame.size(); j++)
+            if (transfers[3][seen].data === frame[j].words[0])
+              held = j;
+        if (held >= 0 && !last_sent) begin
+          ready_mode[3] = 3;
+          push_cell(express_last);
+          last_sent = 1;
+        end
+        seen++;
+      end
+      if (last_sent && ready_mode[3] == 3 && ptp_now >= close + 200)
+        ready_mode[3] = 0;
+      @(tick);
+    end
+    if (!last_sent)
+      push_cell(express_last);
+    ready_mode[3] = 0;
+    wait_drained(3000);
+    record_on = 0;
+    model.ready_steady[3] = 1;
+
+    // the paused cell, the abort word on the next edge, and the wait until the gate opens again
+    abort_words = 0;
+    foreach (transfers[3][n])
+      if (transfers[3][n].abort === 1'b1)
+        abort_words++;
+    missed = "";
+    at = -1;
+    if (held < 0) begin
+      missed = "no preemptable cell reached the MAC in the 700 ns before the close";
+    end else begin
+      at = header_at(3, frame[held]);
+      passed_at = header_at(3, express_first);
+      if (frame[held].length < 124)
+        missed = $sformatf("the paused cell has length %0d, no legal boundary behind it", frame[held].length);
+      else if (passed_at < 0 || passed_at < header_at(3, frame[0]) || passed_at > at)
+        missed = "the express frame's first cell did not pass the preemptable frame before the close";
+      else if (at + 16 >= transfers[3].size() || transfers[3][at].ptp >= close || transfers[3][at + 1].ptp <= close)
+        missed = "the MAC did not pause across the close between words 0 and 1 of the cell";
+      else if (express_last.in_edge == 0 || express_last.in_edge > transfers[3][at + 1].at_edge - 8)
+        missed = "the express frame's last cell was not queued when the paused cell went on";
+      else if (transfers[3][at + 16].at_edge != transfers[3][at + 15].at_edge + 1 || !abort_at(3, at + 16) ||
+               transfers[3][at + 16].express !== 1'b1 || transfers[3][at + 16].last !== 1'b1 ||
+               transfers[3][at + 16].data !== 32'b0)
+        missed = "the abort word does not follow the paused cell's last word on the next edge";
+    end
+    if (missed != "")
+      fail($sformatf("output 3: the preemptable wait and the express cut did not meet in one cycle: %s", missed));
+    else
+      $display("%s %0d ran from PTP %0d to %0d across the close at %0d, abort word on the next edge",
+               "output 3: preemptable wait and express cut in one cycle: class 2 cell", held, transfers[3][at].ptp,
+               transfers[3][at + 15].ptp, close);
+    if (abort_words != 1)
+      fail($sformatf("output 3: %0d abort words, expected one for the cut express frame", abort_words));
+    if (header_at(3, express_last) >= 0)
+      fail("output 3: the last cell of the cut express frame left");
+    for (int j = 0; j < frame.size(); j++)
+      if (header_at(3, frame[j]) < 0)
+        fail($sformatf("output 3: cell %0d of the preemptable frame did not leave", j));
+    if (held >= 0 && held + 1 < frame.size()) begin
+      resumed_at = header_at(3, frame[held + 1]);
+      if (resumed_at != at + 17)
+        fail($sformatf("output 3: the preemptable frame went on at word %0d of the record, expected %0d", resumed_at,
+                       at + 17));
+      else if (transfers[3][resumed_at].ptp < reopen || transfers[3][resumed_at].ptp > reopen + 300)
+        fail($sformatf("output 3: the preemptable frame went on at PTP %0d, its gate opens at %0d",
+                       transfers[3][resumed_at].ptp, reopen));
+    end
+
+    // both events counted, by the model and by the register
+    if (model.overrun_events[3] != waits_before + 1 || model.cuts[3] != cuts_before + 1)
+      fail($sformatf("output 3: the model counts %0d waits and %0d cuts, expected one of each",
+                     model.overrun_events[3] - waits_before, model.cuts[3] - cuts_before));
+    read_value(port_reg(3, GATE_OVERRUN), value);
+    if (value[15:0] != overrun_before[15:0] + 16'd2)
+      fail($sformatf("output 3: GATE_OVERRUN went from %0d to %0d for a wait and a cut in one cycle",
+                     overrun_before[15:0], value[15:0]));
+    else
+      $display("output 3: GATE_OVERRUN went from %0d to %0d", overrun_before[15:0], value[15:0]);
   endtask
 
   int preempt_lengths[5] = '{100, 123, 124, 183, 600};

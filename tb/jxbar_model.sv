@@ -529,6 +529,10 @@ package jxbar_model_pkg;
     int express_wait_bound[4];
     longint ready_high_since[4];
 
+    // last edge at which the MAC held ready low beyond its line rate; a cell or frame in progress
+    // then completes as ready allows, also after its gate has closed
+    longint pause_edge[4];
+
     // guard bands closed after a PTP step or a new T: no latency bound, no gate check across the step
     longint guard_closed_until[4];
     longint step_edge;
@@ -566,6 +570,7 @@ package jxbar_model_pkg;
         ready_steady[o] = 1;
         express_wait_bound[o] = 0;
         ready_high_since[o] = 0;
+        pause_edge[o] = -1;
         guard_closed_until[o] = -1;
         for (int c = 0; c < 8; c++)
           frames_of_class[o][c] = 0;
@@ -1216,7 +1221,7 @@ package jxbar_model_pkg;
       in_cell[o] = 0;
       cells_out[o]++;
       if (c.gap_cycles == 0 && cell_edge0[o] > step_edge && side_first_edge[o][s] > step_edge &&
-          gate[o].closed_within(c.cls, cell_t0[o], ptp))
+          pause_edge[o] < cell_edge0[o] && gate[o].closed_within(c.cls, cell_t0[o], ptp))
         error($sformatf("output %0d: %s ran from PTP %0d to %0d across a close of its gate", o, c.describe(),
                         cell_t0[o], ptp));
       side_prev_len[o][s] = c.length;
@@ -1224,11 +1229,11 @@ package jxbar_model_pkg;
       side_prev_edge[o][s] = at_edge;
       if (c.last) begin
         if (!side_stretched[o][s] && !side_late[o][s] && side_first_edge[o][s] > step_edge &&
-            gate[o].closed_within(c.cls, side_first_t0[o][s], ptp))
+            pause_edge[o] < side_first_edge[o][s] && gate[o].closed_within(c.cls, side_first_t0[o][s], ptp))
           error($sformatf("output %0d: frame ending with %s ran from PTP %0d to %0d across a close at %0d",
                           o, c.describe(), side_first_t0[o][s], ptp, gate[o].next_close(c.cls, side_first_t0[o][s], 100000)));
         if (side_tail_t0[o][s] >= 0 && !side_late[o][s] && side_tail_edge[o][s] > step_edge &&
-            gate[o].closed_within(c.cls, side_tail_t0[o][s], ptp))
+            pause_edge[o] < side_tail_edge[o][s] && gate[o].closed_within(c.cls, side_tail_t0[o][s], ptp))
           error($sformatf("output %0d: last cells of the frame ending with %s crossed a gate close", o, c.describe()));
         if (side_stretched[o][s])
           stretched[o]++;
