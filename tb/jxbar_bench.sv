@@ -3230,17 +3230,42 @@ module jxbar_bench #(
     end
   endfunction
 
-  // Step the PTP time and watch every output: nothing starts while the engines relocate, then traffic resumes
-  task automatic ptp_step(longint delta);
+  // Time of the clock n falling edges ahead, rounded to whole ns as the PTP input is driven. The
+  // time is copied first, because one simulator took $realtime as a whole number inside a product.
+  function automatic longint clock_ns_ahead(int n);
+    real now_ns;
+    now_ns = $realtime;
+    return longint'(now_ns + real'(n) * period_ns);
+  endfunction
+
+  function automatic bit clock_near_half(int n);
+    real now_ns;
+    now_ns = $realtime;
+    now_ns = now_ns + real'(n) * period_ns;
+    return longint'(now_ns + 0.01) != longint'(now_ns - 0.01);
+  endfunction
+
+  // Step the PTP time and watch every output: nothing starts while the engines relocate, then traffic resumes.
+  // With at_carry the step lands on the edge at which the low word of the time carries anyway.
+  task automatic ptp_step(longint delta, bit at_carry = 0);
     longint step;
+    longint ptp_before;
     longint resumed[4];
     int frames[4];
     int class0[4];
     keep_outputs_busy();
     wait_cycles(40);
+    while (at_carry && (ptp_offset + clock_ns_ahead(1)) >> 32 == ptp_now >> 32) begin
+      @(tick);
+      keep_outputs_busy();
+    end
+    ptp_before = ptp_now;
     ptp_offset += delta;
     @(tick);
     step = ptp_step_edge;
+    if (at_carry && !(ptp_now >> 32 == (ptp_before >> 32) + (delta >> 32) + 1 && ptp_now - ptp_before - delta < 64))
+      fail($sformatf("PTP step of %0d ns went from %h to %h, not across a carry of the low word", delta, ptp_before,
+                     ptp_now));
     for (int o = 0; o < 4; o++)
       class0[o] = model.frames_of_class[o][0];
     model.step_edge = step + 16;
@@ -3311,6 +3336,13 @@ module jxbar_bench #(
     ptp_step(4321);
     ptp_step(-20);
 
+    // steps that move the upper word of the time alone, then one to 9 us before a carry of the low
+    // word, and one on the edge of that carry, where the upper word moves by two
+    ptp_step(64'sd1 <<< 32);
+    ptp_step(-(64'sd1 <<< 32));
+    ptp_step((64'h1_0000_0000 - 9300 - (ptp_now & 64'hFFFF_FFFF)) & 64'hFFFF_FFFF);
+    ptp_step(64'sd1 <<< 32, 1);
+
     // a step forward over the change time of a pending swap starts the new list in its place
     list = new[3];
     list[0] = {gates_of(8'hFE), 24'd900};
@@ -3357,7 +3389,98 @@ module jxbar_bench #(
       fail($sformatf("latency checked on %0d cells after a new T, expected 4", model.latency_checked - checked));
     express_step_case(4321);
     express_step_case(-5000);
+    relocate_opening_case();
     check_counters();
+  endtask
+
+  // Edges of the first PTP sample at or past an opening and of word 0 of the cell at output 2. near is
+  // set when a sample fell 1 ns before the opening.
+  task automatic wait_opening(jxbar_cell c, longint opening, output longint sample_edge, output longint word_edge,
+                              output bit near);
+    sample_edge = -1;
+    word_edge = -1;
+    near = 0;
+    if (ptp_now >= opening)
+      fail($sformatf("bench: PTP %0d is already past the opening at %0d", ptp_now, opening));
+    for (int n = 0; n < 2000 && word_edge < 0; n++) begin
+      @(tick);
+      if (ptp_now == opening - 1)
+        near = 1;
+      if (sample_edge < 0 && ptp_now >= opening)
+        sample_edge = cycle + 1;
+      if (header_at(2, c) >= 0)
+        word_edge = transfers[2][header_at(2, c)].at_edge;
+    end
+    if (word_edge < 0)
+      fail($sformatf("output 2: %s did not leave within 2000 cycles", c.describe()));
+  endtask
+
+  // Class 4 opens at entry 1 of a new list on output 2, with one cell waiting for it. The delay from
+  // the first PTP sample past the opening to word 0 is taken at a plain swap, then again after a PTP
+  // step that leaves the engine 1.1 us before the change time, so that it places the new list by the
+  // change time itself. A sample 1 ns before the opening shows a list placed 1 ns early.
+  task automatic relocate_opening_case();
+    logic [31:0] list[];
+    longint change;
+    longint opening;
+    longint sample_edge;
+    longint word_edge;
+    longint plain;
+    longint step;
+    bit near;
+    int n;
+    jxbar_cell c;
+    list = new[3];
+    list[0] = {gates_of(8'hEF), 24'd300};
+    list[1] = {8'hFF, 24'd1000};
+    list[2] = {gates_of(8'hEF), 24'd700};
+
+    // plain swap
+    program_list(2, list, -4000, 2000, change);
+    opening = change + 300;
+    while (ptp_now < change + 60)
+      @(tick);
+    start_record();
+    queue_frame(0, 2, 4, 50);
+    c = sendq[0][stream_of(2, 4)][0];
+    wait_opening(c, opening, sample_edge, word_edge, near);
+    plain = word_edge - sample_edge;
+    if (plain < 1 || plain > 12)
+      fail($sformatf("output 2: class 4 opened at PTP %0d, word 0 at the MAC %0d cycles after the first sample past it",
+                     opening, plain));
+    else
+      $display("class 4 opened by a swap: word 0 %0d cycles after the first PTP sample past the opening", plain);
+    wait_drained(400);
+
+    // the same list reached by a relocation, with a sample 1 ns before the opening about 196 cycles on
+    program_list(2, list, -20000, 2000, change);
+    opening = change + 300;
+    n = 197;
+    while (clock_near_half(n))
+      n++;
+    ptp_offset = opening - 1 - clock_ns_ahead(n);
+    @(tick);
+    step = ptp_step_edge;
+    model.step_edge = step + 16;
+    for (int o = 0; o < 4; o++)
+      model.guard_closed_until[o] = step + resync_cycles() + 16;
+    if (step != cycle + 1 || change - ptp_now < 600 || change - ptp_now > 1900)
+      fail($sformatf("bench: PTP step to %0d, %0d ns before the change time", ptp_now, change - ptp_now));
+    wait_cycles(10);
+    start_record();
+    queue_frame(0, 2, 4, 50);
+    c = sendq[0][stream_of(2, 4)][0];
+    wait_opening(c, opening, sample_edge, word_edge, near);
+    if (!near)
+      fail($sformatf("bench: no PTP sample fell 1 ns before the opening at %0d", opening));
+    else if (word_edge - sample_edge != plain)
+      fail($sformatf("output 2: after a PTP step into a pending swap, class 4 opened at PTP %0d with word 0 %0d cycles after the first sample past it, %0d after a plain swap",
+                     opening, word_edge - sample_edge, plain));
+    else
+      $display("class 4 opened %0d cycles after a PTP step into a pending swap: word 0 %0d cycles after the first PTP sample past the opening",
+               sample_edge - step, word_edge - sample_edge);
+    record_on = 0;
+    wait_drained(400);
   endtask
 
   // An express frame of class 7, which every entry of output 0's list opens, runs towards output 0
