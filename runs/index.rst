@@ -168,6 +168,16 @@ the row says sign-off. Area is the standard-cell area.
      - not run
      - 1.220
      - :doc:`s15-review-layout`
+   * - d16
+     - e112b32, flow 73b676d
+     - DRC and LVS of s15's layout
+     - as s15
+     - 0
+     - as s15
+     - 19 edges
+     - 0 so far, 2 of 9 parts unfinished
+     - 1.220
+     - :doc:`d16-decks`
    * - r17
      - 73a9176, layout of s15
      - sign-off function group and figure record
@@ -198,3 +208,13 @@ the row says sign-off. Area is the standard-cell area.
      - not run
      - 1.220
      - :doc:`m19-clean-rebuild`
+   * - r20
+     - c4b94bb, layout of s15
+     - sign-off function group and figure record
+     - +0.271 (sign-off)
+     - 0
+     - +0.059 (sign-off)
+     - as s15
+     - not run
+     - 1.220
+     - :doc:`r20-function`

@@ -4,7 +4,7 @@ jxbar,bench_cycles,3770
 jxbar,bench_egress_gbps,17.922
 jxbar,bench_latency_max,7
 jxbar,bench_list_wait_max,2
-jxbar,bench_ptp_resync_max,299
+jxbar,bench_ptp_resync_max,312
 jxbar,cell_area_um2,1.22e+06
 jxbar,core_area_um2,4.92501e+06
 jxbar,die_area_um2,5.02368e+06
