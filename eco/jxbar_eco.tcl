@@ -1,8 +1,6 @@
 # Extended-temperature ECO on the routed base: 60 ps hold uncertainty and a 0.7 ns
 # transition limit. ECO_BASE holds the copy of the base, ECO_PARASITICS its sign-off
 # parasitics, and ECO_DIR gets the results.
-set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set base $::env(ECO_BASE)
 set parasitics $::env(ECO_PARASITICS)
 set out $::env(ECO_DIR)
@@ -11,15 +9,7 @@ set most_move_um 5.0
 file mkdir $out/reports
 
 # Libraries at both corners
-define_corners slow fast
-foreach {corner cells rams} [list \
-    slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib slow_1p08V_125C \
-    fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib fast_1p32V_m55C] {
-    read_liberty -corner $corner $cells
-    foreach name {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist} {
-        read_liberty -corner $corner $sram/lib/${name}_$rams.lib
-    }
-}
+source $::env(FLOW_ROOT)/flow/corners.tcl
 
 # The platform's barred cells
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}

@@ -2,18 +2,8 @@
 # and every SRAM's clock pins 0.3 to 0.5 ns ahead of the flops around it. The fast corner
 # is reported beside it. Any miss ends the session with an error.
 # CHECK_DATABASE and CHECK_SPEF (empty before routing) come from the Makefile.
-set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
-define_corners slow fast
-foreach {corner cells rams} [list \
-    slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib slow_1p08V_125C \
-    fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib fast_1p32V_m55C] {
-    read_liberty -corner $corner $cells
-    foreach name {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist} {
-        read_liberty -corner $corner $sram/lib/${name}_$rams.lib
-    }
-}
+source $::env(FLOW_ROOT)/flow/corners.tcl
 read_db $::env(CHECK_DATABASE)
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_ROOT)/constraints/jxbar_func.sdc
