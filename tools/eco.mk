@@ -4,7 +4,7 @@
 ECO_DIR = build/eco
 ECO_BASE = $(ECO_DIR)/base
 ECO_RESULTS = $(addprefix $(ECO_DIR)/jxbar_eco.,odb def v sdc spef)
-ECO_INPUTS = eco/jxbar_eco.tcl constraints/jxbar_func_eco.sdc constraints/jxbar_func.sdc flow/global_route.tcl
+ECO_INPUTS = eco/jxbar_eco.tcl flow/corners.tcl constraints/jxbar_func_eco.sdc constraints/jxbar_func.sdc flow/global_route.tcl
 
 .PHONY: eco
 
