@@ -26,15 +26,14 @@ DRC runs the kit's deck in parts. These finished with no marker:
      - after 35 min to 1 h 14 min
      - 0
    * - extra rule set 0 (about 180 rules)
-     - not finished after 2 h 40 min
-     - none yet
+     - after 2 h 34 min
+     - 0
    * - extra rule set 4 (latch-up LU.c and LU.c1, flat, on one core)
-     - not finished after 2 h 40 min
+     - not finished after 2 h 45 min
      - none yet
 
-Both parts were still running when the session had to land its work, so DRC
-has no verdict on this layout and stands open in ``signoff/pending``. Extra
-set 0 took 2 h 6 min on the older layout in run s9, and extra set 4 has not
-finished on any layout of this block yet (more than 2 h 38 min in run s9).
-The deck's time follows the core's area, and the core is sized for 52%
-utilization of a netlist nearly twice the planned size.
+Extra set 4 was still running after 2 h 45 min when this work had to land,
+so DRC has no verdict on this layout and stands open in ``signoff/pending``.
+It has not finished on any layout of this block yet (more than 2 h 38 min in
+run s9). The deck's time follows the core's area, and the core is sized for
+52% utilization of a netlist nearly twice the planned size.

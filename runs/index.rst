@@ -175,7 +175,7 @@ the row says sign-off. Area is the standard-cell area.
      - 0
      - as s15
      - 19 edges
-     - 0 so far, 2 of 9 parts unfinished
+     - 0 so far, 1 of 9 parts unfinished
      - 1.220
      - :doc:`d16-decks`
    * - r17
