@@ -1550,7 +1550,8 @@ module jxbar_bench #(
     if (model.overrun_events[0] == overruns)
       fail("express traffic did not hold the preemptable frame across its gate close");
     express_cut_case();
-    overrun_cut_case();
+    for (int o = 0; o < 4; o++)
+      overrun_cut_case(o);
     check_counters();
   endtask
 
@@ -1686,14 +1687,14 @@ module jxbar_bench #(
                      overrun_before[15:0] + 1));
   endtask
 
-  // Output 3 (T 201 ns) closes class 2, which is preemptable, and class 6, which is express, at one
-  // instant. Port 0 feeds a 25-cell class 2 frame one cell per 40 cycles, and the first cell of a
-  // two-cell class 6 frame from port 1 passes it. The MAC pauses after word 0 of a class 2 cell that
+  // Output o (T 201 ns) closes class 2, which is preemptable, and class 6, which is express, at one
+  // instant. Port o + 1 feeds a 25-cell class 2 frame one cell per 40 cycles, and the first cell of a
+  // two-cell class 6 frame from port o + 2 passes it. The MAC pauses after word 0 of a class 2 cell that
   // reaches it within 700 ns of the close, until 200 ns after the close, and the express frame's last
   // cell is sent during the pause. At the first free scheduling cycle after the paused cell, the
   // preemptable frame starts to wait and the express frame is cut, so GATE_OVERRUN counts two
   // events in one cycle.
-  task automatic overrun_cut_case();
+  task automatic overrun_cut_case(int o);
     logic [31:0] list[];
     logic [31:0] overrun_before;
     logic [31:0] value;
@@ -1714,36 +1715,40 @@ module jxbar_bench #(
     jxbar_cell frame[$];
     jxbar_cell express_first;
     jxbar_cell express_last;
+    int slow_src;
+    int express_src;
+    slow_src = (o + 1) % 4;
+    express_src = (o + 2) % 4;
 
-    set_port(3, preempt_of(8'h04), 16'd201);
+    set_port(o, preempt_of(8'h04), 16'd201);
     commit();
     list = new[2];
     list[0] = {8'hFF, 24'd9000};
     list[1] = {gates_of(8'hBB), 24'd1500};
-    program_list(3, list, -3000, 10500, change);
+    program_list(o, list, -3000, 10500, change);
     close = change + 9000;
     while (close - 6000 < ptp_now + 200)
       close += 10500;
     reopen = close + 1500;
-    read_value(port_reg(3, GATE_OVERRUN), overrun_before);
-    waits_before = model.overrun_events[3];
-    cuts_before = model.cuts[3];
+    read_value(port_reg(o, GATE_OVERRUN), overrun_before);
+    waits_before = model.overrun_events[o];
+    cuts_before = model.cuts[o];
 
     for (int j = 0; j < 25; j++)
-      frame.push_back(make_cell(0, 3, 2, 0, j == 0, j == 24, 1500 - 60 * j));
-    express_first = make_cell(1, 3, 6, 1, 1, 0, 120);
-    express_last = make_cell(1, 3, 6, 1, 0, 1, 60);
+      frame.push_back(make_cell(slow_src, o, 2, 0, j == 0, j == 24, 1500 - 60 * j));
+    express_first = make_cell(express_src, o, 6, 1, 1, 0, 120);
+    express_last = make_cell(express_src, o, 6, 1, 0, 1, 60);
 
     // the whole frame fits 6 us ahead of the close; its later cells come slower than the line rate
     while (ptp_now < close - 6000)
       @(tick);
     start_record();
-    model.ready_steady[3] = 0;
+    model.ready_steady[o] = 0;
     pushed = 0;
     seen = 0;
     held = -1;
     last_sent = 0;
-    for (int n = 0; n < 4000 && !(pushed == frame.size() && held >= 0 && ready_mode[3] == 0); n++) begin
+    for (int n = 0; n < 4000 && !(pushed == frame.size() && held >= 0 && ready_mode[o] == 0); n++) begin
       if (n % 40 == 0 && pushed < frame.size()) begin
         push_cell(frame[pushed]);
         pushed++;
@@ -1752,88 +1757,88 @@ module jxbar_bench #(
         push_cell(express_first);
 
       // pause behind word 0 of a preemptable cell just ahead of the close
-      while (seen < transfers[3].size()) begin
-        if (held < 0 && transfers[3][seen].first === 1'b1 && transfers[3][seen].express === 1'b0 &&
-            transfers[3][seen].ptp >= close - 700)
+      while (seen < transfers[o].size()) begin
+        if (held < 0 && transfers[o][seen].first === 1'b1 && transfers[o][seen].express === 1'b0 &&
+            transfers[o][seen].ptp >= close - 700)
           for (int j = 1; j < frame.size(); j++)
-            if (transfers[3][seen].data === frame[j].words[0])
+            if (transfers[o][seen].data === frame[j].words[0])
               held = j;
         if (held >= 0 && !last_sent) begin
-          ready_mode[3] = 3;
+          ready_mode[o] = 3;
           push_cell(express_last);
           last_sent = 1;
         end
         seen++;
       end
-      if (last_sent && ready_mode[3] == 3 && ptp_now >= close + 200)
-        ready_mode[3] = 0;
+      if (last_sent && ready_mode[o] == 3 && ptp_now >= close + 200)
+        ready_mode[o] = 0;
       @(tick);
     end
     if (!last_sent)
       push_cell(express_last);
-    ready_mode[3] = 0;
+    ready_mode[o] = 0;
     wait_drained(3000);
     record_on = 0;
-    model.ready_steady[3] = 1;
+    model.ready_steady[o] = 1;
 
     // the paused cell, the abort word on the next edge, and the wait until the gate opens again
     abort_words = 0;
-    foreach (transfers[3][n])
-      if (transfers[3][n].abort === 1'b1)
+    foreach (transfers[o][n])
+      if (transfers[o][n].abort === 1'b1)
         abort_words++;
     missed = "";
     at = -1;
     if (held < 0) begin
       missed = "no preemptable cell reached the MAC in the 700 ns before the close";
     end else begin
-      at = header_at(3, frame[held]);
-      passed_at = header_at(3, express_first);
+      at = header_at(o, frame[held]);
+      passed_at = header_at(o, express_first);
       if (frame[held].length < 124)
         missed = $sformatf("the paused cell has length %0d, no legal boundary behind it", frame[held].length);
-      else if (passed_at < 0 || passed_at < header_at(3, frame[0]) || passed_at > at)
+      else if (passed_at < 0 || passed_at < header_at(o, frame[0]) || passed_at > at)
         missed = "the express frame's first cell did not pass the preemptable frame before the close";
-      else if (at + 16 >= transfers[3].size() || transfers[3][at].ptp >= close || transfers[3][at + 1].ptp <= close)
+      else if (at + 16 >= transfers[o].size() || transfers[o][at].ptp >= close || transfers[o][at + 1].ptp <= close)
         missed = "the MAC did not pause across the close between words 0 and 1 of the cell";
-      else if (express_last.in_edge == 0 || express_last.in_edge > transfers[3][at + 1].at_edge - 8)
+      else if (express_last.in_edge == 0 || express_last.in_edge > transfers[o][at + 1].at_edge - 8)
         missed = "the express frame's last cell was not queued when the paused cell went on";
-      else if (transfers[3][at + 16].at_edge != transfers[3][at + 15].at_edge + 1 || !abort_at(3, at + 16) ||
-               transfers[3][at + 16].express !== 1'b1 || transfers[3][at + 16].last !== 1'b1 ||
-               transfers[3][at + 16].data !== 32'b0)
+      else if (transfers[o][at + 16].at_edge != transfers[o][at + 15].at_edge + 1 || !abort_at(o, at + 16) ||
+               transfers[o][at + 16].express !== 1'b1 || transfers[o][at + 16].last !== 1'b1 ||
+               transfers[o][at + 16].data !== 32'b0)
         missed = "the abort word does not follow the paused cell's last word on the next edge";
     end
     if (missed != "")
-      fail($sformatf("output 3: the preemptable wait and the express cut did not meet in one cycle: %s", missed));
+      fail($sformatf("output %0d: the preemptable wait and the express cut did not meet in one cycle: %s", o, missed));
     else
-      $display("%s %0d ran from PTP %0d to %0d across the close at %0d, abort word on the next edge",
-               "output 3: preemptable wait and express cut in one cycle: class 2 cell", held, transfers[3][at].ptp,
-               transfers[3][at + 15].ptp, close);
+      $display("output %0d: %s %0d ran from PTP %0d to %0d across the close at %0d, abort word on the next edge", o,
+               "preemptable wait and express cut in one cycle: class 2 cell", held, transfers[o][at].ptp,
+               transfers[o][at + 15].ptp, close);
     if (abort_words != 1)
-      fail($sformatf("output 3: %0d abort words, expected one for the cut express frame", abort_words));
-    if (header_at(3, express_last) >= 0)
-      fail("output 3: the last cell of the cut express frame left");
+      fail($sformatf("output %0d: %0d abort words, expected one for the cut express frame", o, abort_words));
+    if (header_at(o, express_last) >= 0)
+      fail($sformatf("output %0d: the last cell of the cut express frame left", o));
     for (int j = 0; j < frame.size(); j++)
-      if (header_at(3, frame[j]) < 0)
-        fail($sformatf("output 3: cell %0d of the preemptable frame did not leave", j));
+      if (header_at(o, frame[j]) < 0)
+        fail($sformatf("output %0d: cell %0d of the preemptable frame did not leave", o, j));
     if (held >= 0 && held + 1 < frame.size()) begin
-      resumed_at = header_at(3, frame[held + 1]);
+      resumed_at = header_at(o, frame[held + 1]);
       if (resumed_at != at + 17)
-        fail($sformatf("output 3: the preemptable frame went on at word %0d of the record, expected %0d", resumed_at,
-                       at + 17));
-      else if (transfers[3][resumed_at].ptp < reopen || transfers[3][resumed_at].ptp > reopen + 300)
-        fail($sformatf("output 3: the preemptable frame went on at PTP %0d, its gate opens at %0d",
-                       transfers[3][resumed_at].ptp, reopen));
+        fail($sformatf("output %0d: the preemptable frame went on at word %0d of the record, expected %0d", o,
+                       resumed_at, at + 17));
+      else if (transfers[o][resumed_at].ptp < reopen || transfers[o][resumed_at].ptp > reopen + 300)
+        fail($sformatf("output %0d: the preemptable frame went on at PTP %0d, its gate opens at %0d", o,
+                       transfers[o][resumed_at].ptp, reopen));
     end
 
     // both events counted, by the model and by the register
-    if (model.overrun_events[3] != waits_before + 1 || model.cuts[3] != cuts_before + 1)
-      fail($sformatf("output 3: the model counts %0d waits and %0d cuts, expected one of each",
-                     model.overrun_events[3] - waits_before, model.cuts[3] - cuts_before));
-    read_value(port_reg(3, GATE_OVERRUN), value);
+    if (model.overrun_events[o] != waits_before + 1 || model.cuts[o] != cuts_before + 1)
+      fail($sformatf("output %0d: the model counts %0d waits and %0d cuts, expected one of each", o,
+                     model.overrun_events[o] - waits_before, model.cuts[o] - cuts_before));
+    read_value(port_reg(o, GATE_OVERRUN), value);
     if (value[15:0] != overrun_before[15:0] + 16'd2)
-      fail($sformatf("output 3: GATE_OVERRUN went from %0d to %0d for a wait and a cut in one cycle",
+      fail($sformatf("output %0d: GATE_OVERRUN went from %0d to %0d for a wait and a cut in one cycle", o,
                      overrun_before[15:0], value[15:0]));
     else
-      $display("output 3: GATE_OVERRUN went from %0d to %0d", overrun_before[15:0], value[15:0]);
+      $display("output %0d: GATE_OVERRUN went from %0d to %0d", o, overrun_before[15:0], value[15:0]);
   endtask
 
   int preempt_lengths[5] = '{100, 123, 124, 183, 600};
@@ -3389,12 +3394,13 @@ module jxbar_bench #(
       fail($sformatf("latency checked on %0d cells after a new T, expected 4", model.latency_checked - checked));
     express_step_case(4321);
     express_step_case(-5000);
-    relocate_opening_case();
+    for (int o = 0; o < 4; o++)
+      relocate_opening_case(o);
     check_counters();
   endtask
 
-  // Edges of the first PTP sample at or past an opening and of word 0 of the cell at output 2. near is
-  // set when a sample fell 1 ns before the opening.
+  // Edges of the first PTP sample at or past an opening and of word 0 of the cell at its output. near
+  // is set when a sample fell 1 ns before the opening.
   task automatic wait_opening(jxbar_cell c, longint opening, output longint sample_edge, output longint word_edge,
                               output bit near);
     sample_edge = -1;
@@ -3408,18 +3414,19 @@ module jxbar_bench #(
         near = 1;
       if (sample_edge < 0 && ptp_now >= opening)
         sample_edge = cycle + 1;
-      if (header_at(2, c) >= 0)
-        word_edge = transfers[2][header_at(2, c)].at_edge;
+      if (header_at(c.dest, c) >= 0)
+        word_edge = transfers[c.dest][header_at(c.dest, c)].at_edge;
     end
     if (word_edge < 0)
-      fail($sformatf("output 2: %s did not leave within 2000 cycles", c.describe()));
+      fail($sformatf("output %0d: %s did not leave within 2000 cycles", c.dest, c.describe()));
   endtask
 
-  // Class 4 opens at entry 1 of a new list on output 2, with one cell waiting for it. The delay from
-  // the first PTP sample past the opening to word 0 is taken at a plain swap, then again after a PTP
-  // step that leaves the engine 1.1 us before the change time, so that it places the new list by the
-  // change time itself. A sample 1 ns before the opening shows a list placed 1 ns early.
-  task automatic relocate_opening_case();
+  // Class 4 opens at entry 1 of a new list on output o, with one cell from port o + 2 waiting for
+  // it. The delay from the first PTP sample past the opening to word 0 is taken at a plain swap, then
+  // again after a PTP step that leaves the engine 1.1 us before the change time, so that it places
+  // the new list by the change time itself. A sample 1 ns before the opening shows a list placed
+  // 1 ns early.
+  task automatic relocate_opening_case(int o);
     logic [31:0] list[];
     longint change;
     longint opening;
@@ -3430,30 +3437,33 @@ module jxbar_bench #(
     bit near;
     int n;
     jxbar_cell c;
+    int src;
+    src = (o + 2) % 4;
     list = new[3];
     list[0] = {gates_of(8'hEF), 24'd300};
     list[1] = {8'hFF, 24'd1000};
     list[2] = {gates_of(8'hEF), 24'd700};
 
     // plain swap
-    program_list(2, list, -4000, 2000, change);
+    program_list(o, list, -4000, 2000, change);
     opening = change + 300;
     while (ptp_now < change + 60)
       @(tick);
     start_record();
-    queue_frame(0, 2, 4, 50);
-    c = sendq[0][stream_of(2, 4)][0];
+    queue_frame(src, o, 4, 50);
+    c = sendq[src][stream_of(o, 4)][0];
     wait_opening(c, opening, sample_edge, word_edge, near);
     plain = word_edge - sample_edge;
     if (plain < 1 || plain > 12)
-      fail($sformatf("output 2: class 4 opened at PTP %0d, word 0 at the MAC %0d cycles after the first sample past it",
-                     opening, plain));
+      fail($sformatf("output %0d: class 4 opened at PTP %0d, word 0 at the MAC %0d cycles after the first %s", o,
+                     opening, plain, "sample past it"));
     else
-      $display("class 4 opened by a swap: word 0 %0d cycles after the first PTP sample past the opening", plain);
+      $display("output %0d: class 4 opened by a swap: word 0 %0d cycles after the first PTP sample past the opening", o,
+               plain);
     wait_drained(400);
 
     // the same list reached by a relocation, with a sample 1 ns before the opening about 196 cycles on
-    program_list(2, list, -20000, 2000, change);
+    program_list(o, list, -20000, 2000, change);
     opening = change + 300;
     n = 197;
     while (clock_near_half(n))
@@ -3468,17 +3478,17 @@ module jxbar_bench #(
       fail($sformatf("bench: PTP step to %0d, %0d ns before the change time", ptp_now, change - ptp_now));
     wait_cycles(10);
     start_record();
-    queue_frame(0, 2, 4, 50);
-    c = sendq[0][stream_of(2, 4)][0];
+    queue_frame(src, o, 4, 50);
+    c = sendq[src][stream_of(o, 4)][0];
     wait_opening(c, opening, sample_edge, word_edge, near);
     if (!near)
       fail($sformatf("bench: no PTP sample fell 1 ns before the opening at %0d", opening));
     else if (word_edge - sample_edge != plain)
-      fail($sformatf("output 2: after a PTP step into a pending swap, class 4 opened at PTP %0d with word 0 %0d cycles after the first sample past it, %0d after a plain swap",
-                     opening, word_edge - sample_edge, plain));
+      fail($sformatf("output %0d: after a PTP step into a pending swap, class 4 opened at PTP %0d with word 0 %0d cycles after the first sample past it, %0d after a plain swap",
+                     o, opening, word_edge - sample_edge, plain));
     else
-      $display("class 4 opened %0d cycles after a PTP step into a pending swap: word 0 %0d cycles after the first PTP sample past the opening",
-               sample_edge - step, word_edge - sample_edge);
+      $display("output %0d: class 4 opened %0d cycles after a PTP step into a pending swap: word 0 %0d cycles after the first PTP sample past the opening",
+               o, sample_edge - step, word_edge - sample_edge);
     record_on = 0;
     wait_drained(400);
   endtask
