@@ -29,11 +29,20 @@ DRC runs the kit's deck in parts. These finished with no marker:
      - after 2 h 34 min
      - 0
    * - extra rule set 4 (latch-up LU.c and LU.c1, flat, on one core)
-     - not finished after 2 h 45 min
-     - none yet
+     - stopped at sign-off's time-out after 3 h
+     - none reported
 
-Extra set 4 was still running after 2 h 45 min when this work had to land,
-so DRC has no verdict on this layout and stands open in ``signoff/pending``.
+Extra set 4 did not finish: sign-off stopped it at its time-out and kept
+the check open, since DRC stands in ``signoff/pending``:
+
+.. code-block:: text
+
+   OPEN  drc          2 of 3 items passed, 11901 s
+         error run: klayout had not finished after 180 minutes (patience = 3
+         triples every time-out); see .../drc/extra4.log
+
 It has not finished on any layout of this block yet (more than 2 h 38 min in
-run s9). The deck's time follows the core's area, and the core is sized for
-52% utilization of a netlist nearly twice the planned size.
+run s9, stopped in run m11). The deck's time follows the core's area, and the
+core is sized for 52% utilization of a netlist nearly twice the planned
+size. Both sign-off configurations now set ``patience = 6``, which gives each
+DRC part six hours; a whole run with it has not been made yet.

@@ -218,3 +218,13 @@ the row says sign-off. Area is the standard-cell area.
      - not run
      - 1.220
      - :doc:`r20-function`
+   * - r21
+     - 8129976, layout of s15
+     - sign-off function group
+     - +0.271 (sign-off)
+     - 0
+     - +0.059 (sign-off)
+     - as s15
+     - not run
+     - 1.220
+     - :doc:`r21-function`

@@ -1,6 +1,10 @@
 include = "signoff/jxbar.limits.toml"
 design = "design.json"
 
+# The kit's latch-up rules run flat on one core and took more than the three hours that
+# a DRC part is given at patience 3 on this die (run d16), so patience 6 gives it six hours
+patience = 6
+
 # axi_aclk is clk divided by two outside the block, with coincident rising edges
 related_clocks = [["clk", "axi_aclk"]]
 
