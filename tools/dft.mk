@@ -29,7 +29,7 @@ define dft_tally
 	done; echo "$$pass passed, $$fail failed"; [ $$fail -eq 0 ] && [ $$pass -gt 0 ]
 endef
 
-.PHONY: scan-shift scan-shift-bad reset-x reset-x-bad
+.PHONY: scan-shift scan-shift-bad scan-shift-eco reset-x reset-x-bad
 .PRECIOUS: $(DFT_DIR)/%/scan_tb $(DFT_DIR)/%/chains.txt
 
 # Cell models
@@ -45,7 +45,8 @@ $(DFT_DIR)/cells.v: $(DFT_CELL_LIB)
 
 $(DFT_DIR)/placed/netlist.v: $(RESULTS)/3_place.odb scripts/write_netlist.tcl
 $(DFT_DIR)/routed/netlist.v: $(RESULTS)/6_final.odb scripts/write_netlist.tcl
-$(DFT_DIR)/placed/netlist.v $(DFT_DIR)/routed/netlist.v:
+# (the ECO netlist's database is named in eco.mk, which is read after this file)
+$(DFT_DIR)/placed/netlist.v $(DFT_DIR)/routed/netlist.v $(DFT_DIR)/eco/netlist.v:
 	@mkdir -p $(@D)
 	env NETLIST_DATABASE=$(ROOT)/$< NETLIST_FILE=$(ROOT)/$@ \
 	    $(PNR_EXE) -no_init -threads $(DFT_THREADS) -exit scripts/write_netlist.tcl > $(@D)/netlist.log 2>&1 \
@@ -86,6 +87,12 @@ scan-shift:
 	@$(MAKE) --no-print-directory -k $(DFT_SCAN_LOGS) || true
 	@$(if $(filter %routed/scan.log,$(DFT_SCAN_LOGS)),,echo "NOTE routed: no routed layout yet, not run")
 	$(call dft_tally,$(DFT_SCAN_LOGS))
+
+# The ECO revision's netlist, whose buffers must leave every chain as stitched
+scan-shift-eco: eco
+	@rm -f $(DFT_DIR)/eco/scan.log
+	@$(MAKE) --no-print-directory -k $(DFT_DIR)/eco/scan.log || true
+	$(call dft_tally,$(DFT_DIR)/eco/scan.log)
 
 # A placed netlist with one chain link cut. The bench keeps the intact netlist's chain
 # table, and the trace of the cut netlist must fail on its own.

@@ -8,6 +8,9 @@ ECO_INPUTS = eco/jxbar_eco.tcl flow/corners.tcl constraints/jxbar_func_eco.sdc c
 
 .PHONY: eco
 
+# The ECO's netlist for the scan shift of dft.mk
+$(DFT_DIR)/eco/netlist.v: $(ECO_DIR)/jxbar_eco.odb scripts/write_netlist.tcl
+
 eco: $(ECO_DIR)/jxbar_eco.gds
 	@grep "^eco:" $(ECO_DIR)/eco.log
 
