@@ -14,7 +14,7 @@ include model/model.mk
 .DEFAULT_GOAL := place
 
 .PHONY: check-layout check-layout-bad
-.PHONY: synth stages floorplan place cts global_route route finish signoff check-clocks check-clocks-bad picture views eco-signoff placed_def timing check-placed check-floorplan check-floorplan-bad early signoff-function ci clean-flow
+.PHONY: synth stages floorplan place cts global_route route finish signoff check-clocks check-clocks-bad picture views eco-signoff eco-checks placed_def timing check-placed check-floorplan check-floorplan-bad early signoff-function ci clean-flow
 
 synth: $(SYNTH_DIR)/jxbar.v
 
@@ -67,6 +67,13 @@ route: stages
 
 finish: stages
 	$(ORFS) finish
+
+# A target that reads the flow's results builds them when they are missing, as in a clean
+# checkout; 'make finish' or 'make place' brings existing ones up to date
+$(addprefix $(RESULTS)/6_final.,odb def v spef gds sdc):
+	@[ -f $@ ] || $(MAKE) --no-print-directory finish
+$(RESULTS)/3_place.odb:
+	@[ -f $@ ] || $(MAKE) --no-print-directory place
 
 # The placed design as DEF, for the floorplan check and the early sign-off
 placed_def: $(RESULTS)/3_place.def
@@ -128,7 +135,7 @@ signoff-function:
 # The whole flow to GDS, then the whole sign-off and the clock targets (outside CI)
 signoff: finish
 	signoff run signoff/jxbar.toml --out build/signoff/full; status=$$?; \
-	for check in check-clocks check-clocks-bad check-layout check-layout-bad scan-shift scan-shift-bad reset-x reset-x-bad reset-edge reset-edge-bad eco-signoff; do \
+	for check in check-clocks check-clocks-bad check-layout check-layout-bad scan-shift scan-shift-bad reset-x reset-x-bad reset-edge reset-edge-bad eco-checks eco-signoff; do \
 	    $(MAKE) --no-print-directory $$check || status=1; \
 	done; exit $$status
 
@@ -154,6 +161,17 @@ picture: doc/layout.png
 # The ECO revision from the routed base, and its sign-off at its own targets (outside CI)
 eco-signoff: eco
 	signoff run signoff/jxbar_eco.toml --out build/signoff/eco
+
+# Own checks on the ECO revision: the layout targets with hold-buffer area, the clock
+# targets on its extraction, and the scan shift through every chain of its netlist
+eco-checks: eco
+	$(check_floorplan) --stage routed --def $(ECO_DIR)/jxbar_eco.def
+	@mkdir -p $(ECO_DIR)/checks
+	CHECK_DATABASE=$(ROOT)/$(ECO_DIR)/jxbar_eco.odb CHECK_SPEF=$(ROOT)/$(ECO_DIR)/jxbar_eco.spef \
+	    $(call pnr_script,flow/check_clocks.tcl,$(ECO_DIR)/checks/clocks.log) \
+	    || { grep FAULT $(ECO_DIR)/checks/clocks.log; exit 1; }
+	@grep -E "^(slow|fast): clk|clock targets" $(ECO_DIR)/checks/clocks.log
+	$(MAKE) --no-print-directory scan-shift-eco
 
 # Hand-off views of the routed block: GDS, LEF abstract, netlist, SPEF, SDC and a
 # Liberty model for each corner
