@@ -133,8 +133,12 @@ signoff-function:
 	signoff run signoff/jxbar.toml --only lock,design,bench,mutants --out build/signoff/function
 
 # The whole flow to GDS, then the whole sign-off and the clock targets (outside CI)
+# Cores for a whole sign-off: eight lets the DRC deck's parts run side by side, whose
+# longest (the latch-up rules) takes hours on one core; runs repeat at a fixed count
+SIGNOFF_CORES = 8
+
 signoff: finish
-	signoff run signoff/jxbar.toml --out build/signoff/full; status=$$?; \
+	signoff run signoff/jxbar.toml -j $(SIGNOFF_CORES) --out build/signoff/full; status=$$?; \
 	for check in check-clocks check-clocks-bad check-layout check-layout-bad scan-shift scan-shift-bad reset-x reset-x-bad reset-edge reset-edge-bad eco-checks eco-signoff; do \
 	    $(MAKE) --no-print-directory $$check || status=1; \
 	done; exit $$status
@@ -160,7 +164,7 @@ picture: doc/layout.png
 
 # The ECO revision from the routed base, and its sign-off at its own targets (outside CI)
 eco-signoff: eco
-	signoff run signoff/jxbar_eco.toml --out build/signoff/eco
+	signoff run signoff/jxbar_eco.toml -j $(SIGNOFF_CORES) --out build/signoff/eco
 
 # Own checks on the ECO revision: the layout targets with hold-buffer area, the clock
 # targets on its extraction, and the scan shift through every chain of its netlist
