@@ -14,7 +14,7 @@ include model/model.mk
 .DEFAULT_GOAL := place
 
 .PHONY: check-layout check-layout-bad
-.PHONY: synth stages floorplan place cts global_route route finish signoff check-clocks check-clocks-bad picture views eco-signoff eco-checks placed_def timing check-placed check-floorplan check-floorplan-bad early signoff-function ci clean-flow
+.PHONY: synth stages floorplan place cts global_route route finish gds signoff check-clocks check-clocks-bad picture views eco-signoff eco-checks placed_def timing check-placed check-floorplan check-floorplan-bad early signoff-function ci clean-flow
 
 synth: $(SYNTH_DIR)/jxbar.v
 
@@ -67,6 +67,10 @@ route: stages
 
 finish: stages
 	$(ORFS) finish
+
+# The routed GDS, merged with the cells' and SRAMs' layouts
+gds: finish
+	@ls -l $(RESULTS)/6_final.gds
 
 # A target that reads the flow's results builds them when they are missing, as in a clean
 # checkout; 'make finish' or 'make place' brings existing ones up to date
