@@ -137,8 +137,9 @@ signoff-function:
 	signoff run signoff/jxbar.toml --only lock,design,bench,mutants --out build/signoff/function
 
 # The whole flow to GDS, then the whole sign-off and the clock targets (outside CI)
-# Cores for a whole sign-off: eight lets the DRC deck's parts run side by side, whose
-# longest (the latch-up rules) takes hours on one core; runs repeat at a fixed count
+# Cores for a whole sign-off, pinned since runs repeat at a fixed count. Sign-off runs at
+# most four of the DRC deck's nine parts at once whatever the count (run s25), so DRC
+# takes about two hours; more cores only shorten the checks before it.
 SIGNOFF_CORES = 8
 
 signoff: finish

@@ -1,8 +1,9 @@
 include = "signoff/jxbar.limits.toml"
 design = "design.json"
 
-# The kit's latch-up rules run flat on one core and took more than the three hours that
-# a DRC part is given at patience 3 on this die (run d16), so patience 6 gives it six hours
+# The kit's latch-up rules run flat on one core: 1 h 53 min alone (run m22), and more than
+# the three hours of patience 3 with other runs beside them (run d16): patience 6 gives
+# each DRC part six hours
 patience = 6
 
 # axi_aclk is clk divided by two outside the block, with coincident rising edges
