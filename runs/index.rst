@@ -228,3 +228,43 @@ the row says sign-off. Area is the standard-cell area.
      - not run
      - 1.220
      - :doc:`r21-function`
+   * - m22
+     - 5362114 (RTL e112b32, flow 73b676d)
+     - clean make signoff, whole sign-off with DRC, own checks
+     - +0.271 (sign-off)
+     - 0
+     - +0.059 (sign-off)
+     - as s15
+     - 0 markers, all parts
+     - 1.220
+     - :doc:`m22-clean-signoff`
+   * - e23
+     - b818139, base of m22
+     - ECO revision, sign-off in two runs, own ECO checks
+     - +0.309 (sign-off)
+     - 0
+     - +0.070 (sign-off, 60 ps)
+     - incremental
+     - 0 markers, all parts
+     - 1.224
+     - :doc:`e23-eco-signoff`
+   * - r24
+     - 51fed13, layout of m22
+     - figure record of routing and exceptions
+     - as m22
+     - 0
+     - as m22
+     - as m22
+     - not run
+     - 1.220
+     - :doc:`m22-clean-signoff`
+   * - e26
+     - 68cc2c4, ECO of e23
+     - figure record of the ECO revision
+     - +0.309 (sign-off)
+     - 0
+     - +0.070 (sign-off, 60 ps)
+     - incremental
+     - not run
+     - 1.224
+     - :doc:`e23-eco-signoff`
