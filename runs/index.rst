@@ -268,3 +268,13 @@ the row says sign-off. Area is the standard-cell area.
      - not run
      - 1.224
      - :doc:`e23-eco-signoff`
+   * - s25
+     - 51fed13 (RTL e112b32, flow 73b676d)
+     - clean rebuild and whole sign-off: SIGNOFF PASS
+     - +0.271 (sign-off)
+     - 0
+     - +0.059 (sign-off)
+     - as s15
+     - 0 markers, all parts
+     - 1.220
+     - :doc:`s25-signoff-pass`
