@@ -73,7 +73,31 @@ b818139) passed on the same database:
    slow: clk 1.726 ns, axi_aclk 1.819 ns at the flops; clock targets hold
    scan-shift-eco: 16 chains traced as stitched, 17 passed, 0 failed
 
-Not run on the ECO: a whole sign-off in one run, with the goals and record
-checks. Run e26 (``--only bench,size,placement,routing,power,slack,exceptions,constrained --record``)
-then wrote the ECO's figures to ``runs/signoff.csv`` for later runs to be
-compared against.
+Run e26 (``--only bench,size,placement,routing,power,slack,exceptions,constrained --record``)
+then wrote the ECO's figures to ``runs/signoff.csv``.
+
+e27: whole sign-off of the ECO revision, SIGNOFF PASS
+-----------------------------------------------------
+
+A fresh clone of commit d09293c with an empty build folder and an empty
+home folder ran ``make eco-signoff SIGNOFF_CORES=4`` (four cores, not the
+pinned eight, to leave memory for run s25 beside it). ``make eco`` built the
+missing routed base first, then the ECO, with the same ECO DEF (sha256
+a62173d8...). Sign-off ran every check in one run, in 2 h 52 min; DRC took
+2 h 48 min of it, its latch-up part slowed by the runs beside it:
+
+.. code-block:: text
+
+   PASS  lock, design, size, structure, equiv, crossings, placement, frozen,
+         antenna, coverage, grid, power, bench, electrical, parasitics,
+         slack, corners, exceptions, constrained, clocks, sdc, routing, ir,
+         macros, rtl, gatesim, mutants
+   PASS  lvs          11 of 11 items passed, 2212 s
+   PASS  drc          3 of 3 items passed, 10100 s
+   PASS  goals        1 of 1 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS jxbar_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+All nine DRC parts gave no marker. The notes are those of run s25: the
+SRAMs are the kit's black boxes in DRC and LVS, DRC density was not
+checked, and the same two mutants survive.

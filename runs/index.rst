@@ -278,3 +278,13 @@ the row says sign-off. Area is the standard-cell area.
      - 0 markers, all parts
      - 1.220
      - :doc:`s25-signoff-pass`
+   * - e27
+     - d09293c, ECO of e23
+     - clean rebuild and whole ECO sign-off: SIGNOFF PASS
+     - +0.309 (sign-off)
+     - 0
+     - +0.070 (sign-off, 60 ps)
+     - incremental
+     - 0 markers, all parts
+     - 1.224
+     - :doc:`e23-eco-signoff`
