@@ -83,8 +83,8 @@ A fresh clone of commit d09293c with an empty build folder and an empty
 home folder ran ``make eco-signoff SIGNOFF_CORES=4`` (four cores, not the
 pinned eight, to leave memory for run s25 beside it). ``make eco`` built the
 missing routed base first, then the ECO, with the same ECO DEF (sha256
-a62173d8...). Sign-off ran every check in one run, in 2 h 52 min; DRC took
-2 h 48 min of it, its latch-up part slowed by the runs beside it:
+a62173d8...). Sign-off ran every check in one run and ended 2 h 48 min
+after it started; the latch-up DRC part alone took 2 h 12 min:
 
 .. code-block:: text
 
