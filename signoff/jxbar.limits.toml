@@ -1,6 +1,7 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 62000
+# Planned size, set from synthesis at QUEUES 4
+cells = 61000
 
 [limits]
 ir_drop_pct = 3
@@ -66,3 +67,8 @@ load_ff = 20
 [[goal]]
 figure = "bench_egress_gbps"
 min = 17.9
+
+# Outline at 52% utilization, 1.5 times taller than wide
+[[goal]]
+figure = "die_area_um2"
+max = 5030000
