@@ -2506,7 +2506,70 @@ module jxbar_bench #(
     check_counters();
     drop_cases();
     frame_inside_frame_case();
+    abort_beside_read_case();
     check_counters();
+  endtask
+
+  // Every crosspoint loses the last cell of a frame to a full queue while its output is stalled in
+  // the middle of a cell from another crosspoint's queue of the same number. The frame's two queued
+  // cells must leave, then its abort word. A round moves the reading queue on by one cell and the
+  // aborting queues by two, so two rounds put the cell being read once in the slot that each abort
+  // names and once in the other.
+  task automatic abort_beside_read_case();
+    int aborts_start;
+    int aborts_end;
+    for (int q = 0; q < QUEUES; q++)
+      for (int turn = 0; turn < 3; turn++)
+        for (int round = 0; round < 2; round++) begin
+          for (int o = 0; o < 4; o++) begin
+            ready_mode[o] = 3;
+            model.ready_steady[o] = 0;
+          end
+
+          // one cell that each output starts and stalls in
+          for (int o = 0; o < 4; o++)
+            queue_frame((o + 1 + turn) % 4, o, sweep_class(o + turn, q), 50);
+          for (int n = 0; n < 200 && !senders_idle(); n++)
+            @(tick);
+          wait_cycles(10);
+
+          // two frames from the other crosspoints, whose last cells go without a credit
+          aborts_start = 0;
+          for (int o = 0; o < 4; o++) begin
+            aborts_start += model.aborts_out[o];
+            for (int k = 1; k < 3; k++) begin
+              int i;
+              int cls;
+              i = (o + 1 + (turn + k) % 3) % 4;
+              cls = sweep_class(o + turn + k, q);
+              queue_frame(i, o, cls, 170);
+              sendq[i][stream_of(o, cls)][2].needs_credit = 0;
+            end
+          end
+          for (int n = 0; n < 2000 && !senders_idle(); n++)
+            @(tick);
+          wait_cycles(20);
+          for (int o = 0; o < 4; o++)
+            for (int k = 1; k < 3; k++) begin
+              int i;
+              i = (o + 1 + (turn + k) % 3) % 4;
+              if (model.expected[i][o][q].size() != 3 || !model.expected[i][o][q][2].abort_word)
+                fail($sformatf("queue %0d->%0d q%0d does not hold two cells and an abort word behind a stalled read",
+                               i, o, q));
+            end
+
+          for (int o = 0; o < 4; o++)
+            ready_mode[o] = 0;
+          wait_drained(1500);
+          aborts_end = 0;
+          for (int o = 0; o < 4; o++) begin
+            model.ready_steady[o] = 1;
+            aborts_end += model.aborts_out[o];
+          end
+          if (aborts_end - aborts_start != 8)
+            fail($sformatf("queue %0d, turn %0d, round %0d: %0d abort words, expected 8", q, turn, round,
+                           aborts_end - aborts_start));
+        end
   endtask
 
   // Port 0 opens frame B in its class-3 queue to output 1 while frame A is open there, with A's first
