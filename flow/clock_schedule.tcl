@@ -42,7 +42,7 @@ set lead 0.41
 set lead_least 0.37
 set lead_most 0.45
 set neighbourhood 120.0
-set reach 900.0
+set reaches {900.0 1800.0 2700.0}
 set strengths {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1 sg13g2_dlygate4sd1_1}
 set tree_nets [::jxbar::plain_tree_nets clk]
 set index 0
@@ -77,16 +77,21 @@ foreach inst [$block getInsts] {
     # Branches near by with room for one more load, nearest the target first. Each is
     # tried with buffers of falling strength until the pins' arrival falls inside the
     # window; otherwise the closest try is kept and reported.
+    # A deep tree can leave no early enough branch near an SRAM in a corner: the search
+    # then reaches further towards the root.
     set candidates {}
-    foreach tree_net $tree_nets {
-        if {[::jxbar::load_count $tree_net] >= 8} continue
-        set source [::jxbar::driver $tree_net]
-        if {$source eq ""} continue
-        lassign [$source getAvgXY] found source_x source_y
-        if {abs($source_x - $x) + abs($source_y - $y) > [expr {round($reach * [$block getDbUnitsPerMicron])}]} continue
-        set time [::jxbar::arrival [get_pins -of_objects [get_nets [$tree_net getName]] -filter "direction == output"] clk]
-        if {$time eq "" || $time > $target} continue
-        lappend candidates [list [expr {abs($time + 0.15 - $target)}] $tree_net $source_x $source_y]
+    foreach reach $reaches {
+        foreach tree_net $tree_nets {
+            if {[::jxbar::load_count $tree_net] >= 8} continue
+            set source [::jxbar::driver $tree_net]
+            if {$source eq ""} continue
+            lassign [$source getAvgXY] found source_x source_y
+            if {abs($source_x - $x) + abs($source_y - $y) > [expr {round($reach * [$block getDbUnitsPerMicron])}]} continue
+            set time [::jxbar::arrival [get_pins -of_objects [get_nets [$tree_net getName]] -filter "direction == output"] clk]
+            if {$time eq "" || $time > $target} continue
+            lappend candidates [list [expr {abs($time + 0.15 - $target)}] $tree_net $source_x $source_y]
+        }
+        if {[llength $candidates]} break
     }
     set best ""
     foreach candidate [lrange [lsort -real -index 0 $candidates] 0 39] {

@@ -10,10 +10,10 @@ namespace eval ::jxbar {
     variable ram1_height 118.78
     variable south_band 150.0
     variable channel_least 80.0
-    variable channel_most 110.0
+    variable channel_most 125.0
     variable spine_top_margin 20.0
     variable pair_gap 10.0
-    variable gate_channel 95.0
+    variable gate_channel 120.0
     variable gate_clearance 120.0
     variable row_height 3.78
     variable track_x 0.48
@@ -50,8 +50,10 @@ namespace eval ::jxbar {
         lassign [core] core_lx core_ly core_ux core_uy
         snap_x [expr {($core_lx + $core_ux - $ram2_width) / 2}]
     }
-    # Channels share the height left above the south band, from 80 to 110 um. What a
+    # Channels share the height left above the south band, from 80 to 125 um. What a
     # larger core leaves over stays north of the spine, between the gate list SRAMs.
+    # At 110 um the mouths of the channels overflowed at global route by a track or two
+    # (run g29), and 125 um gives each mouth two more rows of routing cells.
     proc channel {} {
         variable ram2_height
         variable south_band
@@ -95,8 +97,11 @@ namespace eval ::jxbar {
         list [slot_y [expr {3 * $output}]] [expr {[slot_y [expr {3 * $output + 2}]] + $ram2_height}]
     }
 
-    # Gate list SRAMs: rotated facing pairs at the north ends of the strips, gates 0 and 1
-    # west, 2 and 3 east. The pin edge of R90 faces east and that of R270 west.
+    # Gate list SRAMs: rotated pairs at the north ends of the strips, gates 0 and 1 west,
+    # 2 and 3 east. The pin edge of R90 faces east and that of R270 west. The outer SRAM
+    # of a pair faces the channel between the two and the inner one faces the spine, where
+    # its engine's logic lies. An inner SRAM facing the channel had every net of its
+    # engine wrap round its south corner, which overflowed there (run g29).
     proc gate_place {gate} {
         variable ram1_width
         variable ram1_height
@@ -105,8 +110,8 @@ namespace eval ::jxbar {
         set y [snap_y [expr {$core_uy - $ram1_width - $::jxbar::row_height / 2}]]
         switch $gate {
             0 { list [snap_x $core_lx ceil] $y R90 }
-            1 { list [snap_x [expr {$core_lx + $ram1_height + $gate_channel}] ceil] $y R270 }
-            2 { list [snap_x [expr {$core_ux - 2 * $ram1_height - $gate_channel}] floor] $y R90 }
+            1 { list [snap_x [expr {$core_lx + $ram1_height + $gate_channel}] ceil] $y R90 }
+            2 { list [snap_x [expr {$core_ux - 2 * $ram1_height - $gate_channel}] floor] $y R270 }
             3 { list [snap_x [expr {$core_ux - $ram1_height}] floor] $y R270 }
         }
     }

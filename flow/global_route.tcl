@@ -4,7 +4,10 @@
 # and 0.15 above, the routes along the spine's edges (vertical) and into the SRAM channel
 # mouths (horizontal) overflowed, and these values brought the overflow down to a few
 # dozen tracks at the two tightest spots.
-set_global_routing_layer_adjustment Metal2 0.45
+# After the channel corners were relieved (run g29), one track stayed over on Metal2 in
+# the dense logic of an output scheduler. Metal2 keeps 40% rather than 45% for pin access,
+# and detailed routing still finished without a violation.
+set_global_routing_layer_adjustment Metal2 0.40
 set_global_routing_layer_adjustment Metal3 0.25
 set_global_routing_layer_adjustment Metal4 0.1
 set_global_routing_layer_adjustment Metal5 0.1

@@ -42,3 +42,18 @@ for {set pair 0} {$pair < 6} {incr pair} {
     create_blockage -region [list $spine_x $channel_ly [expr {$spine_x + $mouth}] $channel_uy] -max_density 33
     create_blockage -region [list [expr {$spine_ux - $mouth}] $channel_ly $spine_ux $channel_uy] -max_density 33
 }
+
+# Channel corners
+# Channel-to-channel nets leave the spine by one mouth, run along its edge and enter by
+# another, and there they meet the nets of the logic placed at the corners. That overflowed
+# at global route (run g29), so cells are held to 40% over 72 um on each side of the spine
+# and 72 um above and below each channel.
+set corner 72.0
+for {set pair 0} {$pair < 6} {incr pair} {
+    set channel_ly [expr {[::jxbar::slot_y [expr {2 * $pair}]] + $::jxbar::ram2_height}]
+    set channel_uy [::jxbar::slot_y [expr {2 * $pair + 1}]]
+    set ly [expr {$channel_ly - $corner}]
+    set uy [expr {$channel_uy + $corner}]
+    create_blockage -region [list [expr {$spine_x - $corner}] $ly [expr {$spine_x - 4.0}] $uy] -max_density 40
+    create_blockage -region [list [expr {$spine_ux + 4.0}] $ly [expr {$spine_ux + $corner}] $uy] -max_density 40
+}

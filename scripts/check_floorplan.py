@@ -215,7 +215,8 @@ def check_macros(design, masters, core):
     if share < SPINE_SHARE:
         fail(f"spine covers {100 * share:.0f}% of the core height, under {100 * SPINE_SHARE:.0f}%")
 
-    # Gate list SRAMs: rotated facing pairs at the north ends of the strips, clear of the spine
+    # Gate list SRAMs: rotated pairs at the north ends of the strips, clear of the spine, each
+    # with its pins towards the spine
     spine_lx = min(rams[name]["box"][0] for _, name in crosspoints)
     spine_ux = max(rams[name]["box"][2] for _, name in crosspoints)
     for side, members in (("west", [g for g in gates if rams[g]["box"][2] <= spine_lx]),
@@ -224,8 +225,10 @@ def check_macros(design, masters, core):
             fail(f"the {side} strip holds {len(members)} gate list SRAMs, not a pair")
             continue
         left, right = sorted(members, key=lambda name: rams[name]["box"][0])
-        if PIN_EDGE.get(rams[left]["orient"]) != "east" or PIN_EDGE.get(rams[right]["orient"]) != "west":
-            fail(f"gate list SRAMs {left} ({rams[left]['orient']}) and {right} ({rams[right]['orient']}) do not face each other")
+        towards = "east" if side == "west" else "west"
+        for name in (left, right):
+            if PIN_EDGE.get(rams[name]["orient"]) != towards:
+                fail(f"gate list SRAM {name} is {rams[name]['orient']}: its pins face {PIN_EDGE.get(rams[name]['orient'])}, not {towards} towards the spine")
         for name in members:
             if core_uy - rams[name]["box"][3] > 10.0:
                 fail(f"gate list SRAM {name} is {core_uy - rams[name]['box'][3]:.1f} um below the north edge of the core")
