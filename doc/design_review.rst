@@ -8,7 +8,8 @@ covers it. Status is open until that test exists and passes. Passes means every 
 named passed at commit 50c18ef, at ``QUEUES`` 4 and 8 where the bench has
 both. Rows R18 to R20 come from later work on the plan and got the same
 treatment. Rows R21 to R26 come from a second review of the plan against the
-requirements, and their status refers to commit 73a9176.
+requirements, and their status refers to commit 73a9176. Row R27 comes from
+the layout work on the floorplan, and its status refers to run g29.
 
 .. list-table::
    :header-rows: 1
@@ -277,4 +278,17 @@ requirements, and their status refers to commit 73a9176.
      - Every access to the port's core registers and lists waits until the
        copy has ended (at most 300 cycles), and the wait bound includes it.
      - ``+test=lists``
+     - passes
+   * - R27
+     - Global routing of the planned floorplan ended 34 tracks over its
+       capacity on 32 edges (run s15): at the spine's edges beside the
+       channels, where nets from one channel to another turn along the spine
+       and meet the logic placed there, and at the south end of the west
+       gate-list channel, round which every net of gate engine 1 ran because
+       its SRAM faced away from the engine.
+     - minor
+     - Cells are held to 40% beside the spine at each channel, channels grow
+       to 125 um, the gate-list channels to 120 um, and the inner SRAM of each
+       gate-list pair faces the spine. The outer one still faces the channel.
+     - run g29, ``make check-floorplan``
      - passes

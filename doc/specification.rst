@@ -563,7 +563,9 @@ unit, the PTP input register, the reset synchronizers and the clock entry, and
 
 No channel may be narrower than 80 um, because 40 um SRAM channels were found
 unroutable on this kit. The floorplan script computes the width from the core
-and caps it at 110 um, leaving any surplus north of the spine.
+and caps it at 125 um, leaving any surplus north of the spine. At a cap of
+110 um the channel mouths still overflowed at global route by a track or two
+(run g29).
 
 A channel carries about 170 nets along its length (32 data bits, 8 address
 bits and controls into each of two write ports, 32 read bits out of each of
@@ -576,25 +578,34 @@ the four ingress units, each at the height of its pins. The east strip holds
 the four output schedulers with their queue status, each in the band of its
 three crosspoints, which are stacked together in the spine (output ``o``
 reads SRAM places 3o to 3o+2). The four single-port SRAMs sit at the north
-ends of the strips as rotated facing pairs, two west and two east, with their
-gate engines beside them. A pair takes 2 x 118.78 + 95 = 333 um of the strip,
-which leaves 143 um to the spine against the 120 um kept clear so that no
-channel entrance is blocked.
+ends of the strips as rotated pairs, two west and two east, with their gate
+engines beside them. The outer SRAM of a pair has its pins towards the
+channel between the two, and the inner one towards the spine, where its
+engine's logic lies. A pair takes 2 x 118.78 + 120 = 358 um of the strip. The
+planned core's strip of (1,816 - 703) / 2 = 556 um then leaves 198 um to the
+spine, against the 120 um kept clear so that no channel entrance is blocked.
+
+The placer does not keep to the strips as drawn. It puts most output
+schedulers and queue status in the west strip, next to the ingress units
+that write the status, and uses the channels for any logic that fits. Fences
+that held the schedulers in the east strip, or each channel's registers in
+their channel, overflowed global routing by thousands of tracks and added
+13% to 24% of wire (run g29), so the placement is left free. Two kinds of
+partial blockage shape it instead. Cells are held to 33% over the outer
+40 um of each channel mouth, and to 40% over 72 um on each side of the spine
+and 72 um above and below each channel, where the nets that run from one
+channel to another turn along the spine.
 
 Ingress pins are spread along the west edge and egress pins along the east
 edge, each port in its own quarter of the height between the south band and
 the single-port SRAMs. PTP, AXI, scan, clocks and resets are on the south
 edge. Signals route on Metal1 to Metal5.
 
-The first syntheses measured far more cells than the plan (57,128 logic cells
-at ``QUEUES`` 4 in the current netlist, two thirds of them in the gate
-engines), and the outline grows with them. The routed layout of run r8 has
-1.194 mm2 of standard cells, a core of 1,805.8 by 2,714.0 um and a die of
-1,825.9 by 2,738.0 um, 1.500 times taller than wide at 52.0% utilization.
-The spine is 2,352 um tall (87% of the core), with channels of 108.7 to
-112.5 um, and each gate-list SRAM pair is 219 um clear of the spine. This is
-the outline at which the layout closes, and the one to join the limits as
-its die area of 4.999 mm2.
+The routed layout of run g29 has a core of 1,809.6 by 2,721.6 um and a die of
+1,829.76 by 2,745.54 um (5.024 mm2, within the goal of 5.03 mm2), 1.500 times
+taller than wide at 52% utilization. The spine is 2,443 um tall (90% of the
+core), with channels of 123.8 to 127.6 um, and each gate-list SRAM pair is
+196 um clear of the spine.
 
 Clocks
 ------

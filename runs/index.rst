@@ -288,3 +288,23 @@ the row says sign-off. Area is the standard-cell area.
      - 0 markers, all parts
      - 1.224
      - :doc:`e23-eco-signoff`
+   * - r28
+     - b31b0e6
+     - bench, coverage and mutants
+     - not routed
+     - not routed
+     - not routed
+     - not routed
+     - not routed
+     - not placed
+     - :doc:`r28-mutants`
+   * - g29
+     - f534bbb
+     - routed; sign-off slack, electrical and routing
+     - +0.230 (sign-off)
+     - 0
+     - +0.036 (sign-off)
+     - 0 (34 tracks in s15)
+     - 0 router violations
+     - 1.204
+     - :doc:`g29-global-route-overflow`
