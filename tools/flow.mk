@@ -31,6 +31,9 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # A layout step in a session of its own: $(call pnr_script,SCRIPT,LOG)
 pnr_script = env FLOW_ROOT=$(ROOT) RESULTS_DIR=$(ROOT)/$(RESULTS) $(PNR_EXE) -no_init -threads $(THREADS) -exit $(1) > $(2) 2>&1
 
+# The open timer in a session of its own, for the views read back: $(call sta_script,SCRIPT,LOG)
+sta_script = env FLOW_ROOT=$(ROOT) sta -no_init -no_splash -threads $(THREADS) -exit $(1) > $(2) 2>&1
+
 # Layout picture: openroad draws the routed DEF off screen, and ImageMagick cuts the
 # palette to keep the file small
 doc/layout.png: $(RESULTS)/6_final.def flow/layout_picture.tcl
