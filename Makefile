@@ -14,7 +14,7 @@ include model/model.mk
 .DEFAULT_GOAL := place
 
 .PHONY: check-layout check-layout-bad
-.PHONY: synth stages floorplan place cts global_route route finish gds signoff check-clocks check-clocks-bad picture views eco-signoff eco-checks placed_def timing check-placed check-floorplan check-floorplan-bad early signoff-function ci clean-flow
+.PHONY: synth stages floorplan place cts global_route route finish gds signoff check-clocks check-clocks-bad picture views views-base views-eco views-readback eco-signoff eco-checks placed_def timing check-placed check-floorplan check-floorplan-bad early signoff-function ci clean-flow
 
 synth: $(SYNTH_DIR)/jxbar.v
 
@@ -182,19 +182,44 @@ eco-checks: eco
 	@grep -E "^(slow|fast): clk|clock targets" $(ECO_DIR)/checks/clocks.log
 	$(MAKE) --no-print-directory scan-shift-eco
 
-# Hand-off views of the routed block: GDS, LEF abstract, netlist, SPEF, SDC and a
-# Liberty model for each corner
-VIEW_DIR = $(FLOW_DIR)/views
+# Hand-off views of both revisions, a folder each: GDS, LEF abstract, netlist, SPEF, the
+# written SDC and a Liberty model for each corner. The SPEF is the layout's one extraction,
+# at nominal RC, and each corner's model is timed with it.
+VIEW_DIR = build/views
+VIEW_CORNERS = slow typ fast
 
-views: $(RESULTS)/6_final.odb
-	@mkdir -p $(VIEW_DIR)
-	cp $(RESULTS)/6_final.gds $(VIEW_DIR)/jxbar.gds
-	cp $(RESULTS)/6_final.spef $(VIEW_DIR)/jxbar.spef
-	@for corner in layout slow typ fast; do \
-	    VIEW_CORNER=$$corner VIEW_DIR=$(ROOT)/$(VIEW_DIR) VIEW_DATABASE=$(ROOT)/$< VIEW_SPEF=$(ROOT)/$(RESULTS)/6_final.spef \
-	        $(call pnr_script,flow/write_views.tcl,$(VIEW_DIR)/$$corner.log) || { tail -20 $(VIEW_DIR)/$$corner.log; exit 1; }; \
+# $(call write_views,REVISION,DATABASE,SPEF,GDS,SDC)
+define write_views
+	@mkdir -p $(VIEW_DIR)/$(1)
+	cp $(4) $(VIEW_DIR)/$(1)/jxbar.gds
+	cp $(3) $(VIEW_DIR)/$(1)/jxbar.spef
+	@for corner in layout $(VIEW_CORNERS); do \
+	    VIEW_CORNER=$$corner VIEW_DIR=$(ROOT)/$(VIEW_DIR)/$(1) VIEW_DATABASE=$(ROOT)/$(2) VIEW_SPEF=$(ROOT)/$(3) VIEW_SDC=$(ROOT)/$(5) \
+	        $(call pnr_script,flow/write_views.tcl,$(VIEW_DIR)/$(1)/$$corner.log) || { tail -20 $(VIEW_DIR)/$(1)/$$corner.log; exit 1; }; \
 	done
-	@ls $(VIEW_DIR)
+endef
+
+views: views-base views-eco
+	@ls -l $(VIEW_DIR)/base $(VIEW_DIR)/eco
+
+views-base: $(addprefix $(RESULTS)/6_final.,odb spef gds)
+	$(call write_views,base,$(RESULTS)/6_final.odb,$(RESULTS)/6_final.spef,$(RESULTS)/6_final.gds,$(FUNC_SDC))
+
+views-eco: $(ECO_DIR)/jxbar_eco.gds
+	$(call write_views,eco,$(ECO_DIR)/jxbar_eco.odb,$(ECO_DIR)/jxbar_eco.spef,$<,constraints/jxbar_func_eco.sdc)
+
+# The base views read back in fresh timer sessions, at the slow and the fast corner: the
+# block as its Liberty model in a wrapper, and flat from the view netlist and SPEF
+READBACK_DIR = $(VIEW_DIR)/readback
+
+views-readback: views-base
+	@mkdir -p $(READBACK_DIR)
+	@for model in block flat; do for corner in slow fast; do \
+	    READBACK_MODEL=$$model READBACK_CORNER=$$corner VIEW_DIR=$(ROOT)/$(VIEW_DIR)/base READBACK_DIR=$(ROOT)/$(READBACK_DIR) \
+	        $(call sta_script,flow/views_readback.tcl,$(READBACK_DIR)/$${model}_$$corner.log) \
+	        || { tail -20 $(READBACK_DIR)/$${model}_$$corner.log; exit 1; }; \
+	done; done
+	@cat $(READBACK_DIR)/*_paths.txt
 
 # Landing checks of the layout: flow through placement, its checks, early sign-off and the
 # equivalence of the placed netlist with the RTL (and its check seen to fail on a bad copy)

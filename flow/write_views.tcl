@@ -1,4 +1,4 @@
-# Hand-off views of the routed block. VIEW_CORNER names one corner's Liberty model, or
+# Hand-off views of one routed revision. VIEW_CORNER names one corner's Liberty model, or
 # "layout" for the abstract, netlist and constraints. Each corner's model is written in a
 # session of its own, because with several corners loaded the fast model gets slow delays.
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
@@ -21,20 +21,25 @@ read_db $::env(VIEW_DATABASE)
 
 # Routed constraints, with the tree built
 set ::clock_tree_built 1
-set constraints $::env(FLOW_ROOT)/constraints/jxbar_func.sdc
 
+# Abstract, netlist and the resolved constraints
+# The parasitics come first, so that the port budgets are referenced to the register nearest
+# the mean clock arrival of the extracted layout. The netlist leaves out the fill cells, which
+# carry no logic, and keeps the antenna diodes, whose pins the SPEF names.
+source $platform/setRC.tcl
 if {$corner eq "layout"} {
-    read_sdc $constraints
+    read_spef $::env(VIEW_SPEF)
+    read_sdc $::env(VIEW_SDC)
     set_propagated_clock [all_clocks]
     write_abstract_lef $views/jxbar.lef
-    write_verilog $views/jxbar.v
+    write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2} $views/jxbar.v
     write_sdc $views/jxbar.sdc
     exit
 }
 
-# The model leaves the ports' drive to the chip, so it reads the constraints without
-# their driving cell, whose delay would otherwise be counted into every arc.
-set source [open $constraints]
+# The model reads the written constraints without their driving cells, which name the
+# layout session's slow cells, and whose delay the chip's own drivers replace.
+set source [open $views/jxbar.sdc]
 set model [open $views/model_$corner.sdc w]
 foreach line [split [read $source] "\n"] {
     if {![string match "set_driving_cell *" $line]} {
@@ -44,7 +49,5 @@ foreach line [split [read $source] "\n"] {
 close $source
 close $model
 read_sdc $views/model_$corner.sdc
-set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
 read_spef $::env(VIEW_SPEF)
 write_timing_model -library_name jxbar_$corner $views/jxbar_$corner.lib
