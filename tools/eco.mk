@@ -20,10 +20,11 @@ $(ECO_BASE)/6_final.%: $(RESULTS)/6_final.%
 	@mkdir -p $(ECO_BASE)
 	cmp -s $< $@ || cp $< $@
 
-# Sign-off's extraction of the base at the slow and fast corners, which the repairs time
-# against. It reads the flow's DEF, so the copy must still match that afterwards.
+# Sign-off's extraction of the base at every corner. The repairs time against the slow and
+# fast ones, and the base's views carry all three. It reads the flow's DEF, so the copy
+# must still match that afterwards.
 ECO_PARASITICS = $(ECO_BASE)/signoff/parasitics
-ECO_BASE_SPEF = $(ECO_PARASITICS)/slow_1p08V_125C.spef $(ECO_PARASITICS)/fast_1p32V_m40C.spef
+ECO_BASE_SPEF = $(addprefix $(ECO_PARASITICS)/,slow_1p08V_125C.spef typ_1p20V_25C.spef fast_1p32V_m40C.spef)
 
 $(ECO_BASE_SPEF) &: $(ECO_BASE)/6_final.def signoff/jxbar.toml
 	signoff run signoff/jxbar.toml -j $(THREADS) --only parasitics --out $(ECO_BASE)/signoff \
