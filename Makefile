@@ -182,19 +182,31 @@ eco-checks: eco
 	@grep -E "^(slow|fast): clk|clock targets" $(ECO_DIR)/checks/clocks.log
 	$(MAKE) --no-print-directory scan-shift-eco
 
-# Hand-off views of both revisions, a folder each: GDS, LEF abstract, netlist, SPEF, the
-# written SDC and a Liberty model for each corner. The SPEF is the layout's one extraction,
-# at nominal RC, and each corner's model is timed with it.
+# Hand-off views of both revisions, a folder each: GDS, LEF abstract, netlist, the written
+# SDC, and for each corner sign-off's own extraction and a Liberty model timed with it
 VIEW_DIR = build/views
+SIGNOFF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEW_CORNERS = slow typ fast
 
-# $(call write_views,REVISION,DATABASE,SPEF,GDS,SDC)
+# Sign-off's extraction of the ECO at every corner. The base's is the one that the ECO
+# times against (ECO_PARASITICS).
+VIEW_ECO_SIGNOFF = $(ECO_DIR)/signoff
+VIEW_ECO_SPEF = $(foreach corner,$(SIGNOFF_CORNERS),$(VIEW_ECO_SIGNOFF)/parasitics/$(corner).spef)
+
+$(VIEW_ECO_SPEF) &: $(ECO_DIR)/jxbar_eco.def signoff/jxbar_eco.toml
+	signoff run signoff/jxbar_eco.toml -j $(THREADS) --only parasitics --out $(VIEW_ECO_SIGNOFF) \
+	    > $(ECO_DIR)/parasitics.log 2>&1 || { tail -20 $(ECO_DIR)/parasitics.log; exit 1; }
+	grep -q $$(sha256sum $< | cut -c1-64) $(VIEW_ECO_SIGNOFF)/report.json \
+	    || { echo "the ECO's DEF changed while it was extracted"; rm -f $(VIEW_ECO_SPEF); exit 1; }
+
+# $(call write_views,REVISION,DATABASE,PARASITICS,GDS,SDC)
 define write_views
 	@mkdir -p $(VIEW_DIR)/$(1)
+	rm -f $(VIEW_DIR)/$(1)/jxbar.spef
 	cp $(4) $(VIEW_DIR)/$(1)/jxbar.gds
-	cp $(3) $(VIEW_DIR)/$(1)/jxbar.spef
+	for corner in $(SIGNOFF_CORNERS); do cp $(3)/$$corner.spef $(VIEW_DIR)/$(1)/jxbar_$${corner%%_*}.spef; done
 	@for corner in layout $(VIEW_CORNERS); do \
-	    VIEW_CORNER=$$corner VIEW_DIR=$(ROOT)/$(VIEW_DIR)/$(1) VIEW_DATABASE=$(ROOT)/$(2) VIEW_SPEF=$(ROOT)/$(3) VIEW_SDC=$(ROOT)/$(5) \
+	    VIEW_CORNER=$$corner VIEW_DIR=$(ROOT)/$(VIEW_DIR)/$(1) VIEW_DATABASE=$(ROOT)/$(2) VIEW_SDC=$(ROOT)/$(5) \
 	        $(call pnr_script,flow/write_views.tcl,$(VIEW_DIR)/$(1)/$$corner.log) || { tail -20 $(VIEW_DIR)/$(1)/$$corner.log; exit 1; }; \
 	done
 endef
@@ -202,14 +214,14 @@ endef
 views: views-base views-eco
 	@ls -l $(VIEW_DIR)/base $(VIEW_DIR)/eco
 
-views-base: $(addprefix $(RESULTS)/6_final.,odb spef gds)
-	$(call write_views,base,$(RESULTS)/6_final.odb,$(RESULTS)/6_final.spef,$(RESULTS)/6_final.gds,$(FUNC_SDC))
+views-base: $(addprefix $(RESULTS)/6_final.,odb gds) $(ECO_BASE_SPEF)
+	$(call write_views,base,$(RESULTS)/6_final.odb,$(ECO_PARASITICS),$(RESULTS)/6_final.gds,$(FUNC_SDC))
 
-views-eco: $(ECO_DIR)/jxbar_eco.gds
-	$(call write_views,eco,$(ECO_DIR)/jxbar_eco.odb,$(ECO_DIR)/jxbar_eco.spef,$<,constraints/jxbar_func_eco.sdc)
+views-eco: $(ECO_DIR)/jxbar_eco.gds $(VIEW_ECO_SPEF)
+	$(call write_views,eco,$(ECO_DIR)/jxbar_eco.odb,$(VIEW_ECO_SIGNOFF)/parasitics,$<,constraints/jxbar_func_eco.sdc)
 
 # The base views read back in fresh timer sessions, at the slow and the fast corner: the
-# block as its Liberty model in a wrapper, and flat from the view netlist and SPEF
+# block as its Liberty model in a wrapper, and flat from the view netlist and the corner's SPEF
 READBACK_DIR = $(VIEW_DIR)/readback
 
 views-readback: views-base

@@ -1,5 +1,6 @@
 # Base views read back in a fresh timer session, at one corner. READBACK_MODEL is "block"
-# for the block's Liberty model in a wrapper, or "flat" for the view netlist with its SPEF.
+# for the block's Liberty model in a wrapper, or "flat" for the view netlist with the
+# corner's SPEF.
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set views $::env(VIEW_DIR)
@@ -59,7 +60,7 @@ if {$model eq "block"} {
     read_verilog $views/jxbar.v
     link_design jxbar
     read_sdc $views/jxbar.sdc
-    read_spef $views/jxbar.spef
+    read_spef $views/jxbar_$corner.spef
     report_parasitic_annotation > $out/${session}_annotation.rpt
 }
 set_operating_conditions -analysis_type on_chip_variation

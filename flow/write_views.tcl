@@ -23,12 +23,12 @@ read_db $::env(VIEW_DATABASE)
 set ::clock_tree_built 1
 
 # Abstract, netlist and the resolved constraints
-# The parasitics come first, so that the port budgets are referenced to the register nearest
-# the mean clock arrival of the extracted layout. The netlist leaves out the fill cells, which
-# carry no logic, and keeps the antenna diodes, whose pins the SPEF names.
+# The slow parasitics come first, so that the port budgets are referenced to the register
+# nearest the mean clock arrival under sign-off's slow extraction. The netlist leaves out the
+# fill cells, which carry no logic, and keeps the antenna diodes, whose pins the SPEF names.
 source $platform/setRC.tcl
+read_spef $views/jxbar_$library_corner.spef
 if {$corner eq "layout"} {
-    read_spef $::env(VIEW_SPEF)
     read_sdc $::env(VIEW_SDC)
     set_propagated_clock [all_clocks]
     write_abstract_lef $views/jxbar.lef
@@ -49,5 +49,4 @@ foreach line [split [read $source] "\n"] {
 close $source
 close $model
 read_sdc $views/model_$corner.sdc
-read_spef $::env(VIEW_SPEF)
 write_timing_model -library_name jxbar_$corner $views/jxbar_$corner.lib
