@@ -153,9 +153,14 @@ but brought one track of overflow back, and so did a full global route
 after the repairs. We kept zero overflow and list the timing against s15 as
 unmet.
 
-The ECO revision, rerun on this base, added 532 cells, moved no base cell,
-and ended with setup +0.390 ns, hold +0.074 ns and no pin over the
-transition limit (``make eco``).
+The ECO revision, rerun on this base, added 532 cells, resized and moved
+none, and ended with no pin over the transition limit by its own timer
+(``make eco``). Sign-off's size, placement, electrical and slack checks of
+``signoff/jxbar_eco.toml`` passed on it: worst slew 0.560 ns against 0.7,
+setup +0.230 ns and hold +0.062 ns beyond the ECO's 60 ps, so the ECO's
+hold margin holds while its setup is the base's. Its own checks
+(``make eco-checks``) passed: floorplan and hold-buffer area, clock
+targets, and the shift through all 16 chains.
 
 The overflow is gone, but by a margin of one track in places: trial runs
 with other repair margins left one to three tracks over, mostly in the
