@@ -147,43 +147,42 @@ Metal1 to Metal4 over their outlines.
 
    * - Layer
      - The block's use
-     - The abstract's obstruction (run g29)
+     - The abstract's obstruction
      - The chip
    * - Metal1
      - rails of every row, cells, SRAMs
-     - nearly the whole core
+     - the whole outline
      - nothing over the block
    * - Metal2
      - signals, south pins, SRAM pins
-     - 79% of the outline, where the block has shapes
+     - the whole outline, pins aside
      - pins on the south edge only
    * - Metal3
      - signals, west and east pins
-     - 77%
+     - the whole outline, pins aside
      - pins on the west and east edges only
    * - Metal4
      - signals, SRAM supply pins
-     - 83%
+     - the whole outline
      - nothing over the block
    * - Metal5
      - signals, supply straps over the spine
-     - 50%
+     - the whole outline
      - nothing over the block
    * - TopMetal1
      - the 72 supply straps
-     - the whole strap field, the straps themselves being pins
+     - the whole outline, the straps themselves being pins
      - vias onto the straps from above
    * - TopMetal2
      - nothing
      - nothing
      - the chip's grid and wires
 
-The LEF abstract that ``make views`` writes follows the routed shapes on
-Metal2 to Metal5, so it leaves gaps there that a chip router could use. The
-block was signed off with no chip wire above it, so the chip must put a
-routing blockage over the whole outline on Metal1 to Metal5 and TopMetal1,
-apart from the pin access at the edges. The abstract carries the antenna gate
-and diffusion areas of the signal pins for the chip's antenna check.
+The block was signed off with no chip wire above it below TopMetal2, so the
+LEF abstract that ``make views`` writes closes Metal1 to Metal5 and TopMetal1
+over the whole outline, and the chip reaches the signal pins from outside the
+edges. The abstract carries the antenna gate and diffusion areas of the signal
+pins for the chip's antenna check.
 
 Clocks
 ------

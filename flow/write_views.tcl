@@ -31,7 +31,9 @@ read_spef $views/jxbar_$library_corner.spef
 if {$corner eq "layout"} {
     read_sdc $::env(VIEW_SDC)
     set_propagated_clock [all_clocks]
-    write_abstract_lef $views/jxbar.lef
+    # The block is signed off with no chip wire over it, so the abstract closes every layer
+    # that it uses over the whole outline, pins aside.
+    write_abstract_lef -bloat_occupied_layers $views/jxbar.lef
     write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2} $views/jxbar.v
     write_sdc $views/jxbar.sdc
     exit
