@@ -7,10 +7,10 @@ edges, its supply pins on TopMetal1, and nothing on TopMetal2, which belongs
 to the chip. The specification explains the design, and the interface
 document gives the behaviour at the ports and registers.
 
-Every figure names the run that measured it. Run g29 is the current layout.
-Runs s15 to s25 were made on the layout before it, which has the same
-outline, signal pins and supply straps, and some sign-off figures are still
-theirs.
+Every figure names the run that measured it. Run g29 made the current
+layout, and run m30 rebuilt it from a clean checkout and signed off both
+revisions. Runs s15 to s25 were made on the layout before it, which has the
+same outline, signal pins and supply straps.
 
 Outline and pins
 ----------------
@@ -207,8 +207,8 @@ models hold only the port arcs. The block allows no separate margin for it.
 Its 200 ps of setup uncertainty and 40 ps of hold uncertainty on both clocks
 (60 ps in the ECO revision) must cover the chip's jitter and the skew between
 the pins together. For scale, the least hold slack of any path in sign-off
-run s25 was +0.059 ns at the fast corner, and the least setup slack
-+0.271 ns at the slow corner.
+run m30 was +0.036 ns at the fast corner, and the least setup slack
++0.230 ns at the slow corner.
 
 The insertion delay from each clock pin to the block's flops is given below as
 the mean arrival, on the routed layout with the flow's extraction
@@ -241,7 +241,7 @@ launching register to the pin, may take 2.9 ns when that register is clocked
 together with the block's registers. An output delay of 2.9 ns leaves the
 chip 2.9 ns from the pin to its capturing register, setup included.
 Sign-off holds the port registers within 0.5 ns of the mean (its bound for a
-block with macros), and run s25 measured 0.145 ns for ``clk`` and 0.046 ns
+block with macros), and run m30 measured 0.076 ns for ``clk`` and 0.022 ns
 for ``axi_aclk`` at the slow corner.
 
 .. list-table:: Chip's share of each port path in the ``func`` mode
@@ -305,8 +305,9 @@ zero in both directions. An input must not change before the clock edge
 reaches the block's registers, and the block holds every output until that
 edge. A register that drives the block must therefore not be clocked earlier
 than the block's port registers by more than its own clock-to-output and wire
-delay. In run s25 the least hold slack of the whole block, +0.059 ns at the
-fast corner, was on an ingress input (``ig3_data[23]``).
+delay. In run m30 the least hold slack of an input, +0.101 ns at the fast
+corner, was on ``s_axi_araddr[3]``, and the least of the whole block,
++0.036 ns, was into a crosspoint SRAM's write data.
 
 Every input was timed driven by an ``sg13g2_buf_4`` and every output with a
 load of 20 fF. The resets have no budget against a clock. Each reaches only
@@ -413,7 +414,8 @@ tester. Both resets must be applied before functional operation resumes. In
 functional operation ``scan_en`` is held low.
 
 A shift simulation through every chain of the stitched and the routed netlist
-passed on the layout of run m22 (``make scan-shift``). No test patterns come
+passed on the layout of run g29 in run m30 (``make scan-shift``), and through
+every chain of the ECO revision (``make eco-checks``). No test patterns come
 with the block.
 
 Power
@@ -456,10 +458,10 @@ the routed DEF). Each VDD strap is then fed at 14 points from
      - VSS
      - Run
    * - whole length of every strap
-     - 80.9 mW
-     - 0.042% (0.504 mV)
-     - 0.046% (0.547 mV)
-     - s25
+     - 80.0 mW
+     - 0.041% (0.491 mV)
+     - 0.045% (0.537 mV)
+     - m30
    * - TopMetal2 at 200 um per net, a via at every crossing
      - 80.0 mW
      - 0.043% (0.51 mV)
@@ -484,7 +486,7 @@ decap cells break rule M1.b, and no metal, Activ or GatPoly fill. Its own
 TopMetal1 straps cover 15.6% of its area (run g29).
 
 Density is not checked at the block level. Sign-off's DRC ran the kit's deck
-without its density rules and says so in runs s25 and e27 ("density was not
+without its density rules and says so in run m30 ("density was not
 checked"). The chip's density check, with the kit's global and windowed
 rules, covers the block's area, and the chip's fill must cover it too, in the
 gaps of the block's own shapes.
@@ -572,27 +574,26 @@ the same integration.
      - ``signoff/jxbar_eco.toml``
    * - Change from the base
      -
-     - 448 buffers added (289 for transition, 159 for hold), none resized or
-       moved, 1,044 nets routed again
+     - 532 buffers added, none resized or moved, 903 nets routed again
    * - Setup, slow corner
-     - +0.271 ns
-     - +0.309 ns
+     - +0.230 ns
+     - +0.230 ns
    * - Hold, fast corner
-     - +0.059 ns
-     - +0.070 ns
+     - +0.036 ns
+     - +0.062 ns
    * - Worst transition, slow corner
-     - 0.861 ns
-     - 0.582 ns
+     - 0.804 ns
+     - 0.560 ns
    * - Power, static IR drop with ideal feed
-     - 80.9 mW, 0.046%
-     - 81.0 mW, 0.045%
+     - 80.0 mW, 0.045%
+     - 80.1 mW, 0.045%
    * - Whole sign-off
-     - SIGNOFF PASS, run s25
-     - SIGNOFF PASS, run e27
+     - SIGNOFF PASS, run m30
+     - SIGNOFF PASS, run m30
 
-Runs e23 and e27 judged the ECO script on the base layout of runs s15 to s25,
-and the figures of both columns come from that layout (sign-off's, runs s25,
-e18 and e23).
+Both columns are sign-off's figures from run m30, which built the ECO on the
+base layout of run g29 and signed off both revisions in one ``make signoff``.
+The ECO's hold slack is counted beyond its 60 ps of uncertainty.
 
 Known limitations
 -----------------
@@ -631,6 +632,6 @@ share a queue. Their gate bits and ``PREEMPT`` bits must agree within each
 pair, and a write that makes them differ completes with SLVERR and no effect.
 
 The SRAMs are the kit's black boxes in DRC and LVS, so sign-off checked
-everything in the block but their insides (runs s25 and e27). The block's GDS
+everything in the block but their insides (run m30). The block's GDS
 contains the kit's SRAM layouts, and a chip DRC or LVS that does not treat
 them as black boxes checks them for the first time.

@@ -308,3 +308,33 @@ the row says sign-off. Area is the standard-cell area.
      - 0 router violations
      - 1.204
      - :doc:`g29-global-route-overflow`
+   * - m30
+     - 45cda85
+     - clean make signoff of both revisions: SIGNOFF PASS for jxbar and jxbar_eco
+     - +0.230 (sign-off); ECO +0.230
+     - 0
+     - +0.036 (sign-off); ECO +0.062 (60 ps)
+     - 0 (as g29)
+     - 0 markers, all parts, both revisions
+     - 1.204; ECO 1.208
+     - :doc:`m30-clean-signoff`
+   * - v31
+     - f309312
+     - hand-off views of both revisions, read back
+     - as m30
+     - as m30
+     - as m30
+     - as m30
+     - not run
+     - as m30
+     - :doc:`v31-views`
+   * - i32
+     - e98c1fd
+     - IR drop fed from a TopMetal2 grid at 200 um
+     - not timed
+     - not timed
+     - not timed
+     - as g29
+     - not run
+     - as g29
+     - :doc:`i32-ir-topmetal2-feeds`
