@@ -338,3 +338,13 @@ the row says sign-off. Area is the standard-cell area.
      - not run
      - as g29
      - :doc:`i32-ir-topmetal2-feeds`
+   * - l33
+     - 0cf5156
+     - release runs of both revisions: SIGNOFF PASS for jxbar and jxbar_eco
+     - +0.230 (sign-off); ECO +0.230
+     - 0
+     - +0.036 (sign-off); ECO +0.062 (60 ps)
+     - as g29
+     - 0 markers, main deck, both revisions
+     - 1.204; ECO 1.208
+     - :doc:`l33-release`

@@ -140,7 +140,7 @@ Figures
      - the same
 
 The figures lie within 2% of ``runs/signoff.csv`` (the ``record`` check), which
-then held run s25's and e26's figures. This run did not rewrite the file.
+then held run s25's and e26's figures. This run did not rewrite the file, and the record runs of run l33 then did.
 
 What was not checked: density in DRC, the inside of the SRAMs in DRC and LVS,
 and the lock comparison inside the clone (above).
