@@ -9,7 +9,9 @@ named passed at commit 50c18ef, at ``QUEUES`` 4 and 8 where the bench has
 both. Rows R18 to R20 come from later work on the plan and got the same
 treatment. Rows R21 to R26 come from a second review of the plan against the
 requirements, and their status refers to commit 73a9176. Row R27 comes from
-the layout work on the floorplan, and its status refers to run g29.
+the layout work on the floorplan, and its status refers to run g29. Rows R28
+to R32 come from a review of the plan for release 1.1, the deep look-ahead of
+row R22, before its specification was written.
 
 .. list-table::
    :header-rows: 1
@@ -292,3 +294,61 @@ the layout work on the floorplan, and its status refers to run g29.
        gate-list pair faces the spine. The outer one still faces the channel.
      - run g29, ``make check-floorplan``
      - passes
+   * - R28
+     - A 128-entry list of 64 ns entries puts a class's close up to 127
+       entries (8.1 us) ahead, within 62 cells of ``T``. Release 1.0 finds
+       its place after a PTP step in 312 of the 339 cycles that the testbench
+       allows, and 127 more reads would take at least 439.
+     - serious
+     - Two stages. The two-entry fits come back within the bounds of release
+       1.0, and the deep look-ahead fills afterwards within its own bound
+       (``4 N + 64`` cycles for ``N`` segments), showing the two-entry fits
+       meanwhile.
+     - ``+test=lookahead``
+     - open
+   * - R29
+     - The copy after a swap takes 256 port cycles against the stated 300.
+       Finding each class's close in the new list by extra reads would add up
+       to 128.
+     - serious
+     - The copy's own reads feed the walk, which takes each class's first
+       close from them, and the open-in-every-entry flags come from the same
+       reads. Classes without a close keep their two-entry fits until the
+       copy ends.
+     - ``+test=lookahead``, ``+test=lists``
+     - open
+   * - R30
+     - A swap computed or cancelled after the look-ahead has passed its
+       change time relocates and zeroes the port's fits for up to 2.1 us.
+       With a horizon of a list cycle, most swaps written 1 us ahead would do
+       that, so a started express frame would still wait at each swap.
+     - serious
+     - The window that can pass a change time stays at two segments, as in
+       release 1.0. The deep look-ahead is dropped and read again when a
+       change time is computed or a swap cancelled, and it never relocates.
+       The one remaining wait (a change time that the window passed) is
+       stated with its bound of about 2.1 us.
+     - ``+test=lookahead``
+     - open
+   * - R31
+     - The look-ahead does not fit the released outline for free. Synthesis
+       is at 60,855 of 61,000 cells, two points of utilization are about
+       2,700 average cells, and the named savings are smaller than eight
+       nanosecond counters an engine (about 7,000 cells in all).
+     - serious
+     - A cell budget in the specification before the RTL, whole-cell reaches
+       counted down by a shared cell tick instead of counters in nanoseconds,
+       one reach per shared queue, one PTP advance for four engines, growth
+       held within two points, and the global route with 5% less capacity
+       deciding.
+     - synthesis and the margin run of release 1.1
+     - open
+   * - R32
+     - At 1 Gb/s (``T`` of 598 ns) a 25-cell frame needs 16.1 us with the
+       two-cell margin, more than ten 1 us entries give, so a correct design
+       never sends it and the test cannot tell release 1.0 from 1.1.
+     - moderate
+     - The 1 Gb/s case uses 17 entries of 1 us for the 25-cell frame, and a
+       14-cell frame in ten entries.
+     - ``+test=lookahead``, seen to fail on release 1.0
+     - open

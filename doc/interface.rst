@@ -372,22 +372,35 @@ last of its frame needs ``(k + 2) * T`` until its next cell is queued, so a
 late next cell does not strand the frame. A cell whose ``k * T`` fits exactly
 also waits until the words ahead of it have reached the MAC, because at a
 throttled port they would eat into ``T``. The
-engine looks ahead over the current entry and the next entry of the list,
-including a list swap between them. A class that is open through that
-window counts as closing at its end, unless it is open in every entry of the
-running list (known from the end of the copy after its swap), in which case
-it never closes. A frame can therefore wait while
-its class would in fact stay open longer. No cell is started that cannot end
-before its gate closes, given a correct ``T``.
+engine sees each class's next close over as many entries as a fit needs,
+across the end of the cycle, a cycle time extension and a pending swap into
+the new list's entries, up to a horizon of 62 whole cells of ``T`` (or 255
+list segments). A class that is open in every entry of the running list, with
+no swap pending, never closes. Beyond the current and the next entry, a fit
+is exact or one cell short, so a frame may start up to one ``T`` later than
+its exact fit allows. No cell is started that cannot end before its gate
+closes, given a correct ``T``.
 
-Software must keep this look-ahead in mind when it writes a list. A frame of
-``k`` cells starts only where the rest of the current entry and the whole
-next entry give its class at least ``(k + 2) * T`` (or ``k * T`` once its
-second cell is queued), or where its class is open in every entry and no swap
-is pending. For example, with ``T`` of 291 ns a 1,500-byte frame (25 cells)
-needs about 7.9 us. A class that is open for 10 us in two entries of 5 us
-takes it at the start of the first entry, but a class that is open for 10 us
-in ten entries of 1 us never does, because at most 2 us are seen ahead.
+The engine finds a deep close by reading the list ahead, at most one entry
+every three cycles, with the lowest priority on the list's port. Until it has
+read that far, a class that is open through the current and the next entry
+counts as closing at the end of the next one, as in release 1.0. It reads
+again whenever a class opens, within ``4 N + 64`` core cycles for ``N``
+entries read, and each AXI access to the same port's list delays that by at
+most two cycles. For a 128-entry list of 64 ns entries whose class closes 127
+entries ahead, at ``T`` of 291 ns, the deep fit is known within 540 cycles
+(3.9 us) of the entry that opens the class becoming the next entry; a horizon of 255 entries of 64 ns is read within 1,084 cycles
+(7.7 us). After a PTP step or a new ``T`` the fits read zero for up to about
+2.1 us as before, then show the two-entry fits, and the deep fits follow
+within the same bound. After a swap the copy's own reads give the new list's
+closes, so the copy keeps its bound of 300 cycles.
+
+Software can write lists with short entries. For example, with ``T`` of
+291 ns a 1,500-byte frame (25 cells) needs about 7.9 us with the two-cell
+margin. A class that is open for 10 us in ten entries of 1 us takes it at the
+start of the first entry, as it does in two entries of 5 us. At 1 Gb/s
+(``T`` of 598 ns) the same frame needs 16.1 us, which 17 entries of 1 us
+give, and a 14-cell frame (about 9.6 us) fits in ten.
 
 When express traffic holds a preemptable frame until its gate closes, the
 frame waits at its legal boundary until the gate opens again, other
@@ -402,18 +415,20 @@ gate's close closes the frame instead. This happens when the frame's cells
 come slower than the line rate, for example because the sender interleaves
 them with cells for other outputs. A later express cell is cut when its
 class's gate is closed, or when its ``k * T`` does not fit before a close
-that the engine has seen in the next entry. Where the only bound is the end
-of the look-ahead (the class is open through both entries), or the fits read
-zero for a resynchronisation, the cell waits until the engine sees further.
-During a resynchronisation the gates keep their values from before it, so a
-class that they show closed still cuts the cell. While a swap is pending, a
-class that is open in every entry is bounded by the look-ahead too, so with
-entries shorter than a later cell's ``k * T`` the cell waits until the change
-time comes within the next entry. That wait can last as long as the swap is
-ahead (20 us in a testbench case), and the output's express side waits with
-it. The same holds for up to 2 us during the copy after a swap.
-A cell whose ``k * T`` fits exactly and that only waits for the words ahead
-of it to reach the MAC is not cut either.
+that the engine has seen, in the next entry or deeper. A deep close is known
+to one cell, so a cell whose ``k * T`` misses it by less than one ``T`` may be
+cut too. Where the only bound is the end of what the engine has read (the
+class is open through all of it), or the fits read zero for a
+resynchronisation, the cell waits until the engine sees further. During a
+resynchronisation the gates keep their values from before it, so a class that
+they show closed still cuts the cell. A pending swap no longer bounds a class
+that both lists keep open, except by the horizon, so a started express frame
+waits at a swap only in two cases: a swap whose change time the engine had
+already read past when it was computed or cancelled, which resynchronises
+the engine for up to about 2.1 us (see List swap), and, after a change time
+is computed or a swap is cancelled, the time that the engine takes to read
+ahead again (``4 N + 64`` cycles). A cell whose ``k * T`` fits exactly and
+that only waits for the words ahead of it to reach the MAC is not cut either.
 
 At a cut the output sends the abort word at once (one word with ``last``,
 ``abort`` and ``express`` set, ``first`` clear and data zero) and
@@ -436,6 +451,13 @@ frame open on either side, word 0 of a cell sampled on the ingress pins at
 rising edge ``n`` is presented on the egress pins so that the MAC samples it
 at edge ``n + 7``. The bound is edge ``n + 8``.
 
+A cell that waits at the head of its queue for its gate to open, with
+``ready`` high and the output idle, is presented on the egress pins so that
+the MAC samples word 0 at most 8 edges after the first edge whose
+``ptp_time`` sample is at or past the opening. The same bound holds when the
+opening is the first entry of a new list, or is reached after a
+resynchronisation.
+
 PTP time
 --------
 
@@ -448,7 +470,16 @@ the list again, which takes at least 64 cycles and at most about 2.1 us.
 in that time, and the next cell of an express frame waits (see Gates and
 guard band). A new ``T`` after ``COMMIT`` does the same, and so does a swap
 that is cancelled, or computed, after the engine has read the list past its
-change time.
+change time. The engine then shows the fits of the current and the next
+entry, and its deeper fits follow as it reads ahead (see Gates and guard
+band).
+
+A step to a time before the operational list's base time leaves the list
+running as if it had run before its base with the same cycle time: the
+engine takes the entry at ``(t - base)`` modulo the cycle time. A pending
+swap keeps its change time. A step forward past a pending change time puts
+the new list in service at the end of the resynchronisation, placed from its
+own base time.
 
 AXI4-Lite slave
 ---------------
@@ -698,7 +729,8 @@ List access and wait bound
 Each output's lists share one single-port SRAM. The engine's reads of the
 operational list come first, then its copy after a swap, then AXI. An AXI
 access to a list waits at most 40 core cycles for the SRAM outside a copy and
-a resynchronisation. A copy takes at most 300 core cycles, during which every
+a resynchronisation. The engine's reads ahead for its deep fits come after
+AXI and never lengthen that wait. A copy takes at most 300 core cycles, during which every
 access to the port's core registers waits. Reads of the operational list
 during a copy return the new list. A read of ``CHANGE_TIME`` after
 ``CONFIG_CHANGE`` waits until the change time is computed, at most 80 core

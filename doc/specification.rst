@@ -388,14 +388,102 @@ only if its class's gate is open and at least ``k * T`` remain before the gate
 closes.
 
 Each gate engine computes ``gate_fit`` from the PTP time, the list and ``T``
-ahead of the arbitration, and registers it. It looks over the current entry
-and the next entry of the list, a list swap between them included. A class
-that is open through that window counts as closing at its end, unless it is
-open in every entry of the running list, in which case it never closes. The
-check is therefore conservative. A frame can wait although its class would
-stay open longer, but no cell starts that cannot end before its gate closes,
-given a correct ``T``. The interface document states the two extra margins
-that apply near a close, and what happens after a PTP step or a new ``T``.
+ahead of the arbitration, and registers it. It does so in two stages, so that
+no bound of release 1.0 moves.
+
+The window, as in release 1.0, holds the current segment of the list and the
+next one (a segment is a stretch of constant gate states: an entry, the part
+of one cut by the cycle's end or a swap, or the hold of the last entry until
+the cycle ends). Each segment end is a 6-bit quotient and a remainder in
+nanoseconds, counted down by the PTP advance every cycle. A class that closes
+at the end of the current segment gets that quotient, which is exact and
+firm. A class that is open through both segments gets the quotient of the
+window's end as a bound, unless it is open in every entry of the running list
+and no swap is pending, in which case it never closes (63).
+
+The deep look-ahead extends the bound of a class that is open through the
+window to its real next close, over as many segments as a fit of 62 cells
+needs. Each engine keeps, per class, a reach of 6 bits: the whole cells of
+``T`` from a common cell tick to the class's next close. The cell tick is a
+phase counter below ``T`` that advances by the PTP advance every cycle and
+ticks when it passes ``T``. Every tick lowers each reach by one, so a reach
+needs no arithmetic in nanoseconds. With the phase at ``p`` nanoseconds past
+the last tick, a close that lies ``reach * T + f`` past the tick (``f``
+below ``T``) lies more than ``(reach - 1) * T`` ahead of the PTP sample, so
+``reach - 1`` cells always fit. A deep fit is therefore exact or one cell
+short, never long.
+
+A walk finds the reaches. It starts at the window's end when the window is
+full and its divider holds the third segment, with the generator's place in
+the list (entry, hold, cycle time extension, the distances to the cycle's end
+and to a pending swap, and which half it reads). It searches the classes
+that are open in the window's last segment. The divider's segment is its
+first, and from there it cuts the list into segments by the generator's
+rules: the cycle's end cuts an entry, the last entry holds until the cycle
+ends, a cycle time extension holds the entry running before an old cycle
+until the change time, and at a pending swap's change time the new list
+starts at its entry 0 from the admin half, with the admin cycle time. The
+walk keeps its position as whole cells and a remainder from the cell tick,
+adds each segment's length to the remainder and takes ``T`` off it once a
+cycle while it is at least ``T``. A searched class that the next segment
+closes gets the position's whole cells as its reach, marked firm. A walk ends
+when every searched class is found, when its position reaches 63 cells past
+the tick (the horizon), or after 255 segments, and every class still
+searched then gets the position's whole cells as a bound that is not firm.
+The horizon of 63 cells lets every fit up to 62 be shown.
+
+A reach holds as long as its class stays in the run of open segments in
+which it was found. When the current segment moves on and the class goes
+from open to closed, its reach is dropped, and so is a class's search. All
+reaches are dropped, and a walk is stopped, at a relocation (a PTP step, a new
+``T``, a window that ran empty, a cancelled or overtaken swap), when a change
+time is computed or a swap is cancelled, and at a core reset. A swap itself
+stops a walk but keeps the reaches, since a walk that crossed the change time
+followed the new list from there. A new walk starts, when none runs, if a class open in the window's last
+segment has no reach, or has only a bound and eight ticks have passed since
+the last walk ended. Classes that are open in every entry of the running
+list with no swap pending are not searched.
+
+A class that is open now and through the window's next segment gets the
+larger of the window's quotient and its reach less one, at most 62. Its fit
+is firm when its reach is firm. While no reach is known, the fits are the
+two-entry fits of release 1.0. A reach is never shown for a class that the
+window closes, so a class that the window's next segment closes keeps its
+exact quotient. No cell therefore starts that cannot end before its gate
+closes, given a correct ``T``, and a fit is at most one cell below the exact
+count once its reach is known.
+
+After a swap the engine copies the new operational list into the admin half
+(256 cycles for 128 entries). The copy's own reads feed the walk: it starts
+at the change time with the new list's entry 0 and the operational cycle
+time, searches the classes that entry 0 opens and that hold no firm reach,
+takes entries as the copy reads them, and ends at the last entry or the
+cycle's end. A reach that it finds while its remainder is below ``T`` is
+firm. One found while the remainder still holds whole cells is short and is
+kept as a bound, and a class still searched at the end gets a bound. A
+reach counts as soon as it is found, a class without one keeps its two-entry
+fit until the copy ends, and the open-in-every-entry
+flags come from the same reads, as in release 1.0. A walk of its own then
+refines any bound. The copy therefore costs no extra read, and its bound of
+300 cycles stays.
+
+The walk reads the list through the single port with the lowest priority,
+after the generator, the copy and AXI, one entry at a time: a request, the
+SRAM's output register and one cycle that takes the entry into the position.
+A segment costs at most three cycles and the remainder's whole cells one
+cycle each. The generator reads at most once in nine cycles (the 64 ns
+entry). Without AXI traffic to the list, a walk of ``N`` segments therefore
+ends within ``4 N + 64`` cycles, and each AXI list access delays it by at most
+two cycles. The worst case that the specification carries is a 128-entry list
+of 64 ns entries with a class's close 127 entries ahead, at ``T`` of 291 ns:
+128 segments and at most 28 whole cells, within 540 cycles (3.9 us). With
+entries of 64 ns and ``T`` of 598 ns, the horizon ends a walk at 255
+segments, within 1,084 cycles (7.7 us). AXI keeps its wait bound, since the
+walk yields the port to every AXI access.
+
+The check is therefore conservative. A frame can wait although its class would
+stay open longer only while a walk is incomplete, when the class's close lies
+beyond the horizon, or by the one cell of a deep fit's rounding.
 
 As an example, take output 1 at 2.5 Gb/s with ``T`` at 291 ns and a
 preemptable class that closes in 1,000 ns. A three-cell frame of 150 bytes
@@ -430,6 +518,30 @@ reads back as written. An admin write while a swap is pending cancels it and
 sets a status bit, so a list is never put in service half rewritten. A core
 reset also cancels it. The interface document gives the visible behaviour and
 the order of accesses that meet on the port.
+
+A swap reaches the fits in three ways. A change time that lies beyond the
+window when it is computed is taken in by the generator at its change time,
+like any segment end, and the walk follows it into the new list, so a class
+that the new list closes gets its close as a firm reach and a class that both
+lists keep open is bounded only by the horizon. A change time that the
+window has already passed when it is computed (the current or next segment
+ends more than 1 us ahead), and a swap cancelled after the window has passed
+its change time, relocate the engine as a PTP step does: the fits read zero
+and the gates hold for at most about 2.1 us (the relocation lead of 2,048 ns
+and the walk to the running entry). This is the one wait that a swap still
+imposes on a started express frame, and software avoids it by writing
+``CONFIG_CHANGE`` while the current and the next entry end within 1 us of the
+change time, or with short entries. After a change time is computed or a
+swap cancelled, every reach is dropped and found again, so the fits are the
+two-entry ones for one walk (within ``4 N + 64`` cycles, see Guard band).
+
+After a PTP step the engine finds its place again from the operational
+list's base time. A step to a time before that base time puts it where the
+list would be had it run before its base with the same cycle time: the entry
+at ``(t - base)`` modulo the cycle time, counted forward from the base time of
+the cycle that holds ``t``. A pending swap keeps its change time, and a change
+time that the step leaves behind takes effect at the end of the relocation,
+with the new list placed from its own base time.
 
 Clocks, resets and modes
 ------------------------
@@ -823,6 +935,63 @@ could also be made 16 bits a cycle. A swap's 1 us of setup leaves time for
 that, but the generator adds at every segment end, and the shortest entry
 gives it nine cycles.
 
+Look-ahead budget
+~~~~~~~~~~~~~~~~~
+
+Release 1.1 adds the deep look-ahead of the Guard band section to each
+engine, in the die of release 1.0. The die does not grow, so the look-ahead
+must fit in two points of utilization over the 52% that set the outline, and
+run g29's zero-overflow margin of about one track decides at global route
+whether the layout is accepted. Two points of the core are about 0.046 mm2,
+about 850 scan flops or 4,000 logic cells without flops.
+
+.. list-table:: Cell budget of the deep look-ahead, four engines at ``QUEUES`` 4
+   :header-rows: 1
+   :widths: 40 30 15 15
+
+   * - Part
+     - What it holds
+     - Logic cells
+     - Flops
+   * - reaches
+     - per shared queue (four at ``QUEUES`` 4): a 6-bit reach counted down by
+       the tick, valid and firm flags, the search flag; the fit as the larger
+       of two quotients
+     - 1,000
+     - 160
+   * - walk position
+     - whole cells (6 bits) and a 23-bit remainder, the subtraction of ``T``
+     - 500
+     - 116
+   * - walk through the list
+     - entry, hold, extension, half, 32-bit distances to the cycle's end and
+       to the swap, held gates, segment count, state
+     - 1,300
+     - 380
+   * - cell tick
+     - a 16-bit phase and the age of the last walk
+     - 200
+     - 80
+   * - total added
+     -
+     - 3,000
+     - 736
+   * - PTP advance and step detection, one for four engines
+     - three of the four copies in release 1.0 are removed
+     - -1,100
+     - -225
+   * - net
+     -
+     - 1,900
+     - 511
+
+Classes that share a queue below eight queues have equal gate bits (the
+register unit refuses anything else), so they share one reach. The named
+saving of 32-bit segment offsets in the generator is not taken: it changes
+the generator's swap and relocation arithmetic, and the budget holds without
+it. The figures measured from synthesis and layout stand in the Gate engines
+table below and in the README.
+
 Long wires
 ~~~~~~~~~~
 
@@ -866,7 +1035,7 @@ Verification
 
 The self-checking testbench is written from the interface document alone,
 apart from the RTL. It checks every egress word and register answer against a
-reference model of the interface, and it has ten runs.
+reference model of the interface, and it has eleven runs.
 
 .. list-table:: Testbench runs
    :header-rows: 1
@@ -904,6 +1073,12 @@ reference model of the interface, and it has ten runs.
    * - ``+test=ptp``
      - PTP steps and a new ``T`` with lists running, an express frame across
        two steps
+   * - ``+test=lookahead``
+     - frames that fit only beyond the next entry, at 2.5 and 1 Gb/s, a close
+       one entry past the horizon and across the cycle's end, a swap inside
+       the look-ahead, ``CONFIG_CHANGE`` under a running express frame, a PTP
+       step under a 128-entry list of 64 ns entries, a step before the base
+       time, the delay from a gate opening to word 0
 
 Murphi models
 ~~~~~~~~~~~~~
