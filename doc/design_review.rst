@@ -11,7 +11,8 @@ treatment. Rows R21 to R26 come from a second review of the plan against the
 requirements, and their status refers to commit 73a9176. Row R27 comes from
 the layout work on the floorplan, and its status refers to run g29. Rows R28
 to R32 come from a review of the plan for release 1.1, the deep look-ahead of
-row R22, before its specification was written.
+row R22, before its specification was written, and rows R33 to R44 from a
+review of that specification before the RTL was changed.
 
 .. list-table::
    :header-rows: 1
@@ -351,4 +352,118 @@ row R22, before its specification was written.
      - The 1 Gb/s case uses 17 entries of 1 us for the 25-cell frame, and a
        14-cell frame in ten entries.
      - ``+test=lookahead``, seen to fail on release 1.0
+     - open
+   * - R33
+     - A swap cancelled while the divider holds the new list's first segment,
+       with the window ending exactly at the change time, would leave the
+       walk following the cancelled list (fit 17 against an exact 2), and a
+       change time computed inside the divider's segment would not be cut in.
+     - serious
+     - Relocation and the walk's start are judged against the generator's
+       place (the end of the divider's segment), as the release 1.0 engine
+       already did for relocation; the specification said the window.
+     - ``+test=lists``, ``+test=lookahead``
+     - open
+   * - R34
+     - A reach of zero made "reach less one" wrap to 62, and bounds from a
+       walk capped at 255 segments ran out (T of 598 ns, 64 ns entries)
+       before their refresh, so a 25-cell frame never started while a swap
+       was pending.
+     - serious
+     - A reach stops at zero and then shows the window's quotient. The
+       segment cap is gone, a walk ends at the horizon, bounds are written
+       as the walk goes, and a walk starts whenever a bound falls below 48.
+     - ``+test=lookahead``
+     - open
+   * - R35
+     - The cell tick's phase had no value after a PTP step back of 1,000 ns
+       (64,643 in 16 bits), which put the next walk beyond the horizon, and
+       after a smaller new ``T`` it could stop ticking for 65 us.
+     - serious
+     - The phase is zeroed at every relocation and core reset, and a tick is
+       the phase plus the advance reaching ``T``.
+     - ``+test=ptp``, ``+test=lookahead``
+     - open
+   * - R36
+     - With one walk at a time, a class that opened one entry after another
+       (128 entries of 64 ns) got its deep fit after 728 cycles, not the
+       stated 540.
+     - serious
+     - A walk also follows the classes that are closed now and in the next
+       segment and searches each from the segment that opens it, in the
+       copy's walk too. The case left (a class open now, closed next and
+       open again within the walk) is stated with its bound of the running
+       walk and one more.
+     - ``+test=lookahead``
+     - open
+   * - R37
+     - The budget took two points of the core as 0.046 mm2 (they are
+       0.0985 mm2) and counted the saved PTP flops twice, and the look-ahead
+       cannot keep the 52% that the requirements name in the fixed outline.
+     - serious
+     - The budget is corrected and measured. The outline stays that of
+       release 1.0, since the locked goal of at most 5.03 mm2 leaves no room
+       to grow it, and the utilization reached is reported and listed as
+       open against the 52%.
+     - synthesis and layout of release 1.1
+     - open
+   * - R38
+     - Ticks during a walk of up to 26 ticks were not taken off its position,
+       and the copy's walk could start before the latest tick.
+     - moderate
+     - A tick lowers the walk's position too. A start loads the segment end
+       and the phase of the same cycle, and a tick in that cycle is taken off
+       at once.
+     - ``+test=lookahead``
+     - open
+   * - R39
+     - A legal entry of 8,388,700 ns wrapped a 23-bit remainder and gave a
+       firm fit of 0, which cut an express frame.
+     - moderate
+     - The walk never cuts at a distance of 2^24 ns or more, which lies
+       beyond the horizon, holds the remainder at 2^17 ns, which only
+       shortens reaches, and ends after a segment that reaches that limit.
+     - not tested (the RTL's limits only)
+     - open
+   * - R40
+     - A PTP step during the copy after a swap left the copy's walk running
+       on the old change time.
+     - moderate
+     - A relocation stops the copy's walk but not the copy.
+     - ``+test=lookahead``
+     - open
+   * - R41
+     - A cycle that cuts a stub of 1 ns off a 64 ns entry makes the generator
+       read twice in nine cycles, and the copy then takes about 312 cycles
+       against the stated 300.
+     - moderate
+     - None in release 1.1. The behaviour is that of release 1.0, and the
+       interface does not yet refuse such a cycle. Listed as open.
+     - not tested
+     - open
+   * - R42
+     - The latency bound at a gate opening did not allow for a deep fit that
+       is not yet known, and the example "takes it at the start of the first
+       entry" fails when the opening entry follows a 64 ns entry.
+     - moderate
+     - The interface makes the bound conditional on the fit being known.
+     - ``+test=lookahead``
+     - open
+   * - R43
+     - The interface said that no guard band applies with no list running,
+       while a pending first swap's change time is a gate change.
+     - moderate
+     - The interface says that the first change time counts as a gate
+       change.
+     - ``+test=lists``
+     - open
+   * - R44
+     - A cell granted just before ``CONFIG_CHANGE`` can run past a change
+       time 1 us ahead that closes its class, by up to its ``k * T``, which
+       the deep fits make up to 62 cells.
+     - moderate
+     - A software rule in the specification: such a swap is written at least
+       the longest frame's ``k * T`` ahead, or the class is closed in the old
+       list first.
+     - not tested
      - open

@@ -352,8 +352,10 @@ Gates and guard band
 ~~~~~~~~~~~~~~~~~~~~
 
 Each output has a gate engine that runs an IEEE 802.1Qbv list. Gate bit ``c``
-of the current entry opens class ``c``. With no list running all gates are
-open and no guard band applies.
+of the current entry opens class ``c``. With no list running and no swap
+pending all gates are open and no guard band applies. While the first swap is
+pending, its change time counts as a gate change, so a class that the new
+list closes gets no cell that would run past the change time.
 
 The output's ``CELL_TIME`` register gives ``T``, the time in nanoseconds that
 one cell takes from the PTP sample at ``ptp_time`` to the MAC accepting its
@@ -374,25 +376,27 @@ also waits until the words ahead of it have reached the MAC, because at a
 throttled port they would eat into ``T``. The
 engine sees each class's next close over as many entries as a fit needs,
 across the end of the cycle, a cycle time extension and a pending swap into
-the new list's entries, up to a horizon of 62 whole cells of ``T`` (or 255
-list segments). A class that is open in every entry of the running list, with
-no swap pending, never closes. Beyond the current and the next entry, a fit
-is exact or one cell short, so a frame may start up to one ``T`` later than
-its exact fit allows. No cell is started that cannot end before its gate
-closes, given a correct ``T``.
+the new list's entries, up to 62 whole cells of ``T``. A class that is open in
+every entry of the running list, with no swap pending, never closes. Beyond
+the current and the next entry, a fit is exact or one cell short, so a frame
+may start up to one ``T`` later than its exact fit allows. No cell is started
+that cannot end before its gate closes, given a correct ``T``.
 
-The engine finds a deep close by reading the list ahead, at most one entry
-every three cycles, with the lowest priority on the list's port. Until it has
-read that far, a class that is open through the current and the next entry
-counts as closing at the end of the next one, as in release 1.0. It reads
-again whenever a class opens, within ``4 N + 64`` core cycles for ``N``
-entries read, and each AXI access to the same port's list delays that by at
-most two cycles. For a 128-entry list of 64 ns entries whose class closes 127
-entries ahead, at ``T`` of 291 ns, the deep fit is known within 540 cycles
-(3.9 us) of the entry that opens the class becoming the next entry; a horizon of 255 entries of 64 ns is read within 1,084 cycles
-(7.7 us). After a PTP step or a new ``T`` the fits read zero for up to about
-2.1 us as before, then show the two-entry fits, and the deep fits follow
-within the same bound. After a swap the copy's own reads give the new list's
+The engine finds a deep close by reading the list ahead, one entry in four
+cycles, with the lowest priority on the list's port. Until it has read that
+far, a class that is open through the current and the next entry counts as
+closing at the end of the next one, as in release 1.0. The engine starts
+reading when an entry that opens a class becomes the next entry, and a read
+over ``N`` entries and ``C`` whole cells of ``T`` takes at most
+``5 N + C + 16`` core cycles, plus two for each AXI access to the same port's
+list. A class that opens while the engine is reading for another can wait for
+that read and one of its own. For a 128-entry list of 64 ns entries whose
+class closes 127 entries ahead, at ``T`` of 291 ns, the deep fit is known
+within 685 cycles (4.9 us) of the entry that opens the class becoming the
+next entry. The fit of a class that stays open grows as the engine reads on,
+up to 62 cells. After a PTP step or a new ``T`` the fits read zero for up to
+about 2.1 us as before, then show the two-entry fits, and the deep fits follow
+within the same bounds. After a swap the copy's own reads give the new list's
 closes, so the copy keeps its bound of 300 cycles.
 
 Software can write lists with short entries. For example, with ``T`` of
@@ -425,9 +429,9 @@ they show closed still cuts the cell. A pending swap no longer bounds a class
 that both lists keep open, except by the horizon, so a started express frame
 waits at a swap only in two cases: a swap whose change time the engine had
 already read past when it was computed or cancelled, which resynchronises
-the engine for up to about 2.1 us (see List swap), and, after a change time
-is computed or a swap is cancelled, the time that the engine takes to read
-ahead again (``4 N + 64`` cycles). A cell whose ``k * T`` fits exactly and
+the engine for up to about 2.1 us (see List swap), and, after
+``CONFIG_CHANGE`` is written or a swap is cancelled, the time that the engine
+takes to read ahead again (see above). A cell whose ``k * T`` fits exactly and
 that only waits for the words ahead of it to reach the MAC is not cut either.
 
 At a cut the output sends the abort word at once (one word with ``last``,
@@ -454,7 +458,9 @@ at edge ``n + 7``. The bound is edge ``n + 8``.
 A cell that waits at the head of its queue for its gate to open, with
 ``ready`` high and the output idle, is presented on the egress pins so that
 the MAC samples word 0 at most 8 edges after the first edge whose
-``ptp_time`` sample is at or past the opening. The same bound holds when the
+``ptp_time`` sample is at or past the opening, provided the cell's ``k * T``
+fits within the current and the next entry at that sample or the deep fit is
+already known (see Gates and guard band). The same bound holds when the
 opening is the first entry of a new list, or is reached after a
 resynchronisation.
 

@@ -403,83 +403,109 @@ and no swap is pending, in which case it never closes (63).
 
 The deep look-ahead extends the bound of a class that is open through the
 window to its real next close, over as many segments as a fit of 62 cells
-needs. Each engine keeps, per class, a reach of 6 bits: the whole cells of
+needs. Each engine keeps, per queue, a reach of 6 bits: the whole cells of
 ``T`` from a common cell tick to the class's next close. The cell tick is a
 phase counter below ``T`` that advances by the PTP advance every cycle and
-ticks when it passes ``T``. Every tick lowers each reach by one, so a reach
-needs no arithmetic in nanoseconds. With the phase at ``p`` nanoseconds past
-the last tick, a close that lies ``reach * T + f`` past the tick (``f``
-below ``T``) lies more than ``(reach - 1) * T`` ahead of the PTP sample, so
-``reach - 1`` cells always fit. A deep fit is therefore exact or one cell
-short, never long.
+ticks when the phase plus the advance reaches ``T``, which is then taken off.
+The phase is zeroed at every relocation and at a core reset. Every tick lowers
+each reach by one, down to zero, so a reach needs no arithmetic in
+nanoseconds. With the phase at ``p`` nanoseconds past the last tick, a close
+that lies ``reach * T + f`` past the tick (``f`` below ``T``) lies more than
+``(reach - 1) * T`` ahead of the PTP sample, so ``reach - 1`` cells always
+fit. A deep fit is therefore exact or one cell short, never long.
 
 A walk finds the reaches. It starts at the window's end when the window is
-full and its divider holds the third segment, with the generator's place in
-the list (entry, hold, cycle time extension, the distances to the cycle's end
-and to a pending swap, and which half it reads). It searches the classes
-that are open in the window's last segment. The divider's segment is its
-first, and from there it cuts the list into segments by the generator's
-rules: the cycle's end cuts an entry, the last entry holds until the cycle
+full, its divider holds the third segment and the generator has cut the
+fourth, and it takes the generator's place in the list (entry, hold, cycle
+time extension, the distances to the cycle's end and to a pending swap, and
+which half it reads). It searches the classes
+that are open in the window's last segment and have no firm reach, and it
+follows the classes that are closed now and in the next segment, which start
+to be searched at the first segment that opens them. The divider's segment is
+its first. A searched class that the divider's segment closes closes at the
+window's end, whose whole cells from the tick the walk takes from the
+window's quotient, so its reach is firm at once. From the fourth segment on
+the walk cuts the list into segments by the generator's rules: the cycle's end cuts an entry, the last entry holds until the cycle
 ends, a cycle time extension holds the entry running before an old cycle
 until the change time, and at a pending swap's change time the new list
-starts at its entry 0 from the admin half, with the admin cycle time. The
-walk keeps its position as whole cells and a remainder from the cell tick,
-adds each segment's length to the remainder and takes ``T`` off it once a
-cycle while it is at least ``T``. A searched class that the next segment
-closes gets the position's whole cells as its reach, marked firm. A walk ends
-when every searched class is found, when its position reaches 63 cells past
-the tick (the horizon), or after 255 segments, and every class still
-searched then gets the position's whole cells as a bound that is not firm.
-The horizon of 63 cells lets every fit up to 62 be shown.
+starts at its entry 0 from the admin half, with the admin cycle time.
+
+The walk keeps its position as whole cells and a remainder from the cell
+tick, and a tick lowers the position's cells as it lowers the reaches. It
+works in two stages. The first reads an entry and cuts it. The second, once
+the position is exact (its remainder below ``T``), gives every searched class
+that the segment closes the position's whole cells as its reach, marked firm,
+and then adds the segment's length to the remainder. In every other cycle one
+``T`` moves from the remainder into the cells when the remainder holds it.
+The walk holds its distances to the cycle's end and to a swap in 24 bits and
+never cuts at a distance of 2^24 ns (16.8 ms) or more. That lies beyond the
+horizon even at the largest ``T``, so the walk ends before such a distance
+could come near. The remainder is held at 2^17 ns, which can only shorten a
+reach, and a segment that reaches that limit is the walk's last: the walk
+carries its whole cells and ends. While the walk runs, a searched class shows
+the position's whole cells as a bound that is not firm, where that is more
+than it has, so its fit grows while the walk goes on. A walk ends when no
+class is left searched or followed, when its position reaches 63 cells past
+the tick (the horizon, which lets every fit up to 62 be shown), or when the
+position falls behind the tick, which the walk's speed prevents.
 
 A reach holds as long as its class stays in the run of open segments in
 which it was found. When the current segment moves on and the class goes
 from open to closed, its reach is dropped, and so is a class's search. All
 reaches are dropped, and a walk is stopped, at a relocation (a PTP step, a new
-``T``, a window that ran empty, a cancelled or overtaken swap), when a change
-time is computed or a swap is cancelled, and at a core reset. A swap itself
+``T``, a window that ran empty, a cancelled or overtaken swap), when
+``CONFIG_CHANGE`` is written, when a change time is computed or a swap is
+cancelled, and at a core reset. A swap itself
 stops a walk but keeps the reaches, since a walk that crossed the change time
-followed the new list from there. A new walk starts, when none runs, if a class open in the window's last
-segment has no reach, or has only a bound and eight ticks have passed since
-the last walk ended. Classes that are open in every entry of the running
-list with no swap pending are not searched.
+followed the new list from there. A new walk starts, when none runs, if a
+class open in the window's last segment has no reach, or has only a bound
+below 48 cells. Classes that are open in every entry of the running list with
+no swap pending are not searched.
 
 A class that is open now and through the window's next segment gets the
-larger of the window's quotient and its reach less one, at most 62. Its fit
-is firm when its reach is firm. While no reach is known, the fits are the
-two-entry fits of release 1.0. A reach is never shown for a class that the
-window closes, so a class that the window's next segment closes keeps its
-exact quotient. No cell therefore starts that cannot end before its gate
-closes, given a correct ``T``, and a fit is at most one cell below the exact
-count once its reach is known.
+larger of the window's quotient and its reach less one, at most 62. A reach
+of zero gives the window's quotient. The fit is firm when the reach is firm.
+While no reach is known, the fits are the two-entry fits of release 1.0. A
+reach is never shown for a class that the window closes, so a class that the
+window's next segment closes keeps its exact quotient. No cell therefore
+starts that cannot end before its gate closes, given a correct ``T``, and a
+fit is at most one cell below the exact count once its reach is known.
 
 After a swap the engine copies the new operational list into the admin half
-(256 cycles for 128 entries). The copy's own reads feed the walk: it starts
-at the change time with the new list's entry 0 and the operational cycle
-time, searches the classes that entry 0 opens and that hold no firm reach,
-takes entries as the copy reads them, and ends at the last entry or the
-cycle's end. A reach that it finds while its remainder is below ``T`` is
-firm. One found while the remainder still holds whole cells is short and is
-kept as a bound, and a class still searched at the end gets a bound. A
-reach counts as soon as it is found, a class without one keeps its two-entry
-fit until the copy ends, and the open-in-every-entry
-flags come from the same reads, as in release 1.0. A walk of its own then
-refines any bound. The copy therefore costs no extra read, and its bound of
-300 cycles stays.
+(256 cycles for 128 entries). The copy's own reads feed the walk. It starts
+at the end of the new list's first segment, with the operational cycle time,
+searches the classes that entry 0 opens and that hold no firm reach, follows
+those that entry 0 closes, takes the entries as the copy reads them (two in
+every four cycles), and ends at the last entry or the cycle's end. Its second
+stage cannot wait for the position to be exact, so a close that it finds
+while the remainder still holds whole cells is short and is kept as a bound.
+A reach counts as soon as it is found, a class without one keeps its
+two-entry fit until the copy ends, and the open-in-every-entry flags come
+from the same reads, as in release 1.0. A walk of its own then refines any
+bound. The copy therefore costs no extra read, and its bound of 300 cycles
+stays.
 
 The walk reads the list through the single port with the lowest priority,
-after the generator, the copy and AXI, one entry at a time: a request, the
-SRAM's output register and one cycle that takes the entry into the position.
-A segment costs at most three cycles and the remainder's whole cells one
-cycle each. The generator reads at most once in nine cycles (the 64 ns
-entry). Without AXI traffic to the list, a walk of ``N`` segments therefore
-ends within ``4 N + 64`` cycles, and each AXI list access delays it by at most
-two cycles. The worst case that the specification carries is a 128-entry list
-of 64 ns entries with a class's close 127 entries ahead, at ``T`` of 291 ns:
-128 segments and at most 28 whole cells, within 540 cycles (3.9 us). With
-entries of 64 ns and ``T`` of 598 ns, the horizon ends a walk at 255
-segments, within 1,084 cycles (7.7 us). AXI keeps its wait bound, since the
-walk yields the port to every AXI access.
+after the generator, the copy and AXI, one entry at a time. A segment costs
+four cycles (the request, the SRAM's output register, the cut and the
+second stage), three carries of whole cells fit in that time, and each
+further whole cell costs one cycle more. The generator reads at most once in
+nine cycles (the 64 ns entry). Without AXI traffic to the list, a walk of
+``N`` segments over ``C`` whole cells therefore ends within
+``5 N + C + 16`` cycles of its start, and each AXI list access delays it by at
+most two cycles. The worst case that the specification carries is a
+128-entry list of 64 ns entries with a class's close 127 entries ahead, at
+``T`` of 291 ns: 128 segments and at most 29 whole cells, within 685 cycles
+(4.9 us). A walk that reaches the horizon over such entries at ``T`` of
+598 ns crosses 589 segments in at most 3,040 cycles (21.7 us). It advances
+through the list faster than the list runs (four cycles against nine for a
+64 ns entry), and its bounds are shown as it goes, so the fits of a class that
+stays open grow towards 62 instead of waiting for the walk's end.
+
+A class that stays open at the window's end while a walk runs, and that the
+walk did not start with, is taken up by the next walk, so its deep fit can
+take the rest of the running walk and a walk of its own. After a swap it can
+take the copy and a walk.
 
 The check is therefore conservative. A frame can wait although its class would
 stay open longer only while a walk is incomplete, when the class's close lies
@@ -520,20 +546,30 @@ reset also cancels it. The interface document gives the visible behaviour and
 the order of accesses that meet on the port.
 
 A swap reaches the fits in three ways. A change time that lies beyond the
-window when it is computed is taken in by the generator at its change time,
-like any segment end, and the walk follows it into the new list, so a class
-that the new list closes gets its close as a firm reach and a class that both
-lists keep open is bounded only by the horizon. A change time that the
-window has already passed when it is computed (the current or next segment
-ends more than 1 us ahead), and a swap cancelled after the window has passed
-its change time, relocate the engine as a PTP step does: the fits read zero
-and the gates hold for at most about 2.1 us (the relocation lead of 2,048 ns
-and the walk to the running entry). This is the one wait that a swap still
-imposes on a started express frame, and software avoids it by writing
-``CONFIG_CHANGE`` while the current and the next entry end within 1 us of the
-change time, or with short entries. After a change time is computed or a
-swap cancelled, every reach is dropped and found again, so the fits are the
-two-entry ones for one walk (within ``4 N + 64`` cycles, see Guard band).
+generator's place when it is computed (the end of the segment that the
+divider holds, one beyond the window) is taken in by the generator at its
+change time, like any segment end, and the walk follows it into the new list.
+A class that the new list closes then gets its close as a firm reach, and a
+class that both lists keep open is bounded only by the horizon. A change time
+that the generator has already passed when it is computed (the current, the
+next or the divider's segment ends more than 1 us ahead), and a swap
+cancelled after the generator has passed its change time, relocate the engine
+as a PTP step does. The fits then read zero and the gates hold for at most
+about 2.1 us (the relocation lead of 2,048 ns and the walk to the running
+entry). This is the one wait that a swap still imposes on a started express
+frame. Software avoids it by writing ``CONFIG_CHANGE`` while the current, the
+next and the following entry end within 1 us of the change time, which short
+entries give. After ``CONFIG_CHANGE`` is written or a swap cancelled, every
+reach is dropped and found again, so the fits are the two-entry ones for one
+walk (see Guard band).
+
+A frame that started before ``CONFIG_CHANGE`` was written was checked against
+the old list alone. If the new list closes its class at the change time, the
+frame can run past it by up to its ``k * T`` less the 1 us that the change
+time lies ahead at least, since the deep fits reach up to 62 cells. Software
+that closes a class carrying traffic with a swap must therefore write
+``CONFIG_CHANGE`` at least the longest frame's ``k * T`` before the change
+time, or close the class in the old list first.
 
 After a PTP step the engine finds its place again from the operational
 list's base time. A step to a time before that base time puts it where the
@@ -623,9 +659,12 @@ Floorplan
 ---------
 
 The die is a rectangle 1.5 times taller than wide, sized for 52% utilization
-of cells and macros over the core. The figures below are the plan's. The
-outline is recomputed from the measured cell area of each synthesis, and this
-section is to be updated from it.
+of cells and macros over the core. The figures below are the plan's. Release
+1.0 recomputed the outline from the measured cell area of each synthesis and
+fixed it at 1,829.76 by 2,745.54 um. Release 1.1 keeps that outline, since the
+chip's floorplan does not move for a functional change and the locked goal of
+at most 5.03 mm2 leaves no room to grow it, and the utilization that the
+look-ahead brings is reported against the 52% (see Look-ahead budget).
 
 .. list-table:: Core size
    :header-rows: 1
@@ -942,8 +981,8 @@ Release 1.1 adds the deep look-ahead of the Guard band section to each
 engine, in the die of release 1.0. The die does not grow, so the look-ahead
 must fit in two points of utilization over the 52% that set the outline, and
 run g29's zero-overflow margin of about one track decides at global route
-whether the layout is accepted. Two points of the core are about 0.046 mm2,
-about 850 scan flops or 4,000 logic cells without flops.
+whether the layout is accepted. Two points of the core (4.93 mm2) are about
+0.099 mm2. The budget below, made before the RTL, asks for far less.
 
 .. list-table:: Cell budget of the deep look-ahead, four engines at ``QUEUES`` 4
    :header-rows: 1
