@@ -98,6 +98,9 @@ module jxbar #(
     wire core_rst_n;
     wire axi_rst_n;
     wire [63:0] ptp_sample;
+    wire [63:0] ptp_previous;
+    wire [6:0]  ptp_advance;
+    wire        ptp_advance_valid;
 
     jxbar_reset_sync u_core_reset_sync (
         .clk        (clk),
@@ -114,9 +117,12 @@ module jxbar #(
     );
 
     jxbar_ptp_register u_ptp_register (
-        .clk        (clk),
-        .ptp_time   (ptp_time),
-        .ptp_sample (ptp_sample)
+        .clk               (clk),
+        .ptp_time          (ptp_time),
+        .ptp_sample        (ptp_sample),
+        .ptp_previous      (ptp_previous),
+        .ptp_advance       (ptp_advance),
+        .ptp_advance_valid (ptp_advance_valid)
     );
 
     // Ingress side, per ingress port i and credit lane k at [3i+k]
@@ -1037,81 +1043,89 @@ module jxbar #(
     jxbar_gate #(
         .QUEUES (QUEUES)
     ) u_gate_0 (
-        .clk        (clk),
-        .core_rst_n (core_rst_n),
-        .scan_en    (scan_en),
-        .ptp_time   (ptp_sample),
-        .cell_time  (cell_time[15:0]),
-        .cfg_valid  (cfg_valid[0]),
-        .cfg_write  (cfg_write),
-        .cfg_addr   (cfg_addr),
-        .cfg_wdata  (cfg_wdata),
-        .cfg_done   (cfg_done[0]),
-        .cfg_rdata  (cfg_rdata[31:0]),
-        .cfg_error  (cfg_error[0]),
-        .gate_open  (gate_open[7:0]),
-        .gate_fit   (gate_fit[47:0]),
-        .gate_firm  (gate_firm[7:0])
+        .clk               (clk),
+        .core_rst_n        (core_rst_n),
+        .scan_en           (scan_en),
+        .ptp_previous      (ptp_previous),
+        .ptp_advance       (ptp_advance),
+        .ptp_advance_valid (ptp_advance_valid),
+        .cell_time         (cell_time[15:0]),
+        .cfg_valid         (cfg_valid[0]),
+        .cfg_write         (cfg_write),
+        .cfg_addr          (cfg_addr),
+        .cfg_wdata         (cfg_wdata),
+        .cfg_done          (cfg_done[0]),
+        .cfg_rdata         (cfg_rdata[31:0]),
+        .cfg_error         (cfg_error[0]),
+        .gate_open         (gate_open[7:0]),
+        .gate_fit          (gate_fit[47:0]),
+        .gate_firm         (gate_firm[7:0])
     );
 
     jxbar_gate #(
         .QUEUES (QUEUES)
     ) u_gate_1 (
-        .clk        (clk),
-        .core_rst_n (core_rst_n),
-        .scan_en    (scan_en),
-        .ptp_time   (ptp_sample),
-        .cell_time  (cell_time[31:16]),
-        .cfg_valid  (cfg_valid[1]),
-        .cfg_write  (cfg_write),
-        .cfg_addr   (cfg_addr),
-        .cfg_wdata  (cfg_wdata),
-        .cfg_done   (cfg_done[1]),
-        .cfg_rdata  (cfg_rdata[63:32]),
-        .cfg_error  (cfg_error[1]),
-        .gate_open  (gate_open[15:8]),
-        .gate_fit   (gate_fit[95:48]),
-        .gate_firm  (gate_firm[15:8])
+        .clk               (clk),
+        .core_rst_n        (core_rst_n),
+        .scan_en           (scan_en),
+        .ptp_previous      (ptp_previous),
+        .ptp_advance       (ptp_advance),
+        .ptp_advance_valid (ptp_advance_valid),
+        .cell_time         (cell_time[31:16]),
+        .cfg_valid         (cfg_valid[1]),
+        .cfg_write         (cfg_write),
+        .cfg_addr          (cfg_addr),
+        .cfg_wdata         (cfg_wdata),
+        .cfg_done          (cfg_done[1]),
+        .cfg_rdata         (cfg_rdata[63:32]),
+        .cfg_error         (cfg_error[1]),
+        .gate_open         (gate_open[15:8]),
+        .gate_fit          (gate_fit[95:48]),
+        .gate_firm         (gate_firm[15:8])
     );
 
     jxbar_gate #(
         .QUEUES (QUEUES)
     ) u_gate_2 (
-        .clk        (clk),
-        .core_rst_n (core_rst_n),
-        .scan_en    (scan_en),
-        .ptp_time   (ptp_sample),
-        .cell_time  (cell_time[47:32]),
-        .cfg_valid  (cfg_valid[2]),
-        .cfg_write  (cfg_write),
-        .cfg_addr   (cfg_addr),
-        .cfg_wdata  (cfg_wdata),
-        .cfg_done   (cfg_done[2]),
-        .cfg_rdata  (cfg_rdata[95:64]),
-        .cfg_error  (cfg_error[2]),
-        .gate_open  (gate_open[23:16]),
-        .gate_fit   (gate_fit[143:96]),
-        .gate_firm  (gate_firm[23:16])
+        .clk               (clk),
+        .core_rst_n        (core_rst_n),
+        .scan_en           (scan_en),
+        .ptp_previous      (ptp_previous),
+        .ptp_advance       (ptp_advance),
+        .ptp_advance_valid (ptp_advance_valid),
+        .cell_time         (cell_time[47:32]),
+        .cfg_valid         (cfg_valid[2]),
+        .cfg_write         (cfg_write),
+        .cfg_addr          (cfg_addr),
+        .cfg_wdata         (cfg_wdata),
+        .cfg_done          (cfg_done[2]),
+        .cfg_rdata         (cfg_rdata[95:64]),
+        .cfg_error         (cfg_error[2]),
+        .gate_open         (gate_open[23:16]),
+        .gate_fit          (gate_fit[143:96]),
+        .gate_firm         (gate_firm[23:16])
     );
 
     jxbar_gate #(
         .QUEUES (QUEUES)
     ) u_gate_3 (
-        .clk        (clk),
-        .core_rst_n (core_rst_n),
-        .scan_en    (scan_en),
-        .ptp_time   (ptp_sample),
-        .cell_time  (cell_time[63:48]),
-        .cfg_valid  (cfg_valid[3]),
-        .cfg_write  (cfg_write),
-        .cfg_addr   (cfg_addr),
-        .cfg_wdata  (cfg_wdata),
-        .cfg_done   (cfg_done[3]),
-        .cfg_rdata  (cfg_rdata[127:96]),
-        .cfg_error  (cfg_error[3]),
-        .gate_open  (gate_open[31:24]),
-        .gate_fit   (gate_fit[191:144]),
-        .gate_firm  (gate_firm[31:24])
+        .clk               (clk),
+        .core_rst_n        (core_rst_n),
+        .scan_en           (scan_en),
+        .ptp_previous      (ptp_previous),
+        .ptp_advance       (ptp_advance),
+        .ptp_advance_valid (ptp_advance_valid),
+        .cell_time         (cell_time[63:48]),
+        .cfg_valid         (cfg_valid[3]),
+        .cfg_write         (cfg_write),
+        .cfg_addr          (cfg_addr),
+        .cfg_wdata         (cfg_wdata),
+        .cfg_done          (cfg_done[3]),
+        .cfg_rdata         (cfg_rdata[127:96]),
+        .cfg_error         (cfg_error[3]),
+        .gate_open         (gate_open[31:24]),
+        .gate_fit          (gate_fit[191:144]),
+        .gate_firm         (gate_firm[31:24])
     );
 
     jxbar_regs #(

@@ -4,9 +4,11 @@
 // of constant gate states, and a divider turns each segment end into whole
 // cells of T and a remainder. A window of two segment ends (the running entry
 // and the next one) counts down by the PTP advance of each cycle and gives the
-// gates and, per class, the cells that fit before the class closes. A
-// sequencer computes the change time of a swap and relocates the schedule
-// after a PTP step, a new T or a swap that the generator has already passed.
+// gates and, per class, the cells that fit before the class closes. Beyond the
+// window, a walk follows the list on spare cycles of the list port and keeps,
+// per class, the whole cells of T up to its real next close. A sequencer
+// computes the change time of a swap and relocates the schedule after a PTP
+// step, a new T or a swap that the generator has already passed.
 
 module jxbar_gate #(
     parameter QUEUES = 8
@@ -14,7 +16,9 @@ module jxbar_gate #(
     input  wire        clk,
     input  wire        core_rst_n,
     input  wire        scan_en,
-    input  wire [63:0] ptp_time,
+    input  wire [63:0] ptp_previous,
+    input  wire [6:0]  ptp_advance,
+    input  wire        ptp_advance_valid,
     input  wire [15:0] cell_time,
     input  wire        cfg_valid,
     input  wire        cfg_write,
@@ -78,12 +82,8 @@ module jxbar_gate #(
     genvar c;
 
     // PTP advance
-    reg [63:0] ptp_previous;
-    reg [6:0]  advance;
-    reg        advance_small;
-    reg        advance_borrow;
-    reg        high_same;
-    reg        high_next;
+    reg [6:0]  delta;
+    reg        ptp_step;
     reg [15:0] cell_unit;
 
     // Window of boundaries and the divider that feeds it
@@ -180,35 +180,45 @@ module jxbar_gate #(
 
     reg [31:0] ram_data;
 
+    // Deep look-ahead
+    reg [2:0]  deep_state;
+    reg        deep_first;
+    reg [5:0]  deep_cells;
+    reg [16:0] deep_rest;
+    reg [7:0]  deep_search;
+    reg [7:0]  deep_follow;
+    reg [1:0]  deep_mode;
+    reg        deep_new;
+    reg [6:0]  deep_index;
+    reg        deep_hold;
+    reg        deep_extend;
+    reg        deep_fetched;
+    reg [23:0] deep_cycle_left;
+    reg        deep_cycle_far;
+    reg        deep_swap_active;
+    reg        deep_swap_far;
+    reg [23:0] deep_swap_left;
+    reg [7:0]  deep_gates;
+    reg [23:0] deep_length;
+    reg        deep_hit_cycle;
+    reg        deep_hit_swap;
+    reg        deep_hit_extend;
+
+    wire       grant_deep;
+    wire       deep_half;
+
     // PTP advance and step detection
 
-    wire [32:0] low_difference = {1'b0, ptp_time[31:0]} - {1'b0, ptp_previous[31:0]};
-
-    // Pure data, loaded on every edge
-    always @(posedge clk) begin
-        ptp_previous <= ptp_time;
-    end
-
+    // Window distances count from ptp_previous, so delta is its advance over the cycle before
     always @(posedge clk) begin
         if (!core_rst_n) begin
-            advance <= 7'd0;
-            advance_small <= 1'b1;
-            advance_borrow <= 1'b0;
-            high_same <= 1'b1;
-            high_next <= 1'b0;
+            delta <= 7'd0;
+            ptp_step <= 1'b0;
         end else begin
-            advance <= low_difference[6:0];
-            advance_small <= (low_difference[31:0] <= 32'd64);
-            advance_borrow <= low_difference[32];
-            high_same <= (ptp_time[63:32] == ptp_previous[63:32]);
-            high_next <= (ptp_time[63:32] == ptp_previous[63:32] + 32'd1);
+            delta <= ptp_advance_valid ? ptp_advance : 7'd0;
+            ptp_step <= !ptp_advance_valid;
         end
     end
-
-    // Window distances count from ptp_previous, so delta is its advance over the cycle before
-    wire       advance_valid = advance_small && ((high_same && !advance_borrow) || (high_next && advance_borrow));
-    wire [6:0] delta = advance_valid ? advance : 7'd0;
-    wire       ptp_step = !advance_valid;
 
     // Cell time, never below one cycle's largest advance so that a borrow always fits
     wire [15:0] cell_floor = (cell_time < SHORTEST_CELL) ? SHORTEST_CELL : cell_time;
@@ -402,6 +412,9 @@ module jxbar_gate #(
             end else begin
                 ram_address = {gen_half, gen_index};
             end
+        end else if (grant_deep) begin
+            ram_enable = 1'b1;
+            ram_address = {deep_half, deep_index};
         end
     end
 
@@ -644,28 +657,484 @@ module jxbar_gate #(
         end
     end
 
-    // Gate and fit outputs
+    // Deep look-ahead
+
+    // The cell tick: a phase below T that advances with the PTP time. Reaches
+    // and the walk's position count whole cells of T from the last tick.
+    localparam [5:0]  HORIZON = 6'd63;
+    localparam [5:0]  REFRESH = 6'd48;
+    localparam [16:0] REST_LIMIT = 17'h1_FFFF;
+
+    localparam [2:0] DEEP_IDLE = 3'd0;
+    localparam [2:0] DEEP_READ = 3'd1;
+    localparam [2:0] DEEP_WAIT = 3'd2;
+    localparam [2:0] DEEP_CUT = 3'd3;
+    localparam [2:0] DEEP_FIND = 3'd4;
+    localparam [2:0] DEEP_DRAIN = 3'd5;
+    localparam [2:0] DEEP_COPY = 3'd6;
+
+    reg [15:0] tick_phase;
 
     wire list_active = running || pending;
     wire fit_closed = (hold_count != 7'd0) || relocating;
+
+    // A class that closes as the window moves on loses its reach and its search
+    wire [7:0] drop_search = slot_passed ? (slot_gates[0] & ~next_gates[0]) : 8'd0;
+
+    wire [16:0] phase_sum = {1'b0, tick_phase} + {10'd0, delta};
+    wire        tick = (phase_sum >= {1'b0, cell_unit});
+    wire [16:0] phase_wrapped = phase_sum - {1'b0, cell_unit};
+
+    always @(posedge clk) begin
+        if (!core_rst_n || relocate_start || cell_change) begin
+            tick_phase <= 16'd0;
+        end else begin
+            tick_phase <= tick ? phase_wrapped[15:0] : phase_sum[15:0];
+        end
+    end
+
+    // Classes with registers of their own; an odd class of a shared pair copies the even one
+    wire [7:0] queue_mask;
+    generate
+        for (c = 0; c < 8; c = c + 1) begin : g_queue
+            assign queue_mask[c] = !((c % 2 == 1) && pair_shared[c / 2]);
+        end
+    endgenerate
+
+    wire [5:0] reach [0:7];
+    wire [7:0] reach_valid;
+    wire [7:0] reach_firm;
+
+    // Classes that never close, that need no walk and that a walk searches
+    wire [7:0] class_never = (all_open_valid && running && !pending) ? all_open : 8'd0;
+    wire [7:0] class_settled;
+    generate
+        for (c = 0; c < 8; c = c + 1) begin : g_settled
+            assign class_settled[c] = reach_valid[c] && (reach_firm[c] || (reach[c] >= REFRESH));
+        end
+    endgenerate
+
+    wire [7:0] start_search = slot_gates[1] & ~class_never & ~(reach_valid & reach_firm) & queue_mask;
+    wire [7:0] start_follow = ~slot_gates[0] & ~slot_gates[1] & ~class_never &
+                              ~(reach_valid & reach_firm) & queue_mask;
+    wire       deep_wanted = |(slot_gates[1] & ~class_never & ~class_settled & queue_mask);
+
+    // Every reach is dropped where the window or the list changes under it
+    wire change_done = (seq_state == SEQ_CHANGE_DECIDE);
+    wire reach_clear = relocate_start || relocate_request || cell_change || config_start ||
+                       config_cancel || change_done || !list_active;
+
+    // A walk starts at the window's end with the generator's place, when the
+    // divider holds the third segment and the generator has cut the fourth
+    wire deep_begin = (deep_state == DEEP_IDLE) && deep_wanted && !reach_clear && !copying && !swap_now &&
+                      !slot_passed && !fit_closed && (seq_state == SEQ_IDLE) &&
+                      slot_valid[0] && slot_valid[1] && (slot_quotient[1] != HORIZON) &&
+                      (divider_state == DIVIDER_DONE) && !divider_hold &&
+                      (gen_state == GEN_EMIT) && gen_run && !gen_stalled && (gen_mode != MODE_NONE);
+
+    // The window's end closes some classes exactly
+    wire [16:0] window_end_rest = {1'b0, slot_remainder[1][15:0]} + {1'b0, tick_phase};
+    wire [6:0]  window_end_cells = {1'b0, slot_quotient[1]} +
+                                   {6'd0, (window_end_rest >= {1'b0, cell_unit})};
+
+    // Entries that the copy reads after a swap
+    wire [6:0]  copy_entry = {copy_index[6:1], copy_phase[0]};
+    wire        copy_take = (deep_state == DEEP_COPY) && grant_copy && copy_phase[1] &&
+                            (copy_entry <= oper_last);
+    wire        copy_cut = !deep_cycle_far && (ram_data[23:0] >= deep_cycle_left);
+    wire        copy_end = copy_take && (copy_cut || (copy_entry == oper_last));
+
+    // List port, after the generator, the copy and register access
+    assign grant_deep = (deep_state == DEEP_READ) && !copying && !config_request && !engine_request;
+    assign deep_half = deep_new ? !oper_half : oper_half;
+
+    // Cut of a segment by the generator's rules
+    wire [6:0]  deep_last = deep_new ? admin_last : oper_last;
+    wire [31:0] deep_cycle = deep_new ? admin_cycle : oper_cycle;
+    wire [23:0] deep_interval = deep_fetched ? ram_data[23:0] : LONGEST_SEGMENT;
+    wire [7:0]  deep_entry_gates = deep_fetched ? ram_data[31:24] :
+                                   (deep_mode == MODE_IDLE) ? 8'hFF : deep_gates;
+    wire        deep_cycle_counts = (deep_mode == MODE_LIST) && !deep_extend && !deep_cycle_far;
+    wire        deep_cycle_first = deep_cycle_counts && (deep_interval >= deep_cycle_left);
+    wire        deep_swap_near = deep_swap_active && !deep_swap_far;
+    wire [23:0] deep_entry_cut = deep_cycle_first ? deep_cycle_left : deep_interval;
+    wire        deep_swap_first = deep_swap_near && (deep_swap_left <= deep_entry_cut);
+    wire [24:0] deep_swap_after = {1'b0, deep_swap_left} - {1'b0, deep_cycle_left};
+    wire        deep_extend_first = deep_swap_near && ({8'd0, deep_swap_after} < {1'b0, oper_extension});
+
+    // Position: load, add a segment, carry one T into the cells, follow the tick
+    wire [16:0] load_sum = {1'b0, swap_now ? slot_remainder[1][15:0] : divider_remainder[15:0]} +
+                           {1'b0, tick_phase};
+    reg         position_load;
+    reg  [5:0]  load_cells;
+    reg  [16:0] load_rest;
+    reg         position_add;
+    reg  [23:0] add_length;
+
+    wire [5:0]  base_cells = position_load ? load_cells : deep_cells;
+    wire [16:0] base_rest = position_load ? load_rest : deep_rest;
+    wire        carry = (base_rest >= {1'b0, cell_unit});
+    wire [24:0] rest_sum = {8'd0, base_rest} + {1'b0, position_add ? add_length : 24'd0};
+    wire        rest_held = (rest_sum > {8'd0, REST_LIMIT});
+    wire [16:0] rest_capped = rest_held ? REST_LIMIT : rest_sum[16:0];
+    wire [16:0] rest_next = carry ? rest_capped - {1'b0, cell_unit} : rest_capped;
+    wire [6:0]  cells_sum = {1'b0, base_cells} + {6'd0, carry};
+    wire        deep_behind = tick && (cells_sum == 7'd0);
+    wire [6:0]  cells_ticked = cells_sum - {6'd0, tick};
+    wire [5:0]  cells_next = (cells_ticked >= {1'b0, HORIZON}) ? HORIZON : cells_ticked[5:0];
+    wire        at_horizon = (cells_ticked >= {1'b0, HORIZON});
+
+    // Second stage of a segment: its start is exact unless the copy feeds the walk
+    wire        find_ready = (deep_state == DEEP_FIND) && !carry;
+    wire        stage_two = find_ready || (copy_take && !deep_first);
+    wire [7:0]  stage_gates = (deep_state == DEEP_COPY) ? ram_data[31:24] : deep_gates;
+    wire [7:0]  stage_close = deep_search & ~stage_gates;
+    wire [7:0]  stage_search = (deep_search | deep_follow) & stage_gates;
+    wire [7:0]  stage_follow = deep_follow & ~stage_gates;
+    wire [23:0] copy_length = (copy_cut || (copy_entry == oper_last && !deep_cycle_far)) ? deep_cycle_left :
+                              (copy_entry == oper_last) ? LONGEST_SEGMENT : ram_data[23:0];
+
+    // Place of the walk after a segment, by the generator's rules
+    wire [23:0] cycle_left_less = deep_cycle_left - ((deep_state != DEEP_COPY) ? deep_length :
+                                                     deep_first ? ram_data[23:0] : copy_length);
+    reg  [1:0]  place_mode;
+    reg         place_new;
+    reg  [6:0]  place_index;
+    reg         place_hold;
+    reg         place_extend;
+    reg  [23:0] place_cycle_left;
+    reg         place_cycle_far;
+    reg         place_swap_active;
+    reg  [23:0] place_swap_left;
+
+    always @(*) begin
+        place_mode = deep_mode;
+        place_new = deep_new;
+        place_index = deep_index;
+        place_hold = deep_hold;
+        place_extend = deep_extend;
+        place_cycle_left = cycle_left_less;
+        place_cycle_far = deep_cycle_far;
+        place_swap_active = deep_swap_active;
+        place_swap_left = deep_swap_left - deep_length;
+        if (deep_hit_swap) begin
+            place_mode = MODE_LIST;
+            place_new = 1'b1;
+            place_index = 7'd0;
+            place_hold = 1'b0;
+            place_extend = 1'b0;
+            place_cycle_left = admin_cycle[23:0];
+            place_cycle_far = |admin_cycle[31:24];
+            place_swap_active = 1'b0;
+        end else if (deep_hit_cycle) begin
+            if (deep_hit_extend) begin
+                place_extend = 1'b1;
+            end else begin
+                place_index = 7'd0;
+                place_hold = 1'b0;
+                place_cycle_left = deep_cycle[23:0];
+                place_cycle_far = |deep_cycle[31:24];
+            end
+        end else if (deep_mode == MODE_LIST && !deep_hold && !deep_extend) begin
+            if (deep_index == deep_last) begin
+                place_hold = 1'b1;
+            end else begin
+                place_index = deep_index + 7'd1;
+            end
+        end
+    end
+
+    wire place_fetch = (place_mode == MODE_LIST) && !place_hold && !place_extend;
+
+    // Walk control and the reaches that it writes
+    reg  [2:0] deep_state_next;
+    reg  [7:0] search_next;
+    reg  [7:0] follow_next;
+    reg  [7:0] write_close;
+    reg  [7:0] write_bound;
+    reg  [5:0] write_value;
+    reg        write_exact;
+
+    always @(*) begin
+        deep_state_next = deep_state;
+        search_next = deep_search;
+        follow_next = deep_follow;
+        write_close = 8'd0;
+        write_bound = 8'd0;
+        write_value = cells_next;
+        write_exact = !carry;
+        position_load = 1'b0;
+        load_cells = swap_now ? slot_quotient[1] : divider_quotient;
+        load_rest = load_sum;
+        position_add = 1'b0;
+        add_length = deep_length;
+
+        case (deep_state)
+            DEEP_IDLE: begin
+                if (deep_begin) begin
+                    // The divider's segment starts at the window's end
+                    write_close = start_search & ~divider_gates;
+                    write_value = (window_end_cells[5:0] == 6'd0) ? 6'd0 :
+                                  window_end_cells[5:0] - {5'd0, tick};
+                    write_exact = 1'b1;
+                    search_next = (start_search | start_follow) & divider_gates;
+                    follow_next = start_follow & ~divider_gates;
+                    position_load = 1'b1;
+                    deep_state_next = DEEP_FIND;
+                end
+            end
+            DEEP_READ: begin
+                if (grant_deep) begin
+                    deep_state_next = DEEP_WAIT;
+                end
+            end
+            DEEP_WAIT: begin
+                deep_state_next = DEEP_CUT;
+            end
+            DEEP_CUT: begin
+                deep_state_next = DEEP_FIND;
+            end
+            DEEP_FIND: begin
+                if (find_ready) begin
+                    write_close = stage_close;
+                    search_next = stage_search;
+                    follow_next = stage_follow;
+                    position_add = 1'b1;
+                    if (rest_held) begin
+                        deep_state_next = DEEP_DRAIN;
+                    end else begin
+                        deep_state_next = place_fetch ? DEEP_READ : DEEP_CUT;
+                    end
+                end
+            end
+            DEEP_DRAIN: begin
+                if (!carry) begin
+                    deep_state_next = DEEP_IDLE;
+                end
+            end
+            default: begin
+                if (copy_take && deep_first) begin
+                    // Entry 0 sets the classes; the position already stands at its end
+                    search_next = ram_data[31:24] & ~(reach_valid & reach_firm) & queue_mask;
+                    follow_next = ~ram_data[31:24] & queue_mask;
+                    if (copy_end) begin
+                        deep_state_next = DEEP_IDLE;
+                    end
+                end else if (copy_take) begin
+                    write_close = stage_close;
+                    search_next = stage_search;
+                    follow_next = stage_follow;
+                    position_add = 1'b1;
+                    add_length = copy_length;
+                    if (copy_end || rest_held) begin
+                        deep_state_next = DEEP_IDLE;
+                    end
+                end
+                if (!copying) begin
+                    deep_state_next = DEEP_IDLE;
+                end
+            end
+        endcase
+
+        if ((deep_state != DEEP_IDLE) && at_horizon && !(deep_state == DEEP_COPY && deep_first && !copy_take)) begin
+            deep_state_next = DEEP_IDLE;
+        end
+        if ((deep_state != DEEP_IDLE) && (search_next == 8'd0) && (follow_next == 8'd0) &&
+            !(deep_state == DEEP_COPY && deep_first && !copy_take)) begin
+            deep_state_next = DEEP_IDLE;
+        end
+
+        // Classes still searched at the end get the position as a bound
+        if ((deep_state != DEEP_IDLE) && (deep_state_next == DEEP_IDLE)) begin
+            write_bound = search_next;
+        end
+
+        // A swap starts the copy's walk at the end of the new list's first segment
+        if (swap_now) begin
+            search_next = 8'd0;
+            follow_next = 8'd0;
+            write_close = 8'd0;
+            write_bound = 8'd0;
+            position_load = 1'b1;
+            deep_state_next = DEEP_COPY;
+        end
+
+        if (reach_clear || deep_behind) begin
+            deep_state_next = DEEP_IDLE;
+            write_close = 8'd0;
+            write_bound = 8'd0;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!core_rst_n) begin
+            deep_state <= DEEP_IDLE;
+            deep_first <= 1'b0;
+            deep_cells <= 6'd0;
+            deep_rest <= 17'd0;
+            deep_search <= 8'd0;
+            deep_follow <= 8'd0;
+        end else begin
+            deep_state <= deep_state_next;
+            deep_cells <= cells_next;
+            deep_rest <= rest_next;
+            if (deep_state_next == DEEP_IDLE) begin
+                deep_search <= 8'd0;
+                deep_follow <= 8'd0;
+            end else begin
+                deep_search <= search_next & ~drop_search;
+                deep_follow <= follow_next;
+            end
+            if (swap_now) begin
+                deep_first <= 1'b1;
+            end else if (copy_take) begin
+                deep_first <= 1'b0;
+            end
+        end
+    end
+
+    // The walk's place in the list
+    always @(posedge clk) begin
+        if (!core_rst_n) begin
+            deep_mode <= MODE_NONE;
+            deep_new <= 1'b0;
+            deep_index <= 7'd0;
+            deep_hold <= 1'b0;
+            deep_extend <= 1'b0;
+            deep_fetched <= 1'b0;
+            deep_cycle_left <= 24'd0;
+            deep_cycle_far <= 1'b0;
+            deep_swap_active <= 1'b0;
+            deep_swap_far <= 1'b1;
+            deep_swap_left <= 24'd0;
+            deep_gates <= 8'hFF;
+            deep_length <= 24'd0;
+            deep_hit_cycle <= 1'b0;
+            deep_hit_swap <= 1'b0;
+            deep_hit_extend <= 1'b0;
+        end else if (swap_now) begin
+            deep_cycle_left <= admin_cycle[23:0];
+            deep_cycle_far <= |admin_cycle[31:24];
+        end else if (deep_state == DEEP_COPY) begin
+            if (copy_take && deep_first) begin
+                deep_cycle_left <= cycle_left_less;
+            end else if (copy_take) begin
+                deep_cycle_left <= cycle_left_less;
+            end
+        end else if (deep_begin) begin
+            deep_mode <= gen_mode;
+            deep_new <= gen_new;
+            deep_index <= gen_index;
+            deep_hold <= gen_hold;
+            deep_extend <= gen_extend;
+            deep_cycle_left <= gen_cycle_left[23:0];
+            deep_cycle_far <= |gen_cycle_left[31:24];
+            deep_swap_active <= gen_swap_active;
+            deep_swap_far <= gen_swap_far || |gen_swap_left[31:24];
+            deep_swap_left <= gen_swap_left[23:0];
+            deep_gates <= gen_gates;
+            deep_length <= gen_candidate;
+            deep_hit_cycle <= gen_hit_cycle;
+            deep_hit_swap <= gen_hit_swap;
+            deep_hit_extend <= gen_hit_extend;
+        end else if (find_ready) begin
+            deep_mode <= place_mode;
+            deep_new <= place_new;
+            deep_index <= place_index;
+            deep_hold <= place_hold;
+            deep_extend <= place_extend;
+            deep_cycle_left <= place_cycle_left;
+            deep_cycle_far <= place_cycle_far;
+            deep_swap_active <= place_swap_active;
+            deep_swap_left <= place_swap_left;
+            deep_fetched <= 1'b0;
+        end else if (deep_state == DEEP_READ && grant_deep) begin
+            deep_fetched <= 1'b1;
+        end else if (deep_state == DEEP_CUT) begin
+            deep_gates <= deep_entry_gates;
+            deep_length <= deep_swap_first ? deep_swap_left : deep_entry_cut;
+            deep_hit_cycle <= deep_cycle_first;
+            deep_hit_swap <= deep_swap_first;
+            deep_hit_extend <= deep_extend_first;
+        end
+    end
+
+    // Reaches, per class, lowered by one at every tick
+
+    generate
+        for (c = 0; c < 8; c = c + 1) begin : g_reach
+            if (c % 2 == 1 && c / 2 < 8 - QUEUES) begin : g_copy
+                assign reach[c] = reach[c - 1];
+                assign reach_valid[c] = reach_valid[c - 1];
+                assign reach_firm[c] = reach_firm[c - 1];
+            end else begin : g_own
+                reg [5:0] cells;
+                reg       valid;
+                reg       firm;
+                wire      raise = write_bound[c] && (!valid || (!firm && write_value > cells));
+
+                always @(posedge clk) begin
+                    if (!core_rst_n || reach_clear || drop_search[c]) begin
+                        valid <= 1'b0;
+                        firm <= 1'b0;
+                        cells <= 6'd0;
+                    end else if (write_close[c]) begin
+                        valid <= 1'b1;
+                        firm <= write_exact;
+                        cells <= (write_exact || !valid || write_value > cells) ? write_value :
+                                 (cells == 6'd0) ? 6'd0 : cells - {5'd0, tick};
+                    end else if (raise) begin
+                        valid <= 1'b1;
+                        firm <= 1'b0;
+                        cells <= write_value;
+                    end else if (tick && cells != 6'd0) begin
+                        cells <= cells - 6'd1;
+                    end
+                end
+
+                assign reach[c] = cells;
+                assign reach_valid[c] = valid;
+                assign reach_firm[c] = firm;
+            end
+        end
+    endgenerate
+
+    // Gate and fit outputs
+
     wire [47:0] fit_value;
     wire [7:0]  firm_value;
 
     generate
         for (c = 0; c < 8; c = c + 1) begin : g_fit
-            wire       open_now = slot_valid[0] && slot_gates[0][c];
-            wire       open_one = slot_valid[1] && slot_gates[1][c];
-            wire       never_closes = open_one && all_open_valid && all_open[c] && !pending && running;
-            wire [5:0] closing = !open_one ? slot_quotient[0] : slot_quotient[1];
-            assign fit_value[6 * c +: 6] = !list_active ? 6'd63 :
-                                           (fit_closed || !open_now) ? 6'd0 :
-                                           never_closes ? 6'd63 :
-                                           (closing == 6'd63) ? 6'd62 : closing;
+            if (c % 2 == 1 && c / 2 < 8 - QUEUES) begin : g_copy
+                // The pair's gate bits are equal, since the list refuses entries that split them
+                assign fit_value[6 * c +: 6] = fit_value[6 * (c - 1) +: 6];
+                assign firm_value[c] = firm_value[c - 1];
+            end else begin : g_own
+                wire       open_now = slot_valid[0] && slot_gates[0][c];
+                wire       open_one = slot_valid[1] && slot_gates[1][c];
+                wire       never_closes = open_one && class_never[c];
+                wire [5:0] closing = !open_one ? slot_quotient[0] : slot_quotient[1];
+                wire [5:0] window_fit = (closing == 6'd63) ? 6'd62 : closing;
 
-            // The close is firm when the next segment is known to close the class. A fit
-            // that ends at the window's end, or reads zero for a resync, is only a bound.
-            assign firm_value[c] = list_active && !fit_closed && open_now && !never_closes &&
-                                   slot_valid[1] && !slot_gates[1][c];
+                // A searched class is open at least up to the walk's position
+                wire       searched = (deep_state != DEEP_IDLE) && deep_search[c];
+                wire [5:0] known = reach_valid[c] ? reach[c] : 6'd0;
+                wire [5:0] deep = (searched && deep_cells > known) ? deep_cells : known;
+                wire [5:0] deep_fit = (deep == 6'd0) ? 6'd0 : deep - 6'd1;
+                wire [5:0] best = (open_one && deep_fit > window_fit) ? deep_fit : window_fit;
+
+                assign fit_value[6 * c +: 6] = !list_active ? 6'd63 :
+                                               (fit_closed || !open_now) ? 6'd0 :
+                                               never_closes ? 6'd63 : best;
+
+                // The close is firm when the next segment closes the class or a firm
+                // reach gives it. A fit that only ends at the window's end or at a
+                // bound, or reads zero for a resync, lets an express frame wait.
+                assign firm_value[c] = list_active && !fit_closed && open_now && !never_closes &&
+                                       ((slot_valid[1] && !slot_gates[1][c]) ||
+                                        (open_one && reach_valid[c] && reach_firm[c]));
+            end
         end
     endgenerate
 
