@@ -45,8 +45,9 @@ set_dont_touch $clock_gates
 
 read_sdc -read_dir $::env(SIGNOFF_SDC_DIR) $::env(SYNTH_SDC)
 
-# Inner stages guide the equivalence check
-synthesize -effort medium -stages $out_dir/stages
+# Inner stages guide the equivalence check. The high effort saves about 18,000 um2 of
+# cells over the medium one on release 1.0's RTL, which the look-ahead needs in the fixed die.
+synthesize -effort high -stages $out_dir/stages
 report_results
 
 write_netlist -flat -paths $out_dir/jxbar.v
