@@ -13,7 +13,7 @@ include $(wildcard tools/*.mk)
 include model/model.mk
 .DEFAULT_GOAL := place
 
-.PHONY: check-layout check-layout-bad
+.PHONY: check-layout check-layout-bad margin
 .PHONY: synth stages floorplan place cts global_route route finish gds signoff check-clocks check-clocks-bad picture views views-base views-eco views-readback eco-signoff eco-checks placed_def timing check-placed check-floorplan check-floorplan-bad early signoff-function ci clean-flow
 
 synth: $(SYNTH_DIR)/jxbar.v
@@ -147,6 +147,20 @@ signoff: finish
 	for check in check-clocks check-clocks-bad check-layout check-layout-bad scan-shift scan-shift-bad reset-x reset-x-bad reset-edge reset-edge-bad eco-checks eco-signoff; do \
 	    $(MAKE) --no-print-directory $$check || status=1; \
 	done; exit $$status
+
+# Margin route: the repaired placement routed again with every routing layer's capacity
+# cut by a further 5%. The layout is accepted only when that route ends with no overflow.
+margin: $(RESULTS)/5_1_grt.odb
+	@mkdir -p $(FLOW_DIR)/checks
+	MARGIN_REPORT=$(ROOT)/$(FLOW_DIR)/checks/margin_congestion.rpt \
+	    $(call pnr_script,$(ROOT)/flow/margin_route.tcl,$(FLOW_DIR)/checks/margin.log) \
+	    || { echo "margin: the route did not finish"; exit 1; }
+	@over=$$(awk '$$1 == "Total" && NF >= 8 { total = $$NF } END { print total }' $(FLOW_DIR)/checks/margin.log); \
+	case "$$over" in \
+	    ''|*[!0-9]*) echo "margin: no congestion total in $(FLOW_DIR)/checks/margin.log"; exit 1 ;; \
+	    0) echo "margin: no overflow with every layer's capacity cut by a further 5%" ;; \
+	    *) echo "margin: $$over tracks over with every layer's capacity cut by a further 5%"; exit 1 ;; \
+	esac
 
 # Clock targets on the routed layout: axi_aclk balanced to clk, SRAM clocks ahead
 check-clocks: $(RESULTS)/6_final.odb

@@ -1,27 +1,13 @@
 # Floorplan settings
 
 # Die
-# The core holds the cells and macros at 52% utilization, and the die is 1.5 times taller
-# than wide. The cell area is measured on the synthesized netlist, each flop at the size of
-# its scan twin, and grown by CELL_GROWTH for placement repair, the clock tree, hold
-# buffers and ties. The growth was measured from that area to the routed cell area: 1.10
-# after placement and 1.13 at the end.
-UTILIZATION = 0.52
-CELL_GROWTH = 1.13
-SYNTH_NETLIST = $(FLOW_ROOT)/build/flow/synth/jxbar.v
-SYNTH_CELL_AREA := $(shell awk ' \
-    FNR == NR && $$1 == "MACRO" { name = $$2 } \
-    FNR == NR && $$1 == "SIZE" { size[name] = $$2 * $$4 } \
-    FNR != NR && $$1 ~ /^sg13g2_/ { cell = $$1; sub(/^sg13g2_dfrbp/, "sg13g2_sdfrbp", cell); total += size[cell] } \
-    END { printf "%.0f", total }' $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $(SYNTH_NETLIST))
-CELL_AREA := $(shell awk 'BEGIN { printf "%.0f", $(SYNTH_CELL_AREA) * $(CELL_GROWTH) }')
-MACRO_AREA = 1353154
+# Release 1.0 sized the core for the cells and macros at 52% utilization, with the die 1.5
+# times taller than wide, the cell area measured on its synthesized netlist (each flop at
+# the size of its scan twin) and grown by 1.13 for repair, the clock tree, hold buffers and
+# ties. The chip's floorplan holds that outline, so it is fixed here, and a functional
+# change shows as utilization above 52% instead of a larger die.
 CORE_MARGIN_UM = 10.08
-DIE_SIZE := $(shell awk 'BEGIN { \
-    m = $(CORE_MARGIN_UM); a = ($(CELL_AREA) + $(MACRO_AREA)) / $(UTILIZATION); \
-    w = (5 * m + sqrt(25 * m * m - 6 * (4 * m * m - a))) / 3; \
-    cw = int((w - 2 * m) / 0.48 + 0.5) * 0.48; ch = int((1.5 * w - 2 * m) / 3.78 + 0.5) * 3.78; \
-    printf "%.2f %.2f %.2f %.2f", cw + 2 * m, ch + 2 * m, cw + m, ch + m }')
+DIE_SIZE = 1829.76 2745.54 1819.68 2735.46
 export DIE_AREA = 0 0 $(word 1,$(DIE_SIZE)) $(word 2,$(DIE_SIZE))
 export CORE_AREA = $(CORE_MARGIN_UM) $(CORE_MARGIN_UM) $(word 3,$(DIE_SIZE)) $(word 4,$(DIE_SIZE))
 
