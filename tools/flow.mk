@@ -1,7 +1,9 @@
 # Tools for each step: synthesis by gatesyn, place and route by laypnr in
 # OpenROAD-flow-scripts. Included by the top-level Makefile.
 
-THREADS = 4
+# The flow repeats exactly only at a fixed thread count, and release 1.1's layout was judged
+# at seven (run g35), so that count is kept here.
+THREADS = 7
 SYNTH_EXE = gatesyn
 PNR_EXE = $(shell command -v laypnr)
 # The sign-off command's install, whose SDC helper the constraints source
