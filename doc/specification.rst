@@ -1025,11 +1025,60 @@ whether the layout is accepted. Two points of the core (4.93 mm2) are about
      - 511
 
 Classes that share a queue below eight queues have equal gate bits (the
-register unit refuses anything else), so they share one reach. The named
-saving of 32-bit segment offsets in the generator is not taken: it changes
-the generator's swap and relocation arithmetic, and the budget holds without
-it. The figures measured from synthesis and layout stand in the Gate engines
-table below and in the README.
+register unit refuses anything else), so they share one reach and one fit.
+
+The look-ahead came out far above this budget. Run s34 synthesized the RTL
+of release 1.0 and of release 1.1 with the same settings, and the table gives
+what it measured.
+
+.. list-table:: Look-ahead as measured, run s34, ``QUEUES`` 4
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+     - Added
+   * - logic cells of one gate engine, flops included
+     - 9,342
+     - 12,436
+     - 3,094
+   * - flops of one gate engine
+     - 1,006
+     - 1,149
+     - 143
+   * - flops of the PTP register
+     - 64
+     - 128
+     - 64
+   * - logic cells of the four gate engines (unit count)
+     - 36,084
+     - 48,172
+     - 12,088
+   * - synthesized logic cells of the block (unit count)
+     - 55,687
+     - 68,170
+     - 12,483
+   * - area of cells and macros after synthesis
+     - 2.270 mm2
+     - 2.412 mm2
+     - 0.143 mm2
+
+Each engine's look-ahead holds about 210 flops, since the 75 flops of its
+own PTP advance are gone: the walk's place (the two 24-bit distances, entry,
+mode and flags), the cut segment (24-bit length, gates and three cut flags),
+the position (6 and 17 bits), the reaches, the searched and followed classes
+and the 16-bit phase. At the size of their scan twins these flops alone take
+about 0.053 mm2 for the four engines. The logic is mostly the cut of a
+segment by the cycle's end, the extension and the swap (five compares of 24
+bits or more), the two subtractions that move the walk's place, the
+position's additions and carries, and the copy's walk after a swap, which
+run s34 measured at about 420 cells an engine. Placement repair and scan
+grow the difference further, and the utilization reached at global route
+stands in the README with its run. It lies well over two points above the
+52% that set the outline, which is listed as open. The named saving of 32-bit
+segment offsets in the generator is not taken: it changes the generator's
+swap and relocation arithmetic, and it would win back only a small part.
 
 Long wires
 ~~~~~~~~~~

@@ -9,9 +9,9 @@
 # and detailed routing still finished without a violation.
 # With the look-ahead of release 1.1 (run g35) the cells fill about 56% of the core. The
 # margin route then overflowed horizontally at the spine's west channel mouths, which
-# Metal3 at 0.20 relieved, and vertically beside the gate list SRAMs' pin sides, which
-# Metal2 at 0.35 relieved. Detailed routing decides whether Metal2 still leaves enough
-# room for pin access (run g35).
+# Metal3 at 0.20 relieved, and vertically beside the gate list SRAMs' pin sides and the
+# spine's east edge, which Metal2 at 0.35 and Metal4 at 0.05 relieved. Detailed routing
+# still finished with no violation (run g35).
 #
 # The margin route (flow/margin_route.tcl) sets CAPACITY_MARGIN to 0.95, which cuts the
 # capacity left by each adjustment by a further 5%.
@@ -19,7 +19,7 @@ set capacity_margin 1.0
 if {[info exists ::env(CAPACITY_MARGIN)]} {
     set capacity_margin $::env(CAPACITY_MARGIN)
 }
-foreach {layer adjustment} {Metal2 0.35 Metal3 0.20 Metal4 0.1 Metal5 0.1} {
+foreach {layer adjustment} {Metal2 0.35 Metal3 0.20 Metal4 0.05 Metal5 0.1} {
     set_global_routing_layer_adjustment $layer [expr {1.0 - $capacity_margin * (1.0 - $adjustment)}]
 }
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5

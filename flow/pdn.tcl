@@ -15,10 +15,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Metal1 rail that it crosses, and the stacks close vertical tracks from Metal2 to Metal5.
 # Release 1.0 had straps of 4 um every 50.4 um, with 0.045% static IR drop. With the
 # look-ahead's logic, global routing overflowed beside the gate list SRAMs, and straps of
-# 2 um every 201.6 um for each net gave back about 5% of the routing resources (run g35).
+# 2 um every 100.8 um for each net gave back about 4% of the routing resources (run g35).
+# A VDD strap must cross each gate list SRAM over the 73 um of its width that holds its
+# VDDARRAY! pins, which no offset allows at a pitch of 201.6 um. Starting with VDD at an
+# offset of 48 um puts one over each of them at this pitch.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 2.0 -pitch 201.6 -offset 12.6
+add_pdn_stripe -grid core -layer TopMetal1 -width 2.0 -pitch 100.8 -offset 48.0 -starts_with POWER
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # Crosspoint SRAMs
