@@ -62,7 +62,8 @@
       "+test=core_reset",
       "+test=axi_reset",
       "+test=pairs",
-      "+test=ptp"
+      "+test=ptp",
+      "+test=lookahead"
     ]
   },
   "spec": "doc/specification.rst",

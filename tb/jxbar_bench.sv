@@ -584,6 +584,7 @@ module jxbar_bench #(
         for (int o = 0; o < 4; o++) begin
           model.hold_from[o] = ptp_offset_driven + longint'($realtime) - 200;
           model.hold_to[o] = ptp_offset_driven + longint'($realtime);
+          model.gate[o].step_back(model.hold_to[o], ptp_now);
         end
       end
       ptp_offset_driven = ptp_offset;
@@ -1007,7 +1008,8 @@ module jxbar_bench #(
   endtask
 
   // Admin list, parameters and ConfigChange; returns the change time read back
-  task automatic program_list(int o, logic [31:0] entries[], longint base, longint cycle_time, output longint change);
+  task automatic program_list(int o, logic [31:0] entries[], longint base, longint cycle_time, output longint change,
+                              input longint extension = 0);
     logic [31:0] low;
     logic [31:0] high;
     logic [1:0] resp;
@@ -1023,7 +1025,7 @@ module jxbar_bench #(
     write_expect(port_reg(o, ADMIN_BASE_LO), base[31:0], OKAY);
     write_expect(port_reg(o, ADMIN_BASE_HI), base[63:32], OKAY);
     write_expect(port_reg(o, ADMIN_CYCLE), cycle_time[31:0], OKAY);
-    write_expect(port_reg(o, ADMIN_CYCLE_EXT), 32'h0, OKAY);
+    write_expect(port_reg(o, ADMIN_CYCLE_EXT), extension[31:0], OKAY);
     write_expect(port_reg(o, CONFIG_CHANGE), 32'h1, OKAY);
 
     // the first read waits for the change time, the second one is served at once
@@ -2078,7 +2080,7 @@ module jxbar_bench #(
     stop_senders();
     wait_drained(2000);
     lookahead_case();
-    lookahead_swap_case();
+    lookahead_swap_case("lists", 100, 2600);
     copy_case(baseline);
     check_counters();
   endtask
@@ -2146,22 +2148,31 @@ module jxbar_bench #(
     model.ready_steady[3] = 1;
   endtask
 
-  // Output 3 runs a list of 100 ns entries, all of which open class 4, so a 25-cell express frame of
-  // class 4 starts at once. CONFIG_CHANGE in the middle of the frame schedules a swap 2 us ahead to
-  // a list that opens class 4 for 20 us. While the swap is pending, the engine sees only two entries
-  // of 100 ns, less than T: the later cells must wait for the swap to come into view, not be cut.
-  task automatic lookahead_swap_case();
+  // Output 3 runs a list of eight entries of `entry` ns, all of which open class 4, so a 25-cell express
+  // frame of class 4 starts at once. CONFIG_CHANGE in the middle of the frame schedules a swap `lead` ns
+  // ahead to a list that opens class 4 for 20 us. Both lists keep the class open, so no later cell is
+  // cut, and the longest wait between two cells stays within the interface's bound. The write drops
+  // the deep fits and the change time is computed at most 80 cycles later. If the engine's place (the
+  // end of the third segment) may then lie past it, the engine relocates (about 2.1 us), else it reads
+  // ahead again within 5 N + C + 16 cycles.
+  task automatic lookahead_swap_case(string label, longint entry, longint lead);
     logic [31:0] list[];
     longint change;
     longint base;
     longint gap;
+    longint computed;
+    longint bound;
+    longint issued;
+    longint walk;
+    bit relocates;
+    string cause;
     int aborts;
     int cuts;
     jxbar_cell frame[$];
     list = new[8];
     foreach (list[e])
-      list[e] = {gates_of((e % 2 == 0) ? 8'hFE : 8'h7F), 24'd100};
-    program_list(3, list, -3000, 800, change);
+      list[e] = {gates_of((e % 2 == 0) ? 8'hFE : 8'h7F), 24'(entry)};
+    program_list(3, list, -3000, 8 * entry, change);
     while (ptp_now < change + 3000)
       @(tick);
     write_expect(port_reg(3, ADMIN_LIST), {8'hFF, 24'd20000}, OKAY);
@@ -2174,11 +2185,21 @@ module jxbar_bench #(
     frame = sendq[1][stream_of(3, 4)];
     while (header_at(3, frame[4]) < 0)
       @(tick);
-    base = ptp_now + 2600;
+
+    // the two writes of the base time take about as long as the one before them
+    issued = ptp_now;
+    write_expect(port_reg(3, ADMIN_CYCLE_EXT), 32'h0, OKAY);
+    base = ptp_now + lead + 2 * (ptp_now - issued);
     write_expect(port_reg(3, ADMIN_BASE_LO), base[31:0], OKAY);
     write_expect(port_reg(3, ADMIN_BASE_HI), base[63:32], OKAY);
+    issued = ptp_now;
     write_expect(port_reg(3, CONFIG_CHANGE), 32'h1, OKAY);
     change = model.gate[3].change_time;
+    if (change != base)
+      fail($sformatf("bench: the swap meant for %0d ns ahead of CONFIG_CHANGE came %0d ns ahead", lead, change - issued));
+    computed = issued + longint'(80.0 * period_ns);
+    relocates = (change <= model.gate[3].segment_end(computed, 3));
+    walk = model.gate[3].walk_cycles(4, computed, longint'(model.cell_time[3]));
     wait_drained(1500);
     aborts = 0;
     foreach (transfers[3][n])
@@ -2192,13 +2213,19 @@ module jxbar_bench #(
       if (header_at(3, frame[j]) > 0 && header_at(3, frame[j - 1]) >= 0)
         if (transfers[3][header_at(3, frame[j])].at_edge - transfers[3][header_at(3, frame[j - 1])].at_edge > gap)
           gap = transfers[3][header_at(3, frame[j])].at_edge - transfers[3][header_at(3, frame[j - 1])].at_edge;
+
+    // the wait, plus 16 cycles of the cell before and 24 of pipeline
+    bound = 16 + 80 + (relocates ? resync_cycles() : walk) + 24;
+    cause = relocates ? "a relocation" : "a walk";
     if (aborts > 0 || model.cuts[3] != cuts)
-      fail("output 3: the express frame under a pending swap lost cells or got an abort word");
-    else if (gap < 16 + 40 || transfers[3][transfers[3].size() - 1].ptp < change - 500)
-      fail($sformatf("output 3: the express frame did not wait for the swap at %0d to come into view (longest gap %0d cycles)",
-                     change, gap));
+      fail($sformatf("%s: output 3: the express frame under a swap %0d ns ahead, entries of %0d ns, lost cells or got an abort word",
+                     label, change - issued, entry));
+    else if (gap > bound)
+      fail($sformatf("%s: output 3: an express frame's next cell waited %0d cycles under CONFIG_CHANGE %0d ns ahead of its change time (entries of %0d ns, %s), the interface's bound gives %0d",
+                     label, gap - 16, change - issued, entry, cause, bound - 16));
     else
-      $display("express frame under a pending swap: whole, its next cell waited %0d cycles", gap - 16);
+      $display("%s: express frame under a swap %0d ns ahead, entries of %0d ns: whole, its next cell waited %0d cycles (bound %0d, %s)",
+               label, change - issued, entry, gap - 16, bound - 16, cause);
     record_on = 0;
   endtask
 
@@ -3485,18 +3512,20 @@ module jxbar_bench #(
   endtask
 
   // Class 4 opens at entry 1 of a new list on output o, with one cell from port o + 2 waiting for
-  // it. The delay from the first PTP sample past the opening to word 0 is taken at a plain swap, then
-  // again after a PTP step that leaves the engine 1.1 us before the change time, so that it places
-  // the new list by the change time itself. A sample 1 ns before the opening shows a list placed
-  // 1 ns early.
+  // it. The delay from the first PTP sample past the opening to word 0 is taken at a plain swap, at an
+  // opening that is entry 0 of the next list, and again after a PTP step that leaves the engine 1.1 us
+  // before the change time, so that it places the new list by the change time itself. A sample 1 ns
+  // before the opening shows a list placed 1 ns early. The interface bounds the delay to 8 edges.
   task automatic relocate_opening_case(int o);
     logic [31:0] list[];
+    logic [31:0] next_list[];
     longint change;
     longint opening;
     longint sample_edge;
     longint word_edge;
     longint plain;
     longint step;
+    longint base;
     bit near;
     int n;
     jxbar_cell c;
@@ -3517,12 +3546,33 @@ module jxbar_bench #(
     c = sendq[src][stream_of(o, 4)][0];
     wait_opening(c, opening, sample_edge, word_edge, near);
     plain = word_edge - sample_edge;
-    if (plain < 1 || plain > 12)
-      fail($sformatf("output %0d: class 4 opened at PTP %0d, word 0 at the MAC %0d cycles after the first %s", o,
+    if (plain < 1 || plain > 8)
+      fail($sformatf("output %0d: class 4 opened at PTP %0d, word 0 at the MAC %0d edges after the first %s, bound 8", o,
                      opening, plain, "sample past it"));
     else
       $display("output %0d: class 4 opened by a swap: word 0 %0d cycles after the first PTP sample past the opening", o,
                plain);
+    wait_drained(400);
+
+    // entry 0 of the next list opens class 4 inside the old list's closed entry 2
+    next_list = new[2];
+    next_list[0] = {8'hFF, 24'd1000};
+    next_list[1] = {gates_of(8'hEF), 24'd1000};
+    base = change + ((ptp_now + 4000 - change) / 2000 + 1) * 2000 + 1600;
+    program_list(o, next_list, base, 2000, change);
+    opening = change;
+    while (ptp_now < opening - 250)
+      @(tick);
+    start_record();
+    queue_frame(src, o, 4, 50);
+    c = sendq[src][stream_of(o, 4)][0];
+    wait_opening(c, opening, sample_edge, word_edge, near);
+    if (word_edge - sample_edge < 1 || word_edge - sample_edge > 8)
+      fail($sformatf("output %0d: class 4 opened by entry 0 of a new list at PTP %0d, word 0 at the MAC %0d edges after the first sample past it, bound 8",
+                     o, opening, word_edge - sample_edge));
+    else
+      $display("output %0d: class 4 opened by entry 0 of a new list: word 0 %0d cycles after the first PTP sample past the opening",
+               o, word_edge - sample_edge);
     wait_drained(400);
 
     // the same list reached by a relocation, with a sample 1 ns before the opening about 196 cycles on
@@ -3603,6 +3653,533 @@ module jxbar_bench #(
     if (value[15:0] != overrun[15:0])
       fail($sformatf("output 0: GATE_OVERRUN went from %0d to %0d across the PTP step", overrun[15:0], value[15:0]));
     record_on = 0;
+  endtask
+
+  // First edge whose PTP sample is at or past t, from the recent edges, or -1 if none is yet
+  function automatic longint edge_at_or_past(longint t);
+    longint e;
+    e = cycle + 1;
+    if (model.edge_ptp[e % 8192] < t)
+      return -1;
+    while (e > cycle - 8000 && e > 1 && model.edge_ptp[(e - 1) % 8192] >= t)
+      e--;
+    return e;
+  endfunction
+
+  // Whole cells of T before `close` as seen from PTP time t, less the one cell that a deep fit may
+  // be short
+  function automatic longint deep_fit_floor(longint close, longint t, longint cell_time);
+    if (close <= t)
+      return -1;
+    return (close - t) / cell_time - 1;
+  endfunction
+
+  // Edges that word 0 of a cell for an idle output may wait for ready at the MAC's line rate
+  function automatic int ready_wait(int o);
+    if (ready_mode[o] != 2)
+      return 0;
+    return $rtoi((real'(ready_word_ps[o]) / 1000.0 + period_ns - 0.001) / period_ns) - 1;
+  endfunction
+
+  // Throttle an output to its MAC's line rate, or let it take a word every cycle
+  function automatic void mac_rate(int o, int word_ps);
+    ready_mode[o] = (word_ps > 0) ? 2 : 0;
+    ready_word_ps[o] = word_ps;
+    ready_accumulator[o] = 0;
+    model.ready_steady[o] = (word_ps == 0);
+    model.ready_lag[o] = (word_ps > 0) ? ready_wait(o) : -1;
+  endfunction
+
+  // A list on output o that takes effect about 3 us from now; returns the change time
+  task automatic run_list(int o, logic [31:0] entries[], longint cycle_time, output longint change);
+    program_list(o, entries, -3000, cycle_time, change);
+    while (ptp_now < change + 100)
+      @(tick);
+  endtask
+
+  // Start of the first cycle of a running list whose offset `offset` still lies `margin` ns ahead
+  function automatic longint cycle_ahead(longint change, longint cycle_time, longint offset, longint margin);
+    longint start;
+    start = change;
+    while (start + offset < ptp_now + margin)
+      start += cycle_time;
+    return start;
+  endfunction
+
+  // A frame that never started is let out under a list that opens every class
+  task automatic open_all(int o);
+    logic [31:0] list[];
+    longint change;
+    list = new[1];
+    list[0] = {8'hFF, 24'd1000};
+    run_list(o, list, 1000, change);
+    wait_drained(6000);
+  endtask
+
+  // A frame of `length` bytes of class cls from port src towards output o. Its class is open from
+  // `opening` (or already when the frame comes) to `close`, and again from `reopen` for long enough.
+  // The cells go back to back, or the second one `delay` cycles after the first has gone. The frame
+  // must start by the first PTP time at which a fit one cell short of exact holds it ((k + 2) * T
+  // while its second cell is not queued, k * T after), within the interface's 8 edges and the wait
+  // for ready, and otherwise within as many edges of `reopen`. It never starts with less than
+  // (k + 2) * T while its second cell is not queued. The model checks every cell against the real
+  // close. A frame that never starts is let out under a list that opens every class, and the case's
+  // list is put back.
+  task automatic deep_fit_case(string label, int o, int src, int cls, int length, longint opening, longint close,
+                               longint reopen, int delay, logic [31:0] entries[], longint cycle_time,
+                               inout longint change);
+    jxbar_cell frame[$];
+    longint cell_time;
+    longint cycle_ns;
+    longint lead_ns;
+    longint t_head;
+    longint t_second;
+    longint t_start;
+    longint must;
+    longint must_edge;
+    longint word_edge;
+    longint word_ptp;
+    int n;
+    int k;
+    int need;
+    int at;
+    int bound;
+    int aborts;
+    string why;
+    n = cells_of(length);
+    k = n;
+    cell_time = longint'(model.cell_time[o]);
+    cycle_ns = longint'(period_ns + 0.999);
+    bound = 8 + ready_wait(o);
+    lead_ns = longint'(real'(13 + ready_wait(o)) * period_ns) + 1;
+    for (int j = 0; j < n; j++)
+      frame.push_back(make_cell(src, o, cls, express_for(o, cls), j == 0, j == n - 1, length - 60 * j));
+    start_record();
+    push_cell(frame[0]);
+    if (delay > 0) begin
+      while (frame[0].in_edge == 0)
+        @(tick);
+      wait_cycles(delay);
+    end
+    for (int j = 1; j < n; j++)
+      push_cell(frame[j]);
+    while (header_at(o, frame[0]) < 0 && ptp_now < reopen + 3000)
+      @(tick);
+
+    // the first time the frame must go: at its head with the gate open, then once its second cell
+    // is queued, else at the reopening
+    t_head = frame[0].in_ptp + 3 * cycle_ns;
+    t_second = (n > 1 && frame[1].in_edge > 0) ? frame[1].in_ptp + 3 * cycle_ns : 64'h3FFF_FFFF_FFFF_FFFF;
+    if (n == 1)
+      t_second = t_head;
+    t_start = (t_head > opening) ? t_head : opening;
+    need = (t_start < t_second && k >= 2) ? k + 2 : k;
+    must = -1;
+    if (deep_fit_floor(close, t_start, cell_time) >= need)
+      must = t_start;
+    else if (t_second > t_start && deep_fit_floor(close, t_second, cell_time) >= k)
+      must = t_second;
+    why = (must < 0) ? "its class reopens" : (must == t_second) ? "its second cell is queued" : "it is at its queue's head";
+    if (must < 0)
+      must = reopen;
+    must_edge = edge_at_or_past(must);
+
+    at = header_at(o, frame[0]);
+    if (at < 0) begin
+      fail($sformatf("%s: output %0d: a %0d-cell frame of class %0d did not start by PTP %0d, %0d ns after its class reopened (close at %0d, T %0d)",
+                     label, o, n, cls, ptp_now, ptp_now - reopen, close, cell_time));
+      open_all(o);
+      if (entries.size() > 0)
+        run_list(o, entries, cycle_time, change);
+      return;
+    end
+    word_edge = transfers[o][at].at_edge;
+    word_ptp = transfers[o][at].ptp;
+    if (word_ptp < opening)
+      fail($sformatf("%s: output %0d: a %0d-cell frame of class %0d started at PTP %0d, before its class opens at %0d",
+                     label, o, n, cls, word_ptp, opening));
+    if (k >= 2 && n > 1 && (frame[1].in_edge == 0 || frame[1].in_edge >= word_edge - 4) &&
+        close - (word_ptp - lead_ns) < longint'(k + 2) * cell_time && word_ptp < close)
+      fail($sformatf("%s: output %0d: a %0d-cell frame started at PTP %0d with its second cell not queued and %0d ns to its close, (k + 2) * T is %0d",
+                     label, o, n, word_ptp, close - word_ptp, longint'(k + 2) * cell_time));
+    if (must_edge >= 0 && word_edge > must_edge + bound)
+      fail($sformatf("%s: output %0d: a %0d-cell frame of class %0d (k %0d, T %0d) fits from PTP %0d, when %s, with %0d ns to its close at %0d, but its word 0 reached the MAC %0d edges later, at PTP %0d (bound %0d edges)",
+                     label, o, n, cls, k, cell_time, must, why, close - must, close, word_edge - must_edge, word_ptp,
+                     bound));
+    else if (must_edge < 0)
+      $display("%s: output %0d: %0d-cell frame of class %0d due from PTP %0d when %s, word 0 at the MAC before that, at PTP %0d",
+               label, o, n, cls, must, why, word_ptp);
+    else
+      $display("%s: output %0d: %0d-cell frame of class %0d due from PTP %0d when %s, word 0 at the MAC %0d edges after that",
+               label, o, n, cls, must, why, word_edge - must_edge);
+    wait_drained(n * 80 + 400);
+    aborts = 0;
+    foreach (transfers[o][j])
+      if (transfers[o][j].abort === 1'b1)
+        aborts++;
+    foreach (frame[j])
+      if (header_at(o, frame[j]) < 0)
+        aborts++;
+    if (aborts > 0)
+      fail($sformatf("%s: output %0d: the %0d-cell frame lost cells or got an abort word", label, o, n));
+  endtask
+
+  // a, b: frames that fit only beyond the next entry, at 2.5 Gb/s on output 1 and at 1 Gb/s on output 2
+  task automatic deep_entries_cases();
+    logic [31:0] list[];
+    longint change;
+    longint start;
+
+    // ten entries of 1 us open class 4, and a closed entry of 2 us; T is 291 ns
+    mac_rate(1, 12800);
+    list = new[11];
+    for (int e = 0; e < 10; e++)
+      list[e] = {gates_of(8'hFF ^ 8'(1 << (e % 4))), 24'd1000};
+    list[10] = {gates_of(8'hEF), 24'd2000};
+    run_list(1, list, 12000, change);
+
+    // queued while the class is closed: it goes at the opening
+    start = cycle_ahead(change, 12000, 10200, 200);
+    while (ptp_now < start + 10200)
+      @(tick);
+    deep_fit_case("lookahead a1", 1, 2, 4, 1500, start + 12000, start + 22000, start + 24000, 0, list, 12000, change);
+
+    // 8.3 us before the close, which is 28.5 cells of T
+    start = cycle_ahead(change, 12000, 1700, 100);
+    while (ptp_now < start + 1700)
+      @(tick);
+    deep_fit_case("lookahead a2", 1, 2, 4, 1500, start, start + 10000, start + 12000, 0, list, 12000, change);
+
+    // 7.7 us before the close with the second cell 300 cycles late: (k + 2) * T misses, and then
+    // k * T does, so it waits for the next opening
+    start = cycle_ahead(change, 12000, 2300, 100);
+    while (ptp_now < start + 2300)
+      @(tick);
+    deep_fit_case("lookahead a3", 1, 2, 4, 1500, start, start + 10000, start + 12000, 300, list, 12000, change);
+
+    // 7.6 us before the close: k * T fits once the second cell is queued, but a deep fit may be a cell
+    // short, so either this window or the next is right
+    start = cycle_ahead(change, 12000, 2400, 100);
+    while (ptp_now < start + 2400)
+      @(tick);
+    deep_fit_case("lookahead a4", 1, 2, 4, 1500, start, start + 10000, start + 12000, 0, list, 12000, change);
+
+    // at 1 Gb/s (T 598 ns) the 25-cell frame needs 17 entries of 1 us, and a 14-cell frame ten
+    mac_rate(2, 32000);
+    list = new[18];
+    for (int e = 0; e < 17; e++)
+      list[e] = {gates_of(8'hFF ^ 8'(1 << (e % 4))), 24'd1000};
+    list[17] = {gates_of(8'hEF), 24'd3000};
+    run_list(2, list, 20000, change);
+    start = cycle_ahead(change, 20000, 17500, 200);
+    while (ptp_now < start + 17500)
+      @(tick);
+    deep_fit_case("lookahead b1", 2, 3, 4, 1500, start + 20000, start + 37000, start + 40000, 0, list, 20000, change);
+
+    list = new[11];
+    for (int e = 0; e < 10; e++)
+      list[e] = {gates_of(8'hFF ^ 8'(1 << (e % 4))), 24'd1000};
+    list[10] = {gates_of(8'hEF), 24'd3000};
+    run_list(2, list, 13000, change);
+    start = cycle_ahead(change, 13000, 10500, 200);
+    while (ptp_now < start + 10500)
+      @(tick);
+    deep_fit_case("lookahead b2", 2, 3, 4, 840, start + 13000, start + 23000, start + 26000, 0, list, 13000, change);
+    mac_rate(1, 0);
+    mac_rate(2, 0);
+  endtask
+
+  // c: on output 3 (T 291 ns, class 4 preemptable) class 4 is open for 17 entries of 1 us after a
+  // closed entry of 2 us. The walk that starts as the closed entry begins stops at 63 cells of T,
+  // inside entry 16, so the close lies one entry past its horizon. A 35-cell frame starts at the
+  // opening on the walk's bound, another 11.5 us before the close once a later walk has found it, and
+  // a 20-cell frame 3 us before the close waits for the next opening.
+  task automatic horizon_case();
+    logic [31:0] list[];
+    longint change;
+    longint start;
+    mac_rate(3, 12800);
+    list = new[18];
+    for (int e = 0; e < 17; e++)
+      list[e] = {gates_of(8'hFF ^ 8'(1 << (e % 4))), 24'd1000};
+    list[17] = {gates_of(8'hEF), 24'd2000};
+    run_list(3, list, 19000, change);
+    start = cycle_ahead(change, 19000, 17500, 200);
+    while (ptp_now < start + 17500)
+      @(tick);
+    start += 19000;
+    deep_fit_case("lookahead c1", 3, 1, 4, 2047, start, start + 17000, start + 19000, 0, list, 19000, change);
+    start = cycle_ahead(change, 19000, 5500, 100);
+    while (ptp_now < start + 5500)
+      @(tick);
+    deep_fit_case("lookahead c2", 3, 1, 4, 2047, start, start + 17000, start + 19000, 0, list, 19000, change);
+    start = cycle_ahead(change, 19000, 14000, 100);
+    while (ptp_now < start + 14000)
+      @(tick);
+    deep_fit_case("lookahead c3", 3, 1, 4, 1200, start, start + 17000, start + 19000, 0, list, 19000, change);
+    mac_rate(3, 0);
+  endtask
+
+  // d: class 6 on output 0 (T 291 ns) is open in the last entries of the cycle and the first three of
+  // the next. The cycle's end first cuts the last entry, then the last entry holds until it.
+  task automatic cycle_end_case();
+    logic [31:0] list[];
+    longint change;
+    longint start;
+    mac_rate(0, 12800);
+    list = new[8];
+    for (int e = 0; e < 8; e++)
+      list[e] = {(e == 3) ? gates_of(8'hBF) : gates_of(8'hFF ^ 8'(1 << (e % 4))), 24'((e == 3) ? 2000 : 1000)};
+    run_list(0, list, 8500, change);
+    start = cycle_ahead(change, 8500, 3500, 200);
+    while (ptp_now < start + 3500)
+      @(tick);
+    deep_fit_case("lookahead d1", 0, 2, 6, 1200, start + 5000, start + 11500, start + 13500, 0, list, 8500, change);
+
+    list = new[6];
+    for (int e = 0; e < 6; e++)
+      list[e] = {(e == 3) ? gates_of(8'hBF) : gates_of(8'hFF ^ 8'(1 << (e % 4))),
+                 24'((e == 3) ? 1000 : (e == 5) ? 500 : 1000)};
+    run_list(0, list, 9000, change);
+    start = cycle_ahead(change, 9000, 3500, 200);
+    while (ptp_now < start + 3500)
+      @(tick);
+    deep_fit_case("lookahead d2", 0, 2, 6, 1500, start + 4000, start + 12000, start + 13000, 0, list, 9000, change);
+    mac_rate(0, 0);
+  endtask
+
+  // e: output 1 (T 291 ns) runs a list that opens class 4 in every entry, and a swap about 13 us ahead
+  // puts a list in service whose entry 0 closes it for 2 us. A 25-cell frame 9.5 us before the
+  // change time starts at once, one 3 us before it waits for the new list's entry 1. Then the same
+  // across a cycle time extension.
+  task automatic swap_close_case();
+    logic [31:0] list[];
+    logic [31:0] none[];
+    longint change;
+    longint start;
+    mac_rate(1, 12800);
+    list = new[4];
+    for (int e = 0; e < 4; e++)
+      list[e] = {gates_of(8'hFF ^ 8'(1 << e)), 24'd1000};
+    run_list(1, list, 4000, change);
+    while (ptp_now < change + 3000)
+      @(tick);
+    list = new[2];
+    list[0] = {gates_of(8'hEF), 24'd2000};
+    list[1] = {8'hFF, 24'd10000};
+    program_list(1, list, next_base(13000, 1000), 12000, change);
+    while (ptp_now < change - 9500)
+      @(tick);
+    deep_fit_case("lookahead e1", 1, 3, 4, 1500, ptp_now, change, change + 2000, 0, none, 12000, change);
+    if (ptp_now >= change - 3000) begin
+      fail($sformatf("lookahead e2: output 1: not run, the frame of e1 kept the output until PTP %0d, and the case starts 3 us before the change time at %0d",
+                     ptp_now, change));
+    end else begin
+      while (ptp_now < change - 3000)
+        @(tick);
+      deep_fit_case("lookahead e2", 1, 3, 4, 1500, ptp_now, change, change + 2000, 0, none, 12000, change);
+    end
+
+    // e3: a list with an extension of 1.5 us, whose entry 0 closes class 4 for 1 us, and a swap 700 ns
+    // into one of its cycles. That cycle is not started, entry 1 holds until the change time, and the
+    // new list keeps class 4 open for 6 us more, 9.7 us in all.
+    list = new[2];
+    list[0] = {gates_of(8'hEF), 24'd1000};
+    list[1] = {8'hFF, 24'd3000};
+    program_list(1, list, -3000, 4000, change, 1500);
+    while (ptp_now < change + 100)
+      @(tick);
+    start = cycle_ahead(change, 4000, 0, 9000);
+    list = new[2];
+    list[0] = {8'hFF, 24'd6000};
+    list[1] = {gates_of(8'hEF), 24'd2000};
+    program_list(1, list, start + 700, 8000, change);
+    if (change != start + 700)
+      fail($sformatf("bench: change time %0d, expected %0d", change, start + 700));
+    while (ptp_now < start - 3500)
+      @(tick);
+    deep_fit_case("lookahead e3", 1, 3, 4, 1500, start - 3000, start + 6700, start + 8700, 0, none, 8000, change);
+    mac_rate(1, 0);
+  endtask
+
+  // g: output 0 (T 291 ns) runs 128 entries of 64 ns, class 4 closed only in the last, class 2 in the
+  // last and the first, class 6 open in all. Two entries never hold a cell, so every class 4 or class 2
+  // frame needs the deep fit, which is known within 685 cycles of the entry that opens the class
+  // becoming the next entry. Class 2 opens one entry after class 4, so the walk for class 4 follows it.
+  // After a PTP step into entry 2 the class 6 frame shows the fits back within the relocation bound,
+  // and the class 4 frame starts within 685 cycles more. Each bound adds the 8 edges of latency and
+  // the 32 cycles of the other 2-cell frame ahead of it.
+  task automatic step_deep_case();
+    logic [31:0] list[];
+    longint change;
+    longint start;
+    longint step;
+    longint next_edge[2];
+    longint word_edge[2];
+    longint deep_edge;
+    longint fits_edge;
+    int at;
+    int classes[2];
+    jxbar_cell deep[2];
+    jxbar_cell open;
+    list = new[128];
+    foreach (list[e])
+      list[e] = {(e == 127) ? gates_of(8'hEB) : (e == 0) ? gates_of(8'hFB) : 8'hFF, 24'd64};
+    run_list(0, list, 8192, change);
+
+    // steady state
+    classes = '{4, 2};
+    start = cycle_ahead(change, 8192, 100, 300);
+    while (ptp_now < start + 100)
+      @(tick);
+    start_record();
+    for (int f = 0; f < 2; f++) begin
+      deep[f] = make_cell(2 + f, 0, classes[f], express_for(0, classes[f]), 1, 0, 120);
+      push_cell(deep[f]);
+      push_cell(make_cell(2 + f, 0, classes[f], express_for(0, classes[f]), 0, 1, 60));
+      next_edge[f] = edge_at_or_past(start - 64 + 64 * f);
+    end
+    while ((header_at(0, deep[0]) < 0 || header_at(0, deep[1]) < 0) && cycle < next_edge[1] + 685 + 2000)
+      @(tick);
+    for (int f = 0; f < 2; f++) begin
+      at = header_at(0, deep[f]);
+      word_edge[f] = (at < 0) ? -1 : transfers[0][at].at_edge;
+      if (at < 0 || word_edge[f] > next_edge[f] + 685 + 8 + 32)
+        fail($sformatf("lookahead g0: output 0: a 2-cell frame of class %0d, open for %0d entries of 64 ns from PTP %0d, %s, bound 685, 8 for the latency and 32 for the other frame",
+                       classes[f], 127 - f, start + 64 * f, (at < 0) ? "did not start" :
+                       $sformatf("reached the MAC %0d edges after the entry that opens it became the next entry",
+                                 word_edge[f] - next_edge[f])));
+      else
+        $display("lookahead g0: output 0: 2-cell frame of class %0d under 64 ns entries at the MAC %0d edges after the entry that opens it became the next entry",
+                 classes[f], word_edge[f] - next_edge[f]);
+    end
+    if (word_edge[0] < 0 || word_edge[1] < 0)
+      open_all(0);
+    wait_drained(1000);
+    if (word_edge[0] < 0 || word_edge[1] < 0)
+      run_list(0, list, 8192, change);
+
+    // a step back into entry 2 of an earlier cycle, with both frames sent at the step
+    start = cycle_ahead(change, 8192, 0, 300) - 2 * 8192;
+    ptp_offset = start + 130 - clock_ns_ahead(1);
+    @(tick);
+    step = ptp_step_edge;
+    model.step_edge = step + 16;
+    for (int p = 0; p < 4; p++)
+      model.guard_closed_until[p] = step + resync_cycles() + 16;
+    if (step != cycle + 1 || ptp_now < start + 120 || ptp_now > start + 140)
+      fail($sformatf("bench: PTP step to %0d, expected %0d", ptp_now, start + 130));
+    start_record();
+    open = make_cell(3, 0, 6, express_for(0, 6), 1, 1, 50);
+    deep[0] = make_cell(2, 0, 4, express_for(0, 4), 1, 0, 120);
+    push_cell(open);
+    push_cell(deep[0]);
+    push_cell(make_cell(2, 0, 4, express_for(0, 4), 0, 1, 60));
+    while (header_at(0, deep[0]) < 0 && cycle < step + resync_cycles() + 685 + 2000)
+      @(tick);
+    fits_edge = (header_at(0, open) < 0) ? -1 : transfers[0][header_at(0, open)].at_edge;
+    deep_edge = (header_at(0, deep[0]) < 0) ? -1 : transfers[0][header_at(0, deep[0])].at_edge;
+    if (fits_edge < 0 || fits_edge > step + resync_cycles() + 16)
+      fail($sformatf("lookahead g1: output 0: after a PTP step a frame of class 6, open in every entry, %s, the relocation bound is %0d",
+                     (fits_edge < 0) ? "did not start" : $sformatf("started %0d edges after the step", fits_edge - step),
+                     resync_cycles() + 16));
+    if (deep_edge < 0 || deep_edge > step + resync_cycles() + 685 + 8 + 16)
+      fail($sformatf("lookahead g1: output 0: after a PTP step into entry 2 of 128 entries of 64 ns, a 2-cell frame of class 4 %s, bound %0d (relocation %0d, walk 685, latency 8, the class 6 cell 16)",
+                     (deep_edge < 0) ? "did not start" : $sformatf("started %0d edges after the step", deep_edge - step),
+                     resync_cycles() + 685 + 8 + 16, resync_cycles()));
+    else
+      $display("lookahead g1: output 0: after a PTP step the class 6 frame started after %0d edges, the class 4 frame that needs the deep fit after %0d",
+               fits_edge - step, deep_edge - step);
+    if (deep_edge < 0)
+      open_all(0);
+    wait_drained(1000);
+  endtask
+
+  // h: output 3 runs a list of 10 us from base time B, with class 4 closed for its first 3 us. A step
+  // back to 100 ns into the cycle that starts at B - 50 us must place the list there: a waiting cell
+  // of class 4 leaves at the opening, B - 47 us, and one that comes just before the next close waits
+  // for the opening after it.
+  task automatic before_base_case();
+    logic [31:0] list[];
+    longint change;
+    longint start;
+    longint step;
+    longint sample_edge;
+    longint word_edge;
+    bit near;
+    jxbar_cell c;
+    list = new[2];
+    list[0] = {gates_of(8'hEF), 24'd3000};
+    list[1] = {8'hFF, 24'd7000};
+    program_list(3, list, next_base(4000, 1000), 10000, change);
+    while (ptp_now < change + 500)
+      @(tick);
+    start = model.gate[3].oper_base - 50000;
+    ptp_offset = start + 100 - clock_ns_ahead(1);
+    @(tick);
+    step = ptp_step_edge;
+    model.step_edge = step + 16;
+    for (int p = 0; p < 4; p++)
+      model.guard_closed_until[p] = step + resync_cycles() + 16;
+    if (ptp_now >= model.gate[3].oper_base)
+      fail($sformatf("bench: PTP step to %0d is not before the base time %0d", ptp_now, model.gate[3].oper_base));
+    start_record();
+    queue_frame(1, 3, 4, 50);
+    c = sendq[1][stream_of(3, 4)][0];
+    wait_opening(c, start + 3000, sample_edge, word_edge, near);
+    if (sample_edge < 0 || word_edge < sample_edge || word_edge > sample_edge + 8)
+      fail($sformatf("lookahead h: output 3: after a PTP step to %0d ns before the base time, class 4 opens at PTP %0d, but word 0 of a waiting cell reached the MAC %s",
+                     model.gate[3].oper_base - start - 100, start + 3000,
+                     (sample_edge < 0 || word_edge < sample_edge) ? "before it" :
+                     $sformatf("%0d edges after the first sample past it, bound 8", word_edge - sample_edge)));
+    else
+      $display("lookahead h: output 3: before the base time class 4 opened on time, word 0 %0d edges after the first PTP sample past it",
+               word_edge - sample_edge);
+    wait_drained(400);
+
+    while (ptp_now < start + 9800)
+      @(tick);
+    start_record();
+    queue_frame(1, 3, 4, 50);
+    c = sendq[1][stream_of(3, 4)][0];
+    wait_opening(c, start + 13000, sample_edge, word_edge, near);
+    if (sample_edge < 0 || word_edge < sample_edge || word_edge > sample_edge + 8)
+      fail($sformatf("lookahead h: output 3: before the base time class 4 closes at PTP %0d and opens at %0d, but a cell that came at %0d reached the MAC %s",
+                     start + 10000, start + 13000, c.in_ptp,
+                     (sample_edge < 0 || word_edge < sample_edge) ? "before the opening" :
+                     $sformatf("%0d edges after the first sample past the opening, bound 8", word_edge - sample_edge)));
+    else
+      $display("lookahead h: output 3: before the base time class 4 closed and opened again on time");
+    wait_drained(400);
+  endtask
+
+  // Deep look-ahead: fits beyond the next entry, the horizon, the cycle's end, swaps, steps, openings
+  task automatic test_lookahead();
+    if (watchdog_cycles != 0 && watchdog_cycles < 150000)
+      watchdog_cycles = 150000;
+    set_port(0, 8'h00, 16'd291);
+    set_port(1, 8'h00, 16'd291);
+    set_port(2, 8'h00, 16'd598);
+    set_port(3, preempt_of(8'h10), 16'd291);
+    commit();
+    deep_entries_cases();
+    horizon_case();
+    cycle_end_case();
+    swap_close_case();
+
+    // f: CONFIG_CHANGE under a running express frame, class 4 kept open by both lists
+    set_port(3, 8'h00, 16'd291);
+    commit();
+    lookahead_swap_case("lookahead f1", 100, 1300);
+    lookahead_swap_case("lookahead f2", 3000, 1300);
+    lookahead_swap_case("lookahead f3", 100, 4000);
+
+    step_deep_case();
+    before_base_case();
+
+    // i: the delay from a gate opening to word 0
+    relocate_opening_case(0);
+    check_counters();
   endtask
 
   // One process per test keeps each coroutine of a manageable size
@@ -3691,8 +4268,16 @@ module jxbar_bench #(
 
   initial begin
     @(test_start);
+    if (test_name == "lookahead") begin
+      test_lookahead();
+      -> test_done;
+    end
+  end
+
+  initial begin
+    @(test_start);
     if (!(test_name inside {"workload", "basic", "express", "gates", "lists", "drops", "core_reset", "axi_reset", "pairs",
-                            "ptp"})) begin
+                            "ptp", "lookahead"})) begin
       fail($sformatf("unknown test %s", test_name));
       -> test_done;
     end

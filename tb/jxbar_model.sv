@@ -182,6 +182,7 @@ package jxbar_model_pkg;
     int length;
     longint base;
     longint cycle;
+    longint ext;
   endclass
 
   // 802.1Qbv gate lists of one output as the bench programs them
@@ -254,6 +255,7 @@ package jxbar_model_pkg;
       next.length = admin_length;
       next.base = admin_base;
       next.cycle = admin_cycle;
+      next.ext = admin_ext;
       for (int e = 0; e < 128; e++)
         next.list[e] = admin_list[e];
       return next;
@@ -284,37 +286,27 @@ package jxbar_model_pkg;
         oper_length = e.length;
         oper_base = e.base;
         oper_cycle = e.cycle;
-        oper_ext = admin_ext;
+        oper_ext = e.ext;
         for (int i = 0; i < 128; i++)
           oper_list[i] = e.list[i];
       end
     endfunction
 
-    // Gate bits at time t and the end of the stretch over which they hold
-    function void state_at(longint t, output logic [7:0] gates, output longint stretch_end);
-      int slot;
-      jxbar_epoch e;
-      longint epoch_end;
+    // Start of the cycle that holds t, also before the base time
+    function longint cycle_start_of(jxbar_epoch e, longint t);
+      longint cycles;
+      cycles = (t - e.base) / e.cycle;
+      if (e.base + cycles * e.cycle > t)
+        cycles--;
+      return e.base + cycles * e.cycle;
+    endfunction
+
+    // Gates of a running list at t, ignoring swaps, and the end of the segment that holds them
+    function void list_state(jxbar_epoch e, longint t, output logic [7:0] gates, output longint stretch_end);
       longint cycle_start;
       longint offset;
       longint acc;
-      slot = -1;
-      for (int i = 0; i < epochs.size(); i++)
-        if (epochs[i].start <= t)
-          slot = i;
-      if (slot < 0) begin
-        gates = 8'hFF;
-        stretch_end = (epochs.size() > 0) ? epochs[0].start : t + 64'd1000000000;
-        return;
-      end
-      e = epochs[slot];
-      epoch_end = (slot + 1 < epochs.size()) ? epochs[slot + 1].start : 64'h3FFF_FFFF_FFFF_FFFF;
-      if (!e.running) begin
-        gates = 8'hFF;
-        stretch_end = epoch_end;
-        return;
-      end
-      cycle_start = e.base + ((t - e.base) / e.cycle) * e.cycle;
+      cycle_start = cycle_start_of(e, t);
       offset = t - cycle_start;
       acc = 0;
       gates = e.list[e.length - 1][31:24];
@@ -331,10 +323,66 @@ package jxbar_model_pkg;
       end
       if (stretch_end > cycle_start + e.cycle)
         stretch_end = cycle_start + e.cycle;
+    endfunction
+
+    // Gate bits at time t and the end of the stretch over which they hold
+    function void state_at(longint t, output logic [7:0] gates, output longint stretch_end);
+      int slot;
+      jxbar_epoch e;
+      longint epoch_end;
+      longint skipped;
+      slot = -1;
+      for (int i = 0; i < epochs.size(); i++)
+        if (epochs[i].start <= t)
+          slot = i;
+      if (slot < 0) begin
+        gates = 8'hFF;
+        stretch_end = (epochs.size() > 0) ? epochs[0].start : t + 64'd1000000000;
+        return;
+      end
+      e = epochs[slot];
+      epoch_end = (slot + 1 < epochs.size()) ? epochs[slot + 1].start : 64'h3FFF_FFFF_FFFF_FFFF;
+      if (!e.running) begin
+        gates = 8'hFF;
+        stretch_end = epoch_end;
+        return;
+      end
+
+      // an old cycle that would start less than the extension before the change time is not started,
+      // and the segment running before it holds until the change time
+      skipped = -1;
+      if (slot + 1 < epochs.size() && e.ext > 0) begin
+        skipped = cycle_start_of(e, epoch_end);
+        if (skipped == epoch_end || epoch_end - skipped >= e.ext)
+          skipped = -1;
+      end
+      if (skipped >= 0 && t >= skipped) begin
+        list_state(e, skipped - 1, gates, stretch_end);
+        stretch_end = epoch_end;
+      end else begin
+        list_state(e, t, gates, stretch_end);
+        if (skipped >= 0 && stretch_end == skipped)
+          stretch_end = epoch_end;
+      end
       if (stretch_end > epoch_end)
         stretch_end = epoch_end;
       if (stretch_end <= t)
         stretch_end = t + 1;
+    endfunction
+
+    // A PTP step back keeps the list in force at the time before the step, also for times before its
+    // change time and its base time
+    function void step_back(longint old_time, longint new_time);
+      int slot;
+      slot = -1;
+      for (int i = 0; i < epochs.size(); i++)
+        if (epochs[i].start <= old_time)
+          slot = i;
+      if (slot < 0 || epochs[slot].start <= new_time)
+        return;
+      for (int i = 0; i < slot; i++)
+        void'(epochs.pop_front());
+      epochs[0].start = -(64'sd1 <<< 62);
     endfunction
 
     function bit open_at(int cls, longint t);
@@ -395,48 +443,77 @@ package jxbar_model_pkg;
       return 1;
     endfunction
 
-    // Close of a class as the engine sees it at t: at the end of the current or the next entry, a
-    // swap between them included, or never if the class is open in every entry of the running list
-    // and no swap is pending
-    function longint seen_close(int cls, longint t);
+    // Close of a class as far as the engine reads ahead at t: the current and the next segment, then a
+    // walk that stops 63 cells of T past its start, across the cycle's end, an extension and a pending
+    // swap. A close found that way is firm. The end of the walk, or a class open in every entry of the
+    // running list with no swap pending, gives none. The model reads one cell further than the engine,
+    // so that it never calls a legal cut wrong.
+    function longint firm_close(int cls, longint t, longint cell_time);
       logic [7:0] gates;
-      longint first_end;
-      longint second_end;
-      if (never_closes(cls, t))
-        return 64'h3FFF_FFFF_FFFF_FFFF;
-      state_at(t, gates, first_end);
-      if (!gates[cls])
-        return t;
-      state_at(first_end, gates, second_end);
-      if (!gates[cls])
-        return first_end;
-      return second_end;
-    endfunction
-
-    // Firm close of a class at t: now if it is closed, the end of the current entry if the next
-    // entry closes it, else none. An end of the look-ahead is only a bound and never firm.
-    function longint firm_close(int cls, longint t);
-      logic [7:0] gates;
-      longint first_end;
-      longint second_end;
-      state_at(t, gates, first_end);
+      longint now;
+      longint stretch_end;
+      state_at(t, gates, stretch_end);
       if (!gates[cls])
         return t;
       if (never_closes(cls, t))
         return 64'h3FFF_FFFF_FFFF_FFFF;
-      state_at(first_end, gates, second_end);
-      if (!gates[cls])
-        return first_end;
+      now = stretch_end;
+      while (now < t + 64 * cell_time) begin
+        state_at(now, gates, stretch_end);
+        if (!gates[cls])
+          return now;
+        now = stretch_end;
+      end
       return 64'h3FFF_FFFF_FFFF_FFFF;
     endfunction
 
+    // End of the n-th segment from t: 2 is the window's end, 3 the generator's place
+    function longint segment_end(longint t, int n);
+      logic [7:0] gates;
+      longint now;
+      longint stretch_end;
+      now = t;
+      for (int i = 0; i < n; i++) begin
+        state_at(now, gates, stretch_end);
+        now = stretch_end;
+      end
+      return now;
+    endfunction
+
+    function longint window_end(longint t);
+      return segment_end(t, 2);
+    endfunction
+
+    // Bound of a walk that starts at t for class cls: 5 N + C + 16 cycles for N segments and C whole
+    // cells of T, from the divider's segment to the class's close or the horizon of 63 cells
+    function longint walk_cycles(int cls, longint t, longint cell_time);
+      logic [7:0] gates;
+      longint now;
+      longint stretch_end;
+      longint cells;
+      int segments;
+      now = window_end(t);
+      segments = 0;
+      while (now < t + 63 * cell_time) begin
+        state_at(now, gates, stretch_end);
+        segments++;
+        if (!gates[cls])
+          break;
+        now = stretch_end;
+      end
+      cells = (now - t) / cell_time;
+      if (cells > 63)
+        cells = 63;
+      return 5 * segments + cells + 16;
+    endfunction
+
     // The same while a ConfigChange is on its way, its swap taken as pending from the write on
-    function longint firm_close_changing(int cls, longint t, longint issued);
+    function longint firm_close_changing(int cls, longint t, longint cell_time, longint issued);
       longint close;
       if (pending)
-        return firm_close(cls, t);
+        return firm_close(cls, t, cell_time);
       epochs.push_back(admin_epoch(swap_time(issued)));
-      close = firm_close(cls, t);
+      close = firm_close(cls, t, cell_time);
       void'(epochs.pop_back());
       return close;
     endfunction
@@ -529,6 +606,12 @@ package jxbar_model_pkg;
     int express_wait_bound[4];
     longint ready_high_since[4];
 
+    // edges that word 0 may wait for ready when the MAC takes words at its line rate, else -1, and
+    // the edge of the word before the last one taken
+    int ready_lag[4];
+    longint last_word_edge[4];
+    longint word_before_edge[4];
+
     // last edge at which the MAC held ready low beyond its line rate; a cell or frame in progress
     // then completes as ready allows, also after its gate has closed
     longint pause_edge[4];
@@ -570,6 +653,9 @@ package jxbar_model_pkg;
         ready_steady[o] = 1;
         express_wait_bound[o] = 0;
         ready_high_since[o] = 0;
+        ready_lag[o] = -1;
+        last_word_edge[o] = -1;
+        word_before_edge[o] = -1;
         pause_edge[o] = -1;
         guard_closed_until[o] = -1;
         for (int c = 0; c < 8; c++)
@@ -984,6 +1070,8 @@ package jxbar_model_pkg;
     // One word accepted by the MAC of output o
     function void egress_word(int o, logic first, logic last, logic abort, logic express,
                               logic [31:0] data, longint at_edge, longint ptp);
+      word_before_edge[o] = last_word_edge[o];
+      last_word_edge[o] = at_edge;
       if (abort === 1'b1 && last !== 1'b1)
         error($sformatf("output %0d: abort without last", o));
       if (in_cell[o]) begin
@@ -1080,7 +1168,7 @@ package jxbar_model_pkg;
         if (s == 0 && side_open[o][0] && !c.first && side_stretched[o][0] && side_prev_edge[o][0] > step_edge)
           if (gate[o].closed_within(c.cls, side_prev_end[o][0], ptp))
             count(overrun_events[o]);
-        check_fit(o, c, at_edge, ptp);
+        check_fit(o, c, at_edge, ptp, s);
         if (c.latency_check) begin
           longint latency;
           latency = at_edge - c.in_edge;
@@ -1135,18 +1223,40 @@ package jxbar_model_pkg;
       return at_edge <= guard_closed_until[o] + 20 || (step_edge >= 0 && at_edge <= step_edge + 20);
     endfunction
 
-    // A cell starts only with k * T ahead of its gate's close. Word 0 reaches the MAC at most
-    // 12 cycles after the PTP sample while ready stays high, so the close must lie beyond that.
-    function void check_fit(int o, jxbar_cell c, longint at_edge, longint ptp);
+    // A cell starts only with k * T ahead of its gate's close. T counts 12 cycles of pipeline and the
+    // 16 word times of the cell up to the MAC taking its last word, which comes 15 words after word 0.
+    // So while ready stays high word 0 may reach the MAC 13 cycles after the PTP sample. A MAC that
+    // takes words at its line rate adds its wait for ready, but only on an idle output, since a cell
+    // may be granted while words ahead of it still wait for the MAC. A cell with k of 2 or more that
+    // is not the last of its frame needs (k + 2) * T while its next cell is not queued, which is
+    // certain when that cell came in at most 4 edges before word 0 left, since the grant comes 4
+    // edges ahead of the MAC. Later express cells have no such margin.
+    function void check_fit(int o, jxbar_cell c, longint at_edge, longint ptp, bit express);
       int k;
+      int need;
+      int lead;
       longint fit_end;
-      if (ready_high_since[o] > at_edge - 32 || guard_closed(o, at_edge))
+      jxbar_cell next;
+      lead = 13;
+      if (ready_high_since[o] > at_edge - 32) begin
+        if (ready_lag[o] < 0 || word_before_edge[o] > at_edge - 32)
+          return;
+        lead = 13 + ready_lag[o];
+      end
+      if (guard_closed(o, at_edge))
         return;
       k = cells_needed(c.first, c.length);
-      fit_end = ptp - longint'(12.0 * period_ns) + longint'(k) * longint'(cell_time[o]);
+      need = k;
+      if (k >= 2 && !c.last && (c.first || !express)) begin
+        next = (expected[c.src][o][c.queue].size() > 1) ? expected[c.src][o][c.queue][1] : null;
+        if (next == null || next.in_edge >= at_edge - 4)
+          need = k + 2;
+      end
+      fit_end = ptp - longint'(real'(lead) * period_ns) + longint'(need) * longint'(cell_time[o]);
       if (gate[o].closed_within(c.cls, ptp, fit_end))
-        error($sformatf("output %0d: %s (k %0d, T %0d) started at PTP %0d with its gate closing at %0d", o,
-                        c.describe(), k, cell_time[o], ptp, gate[o].next_close(c.cls, ptp, 100000)));
+        error($sformatf("output %0d: %s (k %0d, T %0d%s) started at PTP %0d with its gate closing at %0d", o,
+                        c.describe(), k, cell_time[o], (need > k) ? ", next cell not queued" : "", ptp,
+                        gate[o].next_close(c.cls, ptp, 100000)));
     endfunction
 
     // Express abort word with the frame's next cell queued: the output cut the frame at its gate close
@@ -1170,8 +1280,10 @@ package jxbar_model_pkg;
       end
 
       // Legal only if, at some edge between the cell's arrival and the abort, its gate was closed or
-      // its k * T missed a firm close. The end of the look-ahead, or fits read zero for a resync,
-      // make the cell wait instead. While an engine resyncs it holds the gates from before.
+      // its k * T missed a close that the engine has read, in the window or deeper. A deep close is
+      // known to one cell, so a miss by less than one T counts too. The end of what the engine has
+      // read, or fits read zero for a resync, make the cell wait instead. While an engine resyncs it
+      // holds the gates from before.
       reason = "";
       first_edge = h.in_edge - 4;
       if (first_edge < at_edge - 8191)
@@ -1186,19 +1298,19 @@ package jxbar_model_pkg;
         longint close;
         t = edge_ptp[e % 8192];
         if (change_writing[o])
-          close = gate[o].firm_close_changing(h.cls, t, change_issued[o]);
+          close = gate[o].firm_close_changing(h.cls, t, longint'(cell_time[o]), change_issued[o]);
         else
-          close = gate[o].firm_close(h.cls, t);
+          close = gate[o].firm_close(h.cls, t, longint'(cell_time[o]));
         if (close <= t)
           reason = $sformatf("its gate closed %0d cycles before", at_edge - e);
-        else if (close < t + longint'(k) * longint'(cell_time[o]))
-          reason = $sformatf("a firm close %0d ns ahead %0d cycles before", close - t, at_edge - e);
+        else if (close < t + longint'(k + 1) * longint'(cell_time[o]))
+          reason = $sformatf("a close %0d ns ahead, within (k + 1) * T, %0d cycles before", close - t, at_edge - e);
       end
       if (reason == "" && guard_closed(o, at_edge) && gate[o].closed_within(h.cls, hold_from[o], hold_to[o]))
         reason = "its gate held closed during a resync";
       if (reason == "")
-        error($sformatf("output %0d: express frame cut at PTP %0d before %s (k %0d, T %0d), no firm close in reach, its gate seen open to %0d",
-                        o, ptp, h.describe(), k, cell_time[o], gate[o].seen_close(h.cls, ptp)));
+        error($sformatf("output %0d: express frame cut at PTP %0d before %s (k %0d, T %0d), its next close at %0d is not within (k + 1) * T of any PTP sample since the cell came",
+                        o, ptp, h.describe(), k, cell_time[o], gate[o].next_close(h.cls, ptp, 100000)));
       else
         $display("output %0d: express frame cut at PTP %0d before %s (k %0d, T %0d): %s", o, ptp, h.describe(), k,
                  cell_time[o], reason);
