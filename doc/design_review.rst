@@ -12,7 +12,7 @@ requirements, and their status refers to commit 73a9176. Row R27 comes from
 the layout work on the floorplan, and its status refers to run g29. Rows R28
 to R32 come from a review of the plan for release 1.1, the deep look-ahead of
 row R22, before its specification was written, and rows R33 to R44 from a
-review of that specification before the RTL was changed.
+review of that specification before the RTL was changed. Row R45 was found by the bench of release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -466,4 +466,16 @@ review of that specification before the RTL was changed.
        the longest frame's ``k * T`` ahead, or the class is closed in the old
        list first.
      - not tested
+     - open
+   * - R45
+     - With ``+test=ptp``, seed 1, a class-0 cell 1 to 3 (serial 21) at
+       ``T`` of 201 ns started with the fit of a single cell before its
+       close: the status counted the slot whose cell was granted but not yet
+       freed as the queued next cell, so the next cell's two-cell margin of
+       ``(k + 2) * T`` was dropped. Release 1.0 has the same fault.
+     - serious
+     - Each slot keeps a granted flag from its grant to its free, and a slot
+       counts as holding the next cell only while it is occupied and not
+       granted.
+     - ``+test=ptp``
      - open

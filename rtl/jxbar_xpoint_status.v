@@ -93,6 +93,7 @@ module jxbar_xpoint_status #(
 
     // Slot state
     reg [SLOTS-1:0]   occupied;
+    reg [SLOTS-1:0]   slot_granted;
     reg [SLOTS-1:0]   slot_abort;
     wire [SLOTS-1:0]   slot_first;
     wire [SLOTS-1:0]   slot_last;
@@ -111,16 +112,23 @@ module jxbar_xpoint_status #(
                 wire start_here = event_start && (event_queue == q) && (event_slot == s);
                 wire free_here = free_valid && (free_queue == q) && (free_slot == s);
                 wire abort_here = event_abort && (event_queue == q) && (event_slot == s);
+                wire grant_here = grant_valid && (grant_queue == q) && (grant_slot[q] == s);
 
                 always @(posedge clk or negedge core_rst_n) begin
                     if (!core_rst_n) begin
                         occupied[2*q+s] <= 1'b0;
+                        slot_granted[2*q+s] <= 1'b0;
                         slot_abort[2*q+s] <= 1'b0;
                     end else begin
                         if (start_here) begin
                             occupied[2*q+s] <= 1'b1;
                         end else if (free_here) begin
                             occupied[2*q+s] <= 1'b0;
+                        end
+                        if (free_here) begin
+                            slot_granted[2*q+s] <= 1'b0;
+                        end else if (grant_here) begin
+                            slot_granted[2*q+s] <= 1'b1;
                         end
                         if (free_here) begin
                             slot_abort[2*q+s] <= 1'b0;
@@ -214,8 +222,9 @@ module jxbar_xpoint_status #(
             // only near a close, so the latency of a cell well inside its window is kept.
             wire [5:0] cell_need = stored ? slot_k[12*q+6*head +: 6] : event_k;
             wire       follower_due = !head_last[q] && (cell_need > 6'd1);
+            // The other slot holds the next cell only once the cell granted from it is freed
             wire       other = !head;
-            wire       follower_known = occupied[2*q+other] || abort_now[q];
+            wire       follower_known = (occupied[2*q+other] && !slot_granted[2*q+other]) || abort_now[q];
             wire [5:0] need_pending = cell_need + 6'd2;
 
             assign head_k[6*q +: 6] = (follower_due && !follower_known) ? need_pending : cell_need;
