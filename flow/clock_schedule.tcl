@@ -10,14 +10,15 @@ estimate_parasitics -placement
 # The register unit trades data with core registers on every other clk edge, so the AXI
 # tree must meet the clk tree within 150 ps. It holds a fortieth of the sinks and comes
 # out up to a nanosecond earlier, so buffers in series go ahead of its root. These
-# estimates differ from sign-off's extraction by up to 140 ps in either direction for the
-# difference of the two trees (r8: -137 ps, s14: +67 ps), so the AXI tree is set 0 to
-# 50 ps later than clk here: strong buffers first, then small ones for the last step,
-# since one sg13g2_buf_4 moves it by about 100 ps.
+# estimates differ from the routed layout by up to 210 ps for the difference of the two
+# trees (r8: -137 ps, s14: +67 ps, release 1.1's layout of run f36: +211 ps, with clk
+# 0.2 ns faster when routed), so the AXI tree is set 80 to 120 ps earlier than clk here:
+# strong buffers first, then small ones for the last step, since one sg13g2_buf_4 moves
+# it by about 120 ps.
 set core_mean [::jxbar::flop_arrival clk]
 set axi_mean [::jxbar::flop_arrival axi_aclk]
 set balance_buffers 0
-foreach {cell aim} {sg13g2_buf_4 -0.08 sg13g2_buf_1 0.0} {
+foreach {cell aim} {sg13g2_buf_4 -0.20 sg13g2_buf_1 -0.12} {
     while {$axi_mean - $core_mean < $aim && $balance_buffers < 40} {
         set root [get_nets -of_objects [get_ports axi_aclk]]
         insert_buffer -buffer_cell $cell -net $root -buffer_name axi_balance -net_name axi_balance
@@ -37,10 +38,12 @@ if {abs($core_mean - $axi_mean) > 0.15} { error "axi_aclk stays [format %.3f [ex
 # 0.3 to 0.5 ns ahead of the flops around the SRAM. That gives the read data the time and
 # the SRAM inputs the hold margin. The tree builder takes no latency for single pins.
 # Sign-off's extraction has moved single leads by -107 to +90 ps from these estimates
-# (runs r8 and s14), so the estimate aims at 0.41 ns and keeps inside 0.37 to 0.45 ns.
-set lead 0.41
-set lead_least 0.37
-set lead_most 0.45
+# (runs r8 and s14). On release 1.1's layouts the routed leads came out 42 ps shorter to
+# 93 ps longer than estimated (runs g35 and f36), so the estimate aims at 0.37 ns and keeps
+# inside 0.35 to 0.39 ns.
+set lead 0.37
+set lead_least 0.35
+set lead_most 0.39
 set neighbourhood 120.0
 set reaches {900.0 1800.0 2700.0}
 set strengths {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1 sg13g2_dlygate4sd1_1}

@@ -20,6 +20,7 @@ export JXBAR_SDC = $(SDC_FILE)
 # Hold into the SRAMs needs a margin of about 0.1 ns
 export HOLD_SLACK_MARGIN = 0.1
 
-# The output arbitration path is repaired to 50 ps rather than to zero, because
-# sign-off's extraction can read a few picoseconds worse than the flow's
-export SETUP_SLACK_MARGIN = 0.05
+# Setup is repaired to 200 ps rather than to zero, because sign-off's extraction and
+# derates read worse than the flow's. At 50 ps, release 1.1's gate engines ended 92 ps
+# short at sign-off, and at 200 ps they ended 82 ps over (run g35).
+export SETUP_SLACK_MARGIN = 0.20

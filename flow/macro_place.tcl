@@ -34,8 +34,9 @@ for {set pair 0} {$pair < 5} {incr pair} {
 
 # The placer fills channel mouths with the strips' logic, and the routes into the channels
 # then overflow there. Cells are held to a third of the mouths' area, which still leaves
-# room for the write and capture registers and for later hold buffers.
-set mouth 40.0
+# room for the write and capture registers and for later hold buffers. Over 40 um, the
+# look-ahead's logic packed the next 40 um to 80% and overflowed there (run f36).
+set mouth 80.0
 for {set pair 0} {$pair < 6} {incr pair} {
     set channel_ly [expr {[::jxbar::slot_y [expr {2 * $pair}]] + $::jxbar::ram2_height}]
     set channel_uy [::jxbar::slot_y [expr {2 * $pair + 1}]]
@@ -57,3 +58,12 @@ for {set pair 0} {$pair < 6} {incr pair} {
     create_blockage -region [list [expr {$spine_x - $corner}] $ly [expr {$spine_x - 4.0}] $uy] -max_density 40
     create_blockage -region [list [expr {$spine_ux + 4.0}] $ly [expr {$spine_ux + $corner}] $uy] -max_density 40
 }
+
+# Below the gate list SRAMs
+# Routes to the gate list SRAMs' pins climb past their south ends, and the repairs after
+# placement packed the engines' logic there to 90% (run f36), which overflowed vertically.
+# Cells are held to 40% over the 100 um below the SRAMs, from the core's edge to the spine.
+set gate_end 100.0
+set gate_y [lindex [::jxbar::gate_place 0] 1]
+create_blockage -region [list $core_lx [expr {$gate_y - $gate_end}] [expr {$spine_x - 4.0}] $gate_y] -max_density 40
+create_blockage -region [list [expr {$spine_ux + 4.0}] [expr {$gate_y - $gate_end}] $core_ux $gate_y] -max_density 40

@@ -6,5 +6,5 @@ set ::env(CAPACITY_MARGIN) 0.95
 source $::env(FLOW_ROOT)/flow/global_route.tcl
 
 pin_access
-global_route -congestion_iterations 30 -verbose \
+global_route -congestion_iterations 100 -verbose \
     -congestion_report_file $::env(MARGIN_REPORT)
