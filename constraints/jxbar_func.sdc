@@ -78,15 +78,15 @@ set_output_delay {*}$axi -max 7.1 $axi_out
 set_output_delay {*}$axi -min 0.0 $axi_out
 
 # Scan, south
-# The tester's budget is a quarter of each chain's clock period. The two highest chains
-# hold axi_aclk flops and the others clk flops, however wide the scan ports are.
+# The tester's budget is a quarter of each chain's clock period. The highest chain
+# holds axi_aclk flops and the others clk flops, however wide the scan ports are.
 set scan_in_core [get_ports scan_en]
 set scan_in_axi {}
 set scan_out_core {}
 set scan_out_axi {}
 set scan_chains [llength [get_ports {scan_in[*]}]]
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
-    if {$chain < $scan_chains - 2} {
+    if {$chain < $scan_chains - 1} {
         lappend scan_in_core [get_ports "scan_in\[$chain\]"]
         lappend scan_out_core [get_ports "scan_out\[$chain\]"]
     } else {

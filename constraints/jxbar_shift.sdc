@@ -32,7 +32,7 @@ set core [at_mean_arrival clk]
 set axi [at_mean_arrival axi_aclk]
 
 # Scan chains, south
-# The tester's budget is a quarter of the shift period. The two highest chains hold
+# The tester's budget is a quarter of the shift period. The highest chain holds
 # axi_aclk flops and the others clk flops, however wide the scan ports are.
 set scan_in_core {}
 set scan_in_axi {}
@@ -40,7 +40,7 @@ set scan_out_core {}
 set scan_out_axi {}
 set scan_chains [llength [get_ports {scan_in[*]}]]
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
-    if {$chain < $scan_chains - 2} {
+    if {$chain < $scan_chains - 1} {
         lappend scan_in_core [get_ports "scan_in\[$chain\]"]
         lappend scan_out_core [get_ports "scan_out\[$chain\]"]
     } else {

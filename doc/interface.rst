@@ -41,7 +41,7 @@ Clocks, resets and modes
      - Scan chain outputs. Driven low in the RTL, connected when the chains
        are stitched.
 
-Chains 0 to 13 hold ``clk`` flops and chains 14 and 15 hold ``axi_aclk`` flops.
+Chains 0 to 14 hold ``clk`` flops and chain 15 holds the ``axi_aclk`` flops.
 No chain holds more than 700 flops.
 In the ``shift`` mode both clocks run at 25 MHz with ``scan_en`` high, and the
 synchronized resets are held inactive while ``scan_en`` is high, so a shift
@@ -431,7 +431,8 @@ waits at a swap only in two cases: a swap whose change time the engine had
 already read past when it was computed or cancelled, which resynchronises
 the engine for up to about 2.1 us (see List swap), and, after
 ``CONFIG_CHANGE`` is written or a swap is cancelled, the time that the engine
-takes to read ahead again (see above). A cell whose ``k * T`` fits exactly and
+takes to compute the change time (at most 80 core cycles) and to read ahead
+again (see above). A cell whose ``k * T`` fits exactly and
 that only waits for the words ahead of it to reach the MAC is not cut either.
 
 At a cut the output sends the abort word at once (one word with ``last``,

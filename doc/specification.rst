@@ -650,10 +650,12 @@ There are two modes, ``func`` and ``shift``. In ``shift`` both clocks run at
 inactive while ``scan_en`` is high, because a 0 shifted through a reset
 synchronizer would otherwise reset thousands of flops in the middle of a
 shift. Both resets are applied before functional operation resumes. The block
-has 16 chains of at most 700 flops. Chains 0 to 13 hold ``clk`` flops and
-chains 14 and 15 hold ``axi_aclk`` flops, so no chain mixes clocks and none
-needs a lockup latch. No chain ends on a synchronizer's first stage. Clock
-gates use the kit's scan latch gate, whose test input is held by ``scan_en``.
+has 16 chains of at most 700 flops. Chains 0 to 14 hold ``clk`` flops and
+chain 15 holds the ``axi_aclk`` flops, so no chain mixes clocks and none
+needs a lockup latch. Release 1.0 had 14 ``clk`` chains and two ``axi_aclk``
+chains. Release 1.1's ``clk`` flops no longer fit in 14 chains of 700. No
+chain ends on a synchronizer's first stage. Clock gates use the kit's scan
+latch gate, whose test input is held by ``scan_en``.
 
 Floorplan
 ---------

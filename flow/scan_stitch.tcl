@@ -1,5 +1,5 @@
 # Scan chains, stitched by location after global placement
-# One chain for each bit of scan_in. The two highest chains take the axi_aclk flops and the
+# One chain for each bit of scan_in. The highest chain takes the axi_aclk flops and the
 # others the clk flops, so no chain mixes clocks and none needs a lockup latch. Each clock's
 # flops are cut into vertical strips of equal count, one chain a strip. A chain runs north
 # through the west half of its strip and back south through the east half, so both ends
@@ -66,7 +66,9 @@ proc ::jxbar_chains {flops count} {
 # Chains from the scan ports
 set chain_count 0
 while {[$block findBTerm "scan_in\[$chain_count\]"] ne "NULL"} { incr chain_count }
-set axi_chains 2
+# Release 1.1 has about 9,870 clk flops, more than 14 chains of 700 hold, and the
+# 252 axi_aclk flops fit one chain
+set axi_chains 1
 set core_chains [expr {$chain_count - $axi_chains}]
 if {$core_chains < 1} { error "$chain_count scan inputs leave no chain for clk" }
 if {[$block findBTerm "scan_out\[$chain_count\]"] ne "NULL" || [$block findBTerm "scan_out\[[expr {$chain_count - 1}]\]"] eq "NULL"} {

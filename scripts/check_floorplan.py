@@ -13,7 +13,7 @@ CHANNEL_MIN = 80.0
 PAIR_GAP = (5.0, 20.0)
 SPINE_SHARE = 0.80
 GATE_CLEARANCE = 120.0
-AXI_CHAINS = 2
+AXI_CHAINS = 1
 CHAIN_MAX = 700
 HOLD_SHARE = 0.10
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
@@ -412,7 +412,7 @@ def check_chains(design, masters):
     plain = [name for name, component in design["components"].items() if re.match(r"sg13g2_dfr", component["master"])]
     if plain:
         fail(f"{len(plain)} flops are not scan flops, such as {plain[0]}")
-    # One chain for each scan_in bit; the two highest chains are on axi_aclk
+    # One chain for each scan_in bit; the highest chain is on axi_aclk
     chain_count = len([name for name in design["pins"] if re.fullmatch(r"scan_in\[\d+\]", name)])
     outputs = len([name for name in design["pins"] if re.fullmatch(r"scan_out\[\d+\]", name)])
     if chain_count <= AXI_CHAINS or outputs != chain_count:
