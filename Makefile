@@ -47,7 +47,7 @@ stages: $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc
 	$(call stage,place,3_1_place_gp_skip_io.odb,flow/place.mk flow/scan_stitch.tcl)
 	$(call stage,cts,4_1_cts.odb,flow/cts.mk flow/cts_prepare.tcl flow/clock_schedule.tcl flow/clock_arrival.tcl)
 	$(call stage,global_route,5_1_grt.odb,flow/global_route.mk flow/global_route.tcl flow/global_route_final.tcl)
-	$(call stage,detail_route,5_2_route.odb,flow/detail_route.mk)
+	$(call stage,detail_route,5_2_route.odb,flow/detail_route.mk flow/route_hold.tcl)
 	$(call stage,fill,5_3_fillcell.odb,flow/fill.mk)
 
 floorplan: stages

@@ -15,6 +15,11 @@
 # A few tracks then stayed over at the gate list SRAMs' south ends, where every route to
 # their pins passes between the via stacks of the TopMetal1 straps. Metal2 keeps 25% and
 # Metal4 none, which cleared them, and detailed routing still finished clean (run f36).
+# With fifteen clk scan chains a track stayed over in the slivers beside those SRAMs'
+# pin edges, where a gcell is mostly covered by the SRAM. Metal2 keeps 20%, which cleared
+# the route after the repairs and the margin route, and left one track over in the first
+# route before the repairs (run f38). Metal2 at 0.15 left that track and five in the
+# margin route.
 #
 # The margin route (flow/margin_route.tcl) sets CAPACITY_MARGIN to 0.95, which cuts the
 # capacity left by each adjustment by a further 5%.
@@ -22,7 +27,7 @@ set capacity_margin 1.0
 if {[info exists ::env(CAPACITY_MARGIN)]} {
     set capacity_margin $::env(CAPACITY_MARGIN)
 }
-foreach {layer adjustment} {Metal2 0.25 Metal3 0.20 Metal4 0.0 Metal5 0.1} {
+foreach {layer adjustment} {Metal2 0.20 Metal3 0.20 Metal4 0.0 Metal5 0.1} {
     set_global_routing_layer_adjustment $layer [expr {1.0 - $capacity_margin * (1.0 - $adjustment)}]
 }
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
