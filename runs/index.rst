@@ -348,3 +348,63 @@ the row says sign-off. Area is the standard-cell area.
      - 0 markers, main deck, both revisions
      - 1.204; ECO 1.208
      - :doc:`l33-release`
+   * - s34
+     - b306331
+     - synthesis of releases 1.0 and 1.1: the look-ahead's size
+     - not placed
+     - not placed
+     - not placed
+     - not routed
+     - not routed
+     - not placed
+     - :doc:`s34-lookahead-size`
+   * - g35
+     - 0c69dfa, 39b799a
+     - global route of release 1.1 in the released outline (trials)
+     - not read
+     - not read
+     - not read
+     - 0 before and after the repairs, 0 in the margin route (trial T)
+     - not routed
+     - not read (design area 2.747 mm2, 55.7%)
+     - :doc:`g35-margin-route`
+   * - f36
+     - d357111
+     - repaired placement routed again, clock schedule renewed (trials)
+     - +0.210 (sign-off, trial 6)
+     - not read
+     - +0.038 (sign-off, trial 6)
+     - 0, 0, 0, margin 0 (trial 12)
+     - 0 (router)
+     - not read
+     - :doc:`f36-repaired-route`
+   * - b37
+     - 9b6a5ae
+     - bench at QUEUES 4 and 8, function sign-off: mutants 25 of 30
+     - not placed
+     - not placed
+     - not placed
+     - not routed
+     - not routed
+     - not placed
+     - :doc:`b37-lookahead-bench`
+   * - f38
+     - fcf5ba3
+     - layout of release 1.1 with fifteen clk chains (trials)
+     - +0.090 (sign-off)
+     - 0
+     - +0.076 (sign-off)
+     - 1 before the repairs, 0 after, margin 0
+     - 0 (router)
+     - 1.421
+     - :doc:`f38-fifteen-chains`
+   * - s39
+     - fcf5ba3
+     - sign-off of both revisions, DRC, LVS and function aside, with --record
+     - +0.090; ECO +0.089
+     - 0
+     - +0.076; ECO +0.057 (60 ps)
+     - as f38
+     - not run
+     - 1.421; ECO 1.422
+     - :doc:`s39-layout-signoff`

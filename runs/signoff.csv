@@ -5,35 +5,35 @@ jxbar,bench_egress_gbps,17.922
 jxbar,bench_latency_max,7
 jxbar,bench_list_wait_max,2
 jxbar,bench_ptp_resync_max,312
-jxbar,cell_area_um2,1.20366e+06
+jxbar,cell_area_um2,1.42054e+06
 jxbar,core_area_um2,4.92501e+06
 jxbar,die_area_um2,5.02368e+06
 jxbar,excepted_endpoints,16
 jxbar,exceptions,6
-jxbar,hold_slack_ns,0.036269
+jxbar,hold_slack_ns,0.076107
 jxbar,max_delays_ns,7.142
 jxbar,period_ns,7.142
-jxbar,power_mw,80.0071
-jxbar,setup_slack_ns,0.23011
-jxbar,synth_cells,60855
-jxbar,timed_endpoints,41426
-jxbar,wire_length_um,5.5683e+06
+jxbar,power_mw,87.1927
+jxbar,setup_slack_ns,0.089752
+jxbar,synth_cells,72055
+jxbar,timed_endpoints,44450
+jxbar,wire_length_um,6.98581e+06
 jxbar_eco,bench_change_time_wait_max,54
 jxbar_eco,bench_cycles,3770
 jxbar_eco,bench_egress_gbps,17.922
 jxbar_eco,bench_latency_max,7
 jxbar_eco,bench_list_wait_max,2
 jxbar_eco,bench_ptp_resync_max,312
-jxbar_eco,cell_area_um2,1.20786e+06
+jxbar_eco,cell_area_um2,1.42191e+06
 jxbar_eco,core_area_um2,4.92501e+06
 jxbar_eco,die_area_um2,5.02368e+06
 jxbar_eco,excepted_endpoints,16
 jxbar_eco,exceptions,6
-jxbar_eco,hold_slack_ns,0.061782
+jxbar_eco,hold_slack_ns,0.056879
 jxbar_eco,max_delays_ns,7.142
 jxbar_eco,period_ns,7.142
-jxbar_eco,power_mw,80.1342
-jxbar_eco,setup_slack_ns,0.230077
-jxbar_eco,synth_cells,60855
-jxbar_eco,timed_endpoints,41426
-jxbar_eco,wire_length_um,5.57303e+06
+jxbar_eco,power_mw,87.2239
+jxbar_eco,setup_slack_ns,0.089476
+jxbar_eco,synth_cells,72055
+jxbar_eco,timed_endpoints,44450
+jxbar_eco,wire_length_um,6.98951e+06
