@@ -12,7 +12,10 @@ requirements, and their status refers to commit 73a9176. Row R27 comes from
 the layout work on the floorplan, and its status refers to run g29. Rows R28
 to R32 come from a review of the plan for release 1.1, the deep look-ahead of
 row R22, before its specification was written, and rows R33 to R44 from a
-review of that specification before the RTL was changed. Row R45 was found by the bench of release 1.1.
+review of that specification before the RTL was changed. Row R45 was found
+by the bench of release 1.1, and row R46 by the layout check. The status of
+rows R22 and R28 to R45 refers to run b37, the bench of commit 9b6a5ae at
+``QUEUES`` 4 and 8, and that of row R46 to run f38.
 
 .. list-table::
    :header-rows: 1
@@ -235,10 +238,13 @@ review of that specification before the RTL was changed. Row R45 was found by th
        its end, unless it is open in every entry of the running list with no
        swap pending. A frame longer than that window still waits while its
        class stays open over several but not all entries, and a started
-       express frame can wait while a swap is pending. Both are stated in
-       the interface and left open.
-     - ``+test=lists``
-     - passes; deeper look-ahead open
+       express frame can wait while a swap is pending. Release 1.1 reads the
+       list ahead to each class's real close (rows R28 to R45), so the first
+       case is gone, and a started express frame waits at a swap only in the
+       two cases that the interface states with their bounds.
+     - ``+test=lookahead`` (first case); the second is bounded
+       by the specification
+     - passes
    * - R23
      - A reset asserted alone, between edges of the other clock, cleared the
        AXI request and data at a time unrelated to ``clk``. The core could
@@ -303,10 +309,10 @@ review of that specification before the RTL was changed. Row R45 was found by th
      - serious
      - Two stages. The two-entry fits come back within the bounds of release
        1.0, and the deep look-ahead fills afterwards within its own bound
-       (``4 N + 64`` cycles for ``N`` segments), showing the two-entry fits
+       (``5 N + C + 16`` cycles for ``N`` segments and ``C`` cells), showing the two-entry fits
        meanwhile.
      - ``+test=lookahead``
-     - open
+     - passes
    * - R29
      - The copy after a swap takes 256 port cycles against the stated 300.
        Finding each class's close in the new list by extra reads would add up
@@ -317,7 +323,7 @@ review of that specification before the RTL was changed. Row R45 was found by th
        reads. Classes without a close keep their two-entry fits until the
        copy ends.
      - ``+test=lookahead``, ``+test=lists``
-     - open
+     - passes
    * - R30
      - A swap computed or cancelled after the look-ahead has passed its
        change time relocates and zeroes the port's fits for up to 2.1 us.
@@ -330,7 +336,7 @@ review of that specification before the RTL was changed. Row R45 was found by th
        The one remaining wait (a change time that the window passed) is
        stated with its bound of about 2.1 us.
      - ``+test=lookahead``
-     - open
+     - passes
    * - R31
      - The look-ahead does not fit the released outline for free. Synthesis
        is at 60,855 of 61,000 cells, two points of utilization are about
@@ -352,7 +358,7 @@ review of that specification before the RTL was changed. Row R45 was found by th
      - The 1 Gb/s case uses 17 entries of 1 us for the 25-cell frame, and a
        14-cell frame in ten entries.
      - ``+test=lookahead``, seen to fail on release 1.0
-     - open
+     - passes
    * - R33
      - A swap cancelled while the divider holds the new list's first segment,
        with the window ending exactly at the change time, would leave the
@@ -362,7 +368,8 @@ review of that specification before the RTL was changed. Row R45 was found by th
      - Relocation and the walk's start are judged against the generator's
        place (the end of the divider's segment), as the release 1.0 engine
        already did for relocation; the specification said the window.
-     - ``+test=lists``, ``+test=lookahead``
+     - ``+test=lists`` cancels swaps, but no case cancels one
+       while the divider holds the new list's first segment
      - open
    * - R34
      - A reach of zero made "reach less one" wrap to 62, and bounds from a
@@ -373,7 +380,8 @@ review of that specification before the RTL was changed. Row R45 was found by th
      - A reach stops at zero and then shows the window's quotient. The
        segment cap is gone, a walk ends at the horizon, bounds are written
        as the walk goes, and a walk starts whenever a bound falls below 48.
-     - ``+test=lookahead``
+     - ``+test=lookahead`` runs 64 ns entries at ``T`` of
+       291 ns only, not the case at 598 ns
      - open
    * - R35
      - The cell tick's phase had no value after a PTP step back of 1,000 ns
@@ -383,7 +391,7 @@ review of that specification before the RTL was changed. Row R45 was found by th
      - The phase is zeroed at every relocation and core reset, and a tick is
        the phase plus the advance reaching ``T``.
      - ``+test=ptp``, ``+test=lookahead``
-     - open
+     - passes
    * - R36
      - With one walk at a time, a class that opened one entry after another
        (128 entries of 64 ns) got its deep fit after 728 cycles, not the
@@ -395,7 +403,7 @@ review of that specification before the RTL was changed. Row R45 was found by th
        open again within the walk) is stated with its bound of the running
        walk and one more.
      - ``+test=lookahead``
-     - open
+     - passes
    * - R37
      - The budget took two points of the core as 0.046 mm2 (they are
        0.0985 mm2) and counted the saved PTP flops twice, and the look-ahead
@@ -415,7 +423,7 @@ review of that specification before the RTL was changed. Row R45 was found by th
        and the phase of the same cycle, and a tick in that cycle is taken off
        at once.
      - ``+test=lookahead``
-     - open
+     - passes
    * - R39
      - A legal entry of 8,388,700 ns wrapped a 23-bit remainder and gave a
        firm fit of 0, which cut an express frame.
@@ -430,7 +438,7 @@ review of that specification before the RTL was changed. Row R45 was found by th
        on the old change time.
      - moderate
      - A relocation stops the copy's walk but not the copy.
-     - ``+test=lookahead``
+     - not tested: no case steps PTP during the copy
      - open
    * - R41
      - A cycle that cuts a stub of 1 ns off a 64 ns entry makes the generator
@@ -448,14 +456,15 @@ review of that specification before the RTL was changed. Row R45 was found by th
      - moderate
      - The interface makes the bound conditional on the fit being known.
      - ``+test=lookahead``
-     - open
+     - passes
    * - R43
      - The interface said that no guard band applies with no list running,
        while a pending first swap's change time is a gate change.
      - moderate
      - The interface says that the first change time counts as a gate
        change.
-     - ``+test=lists``
+     - not tested: no case checks a guard band at the first
+       change time
      - open
    * - R44
      - A cell granted just before ``CONFIG_CHANGE`` can run past a change
@@ -478,4 +487,14 @@ review of that specification before the RTL was changed. Row R45 was found by th
        counts as holding the next cell only while it is occupied and not
        granted.
      - ``+test=ptp``
-     - open
+     - passes
+   * - R46
+     - The granted flags of row R45 added 96 ``clk`` flops, and the 14
+       ``clk`` chains then held 705 flops each against the limit of 700.
+     - serious
+     - Chains 0 to 14 take the ``clk`` flops and chain 15 the 252
+       ``axi_aclk`` flops, so no chain mixes clocks. The interface and the
+       integration notes give the new assignment.
+     - ``make check-floorplan`` and the chain lines of ``make check-layout``,
+       run f38
+     - passes

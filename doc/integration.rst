@@ -7,10 +7,13 @@ edges, its supply pins on TopMetal1, and nothing on TopMetal2, which belongs
 to the chip. The specification explains the design, and the interface
 document gives the behaviour at the ports and registers.
 
-Every figure names the run that measured it. Run g29 made the current
-layout, and run m30 rebuilt it from a clean checkout and signed off both
-revisions. Runs s15 to s25 were made on the layout before it, which has the
-same outline, signal pins and supply straps.
+Every figure names the run that measured it. Release 1.1 adds the gate
+engines' deep look-ahead, and run f38 made its layout in the outline of
+release 1.0. Run g29 made the layout of release 1.0, and run m30 rebuilt it
+from a clean checkout and signed off both of its revisions. Figures of runs
+g29 and m30 are those of release 1.0, given where release 1.1's layout has
+not been measured. The pins of release 1.1 come from the same script and
+outline, and were not compared with those of release 1.0.
 
 Outline and pins
 ----------------
@@ -107,7 +110,7 @@ lower left corner.
      - Metal2
      - 992.64
      - 1,129.92
-     - ``clk`` (chains 8 to 13), ``axi_aclk`` (14 and 15)
+     - ``clk`` (chains 8 to 14), ``axi_aclk`` (15)
    * - ``s_axi_*`` (114 pins)
      - south
      - Metal2
@@ -170,7 +173,7 @@ Metal1 to Metal4 over their outlines.
      - the whole outline
      - nothing over the block
    * - TopMetal1
-     - the 72 supply straps
+     - the 35 supply straps
      - the whole outline, the straps themselves being pins
      - vias onto the straps from above
    * - TopMetal2
@@ -198,7 +201,7 @@ timing.
 The constraints create both clocks at their pins with their rising edges at
 time zero, so the block assumes no skew between the two pins. Inside, the
 ``axi_aclk`` tree is balanced to the ``clk`` tree within the specification's
-150 ps (``axi_aclk`` 76 ps after ``clk`` at the slow corner in run g29). The
+150 ps (``axi_aclk`` 66 ps after ``clk`` at the slow corner in run f38). The
 chip must deliver both pins with coincident rising edges, that is, balance
 the divider's output and the ``clk`` branch to the block as one group with
 one target. Skew left between the pins adds to every path between the
@@ -206,26 +209,26 @@ domains, and the chip's timing cannot see those paths, because the Liberty
 models hold only the port arcs. The block allows no separate margin for it.
 Its 200 ps of setup uncertainty and 40 ps of hold uncertainty on both clocks
 (60 ps in the ECO revision) must cover the chip's jitter and the skew between
-the pins together. For scale, the least hold slack of any path in sign-off
-run m30 was +0.036 ns at the fast corner, and the least setup slack
-+0.230 ns at the slow corner.
+the pins together. For scale, the least hold slack of any path at sign-off
+on the layout of run f38 was +0.076 ns at the fast corner, and the least
+setup slack +0.090 ns at the slow corner.
 
 The insertion delay from each clock pin to the block's flops is given below as
 the mean arrival, on the routed layout with the flow's extraction
 (``make check-clocks``).
 
-.. list-table:: Insertion delay inside the block (run g29)
+.. list-table:: Insertion delay inside the block (run f38)
    :header-rows: 1
 
    * - Corner
      - ``clk``
      - ``axi_aclk``
    * - slow (1.08 V, 125 C)
-     - 1.750 ns
-     - 1.826 ns
+     - 1.742 ns
+     - 1.808 ns
    * - fast (1.32 V, -40 C)
-     - 0.794 ns
-     - 0.776 ns
+     - 0.772 ns
+     - 0.784 ns
 
 The chip's clock tree takes each clock pin as a sink whose registers lie this
 far inside, so that the chip's registers that talk to the block are clocked
@@ -282,12 +285,12 @@ for ``axi_aclk`` at the slow corner.
      - ``axi_aclk``
      - 7.1
      - 0
-   * - ``scan_in[13:0]``, ``scan_out[13:0]``, ``scan_en``
+   * - ``scan_in[14:0]``, ``scan_out[14:0]``, ``scan_en``
      - in and out
      - ``clk``
      - 1.79
      - 0
-   * - ``scan_in[15:14]``, ``scan_out[15:14]``
+   * - ``scan_in[15]``, ``scan_out[15]``
      - in and out
      - ``axi_aclk``
      - 3.57
@@ -389,18 +392,18 @@ chain mixes clocks, so none needs a lockup latch, and none ends on a
 synchronizer's first stage. Clock gates are the kit's scan latch gates, which
 pass the clock while ``scan_en`` is high.
 
-.. list-table:: Scan chains (run g29, ``make check-layout``)
+.. list-table:: Scan chains (run f38, ``make check-layout``)
    :header-rows: 1
 
    * - Chains
      - Clock
      - Flops per chain
-   * - 0 to 13
+   * - 0 to 14
      - ``clk``
-     - 652 or 653
-   * - 14 and 15
+     - 657 or 658
+   * - 15
      - ``axi_aclk``
-     - 126
+     - 252
 
 In the ``shift`` mode the tester drives both clock pins at 25 MHz (40 ns) with
 coincident edges and holds ``scan_en`` high for the whole shift. While
@@ -421,11 +424,16 @@ with the block.
 Power
 -----
 
-The supply pins are the TopMetal1 straps, 4 um wide and running north over
-the whole core. There are 36 straps of each net, VSS centred at
-``x = 22.68 + 50.4k`` um and VDD at ``x = 47.88 + 50.4k`` um for ``k`` from 0
-to 35, so the two nets alternate every 25.2 um (run g29). VDD straps run from
-``y`` 11.12 to 2,733.16 um and VSS from 10.71 to 2,733.16 or 2,733.57 um.
+The supply pins are the TopMetal1 straps, 2 um wide and running north over
+the whole core. There are 18 VDD straps centred at ``x = 58.08 + 100.8k`` um
+for ``k`` from 0 to 17 and 17 VSS straps at ``x = 108.48 + 100.8k`` um for
+``k`` from 0 to 16, so the two nets alternate every 50.4 um (run f38). VDD
+straps run from ``y`` 11.12 to 2,733.16 um and VSS from 10.71 to 2,733.16 or
+2,733.57 um. Release 1.0 had 36 straps of each net, 4 um wide, every
+25.2 um. Their via stacks closed vertical tracks that the look-ahead's routes
+of release 1.1 need (run g35), and the VDD offset puts a strap over the
+``VDDARRAY!`` pins of each gate list SRAM.
+
 Below them Metal1 rails follow every row, Metal5 straps of 2.4 um at a
 33.6 um pitch cross the two-port SRAMs, and the single-port SRAMs take
 stacked vias straight from TopMetal1. The straps of one net are joined to
@@ -598,34 +606,47 @@ The ECO's hold slack is counted beyond its 60 ps of uncertainty.
 Known limitations
 -----------------
 
-The gate engines look ahead over the current and the next entry of the list,
-a list swap between them included (design review, row R22). A class that is
-open through that window counts as closing at its end, unless it is open in
-every entry of the running list with no swap pending. Software must write
-its lists with this in mind. A frame of ``k`` cells starts only where the
-rest of the current entry and the whole next entry give its class at least
-``(k + 2) * T`` (or ``k * T`` once its second cell is queued), or where its
-class is open in every entry and no swap is pending. With ``T`` of 291 ns a
-1,500-byte frame of 25 cells needs about 7.9 us, so a class that is open for
-10 us in two entries of 5 us takes it at the start of the first entry, while
-a class that is open for 10 us in ten entries of 1 us never does. A class
-that carries frames of ``k`` cells therefore needs entries of at least
-``(k + 2) * T``, or to be open in every entry.
+Release 1.1 removes the first case of design review row R22. A gate engine
+now reads its list ahead beyond the current and the next entry, across the
+cycle's end, the cycle time extension and a pending swap, and gives each
+class its fit to the real next close, up to 62 cells (see the interface's
+Gates and guard band). The software rule of release 1.0 that a class
+carrying frames of ``k`` cells needs entries of at least ``(k + 2) * T``, or
+to be open in every entry, is gone: with ``T`` of 291 ns a class that is open
+for 10 us in ten entries of 1 us now takes a 1,500-byte frame of 25 cells at
+the start of the first entry. Beyond the current and the next entry a fit is
+exact or one cell short, so a frame may start up to one ``T`` later than its
+exact fit allows. What remains for software:
 
-While a swap is pending, a class that is open in every entry is bounded by
-the look-ahead as well. A started express frame whose next cell needs more
-than the next entries give waits until the change time comes within the next
-entry, for as long as the swap is pending (20 us in a testbench case), and
-the output's express side waits with it. The same holds for up to 2 us during
-the copy after a swap. Software can keep the wait short by writing
-``CONFIG_CHANGE`` shortly before the base time, which must still lie more
-than 1 us ahead to be taken as it is.
+- The deep fits follow the list as the engine reads it, at most
+  ``5 N + C + 16`` core cycles for ``N`` entries and ``C`` whole cells
+  (685 cycles, 4.9 us, for a 128-entry list of 64 ns entries at ``T`` of
+  291 ns). Until then a class counts as closing at the end of the next
+  entry, as in release 1.0.
+- A started express frame no longer waits at a pending swap for a class that
+  both lists keep open. It waits only after a swap whose change time the
+  engine had already read past when it was computed or cancelled (a
+  resynchronisation of up to about 2.1 us), and after ``CONFIG_CHANGE`` or a
+  cancel for the change time's computation (at most 80 core cycles) and the
+  read ahead that follows.
+- A cell granted just before ``CONFIG_CHANGE`` can run past a change time
+  1 us ahead that closes its class, by up to its ``k * T`` (design review,
+  row R44). Write such a swap at least the longest frame's ``k * T`` ahead,
+  or close the class in the old list first.
+- A cycle that cuts a stub of 1 ns off a 64 ns entry can make the copy after
+  a swap take about 312 cycles against the stated 300 (design review, row
+  R41). Avoid cycle times that leave such a stub.
 
 A PTP step backwards or of more than 64 ns closes every guard band while the
 engines find their place in the list again, for 64 cycles to about 2.1 us, in
-which no frame starts. What an engine does after a step back to before its
-list's base time is not specified. The delay from a gate opening to word 0
-at the MAC is not specified either. It was 8 cycles in the testbench.
+which no frame starts. A step to a time before the operational list's base
+time now has a specified result: the list runs as if it had run before its
+base with the same cycle time, a pending swap keeps its change time, and a
+step forward past a pending change time puts the new list in service at the
+end of the resynchronisation. The delay from a gate opening to word 0 at the
+MAC is now specified as at most 8 edges after the first ``ptp_time`` sample
+at or past the opening, provided the cell's fit is known (see the interface's
+Latency).
 
 At ``QUEUES`` 4, as delivered, classes 0 and 1, 2 and 3, 4 and 5, and 6 and 7
 share a queue. Their gate bits and ``PREEMPT`` bits must agree within each
