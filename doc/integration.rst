@@ -449,13 +449,13 @@ the block's pins down. The block is flat, so that limit is all its own, and
 the chip's drop from its supplies to the TopMetal2 straps comes on top of it.
 Sign-off analyses the drop at the typical corner with the activity of the
 sustained workload. Its own check feeds each net along the whole length of
-its straps, which says little about the chip's feed. Run i32, on the layout
-of run g29, fed the supplies only where a TopMetal2 grid of horizontal
+its straps, which says little about the chip's feed. Run s39, on the layout
+of run f38, also fed the supplies only where a TopMetal2 grid of horizontal
 straps, VDD and VSS alternating, at 200 um per net, would cross the TopMetal1
 straps (``signoff/jxbar_ir.toml``, written by ``scripts/ir_sources.py`` from
 the routed DEF). Each VDD strap is then fed at 14 points from
 ``y`` = 61.12 um and each VSS strap at 13 points from ``y`` = 160.71 um,
-200 um apart.
+200 um apart. Run i32 did the same on the layout of release 1.0.
 
 .. list-table:: Static IR drop at the typical corner
    :header-rows: 1
@@ -466,19 +466,31 @@ the routed DEF). Each VDD strap is then fed at 14 points from
      - VSS
      - Run
    * - whole length of every strap
+     - 87.2 mW
+     - 0.462% (5.54 mV)
+     - 0.158% (1.90 mV)
+     - s39
+   * - TopMetal2 at 200 um per net, a via at every crossing
+     - 87.2 mW
+     - 0.471% (5.65 mV)
+     - 0.170% (2.04 mV)
+     - s39
+   * - release 1.0, whole length of every strap
      - 80.0 mW
      - 0.041% (0.491 mV)
      - 0.045% (0.537 mV)
      - m30
-   * - TopMetal2 at 200 um per net, a via at every crossing
+   * - release 1.0, TopMetal2 at 200 um per net
      - 80.0 mW
      - 0.043% (0.51 mV)
      - 0.047% (0.568 mV)
      - i32
 
 Fed from TopMetal2 straps at 200 um per net, the block's drop stays below
-0.05% of its 3%, so we recommend that pitch, or a finer one, for the chip's
-grid over the block.
+0.5% of its 3%, so we recommend that pitch, or a finer one, for the chip's
+grid over the block. Release 1.1's straps are fewer and narrower than those
+of release 1.0, which raised the drop about tenfold. The worst VDD drop lies
+in gate engine 1's logic, at (551, 2,147) um.
 
 Both rows are estimates where they rest on the SRAMs. The SRAMs' power comes
 from the kit's Liberty models, which carry no leakage, and the SRAMs draw it
@@ -491,7 +503,8 @@ Fill and density
 The block carries filler cells only (``sg13g2_fill_1`` and ``sg13g2_fill_2``)
 besides its logic and antenna diodes. It has no decap cells, because the kit's
 decap cells break rule M1.b, and no metal, Activ or GatPoly fill. Its own
-TopMetal1 straps cover 15.6% of its area (run g29).
+TopMetal1 straps cover 3.8% of its area (run f38), against 15.6% in
+release 1.0.
 
 Density is not checked at the block level. Sign-off's DRC ran the kit's deck
 without its density rules and says so in run m30 ("density was not
@@ -547,7 +560,9 @@ capacitance times 1.12 and 0.88, so the three SPEF files differ in that scale
 alone. Read back flat against sign-off's timing of the same layout, the views
 agree within 2 ps at the slow corner and 7 ps at the fast one (run v31). The
 block models agree with the flat paths within about 12 ps, except the hold of
-``s_axi_arvalid``, where the model is 38 ps pessimistic.
+``s_axi_arvalid``, where the model is 38 ps pessimistic. These figures are
+of release 1.0. The views of release 1.1 have not been written or read back
+yet.
 
 Revisions
 ---------
@@ -582,26 +597,31 @@ the same integration.
      - ``signoff/jxbar_eco.toml``
    * - Change from the base
      -
-     - 532 buffers added, none resized or moved, 903 nets routed again
+     - 166 buffers added, none resized or moved, 324 nets routed again
    * - Setup, slow corner
-     - +0.230 ns
-     - +0.230 ns
+     - +0.090 ns
+     - +0.089 ns
    * - Hold, fast corner
-     - +0.036 ns
-     - +0.062 ns
+     - +0.076 ns
+     - +0.057 ns
    * - Worst transition, slow corner
-     - 0.804 ns
-     - 0.560 ns
+     - 0.865 ns
+     - 0.567 ns
    * - Power, static IR drop with ideal feed
-     - 80.0 mW, 0.045%
-     - 80.1 mW, 0.045%
-   * - Whole sign-off
-     - SIGNOFF PASS, run m30
-     - SIGNOFF PASS, run m30
+     - 87.2 mW, 0.462%
+     - 87.2 mW, 0.464%
 
-Both columns are sign-off's figures from run m30, which built the ECO on the
-base layout of run g29 and signed off both revisions in one ``make signoff``.
-The ECO's hold slack is counted beyond its 60 ps of uncertainty.
+Both columns are sign-off's figures from run s39, on the base layout of run
+f38 and the ECO that ``make eco`` built on it. The ECO's hold slack is
+counted beyond its 60 ps of uncertainty. Release 1.0's revisions (run m30)
+had setup of +0.230 ns in both, hold of +0.036 and +0.062 ns, and 532 ECO
+buffers. Release 1.1 is not yet signed off: its DRC, LVS and a whole
+sign-off of both revisions are still to run.
+
+Release 1.1 changes the scan chains. Chains 0 to 14 are on ``clk`` and
+chain 15 alone on ``axi_aclk``, where release 1.0 had chains 14 and 15 on
+``axi_aclk``, so the chip's tester connection of ``scan_in[14]`` and
+``scan_out[14]`` moves to the ``clk`` group.
 
 Known limitations
 -----------------
