@@ -408,3 +408,13 @@ the row says sign-off. Area is the standard-cell area.
      - not run
      - 1.421; ECO 1.422
      - :doc:`s39-layout-signoff`
+   * - v40
+     - fc5f3b6
+     - hand-off views of both revisions of release 1.1, read back
+     - as s39
+     - as s39
+     - as s39
+     - as f38
+     - not run
+     - as s39
+     - :doc:`v40-views`
