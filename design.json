@@ -63,7 +63,8 @@
       "+test=axi_reset",
       "+test=pairs",
       "+test=ptp",
-      "+test=lookahead"
+      "+test=lookahead",
+      "+test=fits"
     ]
   },
   "spec": "doc/specification.rst",

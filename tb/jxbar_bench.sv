@@ -4182,6 +4182,189 @@ module jxbar_bench #(
     check_counters();
   endtask
 
+  // Cycle time past the 24 bits of an entry's interval (2^24 ns is 16.8 ms)
+  localparam longint FAR_CYCLE = 64'd16777216;
+
+  // a: class 6 opens on output o for 800 ns, less than three cells of T, and later for 1,050 ns. A
+  // waiting cell has 2 whole cells before the close at the first opening and a waiting 2-cell frame 3
+  // at the second. Both fit in the current entry, so word 0 reaches the MAC within 8 edges of the
+  // first PTP sample past the opening.
+  task automatic window_fit_case(int o);
+    logic [31:0] list[];
+    longint change;
+    longint start;
+    longint opening[2];
+    longint sample_edge;
+    longint word_edge;
+    bit near;
+    int src;
+    jxbar_cell c;
+    src = (o + 2) % 4;
+    list = new[4];
+    list[0] = {gates_of(8'hBF), 24'd1500};
+    list[1] = {8'hFF, 24'd800};
+    list[2] = {gates_of(8'hBF), 24'd1500};
+    list[3] = {8'hFF, 24'd1050};
+    run_list(o, list, 4850, change);
+    start = cycle_ahead(change, 4850, 200, 300);
+    opening = '{start + 1500, start + 3800};
+    for (int n = 0; n < 2; n++) begin
+      while (ptp_now < opening[n] - 1200)
+        @(tick);
+      start_record();
+      queue_frame(src, o, 6, (n == 0) ? 50 : 110);
+      c = sendq[src][stream_of(o, 6)][0];
+      wait_opening(c, opening[n], sample_edge, word_edge, near);
+      if (word_edge < 0) begin
+        open_all(o);
+        run_list(o, list, 4850, change);
+        return;
+      end
+      if (word_edge < sample_edge || word_edge > sample_edge + 8)
+        fail($sformatf("fits a: output %0d: class 6 opened at PTP %0d for %0d ns (T %0d), but word 0 of a waiting %0d-cell frame reached the MAC %0d edges after the first sample past it, bound 8",
+                       o, opening[n], (n == 0) ? 800 : 1050, model.cell_time[o], n + 1, word_edge - sample_edge));
+      else
+        $display("fits a: output %0d: %0d-cell frame at an opening of %0d ns: word 0 %0d edges after the first PTP sample past it",
+                 o, n + 1, (n == 0) ? 800 : 1050, word_edge - sample_edge);
+      wait_drained(400);
+    end
+  endtask
+
+  // b: output o runs a list that opens every class, and a swap about 12 us ahead puts a list in
+  // service whose cycle time exceeds 2^24 ns by 5,900 ns. Its entries 0 and 1 keep class 4 open for
+  // 6 us, entry 2 closes it for 3 us. A 35-cell frame 4 us before the change time misses that close
+  // by about 3 us and waits for entry 3.
+  task automatic far_cycle_walk_case(int o);
+    logic [31:0] list[];
+    logic [31:0] none[];
+    longint change;
+    list = new[1];
+    list[0] = {8'hFF, 24'd1000};
+    run_list(o, list, 1000, change);
+    list = new[4];
+    list[0] = {8'hFF, 24'd3000};
+    list[1] = {8'hFF, 24'd3000};
+    list[2] = {gates_of(8'hEF), 24'd3000};
+    list[3] = {8'hFF, 24'd20000};
+    program_list(o, list, next_base(12000, 1000), FAR_CYCLE + 5900, change);
+    while (ptp_now < change - 4000)
+      @(tick);
+    deep_fit_case("fits b", o, (o + 2) % 4, 4, 2047, ptp_now, change + 6000, change + 9000, 0, none,
+                  FAR_CYCLE + 5900, change);
+  endtask
+
+  // c: output o runs a list that closes every class in entries of 64 ns, with a 10-cell frame of class
+  // 4 waiting. A swap puts in service a list whose cycle time exceeds 2^24 ns and whose 11 entries of
+  // 500 ns open class 4 before entry 11 closes it. No look-ahead can start before the swap, so the
+  // frame needs the close that the copy of the new list finds. Entry 0 becomes the next entry at the
+  // latest at the change time, and the read over 12 entries and C cells of T ends 5 N + C + 16 cycles
+  // later. Word 0 reaches the MAC at most 8 edges after that.
+  task automatic far_cycle_copy_case(int o);
+    logic [31:0] list[];
+    longint change;
+    longint change_edge;
+    longint word_edge;
+    int bound;
+    int at;
+    jxbar_cell c;
+    list = new[2];
+    list[0] = {8'h00, 24'd64};
+    list[1] = {8'h00, 24'd64};
+    run_list(o, list, 128, change);
+    list = new[13];
+    for (int e = 0; e < 11; e++)
+      list[e] = {8'hFF, 24'd500};
+    list[11] = {gates_of(8'hEF), 24'd2000};
+    list[12] = {8'hFF, 24'd10000};
+    program_list(o, list, -4000, FAR_CYCLE + 600, change);
+    start_record();
+    queue_frame((o + 2) % 4, o, 4, 600);
+    c = sendq[(o + 2) % 4][stream_of(o, 4)][0];
+    bound = 5 * 12 + int'(5500 / longint'(model.cell_time[o])) + 16 + 8;
+    while (ptp_now < change + 4000 && header_at(o, c) < 0)
+      @(tick);
+    change_edge = edge_at_or_past(change);
+    at = header_at(o, c);
+    word_edge = (at < 0) ? -1 : transfers[o][at].at_edge;
+    if (at < 0 || transfers[o][at].ptp < change || word_edge > change_edge + bound)
+      fail($sformatf("fits c: output %0d: a 10-cell frame of class 4 (T %0d), open for 5,500 ns from a swap at PTP %0d into a list of cycle time %0d, %s, bound %0d edges after the change time",
+                     o, model.cell_time[o], change, FAR_CYCLE + 600,
+                     (at < 0) ? "did not start" : $sformatf("reached the MAC at PTP %0d, %0d edges after the change time",
+                                                            transfers[o][at].ptp, word_edge - change_edge), bound));
+    else
+      $display("fits c: output %0d: 10-cell frame after a swap into a list of cycle time %0d: word 0 %0d edges after the change time (bound %0d)",
+               o, FAR_CYCLE + 600, word_edge - change_edge, bound);
+    if (at < 0)
+      open_all(o);
+    wait_drained(1000);
+  endtask
+
+  // d: output o runs a list of 25.2 us whose entries 1 to 6 open class 4 for 4.2 us, less than a
+  // 20-cell frame needs, and whose entry 0 alone closes class 2. A frame waits while CONFIG_CHANGE
+  // is written in entry 1 for a swap 10 us ahead to a list that opens every class. The frame must not
+  // start before the change time, which falls in the closed entry 7, and must start within 8 edges of
+  // it.
+  task automatic swap_pending_walk_case(int o);
+    logic [31:0] list[];
+    longint change;
+    longint start;
+    longint change_edge;
+    longint word_edge;
+    int at;
+    jxbar_cell c;
+    list = new[8];
+    list[0] = {gates_of(8'hEB), 24'd1000};
+    for (int e = 1; e < 7; e++)
+      list[e] = {8'hFF, 24'd700};
+    list[7] = {gates_of(8'hEF), 24'd20000};
+    run_list(o, list, 25200, change);
+    start = cycle_ahead(change, 25200, 0, 200);
+    while (ptp_now < start + 100)
+      @(tick);
+    start_record();
+    queue_frame((o + 2) % 4, o, 4, 1200);
+    c = sendq[(o + 2) % 4][stream_of(o, 4)][0];
+    while (ptp_now < start + 1200)
+      @(tick);
+    list = new[1];
+    list[0] = {8'hFF, 24'd10000};
+    program_list(o, list, start + 11200, 10000, change);
+    while (ptp_now < change + 3000 && header_at(o, c) < 0)
+      @(tick);
+    change_edge = edge_at_or_past(change);
+    at = header_at(o, c);
+    word_edge = (at < 0) ? -1 : transfers[o][at].at_edge;
+    if (at < 0 || transfers[o][at].ptp < change || word_edge > change_edge + 8)
+      fail($sformatf("fits d: output %0d: a 20-cell frame of class 4 (T %0d), open for 4.2 us a cycle until a swap at PTP %0d to a list that opens it, %s",
+                     o, model.cell_time[o], change,
+                     (at < 0) ? "did not start" : (transfers[o][at].ptp < change) ?
+                     $sformatf("started at PTP %0d", transfers[o][at].ptp) :
+                     $sformatf("reached the MAC %0d edges after the first sample past the change time, bound 8",
+                               word_edge - change_edge)));
+    else
+      $display("fits d: output %0d: 20-cell frame that waited for a swap: word 0 %0d edges after the first PTP sample past the change time",
+               o, word_edge - change_edge);
+    if (at < 0)
+      open_all(o);
+    wait_drained(2000);
+  endtask
+
+  // Fits at exact window quotients, cycle times past 2^24 ns across and after a swap, a pending swap
+  task automatic test_fits();
+    if (watchdog_cycles != 0 && watchdog_cycles < 150000)
+      watchdog_cycles = 150000;
+    for (int p = 0; p < 4; p++)
+      set_port(p, 8'h00, 16'd291);
+    commit();
+    for (int o = 0; o < 4; o++) begin
+      window_fit_case(o);
+      far_cycle_walk_case(o);
+      far_cycle_copy_case(o);
+      swap_pending_walk_case(o);
+    end
+    check_counters();
+  endtask
+
   // One process per test keeps each coroutine of a manageable size
   event test_start;
   event test_done;
@@ -4276,8 +4459,16 @@ module jxbar_bench #(
 
   initial begin
     @(test_start);
+    if (test_name == "fits") begin
+      test_fits();
+      -> test_done;
+    end
+  end
+
+  initial begin
+    @(test_start);
     if (!(test_name inside {"workload", "basic", "express", "gates", "lists", "drops", "core_reset", "axi_reset", "pairs",
-                            "ptp", "lookahead"})) begin
+                            "ptp", "lookahead", "fits"})) begin
       fail($sformatf("unknown test %s", test_name));
       -> test_done;
     end
