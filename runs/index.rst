@@ -418,3 +418,13 @@ the row says sign-off. Area is the standard-cell area.
      - not run
      - as s39
      - :doc:`v40-views`
+   * - b41
+     - 6f34471
+     - function sign-off with +test=fits: mutants 27 of 30 and 18 of 20, coverage 98.6% and 97.8%
+     - not placed
+     - not placed
+     - not placed
+     - not routed
+     - not routed
+     - not placed
+     - :doc:`b41-fits`
