@@ -9,8 +9,8 @@
 SIM_BUILD ?= build/tb
 BENCH_PERIOD ?= 7.142
 SEED ?= 1
-RUNS ?= workload basic express gates lists drops core_reset axi_reset pairs ptp lookahead
-Q8_RUNS ?= workload basic express gates lists drops pairs ptp lookahead
+RUNS ?= workload basic express gates lists drops core_reset axi_reset pairs ptp lookahead fits
+Q8_RUNS ?= workload basic express gates lists drops pairs ptp lookahead fits
 SIM_THREADS ?= 4
 
 SRAM_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
