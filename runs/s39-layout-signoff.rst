@@ -91,3 +91,18 @@ placed and routed). ``make eco-checks`` fails at its floorplan check on the
 utilization of 56.3%. Run on past that failure (``make -i``), its clock
 check passed (clock targets hold) and its scan shift passed 17 of 17 (trace
 and 16 chains of the ECO netlist).
+
+DRC and LVS of the base
+-----------------------
+
+After the run above, sign-off ran DRC and LVS alone on the same base layout
+(``--only drc,lvs -j 4``), beside other runs. Both passed: DRC with no
+marker in any of its parts, in 7,828 s, and LVS in 3,567 s.
+
+.. code-block:: text
+
+   PASS  lvs          11 of 11 items passed, 3567 s
+   PASS  drc          3 of 3 items passed, 7828 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist,
+                 RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+           note: density was not checked
