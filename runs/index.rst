@@ -405,7 +405,7 @@ the row says sign-off. Area is the standard-cell area.
      - 0
      - +0.076; ECO +0.057 (60 ps)
      - as f38
-     - not run
+     - 0 markers, base; ECO not run
      - 1.421; ECO 1.422
      - :doc:`s39-layout-signoff`
    * - v40
