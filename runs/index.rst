@@ -428,3 +428,13 @@ the row says sign-off. Area is the standard-cell area.
      - not routed
      - not placed
      - :doc:`b41-fits`
+   * - m42
+     - 6f34471
+     - clean make signoff: SIGNOFF PASS for jxbar; the ECO's sign-off not ended
+     - +0.090 (sign-off)
+     - 0
+     - +0.076 (sign-off)
+     - as f38
+     - 0 markers, base
+     - 1.421
+     - :doc:`m42-clean-signoff`
