@@ -1,7 +1,7 @@
 m42: clean make signoff of release 1.1
 ======================================
 
-``make signoff`` ran on a fresh clone of commit 6f34471 in ``/work/clone12``,
+``make signoff`` ran on a fresh clone of commit 6f34471,
 with an empty build folder and an empty home folder, and with the locked
 limits beside the clone, so that ``lock`` was judged. Other runs shared the
 machine. The flow rebuilt the routed DEF of run f38 byte for byte (sha256
