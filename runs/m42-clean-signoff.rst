@@ -54,11 +54,21 @@ Own checks of the base
    make check-layout       FAIL utilization 56.3% is outside 52 +- 4%
                            hold buffers 1465, 16030 um2, 1.13% of cell area
    make check-layout-bad   FAIL hold buffers take 49.46% of cell area, at or over 10%
-   make scan-shift         every chain of the stitched and the routed netlist passed
+   make scan-shift         34 passed, 0 failed (both traces, 16 chains placed and routed)
+   make scan-shift-bad     PASS broken bench: FAIL chain 5: 658 flops on clk, 403 of 799 bits wrong
+   make reset-x            PASS rtl, PASS synth: 41 control outputs known over 419 samples
+   make reset-x-bad        FAIL bad: 5 of 41 control outputs unknown
+   make reset-edge         PASS rtl, PASS synth: every port changed only on its own clock's edge
+   make reset-edge-bad     FAIL eg0_valid changed at 777.207 ns between edges
+   make eco-checks         eco: 166 cells added, 0 resized; largest move of a base cell 0.00 um
+                           eco: routed setup 0.363 ns, hold 0.067 ns, 0 pins over the transition limit
+                           FAIL utilization 56.3% is outside 52 +- 4%
 
 ``make check-layout`` fails on the utilization alone, which stays open
 (``signoff/pending``), so ``make signoff`` cannot end with status 0 on this
-layout. ``make eco-checks`` stops at the same floorplan check.
+layout. ``make eco-checks`` stops at the same floorplan check, after the ECO
+was built (by 18:52:49). The ECO's DEF equals that of run s39 (sha256
+1ff25ba3...), on which the ECO's clock check and scan shift passed.
 
 Not finished
 ------------
