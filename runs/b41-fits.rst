@@ -71,6 +71,7 @@ Weaknesses
 ----------
 
 In case a the design reaches the MAC exactly at the 8-edge bound on every
-output, with no edge to spare. The full ``make -f tools/sim.mk bench`` and
-``bench-poppy`` were not run with the new test. The simulator's four-state
+output, with no edge to spare. The full two-state and four-state bench
+targets of ``tools/sim.mk`` were not run with the new test beyond the landing
+check's ``bench-q8``. The simulator's four-state
 build ran ``+test=fits`` alone and passed.
