@@ -132,9 +132,11 @@ check-placed: $(RESULTS)/3_place.odb
 early: check-placed
 	signoff run signoff/jxbar.toml --early $(RESULTS)/3_place.def
 
-# Sign-off's checks of the RTL and testbench, and the bench at QUEUES 8
+# Sign-off's checks of the RTL and testbench, with mutants and coverage (the RTL is frozen)
+FUNCTION_CORES = 8
+
 signoff-function:
-	signoff run signoff/jxbar.toml --only lock,design,bench,mutants --out build/signoff/function
+	signoff run signoff/jxbar.toml -j $(FUNCTION_CORES) --only lock,design,bench,mutants,coverage --out build/signoff/function
 
 # The whole flow to GDS, then the whole sign-off and the clock targets (outside CI)
 # Cores for a whole sign-off, pinned since runs repeat at a fixed count. Sign-off runs at
