@@ -372,8 +372,9 @@ each domain leaves it on its own synchronizer.
      - low from the first ``axi_aclk`` edge after ``axi_aresetn`` falls. An
        access caught by the reset gets no response, and the core may have
        acted on it.
-     - requests are accepted two ``axi_aclk`` edges after the release, with
-       ``CELL_TIME`` and ``PREEMPT`` at their reset values until written
+     - the readies rise at the third ``axi_aclk`` edge after the release and
+       a waiting request is taken at the fourth, with ``CELL_TIME`` and
+       ``PREEMPT`` at their reset values until written
    * - every ``clk`` port
      - no effect. The core keeps its copies, lists and counters.
      - no effect

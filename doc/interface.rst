@@ -87,7 +87,8 @@ Reset of one domain alone
        are untouched. A core access caught by the reset is abandoned. If the
        core had already acted on it, its effect stands.
    * - ``axi_aresetn`` released
-     - Two ``axi_aclk`` edges later the slave accepts requests.
+     - The ready outputs rise at the third ``axi_aclk`` edge after
+       ``axi_aresetn`` rises, so a waiting request is taken at the fourth.
 
 From the first ``axi_aclk`` edge after ``axi_aresetn`` falls, and while it
 stays low, the slave holds ``s_axi_awready``, ``s_axi_wready``,
@@ -103,7 +104,11 @@ stretches a reset pulse that is shorter than a cycle over at least two edges.
 scan shift, so it may change at a reset in functional operation.
 While ``rst_n`` is low, or until its synchronizer has released it, every
 access to a core register or list (see Register map) completes with SLVERR and
-no effect. Registers of the register unit itself stay accessible.
+no effect. Registers of the register unit itself stay accessible. An access
+is judged when the slave starts it, once it holds the address and, for a
+write, the data. It completes with SLVERR if ``STATUS`` bit 0 then reads 0
+or the core enters reset before the answer, and is served otherwise, also
+when the core is released while it waits.
 
 Cell format
 -----------
@@ -273,14 +278,17 @@ A queue's slot is freed when word 15 of its cell is read for the output. The
 credit reaches ``igN_credit_valid`` within 3 cycles and carries the class from
 the freed cell's header. At most one credit a lane is granted per cycle.
 
-After a core reset, each lane grants two credits for every queue, queue 0
-first, at one credit a cycle on each of the three lanes at once, so the
-initial credits take ``2 * QUEUES`` cycles. An initial credit carries the
-lowest class of its queue. ``credit_init`` falls in the cycle after the last
-initial credit. It is high for at least ``2 * QUEUES + 2`` cycles (10 at
-``QUEUES`` = 4), also after the shortest reset, so a cell that the sender
-started on a credit from before the reset arrives while it is high and is
-ignored as a whole. Its later words arrive outside a cell and are discarded.
+After a core reset, each lane grants two credits for every queue, both credits
+of queue 0 first, then both of queue 1, and so on, at one credit a cycle on
+each of the three lanes at once, so the initial credits take ``2 * QUEUES``
+cycles. The first of them is on the pins from the third ``clk`` edge after
+``rst_n`` rises, so the sender samples it at the fourth. An initial credit
+carries the lowest class of its queue. ``credit_init`` falls in the cycle
+after the last initial credit. It is high for at least ``2 * QUEUES + 2``
+cycles (10 at ``QUEUES`` = 4), also after the shortest reset, so a cell that
+the sender started on a credit from before the reset arrives while it is high
+and is ignored as a whole. Its later words arrive outside a cell and are
+discarded.
 
 Egress ports (east)
 -------------------
@@ -331,12 +339,15 @@ It keeps one frame lock for the express MAC and one for the preemptable MAC.
 
 - A frame's express status is set at its first cell: express if its class is
   not set in the output's ``PREEMPT`` register, preemptable if it is. It holds
-  to the frame's last cell. A header ``express`` flag that differs counts in
-  ``EXPRESS_MISMATCH``; the register wins.
+  to the frame's last cell. The header ``express`` flag of the first cell
+  is compared with it, and no other cell's flag. A frame whose flag differs
+  counts in ``EXPRESS_MISMATCH``, and the register wins.
 - A frame starts only when no frame holds the lock of its side. Among the
   cells that may start a frame, express goes before preemptable, then the
-  higher class, then the crosspoints of that class in turn (round robin,
-  from the one after the crosspoint of the last frame started on that side).
+  higher class, then the crosspoints of that class in turn. The turn goes
+  round in ascending ingress port order, cyclically, from the one after the
+  crosspoint of the last frame started on that side. After a core reset,
+  ingress ``(N + 1) mod 4`` comes first on output N.
 - Once started, an express frame's cells are taken as they arrive, before any
   preemptable cell, as long as each passes its gate check. An express frame
   that meets its gate close is closed by an abort (see Gates and guard band).
@@ -469,13 +480,17 @@ PTP time
 --------
 
 ``ptp_time[63:0]`` is an input on ``clk``, in nanoseconds. It is sampled on
-every edge. It should advance by the clock period on average; it may step in
-whole nanoseconds. A step backwards or of more than 64 ns in one cycle closes
-all guard bands (every fit reads zero) while the engines find their place in
-the list again, which takes at least 64 cycles and at most about 2.1 us.
-``gate_open`` keeps its value from before the step meanwhile. No frame starts
-in that time, and the next cell of an express frame waits (see Gates and
-guard band). A new ``T`` after ``COMMIT`` does the same, and so does a swap
+every edge. It advances by the clock period on average and may step in whole
+nanoseconds. The latency, the fits and the swap times hold for samples that
+never run ahead of the true time and lag it by at most eight cycles, so a
+sample may be held for up to eight cycles. A sample that wanders further costs
+latency (up to 13 edges for 30 ns around the true time), and one that wanders
+by about 150 ns makes the engines resynchronise again and again. A step
+backwards or of more than 64 ns in one cycle closes all guard bands (every fit
+reads zero) while the engines find their place in the list again, which takes
+at least 64 cycles and at most about 2.1 us. ``gate_open`` keeps its value
+from before the step meanwhile. No frame starts in that time, and the next
+cell of an express frame waits (see Gates and guard band). A new ``T`` after ``COMMIT`` does the same, and so does a swap
 that is cancelled, or computed, after the engine has read the list past its
 change time. The engine then shows the fits of the current and the next
 entry, and its deeper fits follow as it reads ahead (see Gates and guard
@@ -521,11 +536,12 @@ AXI4-Lite slave
 
 The slave serves one access at a time. A write needs its address and data,
 which may come in either order. When a read and a write are both waiting, the
-write is served first. Responses are OKAY (0) or SLVERR (2). A write with
-``s_axi_wstrb`` other than ``4'hF``, an access to an address that is not in
-the map, a write to a read-only register and a read of a write-only register
-all complete with SLVERR and no effect. Addresses are byte addresses; bits 1:0
-are ignored.
+write is served first. A read waits while the slave holds the address or the
+data of a write, until that write is served. Responses are OKAY (0) or SLVERR
+(2). A write with ``s_axi_wstrb`` other than ``4'hF``, an access to an address
+that is not in the map, a write to a read-only register and a read of a
+write-only register all complete with SLVERR and no effect. Addresses are byte
+addresses; bits 1:0 are ignored.
 
 Register map
 ~~~~~~~~~~~~
@@ -578,13 +594,14 @@ over a handshake between the clock domains, except ``CELL_TIME`` and
      - ``CELL_TIME``
      - RW
      - 0x0000_0200
-     - ``T`` in ns, bits 15:0. Register unit; used after ``COMMIT``.
+     - ``T`` in ns, bits 15:0. Bits 31:16 read 0 and are ignored on
+       writes. Register unit, used after ``COMMIT``.
    * - 0x004
      - ``PREEMPT``
      - RW
      - 0
-     - Bit ``c`` set: class ``c`` is preemptable. Register unit; used after
-       ``COMMIT``.
+     - Bit ``c`` set: class ``c`` is preemptable. Bits 31:8 read 0 and are
+       ignored on writes. Register unit, used after ``COMMIT``.
    * - 0x008
      - ``CONFIG_CHANGE``
      - WO
@@ -651,12 +668,14 @@ over a handshake between the clock domains, except ``CELL_TIME`` and
      - ``CHANGE_TIME_LO``
      - RO
      - 0
-     - Time of the pending or last swap, bits 31:0
+     - Time of the pending or last swap, bits 31:0. After a cancel, the
+       cancelled swap's time, or the previous value if the cancel came
+       before it was computed.
    * - 0x03C
      - ``CHANGE_TIME_HI``
      - RO
      - 0
-     - Time of the pending or last swap, bits 63:32
+     - Bits 63:32 of ``CHANGE_TIME``
    * - 0x040
      - ``DROP_OWN_PORT``
      - RO
@@ -676,7 +695,8 @@ over a handshake between the clock domains, except ``CELL_TIME`` and
      - ``EXPRESS_MISMATCH``
      - RO
      - 0
-     - Output N, frames whose header flag differed, 16-bit, saturating
+     - Output N, frames whose first cell's header ``express`` flag differed
+       from ``PREEMPT``, 16-bit, saturating
    * - 0x050
      - ``GATE_OVERRUN``
      - RO
@@ -752,7 +772,8 @@ Where requests meet
    * - Case
      - Outcome
    * - AXI read and write waiting together
-     - The write is served first
+     - The write is served first. A read also waits behind a write whose
+       address or data alone has been taken.
    * - AXI list access and the engine's fetch on one SRAM
      - The fetch goes first; AXI waits within the bound above
    * - Admin write while a swap is pending
@@ -766,8 +787,12 @@ Where requests meet
      - The whole block is in reset; each domain leaves it on its own
        synchronizer
    * - Core reset during an AXI access to a core register
-     - SLVERR; a write may or may not have taken effect before the reset,
-       and the reset then clears it
+     - SLVERR. A write may have taken effect before the reset, which then
+       clears it. The list SRAM is kept, so an ``ADMIN_LIST`` entry written
+       this way holds its old or its new value.
+   * - Core access that spans the core's release
+     - Judged when the slave starts it, as given under Reset of one domain
+       alone
    * - AXI reset during a core access
      - No response is given; the core may have acted on it
    * - ``ready`` low when a gate closes

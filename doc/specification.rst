@@ -141,9 +141,14 @@ Units
      - the PTP time registered next to its pins
    * - wrappers
      - ``jxbar_sram_2p``, ``jxbar_sram_1p``, ``jxbar_clock_gate``,
-       ``jxbar_sync``, ``jxbar_reset_sync``
+       ``jxbar_reset_sync``
      -
      - kit cells and macros behind a neutral interface
+   * - level synchronizer
+     - ``jxbar_sync``
+     -
+     - two flops, ``q`` follows ``d`` at the second ``clk`` edge, and
+       ``rst_n`` clears both asynchronously
 
 Instances are named ``u_ingress_N``, ``u_xpoint_I_O`` and ``u_status_I_O`` for
 ingress port ``I`` and output ``O`` (``I`` differs from ``O``),
@@ -302,7 +307,8 @@ abort. The ingress unit sends an abort event naming the slot of the frame's
 last accepted cell. If that cell is still queued, the queue status marks the
 slot and the output sends the abort word after the cell. If the cell has
 already left, the queue status raises the queue's abort-now bit and the output
-sends the abort word at its next chance, before any new frame's first cell.
+sends the abort word at its next chance, before any new frame's first cell,
+whether or not the frame's gate is open, since it is one word and not a cell.
 
 Scheduling
 ----------
@@ -743,20 +749,22 @@ schedulers and queue status in the west strip, next to the ingress units
 that write the status, and uses the channels for any logic that fits. Fences
 that held the schedulers in the east strip, or each channel's registers in
 their channel, overflowed global routing by thousands of tracks and added
-13% to 24% of wire (run g29), so the placement is left free. Two kinds of
-partial blockage shape it instead. Cells are held to 33% over the outer
-40 um of each channel mouth, and to 40% over 72 um on each side of the spine
-and 72 um above and below each channel, where the nets that run from one
-channel to another turn along the spine.
+13% to 24% of wire (run g29), so the placement is left free. Partial
+blockages shape it instead. Cells are held to 33% over the outer 80 um of
+each channel mouth, and to 40% over 72 um on each side of the spine and
+72 um above and below each channel, where the nets that run from one channel
+to another turn along the spine. They are also held to 40% over the 100 um
+below the gate list SRAMs, from the core's edge to the spine, where the
+routes to those SRAMs' pins climb past their south ends.
 
 Ingress pins are spread along the west edge and egress pins along the east
 edge, each port in its own quarter of the height between the south band and
 the single-port SRAMs. PTP, AXI, scan, clocks and resets are on the south
 edge. Signals route on Metal1 to Metal5.
 
-The routed layout of run g29 has a core of 1,809.6 by 2,721.6 um and a die of
+The routed layout of run f38 has a core of 1,809.6 by 2,721.6 um and a die of
 1,829.76 by 2,745.54 um (5.024 mm2, within the goal of 5.03 mm2), 1.500 times
-taller than wide at 52% utilization. The spine is 2,443 um tall (90% of the
+taller than wide at 56.3% utilization. The spine is 2,443 um tall (90% of the
 core), with channels of 123.8 to 127.6 um, and each gate-list SRAM pair is
 196 um clear of the spine.
 
@@ -778,11 +786,15 @@ for it, but those paths run from registers a few microns away.
 Power grid
 ----------
 
-Metal1 rails follow the rows. TopMetal1 straps of 4 um at a 50.4 um pitch are
-the block's supply pins. Metal5 straps of 2.4 um at a 33.6 um pitch cross the
-two-port SRAMs' Metal4 supply pins and meet TopMetal1 above them. The rotated
-single-port SRAMs have their Metal4 pins parallel to Metal5, so the TopMetal1
-straps cross them and drop stacked vias. TopMetal2 is left to the chip.
+Metal1 rails follow the rows. TopMetal1 straps of 2 um at a 100.8 um pitch for
+each net are the block's supply pins, with VDD at ``x = 58.08 + 100.8k`` and
+VSS at ``x = 108.48 + 100.8k`` um from the die's west edge, so the two nets
+alternate every 50.4 um. The VDD offset puts a strap over the ``VDDARRAY!``
+pins of each gate list SRAM. Metal5 straps of 2.4 um at a 33.6 um pitch cross
+the two-port SRAMs' Metal4 supply pins and meet TopMetal1 above them. The
+rotated single-port SRAMs have their Metal4 pins parallel to Metal5, so the
+TopMetal1 straps cross them and drop stacked vias. TopMetal2 is left to the
+chip.
 
 Static IR drop must stay under 3% per rail, which is 36 mV of the 1.2 V
 supply. The block is flat, so the whole limit belongs to it and nothing is
