@@ -438,3 +438,13 @@ the row says sign-off. Area is the standard-cell area.
      - 0 markers, base
      - 1.421
      - :doc:`m42-clean-signoff`
+   * - c43
+     - 506b422
+     - landing check from a clean clone, coverage included: status 0
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not placed
+     - :doc:`c43-landing-coverage`
