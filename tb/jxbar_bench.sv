@@ -4365,6 +4365,9 @@ module jxbar_bench #(
     check_counters();
   endtask
 
+  `include "jxbar_bench_swaps.svh"
+  `include "jxbar_bench_ports.svh"
+
   // One process per test keeps each coroutine of a manageable size
   event test_start;
   event test_done;
@@ -4467,8 +4470,49 @@ module jxbar_bench #(
 
   initial begin
     @(test_start);
+    if (test_name == "swaps") begin
+      test_swaps();
+      -> test_done;
+    end
+  end
+
+  initial begin
+    @(test_start);
+    if (test_name == "window") begin
+      test_window();
+      -> test_done;
+    end
+  end
+
+  initial begin
+    @(test_start);
+    if (test_name == "preempt_rules") begin
+      test_preempt_rules();
+      -> test_done;
+    end
+  end
+
+  initial begin
+    @(test_start);
+    if (test_name == "credit_restart") begin
+      test_credit_restart();
+      -> test_done;
+    end
+  end
+
+  initial begin
+    @(test_start);
+    if (test_name == "held_frame") begin
+      test_held_frame();
+      -> test_done;
+    end
+  end
+
+  initial begin
+    @(test_start);
     if (!(test_name inside {"workload", "basic", "express", "gates", "lists", "drops", "core_reset", "axi_reset", "pairs",
-                            "ptp", "lookahead", "fits"})) begin
+                            "ptp", "lookahead", "fits", "swaps", "window", "preempt_rules", "credit_restart",
+                            "held_frame"})) begin
       fail($sformatf("unknown test %s", test_name));
       -> test_done;
     end
