@@ -733,8 +733,13 @@ Software writes the admin list, ``ADMIN_LENGTH``, ``ADMIN_BASE``,
 takes all admin values at once, sets ``PENDING`` and computes the change time:
 the admin base time if it is later than the current PTP time plus 1 us,
 otherwise the base time plus the smallest whole number of admin cycle times
-that is. At the change time the new list becomes operational and starts at its
-entry 0. The engine then copies the new operational list into the admin half,
+that is. A ``CONFIG_CHANGE`` that starts a swap while the engine resynchronises (see
+PTP time) is taken only when the resynchronisation ends, up to about 2.1 us
+later, and its change time is computed from the PTP time then. A base time
+that was more than 1 us ahead when ``CONFIG_CHANGE`` was written but is no
+longer 1 us ahead at that point becomes the base time plus one or more admin
+cycle times. At the change time the new list becomes operational and starts at
+its entry 0. The engine then copies the new operational list into the admin half,
 so the admin list reads back as it was written, and clears ``PENDING``.
 
 While ``PENDING`` is set, a write to ``ADMIN_LIST``, ``ADMIN_LENGTH``,
@@ -761,7 +766,8 @@ AXI and never lengthen that wait. A copy takes at most 300 core cycles, during w
 access to the port's core registers waits. Reads of the operational list
 during a copy return the new list. A read of ``CHANGE_TIME`` after
 ``CONFIG_CHANGE`` waits until the change time is computed, at most 80 core
-cycles, and then returns it.
+cycles, and then returns it. A ``CONFIG_CHANGE`` write that starts a swap
+during a resynchronisation waits for its end, up to about 2.1 us.
 
 Where requests meet
 -------------------
