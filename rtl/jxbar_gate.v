@@ -117,7 +117,6 @@ module jxbar_gate #(
     reg        pending;
     reg        cancelled;
     reg        running;
-    reg        oper_half;
     reg [7:0]  all_open;
     reg        all_open_valid;
     reg [7:0]  all_open_gather;
@@ -125,6 +124,11 @@ module jxbar_gate #(
     reg        copying;
     reg [6:0]  copy_index;
     reg [1:0]  copy_phase;
+
+    // The operational list sits in the lower half of the list SRAM, except from a
+    // swap to the end of its copy, when it is read from the upper half. No half
+    // flag then has to outlive a core reset, which keeps both lists in place.
+    wire       oper_half = copying;
 
     reg [6:0]  hold_count;
     reg        relocating;
@@ -1566,7 +1570,6 @@ module jxbar_gate #(
             pending <= 1'b0;
             cancelled <= 1'b0;
             running <= 1'b0;
-            oper_half <= 1'b0;
             copying <= 1'b0;
             copy_index <= 7'd0;
             copy_phase <= 2'd0;
@@ -1587,7 +1590,6 @@ module jxbar_gate #(
 
             if (swap_now) begin
                 running <= 1'b1;
-                oper_half <= !oper_half;
                 copying <= 1'b1;
                 copy_index <= 7'd0;
                 copy_phase <= 2'd0;
