@@ -446,7 +446,7 @@ module jxbar_gate #(
     wire config_start = config_write_now && config_change_word && !pending && cfg_wdata[0];
 
     // A cancel drops a swap that the generator has passed
-    wire cancel_relocate = config_cancel && running && (gen_new || seq_new);
+    wire cancel_relocate = config_cancel && running && gen_new;
     wire cancel_clear = config_cancel && !running;
 
     // Shared 64-bit adder
@@ -1519,7 +1519,9 @@ module jxbar_gate #(
             relocating <= 1'b0;
             hold_count <= 7'd0;
         end else begin
-            if (config_start || config_cancel) begin
+            // The change time belongs to the swap still to come, so it ends at the
+            // swap, while PENDING holds until the copy is done
+            if (config_start || config_cancel || swap_now) begin
                 change_valid <= 1'b0;
             end else if (seq_change_done) begin
                 change_valid <= 1'b1;
