@@ -953,13 +953,15 @@ module jxbar_gate #(
             write_bound = search_next;
         end
 
-        // A swap starts the copy's walk at the end of the new list's first segment
+        // A swap starts the copy's walk at the end of the new list's first segment,
+        // without the segment that a stopped walk adds in the same cycle
         if (swap_now) begin
             search_next = 8'd0;
             follow_next = 8'd0;
             write_close = 8'd0;
             write_bound = 8'd0;
             position_load = 1'b1;
+            position_add = 1'b0;
             deep_state_next = DEEP_COPY;
         end
 
