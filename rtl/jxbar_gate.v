@@ -357,8 +357,10 @@ module jxbar_gate #(
         endcase
     end
 
-    // The swap is taken when its first segment reaches slot 0
-    wire swap_now = slot_passed && slot_valid[1] && slot_mark[1];
+    // The swap is taken when its first segment reaches slot 0. A cancel in the
+    // cycle before leaves the segment marked, so PENDING must still be set; the
+    // relocation that the cancel asks for starts in the same cycle.
+    wire swap_now = slot_passed && slot_valid[1] && slot_mark[1] && pending;
     wire sequencer_free = (seq_state == SEQ_IDLE) && !relocate_request && !relocating;
 
     // The generator holds while a new change time is checked against it
@@ -445,8 +447,10 @@ module jxbar_gate #(
     wire config_cancel = config_write_now && config_admin_write && pending;
     wire config_start = config_write_now && config_change_word && !pending && cfg_wdata[0];
 
-    // A cancel drops a swap that the generator has passed
-    wire cancel_relocate = config_cancel && running && gen_new;
+    // A cancel drops a swap that the generator has passed, or that a relocation
+    // has already decided on before it sets gen_new
+    wire locate_deciding = (seq_state == SEQ_LOCATE_START) || (seq_state == SEQ_LOCATE_CASE);
+    wire cancel_relocate = config_cancel && running && (gen_new || locate_deciding);
     wire cancel_clear = config_cancel && !running;
 
     // Shared 64-bit adder
