@@ -117,7 +117,6 @@ module jxbar_gate #(
     reg        pending;
     reg        cancelled;
     reg        running;
-    reg        oper_half;
     reg [7:0]  all_open;
     reg        all_open_valid;
     reg [7:0]  all_open_gather;
@@ -125,6 +124,11 @@ module jxbar_gate #(
     reg        copying;
     reg [6:0]  copy_index;
     reg [1:0]  copy_phase;
+
+    // The operational list sits in the lower half of the list SRAM, except from a
+    // swap to the end of its copy, when it is read from the upper half. No half
+    // flag then has to outlive a core reset, which keeps both lists in place.
+    wire       oper_half = copying;
 
     reg [6:0]  hold_count;
     reg        relocating;
@@ -353,8 +357,10 @@ module jxbar_gate #(
         endcase
     end
 
-    // The swap is taken when its first segment reaches slot 0
-    wire swap_now = slot_passed && slot_valid[1] && slot_mark[1];
+    // The swap is taken when its first segment reaches slot 0. A cancel in the
+    // cycle before leaves the segment marked, so PENDING must still be set; the
+    // relocation that the cancel asks for starts in the same cycle.
+    wire swap_now = slot_passed && slot_valid[1] && slot_mark[1] && pending;
     wire sequencer_free = (seq_state == SEQ_IDLE) && !relocate_request && !relocating;
 
     // The generator holds while a new change time is checked against it
@@ -441,8 +447,10 @@ module jxbar_gate #(
     wire config_cancel = config_write_now && config_admin_write && pending;
     wire config_start = config_write_now && config_change_word && !pending && cfg_wdata[0];
 
-    // A cancel drops a swap that the generator has passed
-    wire cancel_relocate = config_cancel && running && (gen_new || seq_new);
+    // A cancel drops a swap that the generator has passed, or that a relocation
+    // has already decided on before it sets gen_new
+    wire locate_deciding = (seq_state == SEQ_LOCATE_START) || (seq_state == SEQ_LOCATE_CASE);
+    wire cancel_relocate = config_cancel && running && (gen_new || locate_deciding);
     wire cancel_clear = config_cancel && !running;
 
     // Shared 64-bit adder
@@ -949,13 +957,15 @@ module jxbar_gate #(
             write_bound = search_next;
         end
 
-        // A swap starts the copy's walk at the end of the new list's first segment
+        // A swap starts the copy's walk at the end of the new list's first segment,
+        // without the segment that a stopped walk adds in the same cycle
         if (swap_now) begin
             search_next = 8'd0;
             follow_next = 8'd0;
             write_close = 8'd0;
             write_bound = 8'd0;
             position_load = 1'b1;
+            position_add = 1'b0;
             deep_state_next = DEEP_COPY;
         end
 
@@ -1515,7 +1525,9 @@ module jxbar_gate #(
             relocating <= 1'b0;
             hold_count <= 7'd0;
         end else begin
-            if (config_start || config_cancel) begin
+            // The change time belongs to the swap still to come, so it ends at the
+            // swap, while PENDING holds until the copy is done
+            if (config_start || config_cancel || swap_now) begin
                 change_valid <= 1'b0;
             end else if (seq_change_done) begin
                 change_valid <= 1'b1;
@@ -1566,7 +1578,6 @@ module jxbar_gate #(
             pending <= 1'b0;
             cancelled <= 1'b0;
             running <= 1'b0;
-            oper_half <= 1'b0;
             copying <= 1'b0;
             copy_index <= 7'd0;
             copy_phase <= 2'd0;
@@ -1587,7 +1598,6 @@ module jxbar_gate #(
 
             if (swap_now) begin
                 running <= 1'b1;
-                oper_half <= !oper_half;
                 copying <= 1'b1;
                 copy_index <= 7'd0;
                 copy_phase <= 2'd0;
