@@ -352,9 +352,10 @@ It keeps one frame lock for the express MAC and one for the preemptable MAC.
   preemptable cell, as long as each passes its gate check. An express frame
   that meets its gate close is closed by an abort (see Gates and guard band).
 - A preemptable frame's next cell is taken when no express cell may go and its
-  gate check passes. An express cell may go between two cells of a
-  preemptable frame only if the header ``length`` of the earlier cell is at
-  least 124, so at least 64 bytes of the frame remain.
+  gate check passes. An express cell, or the abort word that closes an
+  express frame, may go between two cells of a preemptable frame only if the
+  header ``length`` of the earlier cell is at least 124, so at least 64 bytes
+  of the frame remain.
 - The lock is released when the last cell of the frame is granted, so frames
   follow each other without a gap.
 - A started cell always completes.
@@ -446,8 +447,9 @@ takes to compute the change time (at most 80 core cycles) and to read ahead
 again (see above). A cell whose ``k * T`` fits exactly and
 that only waits for the words ahead of it to reach the MAC is not cut either.
 
-At a cut the output sends the abort word at once (one word with ``last``,
-``abort`` and ``express`` set, ``first`` clear and data zero) and
+At a cut the output sends the abort word (one word with ``last``,
+``abort`` and ``express`` set, ``first`` clear and data zero) at its next
+chance that the 124-byte rule allows (see Scheduling), and
 ``GATE_OVERRUN`` counts one event. The frame's remaining cells are then
 taken from the queue as they arrive and discarded. Their slots are freed and
 their credits return as for a cell that was sent. The discard ends with the

@@ -309,6 +309,8 @@ slot and the output sends the abort word after the cell. If the cell has
 already left, the queue status raises the queue's abort-now bit and the output
 sends the abort word at its next chance, before any new frame's first cell,
 whether or not the frame's gate is open, since it is one word and not a cell.
+An express frame's abort word still keeps to the 124-byte rule at a
+preemptable frame (see Scheduling).
 
 Scheduling
 ----------
@@ -324,7 +326,8 @@ next cell is taken when no express cell may go and its gate check passes.
 
 An express frame cannot wait for its gate to reopen, so a later express cell
 that fails the check closes the frame. The scheduler sends the abort word on
-the express side at once, counts the event in ``GATE_OVERRUN`` and keeps the
+the express side as soon as an express cell could go, counts the event in
+``GATE_OVERRUN`` and keeps the
 frame's lock in a discard state. In that state each further cell of the frame
 is granted as it reaches the head of its queue, and only its word 15 is read,
 once written, which frees the slot and returns the credit without a word on
@@ -366,8 +369,9 @@ while the last cell is still being read and frames follow each other without
 a bubble. Releasing at the read would cost a cycle per frame, or 17.4 Gb/s with
 two-cell frames.
 
-An express cell may go between two cells of a preemptable frame only if the
-earlier cell carries the 124-byte flag. Its header length is then at least
+An express cell, or the abort word of an express frame, may go between two
+cells of a preemptable frame only if the earlier cell carries the 124-byte
+flag. Its header length is then at least
 124, so at least 64 bytes of the frame remain after it. The lock keeps the
 flag of the preemptable frame's last granted cell for this check.
 

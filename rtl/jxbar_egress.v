@@ -307,11 +307,14 @@ module jxbar_egress #(
     wire room = (in_flight < WORD_ROOM - 3'd1) || ((in_flight == WORD_ROOM - 3'd1) && !issued_valid);
     wire between = !busy && room;
 
-    // A discarded frame's abort from the ingress ends the discard without a second abort word
+    // A discarded frame's abort from the ingress ends the discard without a second abort word.
+    // The abort word of an express frame keeps to the 64-byte rule like an express cell, so
+    // a preemptable frame at a short boundary goes on, or is closed, ahead of it.
     wire end_discard = between && lock_express_discard && abort_express;
-    wire send_abort_express = between && !lock_express_discard && abort_express;
-    wire send_cut = between && !abort_express && cut_express;
-    wire send_abort_preempt = between && !abort_express && !cut_express && abort_preempt;
+    wire send_abort_express = between && !lock_express_discard && abort_express && express_allowed;
+    wire send_cut = between && !abort_express && cut_express && express_allowed;
+    wire express_close = end_discard || send_abort_express || send_cut;
+    wire send_abort_preempt = between && !express_close && abort_preempt;
     wire send_abort = send_abort_express || send_cut || send_abort_preempt;
     wire grant_discard = between && lock_express_discard && !abort_express && express_next;
     wire grant = between && !send_abort && !end_discard && !grant_discard && (go_express || go_preempt);
