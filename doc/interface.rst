@@ -356,6 +356,14 @@ It keeps one frame lock for the express MAC and one for the preemptable MAC.
   express frame, may go between two cells of a preemptable frame only if the
   header ``length`` of the earlier cell is at least 124, so at least 64 bytes
   of the frame remain.
+- While an express frame is in progress and its gate is open, no
+  preemptable cell is taken while less than ``(k + 2) * T`` remain before
+  the express class's gate closes, where ``k`` is that of the express
+  frame's next cell, or 3 while that cell has not arrived. A preemptable cell
+  delays the express cell by about one ``T``, and the check is made a cycle
+  ahead. This does not apply when a close that the engine has seen already
+  leaves less than ``k * T`` (less than ``T`` while the cell has not
+  arrived), since the express cell is then cut anyway.
 - The lock is released when the last cell of the frame is granted, so frames
   follow each other without a gap.
 - A started cell always completes.

@@ -352,6 +352,17 @@ is cut. The frame is therefore cut at its first cell that no longer fits, not
 as soon as the rest is bound to miss the close, which costs the express MAC
 the time of the cells already sent.
 
+A preemptable cell granted between two express cells delays the later one by
+about one ``T``, which could push it past an exact fit. The scheduler
+therefore keeps a guard bit, registered so that it stays off the grant path,
+that stops every preemptable grant while an express frame holds its lock, its
+gate is open and its fit is at most one cell above the next cell's own ``k``
+(3 while that cell has not arrived). The extra cell covers the cycle by which
+the guard lags the fit. A firm fit below that ``k`` (below 1 while the cell
+has not arrived) clears the guard, since the cell is cut anyway. The guard
+does not hold back a preemptable frame that sits at a boundary without the
+124-byte flag, because the express cell can't go before it.
+
 Arbitration takes one cycle. It reads the registered queue status, the
 registered ``gate_open`` and ``gate_fit`` masks and the locks, and writes the
 grant register. A cell can be granted when it is at the head of its queue and

@@ -237,10 +237,27 @@ module jxbar_egress #(
     wire abort_express = |(locked_express & abort_pending);
     wire abort_preempt = |(locked_preempt & abort_pending);
 
+    // A preemptable cell delays the express frame's next cell by about one T. It may not go
+    // while that cell, or one that has not arrived yet and needs at most 3, would then miss
+    // its close, unless a firm close already cuts it. The guard is registered to keep it off
+    // the grant path, so it looks one cell further ahead than the grant needs.
+    reg        express_guard;
+    wire [5:0] guard_least = express_next ? lock_plain : 6'd1;
+    wire [5:0] guard_most = express_next ? lock_plain : 6'd3;
+
+    always @(posedge clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            express_guard <= 1'b0;
+        end else begin
+            express_guard <= lock_express && !lock_express_discard && lock_open &&
+                             (lock_fit <= guard_most + 6'd1) && !(lock_firm && (lock_fit < guard_least));
+        end
+    end
+
     // An express cell may pass a preemptable frame only where 64 bytes of it remain
     wire express_allowed = !lock_preempt || lock_preempt_long;
     wire go_express = (lock_express ? continue_express : |any_express) && express_allowed;
-    wire go_preempt = lock_preempt ? continue_preempt : |any_preempt;
+    wire go_preempt = (lock_preempt ? continue_preempt : |any_preempt) && !(express_guard && express_allowed);
 
     wire [CANDIDATES-1:0] choice_express = lock_express ? locked_express : pick_express;
     wire [CANDIDATES-1:0] choice_preempt = lock_preempt ? locked_preempt : pick_preempt;
