@@ -333,7 +333,8 @@ module jxbar_egress #(
     wire express_close = end_discard || send_abort_express || send_cut;
     wire send_abort_preempt = between && !express_close && abort_preempt;
     wire send_abort = send_abort_express || send_cut || send_abort_preempt;
-    wire grant_discard = between && lock_express_discard && !abort_express && express_next;
+    // The discard uses the queue event port, which an abort word needs for its own queue
+    wire grant_discard = between && lock_express_discard && !abort_express && express_next && !send_abort;
     wire grant = between && !send_abort && !end_discard && !grant_discard && (go_express || go_preempt);
     wire next_word = busy && !cell_discard && room && word_ready;
     wire discard_read = busy && cell_discard && word_ready;
