@@ -67,7 +67,8 @@ Reset of one domain alone
      - Every queue is emptied. At the first ``clk`` edge after ``rst_n``
        falls, ``egN_valid`` falls, also in the middle of a cell or frame (the
        MAC discards a frame that has not seen ``last``), ``igN_credit_valid``
-       falls and ``igN_credit_init`` rises.
+       falls and ``igN_credit_init`` rises, or falls for one cycle if it was
+       high (see Credits).
        Cells on the ingress ports are ignored. Every gate list stops and all
        gates are open. A pending list swap is cancelled. The core copies of
        cell times and preemptable classes return to their reset values, the
@@ -196,7 +197,7 @@ Sender obligations
 - A credit is turned into the first word of a cell within 9 cycles to reach
   full rate on a single flow. A slower sender loses rate, not data.
 - When ``credit_init`` rises, the sender sets its credit counters to zero.
-  Word 0 of a cell may still arrive up to 9 cycles after the edge at which
+  Every core reset gives a rise. Word 0 of a cell may still arrive up to 9 cycles after the edge at which
   ``credit_init`` rose, and none later. The sender counts every credit that
   arrives from the rise on, while ``credit_init`` is still high and after it
   has fallen.
@@ -284,8 +285,15 @@ each of the three lanes at once, so the initial credits take ``2 * QUEUES``
 cycles. The first of them is on the pins from the third ``clk`` edge after
 ``rst_n`` rises, so the sender samples it at the fourth. An initial credit
 carries the lowest class of its queue. ``credit_init`` falls in the cycle
-after the last initial credit. It is high for at least ``2 * QUEUES + 2``
-cycles (10 at ``QUEUES`` = 4), also after the shortest reset, so a cell that
+after the last initial credit.
+
+``credit_init`` rises at the first ``clk`` edge of a core reset. A reset that
+finds it still high, because the initial credits of an earlier reset are
+being granted, takes it low at its first edge and high again at its second,
+and the sequence starts again from queue 0 after the release. A sender that
+clears its counters at every rise therefore ends with exactly two credits per
+queue. From its rise ``credit_init`` is high for at least ``2 * QUEUES + 1``
+cycles (9 at ``QUEUES`` = 4), also after the shortest reset, so a cell that
 the sender started on a credit from before the reset arrives while it is high
 and is ignored as a whole. Its later words arrive outside a cell and are
 discarded.

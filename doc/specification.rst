@@ -297,10 +297,19 @@ the ingress pins to the first read).
 After a core reset each lane grants two credits for every queue, queue 0
 first, one credit a cycle on all three lanes at once. ``credit_init`` is high
 from the reset until the cycle after the last initial credit, which is
-``2 * QUEUES + 2`` cycles after the release at the earliest. While it is high
-the sender clears its counters and counts the credits that arrive, and the
-ingress unit ignores every cell. A sender that kept its credits over a core
-reset would otherwise hold four credits for two slots.
+``2 * QUEUES + 2`` cycles after the release at the earliest. At its rise
+the sender clears its counters, it counts the credits that arrive from then
+on, and the ingress unit ignores every cell while ``credit_init`` is high. A
+sender that kept its credits over a core reset would otherwise hold four
+credits for two slots.
+
+A core reset that comes while the initial credits are being granted restarts
+them, so the sender must see a new rise. The first reset edge therefore
+takes ``credit_init`` low if it was high, and the second takes it high. No
+flop marks that first edge: outside a reset ``credit_init`` is high only
+together with the three initial credit lanes, and a reset clears the lanes,
+so ``credit_init`` and lane 0 both high can only be seen at a reset's first
+edge.
 
 A frame that loses a cell in the middle (its queue was full) is closed by an
 abort. The ingress unit sends an abort event naming the slot of the frame's

@@ -345,10 +345,14 @@ module jxbar_ingress #(
         end
     end
 
-    // Credit pins reset on the clock edge, so that they change only with clk
+    // Credit pins reset on the clock edge, so that they change only with clk.
+    // A reset that finds the initial credits running drops credit_init for its first
+    // edge, so the sender sees a new rise and clears what it counted. Outside a reset
+    // credit_init is high only with all three initial credit lanes, and a reset clears
+    // the lanes, so the two together mark the first edge without a flop of their own.
     always @(posedge clk) begin
         if (!core_rst_n) begin
-            credit_init <= 1'b1;
+            credit_init <= !(credit_init && credit_valid[0]);
             credit_valid <= 3'd0;
             credit_class <= 9'd0;
         end else begin
