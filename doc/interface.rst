@@ -360,7 +360,8 @@ It keeps one frame lock for the express MAC and one for the preemptable MAC.
   preemptable cell, as long as each passes its gate check. An express frame
   that meets its gate close is closed by an abort (see Gates and guard band).
 - A preemptable frame's next cell is taken when no express cell may go and its
-  gate check passes. An express cell, or the abort word that closes an
+  gate check passes. A preemptable frame that waits too long at a gate that
+  lets none of its cells go is cut (see Gates and guard band). An express cell, or the abort word that closes an
   express frame, may go between two cells of a preemptable frame only if the
   header ``length`` of the earlier cell is at least 124, so at least 64 bytes
   of the frame remain.
@@ -435,12 +436,29 @@ start of the first entry, as it does in two entries of 5 us. At 1 Gb/s
 give, and a 14-cell frame (about 9.6 us) fits in ten.
 
 When express traffic holds a preemptable frame until its gate closes, the
-frame waits at its legal boundary until the gate opens again, other
+frame waits at its legal boundary until the gate opens again (or until it
+is cut, see below), other
 preemptable frames wait behind it, and ``GATE_OVERRUN`` counts one event for
 each such wait. It counts only when an express cell has gone out between two
 of the frame's cells, the frame sits at a legal boundary (its last granted
 cell has been read) and its gate is closed. A wait and a cut in the same
 cycle count two.
+
+A preemptable frame is cut when it sits at a legal boundary (its last granted
+cell has been read and its next cell is not granted) while its class's gate
+lets no cell go (the gate is closed, or open with a fit of zero cells) for
+262,144 consecutive core cycles (about 1.87 ms), whatever held it there. The
+count runs whether or not the frame's next cell has arrived, and restarts
+whenever the gate lets a cell of the class go again or a cell of the frame is
+granted, so a frame whose gate opens again within that time waits for it. At
+the cut the output sends one abort word on the preemptable side (``last`` and
+``abort`` set, ``express`` and ``first`` clear, data zero) at its next chance,
+and ``GATE_OVERRUN`` counts one event. The frame's remaining cells are then
+taken from the queue as they arrive and discarded. Their slots are freed and
+their credits return as for a cell that was sent. The discard ends with the
+frame's last cell, or silently when the ingress unit aborts the frame. Until
+then the preemptable side of the output starts no other frame, while the
+express side goes on.
 
 An express frame cannot pause, so a later express cell that meets its
 gate's close closes the frame instead. This happens when the frame's cells
@@ -719,8 +737,10 @@ over a handshake between the clock domains, except ``CELL_TIME`` and
      - ``GATE_OVERRUN``
      - RO
      - 0
-     - Output N, preemptable frames held past their gate close and express
-       frames closed by an abort at their gate close, 16-bit, saturating
+     - Output N, preemptable frames held past their gate close, preemptable
+       frames cut after 262,144 cycles at a gate that let none of their cells
+       go, and express frames closed by an abort at their gate close, 16-bit,
+       saturating
    * - 0x800 + 4e
      - ``ADMIN_LIST[e]``
      - RW

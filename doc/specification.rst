@@ -124,8 +124,8 @@ Units
    * - output scheduler
      - ``jxbar_egress``
      - 4
-     - arbitration, frame locks, read control, skid buffer, egress register,
-       free events
+     - arbitration, frame locks, held-frame limit, read control, skid buffer,
+       egress register, free events
    * - gate engine
      - ``jxbar_gate``
      - 4
@@ -372,6 +372,24 @@ has not arrived) clears the guard, since the cell is cut anyway. The guard
 does not hold back a preemptable frame that sits at a boundary without the
 124-byte flag, because the express cell can't go before it.
 
+A preemptable frame can hold its lock at a gate that never opens again, for
+example when a swap puts in a list that closes its class, and the output's
+other preemptable classes would then wait for good. An 18-bit counter
+(``HELD_LIMIT``, 262,144 cycles or about 1.87 ms) therefore runs while the
+frame with the preemptable lock sits at a legal boundary, its last granted
+cell read, and its class's gate is closed or shows a fit of zero. It is
+cleared in every other cycle, so a cell of the frame that is granted, or a
+gate that lets a cell go again, restarts it. When it expires the lock is
+marked cut, which stops the frame's grants. The preemptable abort word goes
+at the next chance, is counted in ``GATE_OVERRUN``, and puts the lock into a
+discard state like that of a cut express frame. Each further cell of the
+frame is granted only to have its word 15 read, once written, and the
+discard ends with the frame's last cell or with an abort from the ingress
+unit. An express grant goes before such a discard, and the discard frees the
+express side from the 124-byte rule, since the MAC has seen the frame end.
+The counter and its flags stay off the grant path, which only reads two
+registered bits.
+
 Arbitration takes one cycle. It reads the registered queue status, the
 registered ``gate_open`` and ``gate_fit`` masks and the locks, and writes the
 grant register. A cell can be granted when it is at the head of its queue and
@@ -548,7 +566,8 @@ needs ``k = 3``, or 873 ns, and starts. Its second cell has 90 bytes left, so
 second cell, because its length is under 124. An express frame that held the
 preemptable frame past its close leaves it waiting at a legal boundary for
 the next open window. Other preemptable frames wait behind it, and
-``GATE_OVERRUN`` counts the event.
+``GATE_OVERRUN`` counts the event. If the window stays shut for 262,144
+cycles the frame is cut (see Scheduling).
 
 Gate lists and swaps
 --------------------

@@ -58,6 +58,10 @@ module jxbar_egress #(
     // one in the egress register and four in the skid buffer.
     localparam [2:0] WORD_ROOM = 3'd5;
 
+    // Cycles that a preemptable frame may wait at a gate that lets none of its cells go
+    localparam HELD_LIMIT = 262144;
+    localparam [17:0] HELD_LAST = HELD_LIMIT - 1;
+
     // Round robin among three sources, starting after the last one served
     function [2:0] next_in_turn;
         input [2:0] request;
@@ -98,6 +102,9 @@ module jxbar_egress #(
     reg        lock_preempt_long;
     reg        lock_preempt_held;
     reg        lock_preempt_stretched;
+    reg        lock_preempt_cut;
+    reg        lock_preempt_discard;
+    reg [17:0] held_count;
     reg [1:0]  turn_express;
     reg [1:0]  turn_preempt;
 
@@ -159,11 +166,13 @@ module jxbar_egress #(
 
     // Gate of each queue, for the held preemptable frame
     wire [QUEUES-1:0] queue_open;
+    wire [QUEUES-1:0] queue_shut;
 
     generate
         for (q = 0; q < QUEUES; q = q + 1) begin : g_queue_open
             localparam CLASS = (q < PAIRS) ? 2 * q : q + PAIRS;
             assign queue_open[q] = gate_open[CLASS];
+            assign queue_shut[q] = !gate_open[CLASS] || (gate_fit[6*CLASS +: 6] == 6'd0);
         end
     endgenerate
 
@@ -233,7 +242,9 @@ module jxbar_egress #(
     wire continue_express = !lock_express_discard && express_next && lock_pass;
     wire cut_express = lock_express && !lock_express_discard && express_next &&
                        (!lock_open || (lock_firm && (lock_fit < lock_plain)));
-    wire continue_preempt = |(locked_preempt & head_valid & ~head_first & gate_pass);
+    wire preempt_next = |(locked_preempt & head_valid & ~head_first);
+    wire continue_preempt = !lock_preempt_cut && !lock_preempt_discard &&
+                            |(locked_preempt & head_valid & ~head_first & gate_pass);
     wire abort_express = |(locked_express & abort_pending);
     wire abort_preempt = |(locked_preempt & abort_pending);
 
@@ -255,7 +266,7 @@ module jxbar_egress #(
     end
 
     // An express cell may pass a preemptable frame only where 64 bytes of it remain
-    wire express_allowed = !lock_preempt || lock_preempt_long;
+    wire express_allowed = !lock_preempt || lock_preempt_long || lock_preempt_discard;
     wire go_express = (lock_express ? continue_express : |any_express) && express_allowed;
     wire go_preempt = (lock_preempt ? continue_preempt : |any_preempt) && !(express_guard && express_allowed);
 
@@ -331,11 +342,25 @@ module jxbar_egress #(
     wire send_abort_express = between && !lock_express_discard && abort_express && express_allowed;
     wire send_cut = between && !abort_express && cut_express && express_allowed;
     wire express_close = end_discard || send_abort_express || send_cut;
-    wire send_abort_preempt = between && !express_close && abort_preempt;
+
+    // The preemptable word closes a frame aborted at the ingress or held too long at its
+    // gate. A held frame's rest is then discarded like that of a cut express frame.
+    wire end_discard_preempt = between && !express_close && lock_preempt_discard && abort_preempt;
+    wire send_abort_preempt = between && !express_close && !lock_preempt_discard &&
+                              (abort_preempt || lock_preempt_cut);
     wire send_abort = send_abort_express || send_cut || send_abort_preempt;
+
     // The discard uses the queue event port, which an abort word needs for its own queue
-    wire grant_discard = between && lock_express_discard && !abort_express && express_next && !send_abort;
-    wire grant = between && !send_abort && !end_discard && !grant_discard && (go_express || go_preempt);
+    wire discard_express_due = between && lock_express_discard && !abort_express && express_next;
+    wire grant_discard = discard_express_due && !send_abort && !end_discard_preempt;
+    wire grant = between && !send_abort && !end_discard && !end_discard_preempt && !discard_express_due &&
+                 (go_express || go_preempt);
+
+    // An express grant goes first. The preemptable side grants nothing while it discards,
+    // so the choice of that side already names the held frame's queue.
+    wire discard_preempt_due = between && !express_close && lock_preempt_discard && !abort_preempt &&
+                               preempt_next && !grant_discard;
+    wire grant_discard_preempt = discard_preempt_due && !grant;
     wire next_word = busy && !cell_discard && room && word_ready;
     wire discard_read = busy && cell_discard && word_ready;
     wire issue = grant || next_word || send_abort;
@@ -349,9 +374,10 @@ module jxbar_egress #(
             abort_done <= 3'd0;
         end else begin
             read_valid <= grant ? choice_source : ((next_word || discard_read) ? (3'b001 << cell_source) : 3'd0);
-            grant_valid <= grant ? choice_source : (grant_discard ? side_source[1] : 3'd0);
+            grant_valid <= (grant || discard_preempt_due) ? choice_source : (grant_discard ? side_source[1] : 3'd0);
             abort_done <= (send_abort_express || end_discard) ? (3'b001 << lock_express_source) :
-                          send_abort_preempt ? (3'b001 << lock_preempt_source) : 3'd0;
+                          ((send_abort_preempt && abort_preempt) || end_discard_preempt) ?
+                          (3'b001 << lock_preempt_source) : 3'd0;
         end
     end
 
@@ -364,7 +390,7 @@ module jxbar_egress #(
         end
         if (send_abort_express || end_discard || grant_discard) begin
             grant_queue <= lock_express_queue;
-        end else if (send_abort_preempt) begin
+        end else if (send_abort_preempt || end_discard_preempt) begin
             grant_queue <= lock_preempt_queue;
         end else begin
             grant_queue <= choice_queue;
@@ -399,6 +425,15 @@ module jxbar_egress #(
             cell_word <= 4'd15;
             cell_express <= 1'b1;
             cell_last <= side_last[1];
+            cell_discard <= 1'b1;
+        end else if (discard_preempt_due) begin
+            busy <= 1'b1;
+            cell_source <= lock_preempt_source;
+            cell_queue <= lock_preempt_queue;
+            cell_slot <= side_slot[0];
+            cell_word <= 4'd15;
+            cell_express <= 1'b0;
+            cell_last <= side_last[0];
             cell_discard <= 1'b1;
         end else if (next_word) begin
             busy <= (cell_word != 4'd15);
@@ -439,7 +474,25 @@ module jxbar_egress #(
     wire [7:0] queue_open_all = {{(8-QUEUES){1'b1}}, queue_open};
     wire preempt_cell_busy = busy && !cell_express;
     wire preempt_waits = lock_preempt && lock_preempt_stretched && lock_preempt_long &&
+                         !lock_preempt_cut && !lock_preempt_discard &&
                          !queue_open_all[lock_preempt_queue] && !preempt_cell_busy;
+
+    // A frame at a legal boundary whose gate lets none of its cells go is cut after
+    // HELD_LIMIT cycles, so that the output's other preemptable classes go on
+    wire [7:0] queue_shut_all = {{(8-QUEUES){1'b0}}, queue_shut};
+    wire       held_waits = lock_preempt && !lock_preempt_cut && !lock_preempt_discard &&
+                            queue_shut_all[lock_preempt_queue] && !preempt_cell_busy;
+    wire       held_expired = held_waits && (held_count == HELD_LAST);
+
+    always @(posedge clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            held_count <= 18'd0;
+        end else if (held_waits) begin
+            held_count <= held_count + 18'd1;
+        end else begin
+            held_count <= 18'd0;
+        end
+    end
 
     always @(posedge clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
@@ -449,11 +502,21 @@ module jxbar_egress #(
             lock_preempt_long <= 1'b0;
             lock_preempt_held <= 1'b0;
             lock_preempt_stretched <= 1'b0;
+            lock_preempt_cut <= 1'b0;
+            lock_preempt_discard <= 1'b0;
             turn_preempt <= 2'd2;
-        end else if (send_abort_preempt) begin
+        end else if ((send_abort_preempt && abort_preempt) || end_discard_preempt) begin
             lock_preempt <= 1'b0;
             lock_preempt_held <= 1'b0;
             lock_preempt_stretched <= 1'b0;
+            lock_preempt_cut <= 1'b0;
+            lock_preempt_discard <= 1'b0;
+        end else if (send_abort_preempt) begin
+            lock_preempt_cut <= 1'b0;
+            lock_preempt_discard <= 1'b1;
+        end else if (grant_discard_preempt) begin
+            lock_preempt <= !side_last[0];
+            lock_preempt_discard <= !side_last[0];
         end else if (grant && !grant_express) begin
             lock_preempt <= !choice_last;
             lock_preempt_source <= source_index(choice_source[2:1]);
@@ -470,6 +533,9 @@ module jxbar_egress #(
             end
             if (preempt_waits) begin
                 lock_preempt_held <= 1'b1;
+            end
+            if (held_expired) begin
+                lock_preempt_cut <= 1'b1;
             end
         end
     end
@@ -489,7 +555,7 @@ module jxbar_egress #(
         end else begin
             count_mismatch <= frame_start && (choice_flag != grant_express);
             count_overrun <= preempt_waits && !lock_preempt_held;
-            count_cut <= send_cut;
+            count_cut <= send_cut || (send_abort_preempt && lock_preempt_cut);
             if (count_mismatch && (express_mismatch != 16'hFFFF)) begin
                 express_mismatch <= express_mismatch + 16'd1;
             end
