@@ -368,11 +368,14 @@ It keeps one frame lock for the express MAC and one for the preemptable MAC.
 - While an express frame is in progress and its gate is open, no
   preemptable cell is taken while less than ``(k + 2) * T`` remain before
   the express class's gate closes, where ``k`` is that of the express
-  frame's next cell, or 3 while that cell has not arrived. A preemptable cell
-  delays the express cell by about one ``T``, and the check is made a cycle
-  ahead. This does not apply when a close that the engine has seen already
-  leaves less than ``k * T`` (less than ``T`` while the cell has not
-  arrived), since the express cell is then cut anyway.
+  frame's next cell. A preemptable cell delays the express cell by about one
+  ``T``, and the check is made a cycle ahead. Until the next cell arrives,
+  ``k`` is taken as 3 for 20 cycles after word 15 of the cell before it is
+  read, which covers a next cell that follows closely, and no preemptable
+  cell is held back after that. The rule does not apply when a close that
+  the engine has seen already leaves less than ``k * T`` (less than ``T``
+  while the cell has not arrived), since the express cell is then cut
+  anyway.
 - The lock is released when the last cell of the frame is granted, so frames
   follow each other without a gap.
 - A started cell always completes.

@@ -365,10 +365,14 @@ A preemptable cell granted between two express cells delays the later one by
 about one ``T``, which could push it past an exact fit. The scheduler
 therefore keeps a guard bit, registered so that it stays off the grant path,
 that stops every preemptable grant while an express frame holds its lock, its
-gate is open and its fit is at most one cell above the next cell's own ``k``
-(3 while that cell has not arrived). The extra cell covers the cycle by which
-the guard lags the fit. A firm fit below that ``k`` (below 1 while the cell
-has not arrived) clears the guard, since the cell is cut anyway. The guard
+gate is open and its fit is at most one cell above the next cell's own ``k``.
+The extra cell covers the cycle by which the guard lags the fit. A next cell
+that follows closely (word 0 within 16 cycles of word 15 of the cell before)
+reaches the head of its queue within 20 cycles of the read of that word 15,
+so for 20 cycles after it a missing next cell counts with ``k`` of 3, its
+largest value. A firm fit below that ``k`` (below 1 while the cell has not
+arrived) clears the guard, since the cell is cut anyway. An express sender
+that is slower than that costs the preemptable side nothing. The guard
 does not hold back a preemptable frame that sits at a boundary without the
 124-byte flag, because the express cell can't go before it.
 

@@ -249,21 +249,14 @@ module jxbar_egress #(
     wire abort_preempt = |(locked_preempt & abort_pending);
 
     // A preemptable cell delays the express frame's next cell by about one T. It may not go
-    // while that cell, or one that has not arrived yet and needs at most 3, would then miss
-    // its close, unless a firm close already cuts it. The guard is registered to keep it off
-    // the grant path, so it looks one cell further ahead than the grant needs.
+    // while that cell would then miss its close, unless a firm close already cuts it. A next
+    // cell that is still due closely behind the one before counts as needing 3. The guard is
+    // registered to keep it off the grant path, so it looks one cell further ahead.
     reg        express_guard;
+    reg [4:0]  express_follow;
+    wire       express_due = express_next || (express_follow != 5'd0);
     wire [5:0] guard_least = express_next ? lock_plain : 6'd1;
     wire [5:0] guard_most = express_next ? lock_plain : 6'd3;
-
-    always @(posedge clk or negedge core_rst_n) begin
-        if (!core_rst_n) begin
-            express_guard <= 1'b0;
-        end else begin
-            express_guard <= lock_express && !lock_express_discard && lock_open &&
-                             (lock_fit <= guard_most + 6'd1) && !(lock_firm && (lock_fit < guard_least));
-        end
-    end
 
     // An express cell may pass a preemptable frame only where 64 bytes of it remain
     wire express_allowed = !lock_preempt || lock_preempt_long || lock_preempt_discard;
@@ -364,6 +357,23 @@ module jxbar_egress #(
     wire next_word = busy && !cell_discard && room && word_ready;
     wire discard_read = busy && cell_discard && word_ready;
     wire issue = grant || next_word || send_abort;
+
+    // A closely following cell's word 0 reaches the queue head within 20 cycles of the
+    // read of word 15 of the cell before
+    always @(posedge clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            express_follow <= 5'd0;
+            express_guard <= 1'b0;
+        end else begin
+            if (next_word && cell_express && (cell_word == 4'd15) && !cell_last) begin
+                express_follow <= 5'd20;
+            end else if (express_follow != 5'd0) begin
+                express_follow <= express_follow - 5'd1;
+            end
+            express_guard <= lock_express && !lock_express_discard && lock_open && express_due &&
+                             (lock_fit <= guard_most + 6'd1) && !(lock_firm && (lock_fit < guard_least));
+        end
+    end
     wire frame_start = grant && choice_first;
 
     // Read address register and grant events to the queue status
