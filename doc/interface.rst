@@ -197,10 +197,10 @@ Sender obligations
 - A credit is turned into the first word of a cell within 9 cycles to reach
   full rate on a single flow. A slower sender loses rate, not data.
 - When ``credit_init`` rises, the sender sets its credit counters to zero.
-  Every core reset gives a rise. Word 0 of a cell may still arrive up to 9 cycles after the edge at which
-  ``credit_init`` rose, and none later. The sender counts every credit that
-  arrives from the rise on, while ``credit_init`` is still high and after it
-  has fallen.
+  Every core reset gives a rise. Word 0 of a cell may still arrive up to 9
+  cycles after the edge at which ``credit_init`` rose, and none later. The
+  sender counts every credit that arrives from the rise on, while
+  ``credit_init`` is still high and after it has fallen.
 
 Ingress checks
 ~~~~~~~~~~~~~~
@@ -361,10 +361,10 @@ It keeps one frame lock for the express MAC and one for the preemptable MAC.
   that meets its gate close is closed by an abort (see Gates and guard band).
 - A preemptable frame's next cell is taken when no express cell may go and its
   gate check passes. A preemptable frame that waits too long at a gate that
-  lets none of its cells go is cut (see Gates and guard band). An express cell, or the abort word that closes an
-  express frame, may go between two cells of a preemptable frame only if the
-  header ``length`` of the earlier cell is at least 124, so at least 64 bytes
-  of the frame remain.
+  lets none of its cells go is cut (see Gates and guard band). An express
+  cell, or the abort word that closes an express frame, may go between two
+  cells of a preemptable frame only if the header ``length`` of the earlier
+  cell is at least 124, so at least 64 bytes of the frame remain.
 - While an express frame is in progress and its gate is open, no
   preemptable cell is taken while less than ``(k + 2) * T`` remain before
   the express class's gate closes, where ``k`` is that of the express
@@ -440,9 +440,8 @@ give, and a 14-cell frame (about 9.6 us) fits in ten.
 
 When express traffic holds a preemptable frame until its gate closes, the
 frame waits at its legal boundary until the gate opens again (or until it
-is cut, see below), other
-preemptable frames wait behind it, and ``GATE_OVERRUN`` counts one event for
-each such wait. It counts only when an express cell has gone out between two
+is cut, see below), other preemptable frames wait behind it, and
+``GATE_OVERRUN`` counts one event for each such wait. It counts only when an express cell has gone out between two
 of the frame's cells, the frame sits at a legal boundary (its last granted
 cell has been read) and its gate is closed. A wait and a cut in the same
 cycle count two.
@@ -484,10 +483,10 @@ takes to compute the change time (at most 80 core cycles) and to read ahead
 again (see above). A cell whose ``k * T`` fits exactly and
 that only waits for the words ahead of it to reach the MAC is not cut either.
 
-At a cut the output sends the abort word (one word with ``last``,
-``abort`` and ``express`` set, ``first`` clear and data zero) at its next
-chance that the 124-byte rule allows (see Scheduling), and
-``GATE_OVERRUN`` counts one event. The frame's remaining cells are then
+At a cut the output sends the abort word (one word with ``last``, ``abort``
+and ``express`` set, ``first`` clear and data zero) at its next chance that
+the 124-byte rule allows (see Scheduling), and ``GATE_OVERRUN`` counts one
+event. The frame's remaining cells are then
 taken from the queue as they arrive and discarded. Their slots are freed and
 their credits return as for a cell that was sent. The discard ends with the
 frame's last cell, or silently when the ingress unit aborts the frame. Until
