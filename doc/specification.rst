@@ -336,8 +336,7 @@ next cell is taken when no express cell may go and its gate check passes.
 An express frame cannot wait for its gate to reopen, so a later express cell
 that fails the check closes the frame. The scheduler sends the abort word on
 the express side as soon as an express cell could go, counts the event in
-``GATE_OVERRUN`` and keeps the
-frame's lock in a discard state. In that state each further cell of the frame
+``GATE_OVERRUN`` and keeps the frame's lock in a discard state. In that state each further cell of the frame
 is granted as it reaches the head of its queue, and only its word 15 is read,
 once written, which frees the slot and returns the credit without a word on
 the egress port. The discard ends with the frame's last cell, or when the
@@ -413,8 +412,8 @@ two-cell frames.
 
 An express cell, or the abort word of an express frame, may go between two
 cells of a preemptable frame only if the earlier cell carries the 124-byte
-flag. Its header length is then at least
-124, so at least 64 bytes of the frame remain after it. The lock keeps the
+flag. Its header length is then at least 124, so at least 64 bytes of the
+frame remain after it. The lock keeps the
 flag of the preemptable frame's last granted cell for this check.
 
 A frame's express status is taken from the port's ``PREEMPT`` copy at its
