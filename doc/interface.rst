@@ -67,7 +67,8 @@ Reset of one domain alone
      - Every queue is emptied. At the first ``clk`` edge after ``rst_n``
        falls, ``egN_valid`` falls, also in the middle of a cell or frame (the
        MAC discards a frame that has not seen ``last``), ``igN_credit_valid``
-       falls and ``igN_credit_init`` rises.
+       falls and ``igN_credit_init`` rises, or falls for one cycle if it was
+       high (see Credits).
        Cells on the ingress ports are ignored. Every gate list stops and all
        gates are open. A pending list swap is cancelled. The core copies of
        cell times and preemptable classes return to their reset values, the
@@ -196,10 +197,10 @@ Sender obligations
 - A credit is turned into the first word of a cell within 9 cycles to reach
   full rate on a single flow. A slower sender loses rate, not data.
 - When ``credit_init`` rises, the sender sets its credit counters to zero.
-  Word 0 of a cell may still arrive up to 9 cycles after the edge at which
-  ``credit_init`` rose, and none later. The sender counts every credit that
-  arrives from the rise on, while ``credit_init`` is still high and after it
-  has fallen.
+  Every core reset gives a rise. Word 0 of a cell may still arrive up to 9
+  cycles after the edge at which ``credit_init`` rose, and none later. The
+  sender counts every credit that arrives from the rise on, while
+  ``credit_init`` is still high and after it has fallen.
 
 Ingress checks
 ~~~~~~~~~~~~~~
@@ -284,8 +285,15 @@ each of the three lanes at once, so the initial credits take ``2 * QUEUES``
 cycles. The first of them is on the pins from the third ``clk`` edge after
 ``rst_n`` rises, so the sender samples it at the fourth. An initial credit
 carries the lowest class of its queue. ``credit_init`` falls in the cycle
-after the last initial credit. It is high for at least ``2 * QUEUES + 2``
-cycles (10 at ``QUEUES`` = 4), also after the shortest reset, so a cell that
+after the last initial credit.
+
+``credit_init`` rises at the first ``clk`` edge of a core reset. A reset that
+finds it still high, because the initial credits of an earlier reset are
+being granted, takes it low at its first edge and high again at its second,
+and the sequence starts again from queue 0 after the release. A sender that
+clears its counters at every rise therefore ends with exactly two credits per
+queue. From its rise ``credit_init`` is high for at least ``2 * QUEUES + 1``
+cycles (9 at ``QUEUES`` = 4), also after the shortest reset, so a cell that
 the sender started on a credit from before the reset arrives while it is high
 and is ignored as a whole. Its later words arrive outside a cell and are
 discarded.
@@ -352,9 +360,22 @@ It keeps one frame lock for the express MAC and one for the preemptable MAC.
   preemptable cell, as long as each passes its gate check. An express frame
   that meets its gate close is closed by an abort (see Gates and guard band).
 - A preemptable frame's next cell is taken when no express cell may go and its
-  gate check passes. An express cell may go between two cells of a
-  preemptable frame only if the header ``length`` of the earlier cell is at
-  least 124, so at least 64 bytes of the frame remain.
+  gate check passes. A preemptable frame that waits too long at a gate that
+  lets none of its cells go is cut (see Gates and guard band). An express
+  cell, or the abort word that closes an express frame, may go between two
+  cells of a preemptable frame only if the header ``length`` of the earlier
+  cell is at least 124, so at least 64 bytes of the frame remain.
+- While an express frame is in progress and its gate is open, no
+  preemptable cell is taken while less than ``(k + 2) * T`` remain before
+  the express class's gate closes, where ``k`` is that of the express
+  frame's next cell. A preemptable cell delays the express cell by about one
+  ``T``, and the check is made a cycle ahead. Until the next cell arrives,
+  ``k`` is taken as 3 for 20 cycles after word 15 of the cell before it is
+  read, which covers a next cell that follows closely, and no preemptable
+  cell is held back after that. The rule does not apply when a close that
+  the engine has seen already leaves less than ``k * T`` (less than ``T``
+  while the cell has not arrived), since the express cell is then cut
+  anyway.
 - The lock is released when the last cell of the frame is granted, so frames
   follow each other without a gap.
 - A started cell always completes.
@@ -418,12 +439,28 @@ start of the first entry, as it does in two entries of 5 us. At 1 Gb/s
 give, and a 14-cell frame (about 9.6 us) fits in ten.
 
 When express traffic holds a preemptable frame until its gate closes, the
-frame waits at its legal boundary until the gate opens again, other
-preemptable frames wait behind it, and ``GATE_OVERRUN`` counts one event for
-each such wait. It counts only when an express cell has gone out between two
+frame waits at its legal boundary until the gate opens again (or until it
+is cut, see below), other preemptable frames wait behind it, and
+``GATE_OVERRUN`` counts one event for each such wait. It counts only when an express cell has gone out between two
 of the frame's cells, the frame sits at a legal boundary (its last granted
 cell has been read) and its gate is closed. A wait and a cut in the same
 cycle count two.
+
+A preemptable frame is cut when it sits at a legal boundary (its last granted
+cell has been read and its next cell is not granted) while its class's gate
+lets no cell go (the gate is closed, or open with a fit of zero cells) for
+262,144 consecutive core cycles (about 1.87 ms), whatever held it there. The
+count runs whether or not the frame's next cell has arrived, and restarts
+whenever the gate lets a cell of the class go again or a cell of the frame is
+granted, so a frame whose gate opens again within that time waits for it. At
+the cut the output sends one abort word on the preemptable side (``last`` and
+``abort`` set, ``express`` and ``first`` clear, data zero) at its next chance,
+and ``GATE_OVERRUN`` counts one event. The frame's remaining cells are then
+taken from the queue as they arrive and discarded. Their slots are freed and
+their credits return as for a cell that was sent. The discard ends with the
+frame's last cell, or silently when the ingress unit aborts the frame. Until
+then the preemptable side of the output starts no other frame, while the
+express side goes on.
 
 An express frame cannot pause, so a later express cell that meets its
 gate's close closes the frame instead. This happens when the frame's cells
@@ -446,9 +483,10 @@ takes to compute the change time (at most 80 core cycles) and to read ahead
 again (see above). A cell whose ``k * T`` fits exactly and
 that only waits for the words ahead of it to reach the MAC is not cut either.
 
-At a cut the output sends the abort word at once (one word with ``last``,
-``abort`` and ``express`` set, ``first`` clear and data zero) and
-``GATE_OVERRUN`` counts one event. The frame's remaining cells are then
+At a cut the output sends the abort word (one word with ``last``, ``abort``
+and ``express`` set, ``first`` clear and data zero) at its next chance that
+the 124-byte rule allows (see Scheduling), and ``GATE_OVERRUN`` counts one
+event. The frame's remaining cells are then
 taken from the queue as they arrive and discarded. Their slots are freed and
 their credits return as for a cell that was sent. The discard ends with the
 frame's last cell, or silently when the ingress unit aborts the frame. Until
@@ -701,8 +739,10 @@ over a handshake between the clock domains, except ``CELL_TIME`` and
      - ``GATE_OVERRUN``
      - RO
      - 0
-     - Output N, preemptable frames held past their gate close and express
-       frames closed by an abort at their gate close, 16-bit, saturating
+     - Output N, preemptable frames held past their gate close, preemptable
+       frames cut after 262,144 cycles at a gate that let none of their cells
+       go, and express frames closed by an abort at their gate close, 16-bit,
+       saturating
    * - 0x800 + 4e
      - ``ADMIN_LIST[e]``
      - RW

@@ -124,8 +124,8 @@ Units
    * - output scheduler
      - ``jxbar_egress``
      - 4
-     - arbitration, frame locks, read control, skid buffer, egress register,
-       free events
+     - arbitration, frame locks, held-frame limit, read control, skid buffer,
+       egress register, free events
    * - gate engine
      - ``jxbar_gate``
      - 4
@@ -297,10 +297,19 @@ the ingress pins to the first read).
 After a core reset each lane grants two credits for every queue, queue 0
 first, one credit a cycle on all three lanes at once. ``credit_init`` is high
 from the reset until the cycle after the last initial credit, which is
-``2 * QUEUES + 2`` cycles after the release at the earliest. While it is high
-the sender clears its counters and counts the credits that arrive, and the
-ingress unit ignores every cell. A sender that kept its credits over a core
-reset would otherwise hold four credits for two slots.
+``2 * QUEUES + 2`` cycles after the release at the earliest. At its rise
+the sender clears its counters, it counts the credits that arrive from then
+on, and the ingress unit ignores every cell while ``credit_init`` is high. A
+sender that kept its credits over a core reset would otherwise hold four
+credits for two slots.
+
+A core reset that comes while the initial credits are being granted restarts
+them, so the sender must see a new rise. The first reset edge therefore
+takes ``credit_init`` low if it was high, and the second takes it high. No
+flop marks that first edge: outside a reset ``credit_init`` is high only
+together with the three initial credit lanes, and a reset clears the lanes,
+so ``credit_init`` and lane 0 both high can only be seen at a reset's first
+edge.
 
 A frame that loses a cell in the middle (its queue was full) is closed by an
 abort. The ingress unit sends an abort event naming the slot of the frame's
@@ -309,6 +318,8 @@ slot and the output sends the abort word after the cell. If the cell has
 already left, the queue status raises the queue's abort-now bit and the output
 sends the abort word at its next chance, before any new frame's first cell,
 whether or not the frame's gate is open, since it is one word and not a cell.
+An express frame's abort word still keeps to the 124-byte rule at a
+preemptable frame (see Scheduling).
 
 Scheduling
 ----------
@@ -324,8 +335,8 @@ next cell is taken when no express cell may go and its gate check passes.
 
 An express frame cannot wait for its gate to reopen, so a later express cell
 that fails the check closes the frame. The scheduler sends the abort word on
-the express side at once, counts the event in ``GATE_OVERRUN`` and keeps the
-frame's lock in a discard state. In that state each further cell of the frame
+the express side as soon as an express cell could go, counts the event in
+``GATE_OVERRUN`` and keeps the frame's lock in a discard state. In that state each further cell of the frame
 is granted as it reaches the head of its queue, and only its word 15 is read,
 once written, which frees the slot and returns the credit without a word on
 the egress port. The discard ends with the frame's last cell, or when the
@@ -349,6 +360,39 @@ is cut. The frame is therefore cut at its first cell that no longer fits, not
 as soon as the rest is bound to miss the close, which costs the express MAC
 the time of the cells already sent.
 
+A preemptable cell granted between two express cells delays the later one by
+about one ``T``, which could push it past an exact fit. The scheduler
+therefore keeps a guard bit, registered so that it stays off the grant path,
+that stops every preemptable grant while an express frame holds its lock, its
+gate is open and its fit is at most one cell above the next cell's own ``k``.
+The extra cell covers the cycle by which the guard lags the fit. A next cell
+that follows closely (word 0 within 16 cycles of word 15 of the cell before)
+reaches the head of its queue within 20 cycles of the read of that word 15,
+so for 20 cycles after it a missing next cell counts with ``k`` of 3, its
+largest value. A firm fit below that ``k`` (below 1 while the cell has not
+arrived) clears the guard, since the cell is cut anyway. An express sender
+that is slower than that costs the preemptable side nothing. The guard
+does not hold back a preemptable frame that sits at a boundary without the
+124-byte flag, because the express cell can't go before it.
+
+A preemptable frame can hold its lock at a gate that never opens again, for
+example when a swap puts in a list that closes its class, and the output's
+other preemptable classes would then wait for good. An 18-bit counter
+(``HELD_LIMIT``, 262,144 cycles or about 1.87 ms) therefore runs while the
+frame with the preemptable lock sits at a legal boundary, its last granted
+cell read, and its class's gate is closed or shows a fit of zero. It is
+cleared in every other cycle, so a cell of the frame that is granted, or a
+gate that lets a cell go again, restarts it. When it expires the lock is
+marked cut, which stops the frame's grants. The preemptable abort word goes
+at the next chance, is counted in ``GATE_OVERRUN``, and puts the lock into a
+discard state like that of a cut express frame. Each further cell of the
+frame is granted only to have its word 15 read, once written, and the
+discard ends with the frame's last cell or with an abort from the ingress
+unit. An express grant goes before such a discard, and the discard frees the
+express side from the 124-byte rule, since the MAC has seen the frame end.
+The counter and its flags stay off the grant path, which only reads two
+registered bits.
+
 Arbitration takes one cycle. It reads the registered queue status, the
 registered ``gate_open`` and ``gate_fit`` masks and the locks, and writes the
 grant register. A cell can be granted when it is at the head of its queue and
@@ -366,9 +410,10 @@ while the last cell is still being read and frames follow each other without
 a bubble. Releasing at the read would cost a cycle per frame, or 17.4 Gb/s with
 two-cell frames.
 
-An express cell may go between two cells of a preemptable frame only if the
-earlier cell carries the 124-byte flag. Its header length is then at least
-124, so at least 64 bytes of the frame remain after it. The lock keeps the
+An express cell, or the abort word of an express frame, may go between two
+cells of a preemptable frame only if the earlier cell carries the 124-byte
+flag. Its header length is then at least 124, so at least 64 bytes of the
+frame remain after it. The lock keeps the
 flag of the preemptable frame's last granted cell for this check.
 
 A frame's express status is taken from the port's ``PREEMPT`` copy at its
@@ -524,7 +569,8 @@ needs ``k = 3``, or 873 ns, and starts. Its second cell has 90 bytes left, so
 second cell, because its length is under 124. An express frame that held the
 preemptable frame past its close leaves it waiting at a legal boundary for
 the next open window. Other preemptable frames wait behind it, and
-``GATE_OVERRUN`` counts the event.
+``GATE_OVERRUN`` counts the event. If the window stays shut for 262,144
+cycles the frame is cut (see Scheduling).
 
 Gate lists and swaps
 --------------------
