@@ -210,7 +210,7 @@
     bit done;
     set_port(3, 8'h00, 16'd291);
     commit();
-    after = '{1, 15, 38};
+    after = '{0, 15, 38};
     for (int n = 0; n < 2; n++)
       lists[n] = new[128];
     foreach (lists[0][e]) begin
