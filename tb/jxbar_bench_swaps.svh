@@ -280,8 +280,8 @@
     end
   endtask
 
-  // Input A: a PTP step lands a little ahead of a pending change time. The swap comes at its time or
-  // at the end of the resynchronisation.
+  // A PTP step of about 6 us lands a little ahead of a pending change time. The swap comes at its
+  // time or at the end of the resynchronisation.
   task automatic step_before_change_case(longint offset, longint landing, longint extension);
     logic [31:0] running[];
     logic [31:0] list[];
@@ -320,7 +320,8 @@
       clean_reset();
   endtask
 
-  // Inputs B and C: a change time a few ns after a cycle start of the running list
+  // A change time a few ns after a cycle start of the running list. With late_change the admin
+  // values go first and CONFIG_CHANGE follows `lead` ns before that cycle start.
   task automatic change_after_start_case(int o, logic [31:0] running[], longint cycle_time, longint offset,
                                          longint lead, bit late_change);
     logic [31:0] list[];
@@ -360,13 +361,13 @@
     step_before_change_case(1000, 118, 0);
     step_before_change_case(2000, 116, 2500);
 
-    // input B
+    // one all-open entry, CONFIG_CHANGE about 2.1 us before the cycle start
     running = new[1];
     running[0] = {8'hFF, 24'd5000};
     for (int lead = 2000; lead <= 2150; lead += 50)
       change_after_start_case(1, running, 5000, 2, lead, 1);
 
-    // input C
+    // a 166 ns cycle that cuts the 1,397 ns entry to 44 ns
     running = new[2];
     running[0] = {gates_of(8'h33), 24'd122};
     running[1] = {gates_of(8'hCF), 24'd1397};
