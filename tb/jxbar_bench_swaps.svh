@@ -404,9 +404,9 @@
     program_list(0, list, -3000, 8409, change);
     base = change;
     early = 0;
-    for (int trial = 0; trial < 16; trial++) begin
+    for (int trial = 0; trial < 32; trial++) begin
       longint phase;
-      phase = 6409 + 90 + 21 * trial;
+      phase = 6409 + 90 + 10 * trial;
       while (base + phase < ptp_now + 2500)
         base += 8409;
       base += phase;
@@ -438,7 +438,7 @@
       record_on = 0;
       base = change;
     end
-    $display("swaps that stopped a walk: %0d of 16 let a frame start that could not end before its gate closed", early);
+    $display("swaps that stopped a walk: %0d of 32 let a frame start that could not end before its gate closed", early);
     open_all(0);
   endtask
 
