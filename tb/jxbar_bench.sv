@@ -180,6 +180,8 @@ module jxbar_bench #(
   int      gap_left[4];
   int      credits[4][4][8];
   bit      init_seen[4];
+  logic    init_before[4];
+  longint  reset_first_edge;
   bit      init_started[4];
   int      init_cycles[4];
   longint  init_last_credit[4];
@@ -421,12 +423,23 @@ module jxbar_bench #(
   function automatic void take_credits();
     for (int i = 0; i < 4; i++) begin
       logic init;
+      bit restart;
       init = credit_init[i];
+
+      // a core reset that finds credit_init high takes it low for its first edge, so the sender sees a rise
+      restart = (cycle == reset_first_edge && init_before[i] === 1'b1);
+      if (restart && init !== 1'b0)
+        fail($sformatf("port %0d: credit_init is %b at the first edge of a core reset that found it high, so the sender sees no new rise",
+                       i, init));
       if (!rst_n) begin
-        if (init !== 1'b1)
+        if (init !== 1'b1 && !restart)
           fail($sformatf("port %0d: credit_init is %b during core reset", i, init));
         if (credit_valid[i] !== 3'b000)
           fail($sformatf("port %0d: credit_valid %b during core reset", i, credit_valid[i]));
+      end
+      if (restart && init === 1'b0) begin
+        init_seen[i] = 0;
+        continue;
       end
       if (init === 1'b1) begin
         if (!init_seen[i]) begin
@@ -596,6 +609,7 @@ module jxbar_bench #(
       take_credits();
       model.check_given_back(cycle);
       run_macs();
+      model.check_held(cycle + 1, ptp_now);
       check_axi_idle();
     end else begin
       for (int o = 0; o < 4; o++)
@@ -1185,10 +1199,9 @@ module jxbar_bench #(
       read_expect(port_reg(p, EXPRESS_MISMATCH), model.mismatch[p], 32'hFFFF, OKAY);
       read_value(port_reg(p, GATE_OVERRUN), value);
       if (model.stretched[p] == 0 && value[15:0] != model.cuts[p])
-        fail($sformatf("output %0d: GATE_OVERRUN %0d, expected %0d for the express frames cut", p, value,
-                       model.cuts[p]));
+        fail($sformatf("output %0d: GATE_OVERRUN %0d, expected %0d for the frames cut", p, value, model.cuts[p]));
       if (value[15:0] < model.cuts[p])
-        fail($sformatf("output %0d: GATE_OVERRUN %0d, %0d express frames were cut", p, value, model.cuts[p]));
+        fail($sformatf("output %0d: GATE_OVERRUN %0d, %0d frames were cut", p, value, model.cuts[p]));
       if (model.overrun_events[p] > 0 && value[15:0] <= model.cuts[p])
         fail($sformatf("output %0d: GATE_OVERRUN %0d for %0d waits across a gate close and %0d express frames cut",
                        p, value, model.overrun_events[p], model.cuts[p]));
@@ -1197,6 +1210,9 @@ module jxbar_bench #(
 
   // Core reset: the bench forgets queues, credits and copies at once
   function automatic void assert_core_reset();
+    reset_first_edge = cycle + 1;
+    for (int i = 0; i < 4; i++)
+      init_before[i] = credit_init[i];
     rst_n = 1'b0;
     core_reset_seen = 1;
     model.core_reset(ptp_now);
@@ -4528,8 +4544,9 @@ module jxbar_bench #(
     end
     $display("credits given back for dropped cells: %0d", model.credits_given_back);
     for (int o = 0; o < 4; o++)
-      $display("output %0d: %0d cells, %0d frames, %0d abort words, %0d preemptions, %0d express frames cut", o,
-               model.cells_out[o], model.frames_out[o], model.aborts_out[o], model.preemptions[o], model.cuts[o]);
+      $display("output %0d: %0d cells, %0d frames, %0d abort words, %0d preemptions, %0d express and %0d held frames cut",
+               o, model.cells_out[o], model.frames_out[o], model.aborts_out[o], model.preemptions[o],
+               model.cuts[o] - model.held_cuts[o], model.held_cuts[o]);
     if (model.errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -4552,6 +4569,7 @@ module jxbar_bench #(
     void'($value$plusargs("watchdog=%d", watchdog_cycles));
     ptp_offset = 64'h0000_0003_FFFF_6000;
     cycle = 0;
+    reset_first_edge = -1;
     ptp_now = ptp_offset;
     ptp_time = 64'(ptp_offset);
     ptp_offset_driven = ptp_offset;

@@ -61,6 +61,9 @@ package jxbar_model_pkg;
     return x;
   endfunction
 
+  // Core cycles that a preemptable frame may wait at its boundary for a gate that gives it no room
+  localparam int HELD_LIMIT = 262144;
+
   function automatic int cells_of(int length);
     return (length + 59) / 60;
   endfunction
@@ -422,6 +425,27 @@ package jxbar_model_pkg;
       return -1;
     endfunction
 
+    // Some instant of [t1, t2] at which the class is open with at least `need` ns before its next close
+    function bit room_within(int cls, longint t1, longint t2, longint need);
+      longint t;
+      logic [7:0] gates;
+      longint stretch_end;
+      longint close;
+      t = t1;
+      while (t <= t2) begin
+        state_at(t, gates, stretch_end);
+        if (gates[cls]) begin
+          close = next_close(cls, t, need);
+          if (close < 0 || close - t >= need)
+            return 1;
+          t = close;
+        end else begin
+          t = stretch_end;
+        end
+      end
+      return 0;
+    endfunction
+
     // No list running, or the class open in every entry of the running list, and no swap ahead
     function bit never_closes(int cls, longint t);
       int slot;
@@ -557,8 +581,13 @@ package jxbar_model_pkg;
     int stretched[4];
     int cuts[4];
 
-    // an express frame closed at its gate close: its later cells are read and dropped
+    // an express frame closed at its gate close, or a preemptable frame held too long at its boundary:
+    // its later cells are read and dropped
     bit cut_discard[4][4][8];
+    bit cut_preempt[4][4][8];
+    bit held_reported[4];
+    longint held_next_check[4];
+    int held_cuts[4];
 
     // ConfigChange writes not yet answered, with the PTP time they started at
     bit change_writing[4];
@@ -708,6 +737,7 @@ package jxbar_model_pkg;
             drop_kind[i][d][q] = 0;
             occupancy[i][d][q] = 0;
             cut_discard[i][d][q] = 0;
+            cut_preempt[i][d][q] = 0;
             expected[i][d][q].delete();
             uncredited[i][d][q].delete();
             given_back[i][d][q].delete();
@@ -719,6 +749,9 @@ package jxbar_model_pkg;
         overrun_events[i] = 0;
         stretched[i] = 0;
         cuts[i] = 0;
+        held_cuts[i] = 0;
+        held_reported[i] = 0;
+        held_next_check[i] = 0;
         in_cell[i] = 0;
         word_index[i] = 0;
         tie_cell[i] = null;
@@ -1103,6 +1136,21 @@ package jxbar_model_pkg;
             error($sformatf("output %0d: abort word with express %0d and no frame open on that side", o, s));
             return;
           end
+          if (s == 1 && side_open[o][0] && side_prev_len[o][0] < 124)
+            error($sformatf("output %0d: express abort word between two cells of the preemptable frame from port %0d queue %0d, whose last cell had length %0d, so under 64 bytes of it remain",
+                            o, side_src[o][0], side_queue[o][0], side_prev_len[o][0]));
+          if (s == 0) begin
+            bit marked;
+            marked = 0;
+            if (expected[side_src[o][0]][o][side_queue[o][0]].size() > 0) begin
+              h = expected[side_src[o][0]][o][side_queue[o][0]][0];
+              marked = h.abort_word;
+            end
+            if (!marked) begin
+              held_cut(o, at_edge, ptp);
+              return;
+            end
+          end
           if (s == 1 && expected[side_src[o][1]][o][side_queue[o][1]].size() > 0) begin
             h = expected[side_src[o][1]][o][side_queue[o][1]][0];
             if (!h.abort_word) begin
@@ -1150,12 +1198,20 @@ package jxbar_model_pkg;
           if (side_open[o][s])
             error($sformatf("output %0d: %s starts a frame on side %0d while the frame from port %0d queue %0d is open",
                             o, c.describe(), s, side_src[o][s], side_queue[o][s]));
+          if (s == 0)
+            for (int y = 0; y < 4; y++)
+              for (int q = 0; q < 8; q++)
+                if (cut_discard[y][o][q] && cut_preempt[y][o][q])
+                  error($sformatf("output %0d: %s starts a preemptable frame while the rest of the cut frame from port %0d queue %0d is still to be discarded",
+                                  o, c.describe(), y, q));
           if (c.express != express)
             count(mismatch[o]);
         end else begin
           if (!side_open[o][s] || side_src[o][s] != c.src || side_queue[o][s] != c.queue)
             error($sformatf("output %0d: %s continues a frame that is not open on side %0d", o, c.describe(), s));
         end
+        if (s == 0)
+          held_reported[o] = 0;
         if (priority_check[o])
           check_priority(o, c, s, at_edge);
         if (s == 1 && side_open[o][0]) begin
@@ -1317,10 +1373,79 @@ package jxbar_model_pkg;
 
       // cells of the frame already queued are dropped, the rest as they arrive
       cut_discard[i][o][q] = 1;
+      cut_preempt[i][o][q] = 0;
       while (expected[i][o][q].size() > 0 && cut_discard[i][o][q]) begin
         h = expected[i][o][q].pop_front();
         if (h.abort_word || h.last)
           cut_discard[i][o][q] = 0;
+      end
+    endfunction
+
+    // Next cell of the preemptable frame open on output o, and its need in ns
+    function longint held_need(int o, int extra);
+      int length;
+      length = side_prev_len[o][0] - 60;
+      if (length < 1)
+        length = 1;
+      return longint'(cells_needed(0, length) + extra) * longint'(cell_time[o]);
+    endfunction
+
+    // Preemptable abort word for a frame that lost no cell: the output cut a frame held at its boundary.
+    // Legal only after HELD_LIMIT cycles in which its gate gave no room to its next cell. The count starts
+    // when the last granted cell is read, a few words before the MAC takes its last word.
+    function void held_cut(int o, longint at_edge, longint ptp);
+      jxbar_cell h;
+      int i;
+      int q;
+      longint held;
+      longint t1;
+      i = side_src[o][0];
+      q = side_queue[o][0];
+      held = at_edge - side_prev_edge[o][0];
+      count(cuts[o]);
+      held_cuts[o]++;
+      side_open[o][0] = 0;
+      if (held < HELD_LIMIT - 64) begin
+        error($sformatf("output %0d: preemptable abort word for the frame from port %0d queue %0d, which lost no cell and waited %0d cycles at its boundary, under the limit of %0d",
+                        o, i, q, held, HELD_LIMIT));
+      end else begin
+        t1 = ptp - longint'(real'(HELD_LIMIT - 64) * period_ns);
+        if (gate[o].room_within(side_cls[o][0], t1, ptp - longint'(24.0 * period_ns), held_need(o, 1)))
+          error($sformatf("output %0d: preemptable frame from port %0d queue %0d cut after %0d cycles at its boundary, but its gate gave class %0d room for a cell within the last %0d cycles",
+                          o, i, q, held, side_cls[o][0], HELD_LIMIT));
+        else
+          $display("output %0d: preemptable frame from port %0d queue %0d cut at PTP %0d after %0d cycles at its boundary",
+                   o, i, q, ptp, held);
+      end
+
+      // cells of the frame already queued are dropped, the rest as they arrive
+      cut_discard[i][o][q] = 1;
+      cut_preempt[i][o][q] = 1;
+      while (expected[i][o][q].size() > 0 && cut_discard[i][o][q]) begin
+        h = expected[i][o][q].pop_front();
+        if (h.abort_word || h.last)
+          cut_discard[i][o][q] = 0;
+      end
+    endfunction
+
+    // A preemptable frame that its gate gave no room for HELD_LIMIT cycles must have been cut by now
+    function void check_held(longint at_edge, longint ptp);
+      for (int o = 0; o < 4; o++) begin
+        longint held;
+        if (!side_open[o][0] || held_reported[o] || (in_cell[o] && !cell_express[o]))
+          continue;
+        held = at_edge - side_prev_edge[o][0];
+        if (held <= HELD_LIMIT + 4096 || at_edge <= step_edge + HELD_LIMIT + 4096 || at_edge < held_next_check[o])
+          continue;
+
+        // the limit counts from the last instant at which the gate gave the next cell room
+        held_next_check[o] = at_edge + 1024;
+        if (!gate[o].room_within(side_cls[o][0], ptp - longint'(real'(HELD_LIMIT + 2048) * period_ns), ptp,
+                                 held_need(o, 0))) begin
+          held_reported[o] = 1;
+          error($sformatf("output %0d: preemptable frame from port %0d queue %0d held %0d cycles at its boundary by a gate that gave class %0d no room, past the limit of %0d, and not cut",
+                          o, side_src[o][0], side_queue[o][0], held, side_cls[o][0], HELD_LIMIT));
+        end
       end
     endfunction
 
