@@ -116,10 +116,12 @@
 
   // Output 0 at T 291 ns, its MAC taking a word every 12.8 ns. Class 6 (express) closes at C. A
   // class 6 frame from port 2 starts at C - 1.6 us and its later cells come just after C, so it is cut.
-  // A class 2 frame A of three cells from port 1 starts at C - 1.2 us and sends two. `offset` cycles
-  // from the cut frame's next cell, port 1 starts a new frame in A's queue, so A is closed by an abort
-  // word, and then sends a single-cell frame B and a frame D of `length` bytes. D must leave whole.
-  task automatic stale_abort_case(int offset, int length, longint cycle_time, longint change);
+  // A class 2 frame A of `a_length` bytes from port 1 starts at C - 1.2 us and sends two cells.
+  // `offset` cycles from the cut frame's next cell, port 1 starts a new frame in A's queue, so A is
+  // closed by an abort word, and then sends a single-cell frame B and a frame D of `length` bytes. D
+  // must leave whole. With A of 180 bytes under 64 bytes of it remain after its second cell, so the
+  // express abort word of the cut must wait for A's abort word, which comes 40 cycles later.
+  task automatic stale_abort_case(int offset, int length, int a_length, longint cycle_time, longint change);
     longint close;
     jxbar_cell express_cells[$];
     jxbar_cell frame_a[$];
@@ -134,10 +136,10 @@
     while (ptp_now < close - 1600)
       @(tick);
     start_record();
-    for (int j = 0; j < 3; j++) begin
+    for (int j = 0; j < 3; j++)
       express_cells.push_back(make_cell(2, 0, 6, 1, j == 0, j == 2, 180 - 60 * j));
-      frame_a.push_back(make_cell(1, 0, 2, 0, j == 0, j == 2, 180 - 60 * j));
-    end
+    for (int j = 0; j < 2; j++)
+      frame_a.push_back(make_cell(1, 0, 2, 0, j == 0, 0, a_length - 60 * j));
     push_cell(express_cells[0]);
     while (ptp_now < close - 1200)
       @(tick);
@@ -201,8 +203,9 @@
     list[0] = {8'hFF, 24'd6000};
     list[1] = {gates_of(8'h3F), 24'd4000};
     run_list(0, list, 10000, change);
+    stale_abort_case(40, 180, 180, 10000, change);
     for (int offset = -8; offset <= 8; offset += 2)
-      stale_abort_case(offset, 180 + 60 * ((offset + 8) % 5), 10000, change);
+      stale_abort_case(offset, 180 + 60 * ((offset + 8) % 5), 240, 10000, change);
     mac_rate(0, 0);
     check_counters();
   endtask

@@ -1402,9 +1402,11 @@ package jxbar_model_pkg;
       i = side_src[o][0];
       q = side_queue[o][0];
       held = at_edge - side_prev_edge[o][0];
-      count(cuts[o]);
-      held_cuts[o]++;
       side_open[o][0] = 0;
+      if (held >= HELD_LIMIT - 64) begin
+        count(cuts[o]);
+        held_cuts[o]++;
+      end
       if (held < HELD_LIMIT - 64) begin
         error($sformatf("output %0d: preemptable abort word for the frame from port %0d queue %0d, which lost no cell and waited %0d cycles at its boundary, under the limit of %0d",
                         o, i, q, held, HELD_LIMIT));
