@@ -471,8 +471,9 @@ module jxbar_bench #(
             if (q < QUEUES && cls != model.lowest_class(q))
               fail($sformatf("port %0d lane %0d: initial credit %0d has class %0d, expected %0d", i, k,
                              init_cycles[i], cls, model.lowest_class(q)));
-            if (q < QUEUES && credit_valid[i][k] === 1'b1)
-              credits[i][dest_of(i, k)][q]++;
+            // counted by the class on the credit, as a sender does
+            if (credit_valid[i][k] === 1'b1)
+              credits[i][dest_of(i, k)][model.queue_of(cls)]++;
           end
           init_cycles[i]++;
         end
