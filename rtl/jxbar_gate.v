@@ -353,8 +353,10 @@ module jxbar_gate #(
         endcase
     end
 
-    // The swap is taken when its first segment reaches slot 0
-    wire swap_now = slot_passed && slot_valid[1] && slot_mark[1];
+    // The swap is taken when its first segment reaches slot 0, from slot 1 or, when slot 1
+    // is empty, straight from the divider
+    wire swap_from_divider = !slot_valid[1] && (divider_state == DIVIDER_DONE) && !divider_hold && divider_mark;
+    wire swap_now = slot_passed && ((slot_valid[1] && slot_mark[1]) || swap_from_divider);
     wire sequencer_free = (seq_state == SEQ_IDLE) && !relocate_request && !relocating;
 
     // The generator holds while a new change time is checked against it
@@ -763,7 +765,8 @@ module jxbar_gate #(
     wire        deep_extend_first = deep_swap_near && ({8'd0, deep_swap_after} < {1'b0, oper_extension});
 
     // Position: load, add a segment, carry one T into the cells, follow the tick
-    wire [16:0] load_sum = {1'b0, swap_now ? slot_remainder[1][15:0] : divider_remainder[15:0]} +
+    wire        load_slot = swap_now && !swap_from_divider;
+    wire [16:0] load_sum = {1'b0, load_slot ? slot_remainder[1][15:0] : divider_remainder[15:0]} +
                            {1'b0, tick_phase};
     reg         position_load;
     reg  [5:0]  load_cells;
@@ -864,7 +867,7 @@ module jxbar_gate #(
         write_value = cells_next;
         write_exact = !carry;
         position_load = 1'b0;
-        load_cells = swap_now ? slot_quotient[1] : divider_quotient;
+        load_cells = load_slot ? slot_quotient[1] : divider_quotient;
         load_rest = load_sum;
         position_add = 1'b0;
         add_length = deep_length;
