@@ -1,7 +1,8 @@
 // Gate engine of one output port
 //
-// A generator reads the running list ahead of time and cuts it into segments
-// of constant gate states, and a divider turns each segment end into whole
+// A generator reads the running list ahead of time and cuts it into segments of
+// constant gate states, folding a stub of under 64 ns at a cycle's end into the
+// next cycle's first segment, and a divider turns each segment end into whole
 // cells of T and a remainder. A window of two segment ends (the running entry
 // and the next one) counts down by the PTP advance of each cycle and gives the
 // gates and, per class, the cells that fit before the class closes. Beyond the
@@ -148,6 +149,12 @@ module jxbar_gate #(
     reg [63:0] gen_time;
     reg [7:0]  gen_gates;
     reg        gen_fetched;
+    reg        gen_stub;
+    reg        gen_stub_read;
+    reg [7:0]  stub_gates;
+    reg [1:0]  stub_pipe;
+    reg [6:0]  stub_index;
+    reg        stub_known;
     reg        gen_swap_active;
     reg        gen_swap_far;
     reg [31:0] gen_swap_left;
@@ -381,7 +388,11 @@ module jxbar_gate #(
     wire engine_walk = (seq_state == SEQ_LOCATE_WALK) && !walk_found && (walk_issue <= {1'b0, seq_last});
     wire engine_request = (gen_state == GEN_FETCH) || engine_walk;
 
-    wire grant_copy = copy_lock || (copying && !engine_request);
+    // A copy's group of four cycles starts only where it cannot hold up the generator's next
+    // read by more than a cycle, or where the window and the divider hold two segments ahead.
+    // Short segments would otherwise empty the window during the copy.
+    wire copy_room;
+    wire grant_copy = copy_lock || (copying && !engine_request && copy_room);
     wire grant_config = !copy_lock && config_request && (config_urgent || !engine_request);
     wire grant_engine = !copy_lock && engine_request && !config_urgent;
 
@@ -412,7 +423,7 @@ module jxbar_gate #(
             if (engine_walk) begin
                 ram_address = {seq_half, walk_issue[6:0]};
             end else begin
-                ram_address = {gen_half, gen_index};
+                ram_address = {gen_half, gen_stub_read ? 7'd0 : gen_index};
             end
         end else if (grant_deep) begin
             ram_enable = 1'b1;
@@ -620,7 +631,7 @@ module jxbar_gate #(
         end else if (gen_emit) begin
             divider_state <= DIVIDER_BUSY;
             divider_step <= 3'd5;
-            divider_gates <= gen_gates;
+            divider_gates <= gen_stub ? (gen_gates & stub_gates) : gen_gates;
             divider_mark <= gen_mark;
             divider_synthetic <= 1'b0;
             divider_quotient <= last_tracked[32:27];
@@ -732,7 +743,7 @@ module jxbar_gate #(
                       !slot_passed && !fit_closed && (seq_state == SEQ_IDLE) &&
                       slot_valid[0] && slot_valid[1] && (slot_quotient[1] != HORIZON) &&
                       (divider_state == DIVIDER_DONE) && !divider_hold &&
-                      (gen_state == GEN_EMIT) && gen_run && !gen_stalled && (gen_mode != MODE_NONE);
+                      (gen_state == GEN_EMIT) && !gen_stub && gen_run && !gen_stalled && (gen_mode != MODE_NONE);
 
     // The window's end closes some classes exactly
     wire [16:0] window_end_rest = {1'b0, slot_remainder[1][15:0]} + {1'b0, tick_phase};
@@ -1116,7 +1127,7 @@ module jxbar_gate #(
             end else begin : g_own
                 wire       open_now = slot_valid[0] && slot_gates[0][c];
                 wire       open_one = slot_valid[1] && slot_gates[1][c];
-                wire       never_closes = open_one && class_never[c];
+                wire       never_closes = class_never[c];
                 wire [5:0] closing = !open_one ? slot_quotient[0] : slot_quotient[1];
                 wire [5:0] window_fit = (closing == 6'd63) ? 6'd62 : closing;
 
@@ -1125,7 +1136,7 @@ module jxbar_gate #(
                 wire [5:0] known = reach_valid[c] ? reach[c] : 6'd0;
                 wire [5:0] deep = (searched && deep_cells > known) ? deep_cells : known;
                 wire [5:0] deep_fit = (deep == 6'd0) ? 6'd0 : deep - 6'd1;
-                wire [5:0] best = (open_one && deep_fit > window_fit) ? deep_fit : window_fit;
+                wire [5:0] best = ((open_one || !slot_valid[1]) && deep_fit > window_fit) ? deep_fit : window_fit;
 
                 assign fit_value[6 * c +: 6] = !list_active ? 6'd63 :
                                                (fit_closed || !open_now) ? 6'd0 :
@@ -1176,16 +1187,44 @@ module jxbar_gate #(
     wire [7:0]  fetched_gates = gen_fetched ? ram_data[31:24] :
                                 (gen_mode == MODE_IDLE) ? 8'hFF : gen_gates;
     wire        cycle_counts = (gen_mode == MODE_LIST) && !gen_extend;
-    wire        cycle_first = cycle_counts && ({8'd0, fetched_interval} >= gen_cycle_left);
+
+    // A piece of under 64 ns up to the cycle's end (a stub of an entry, of the hold or of the
+    // entry that a relocation enters) is folded into the next cycle's first piece, with the
+    // gates of both, unless the folded piece would reach T + 64 ns (at least 192 ns), or the
+    // stub meets a swap, or a swap is due with a cycle time extension. The pass reads the
+    // stub's entry and then entry 0. It moves the generator's place only when it emits, so a
+    // restart takes the stub again, and a stub that is not folded goes out alone.
+    wire [5:0]  stub_length = gen_cycle_left[5:0];
+    wire [16:0] stub_limit = (cell_unit < 16'd128) ? 17'd192 : {1'b0, cell_unit} + 17'd64;
+    wire        stub_ahead = cycle_counts && (gen_cycle_left[31:6] == 26'd0) &&
+                             (!gen_first_valid || (gen_candidate[23:6] != 18'd0) ||
+                              (gen_candidate[5:0] >= stub_length)) &&
+                             (gen_cycle[31:24] == 8'd0) && (gen_cycle[23:6] != 18'h3_FFFF);
+    wire        stub_cached = stub_known && (stub_index == gen_index);
+    wire        stub_swap = gen_swap_active && !gen_swap_far && ((gen_extension != 32'd0) ||
+                            ((gen_swap_left[31:6] == 26'd0) && (gen_swap_left[5:0] <= stub_length)));
+    wire [31:0] cycle_bound = gen_stub ? gen_cycle : gen_cycle_left;
+
+    wire        cycle_first = cycle_counts && ({8'd0, fetched_interval} >= cycle_bound);
+    wire [23:0] first_piece = cycle_first ? cycle_bound[23:0] : fetched_interval;
+    wire [23:0] first_length = first_piece + {18'd0, gen_stub ? stub_length : 6'd0};
     wire        swap_first = gen_swap_active && !gen_swap_far && (gen_swap_left <= {8'd0, gen_candidate});
     wire [31:0] swap_after = gen_swap_left - {8'd0, gen_candidate};
+    wire [31:0] stub_end = swap_first ? gen_swap_left : {8'd0, gen_candidate};
+    wire        stub_alone = gen_stub && (stub_swap || (stub_end >= {15'd0, stub_limit}));
     wire        gen_needs_fetch = (gen_mode == MODE_LIST) && !gen_hold && !gen_extend && !gen_first_valid;
     wire        gen_waits = (gen_mode == MODE_IDLE) && !change_valid;
+
+    assign copy_room = !gen_run || gen_waits || (slot_valid[1] && (divider_state != DIVIDER_EMPTY)) ||
+                       !((gen_state == GEN_START) || (gen_state == GEN_FETCH) ||
+                         ((gen_state == GEN_EMIT) && (divider_state == DIVIDER_EMPTY)));
 
     always @(posedge clk) begin
         if (!core_rst_n) begin
             gen_state <= GEN_START;
             gen_fetched <= 1'b0;
+            gen_stub <= 1'b0;
+            gen_stub_read <= 1'b0;
             gen_swap_active <= 1'b0;
             gen_swap_far <= 1'b1;
             gen_swap_left <= 32'd0;
@@ -1194,6 +1233,8 @@ module jxbar_gate #(
             gen_hit_extend <= 1'b0;
         end else if (gen_restart) begin
             gen_state <= GEN_START;
+            gen_stub <= 1'b0;
+            gen_stub_read <= 1'b0;
         end else begin
             case (gen_state)
                 GEN_START: begin
@@ -1201,13 +1242,19 @@ module jxbar_gate #(
                         gen_swap_active <= pending && change_valid && !gen_new;
                         gen_swap_far <= !wide_sum[64] || (wide_value[63:32] != 32'd0);
                         gen_swap_left <= wide_value[31:0];
-                        gen_fetched <= gen_needs_fetch;
-                        gen_state <= gen_needs_fetch ? GEN_FETCH : GEN_FIRST;
+                        gen_fetched <= gen_needs_fetch || stub_ahead;
+                        gen_stub <= stub_ahead;
+                        gen_stub_read <= stub_ahead && (!gen_needs_fetch || stub_cached);
+                        gen_state <= (gen_needs_fetch || stub_ahead) ? GEN_FETCH : GEN_FIRST;
                     end
                 end
                 GEN_FETCH: begin
                     if (grant_engine && !engine_walk) begin
-                        gen_state <= GEN_WAIT;
+                        if (gen_stub && !gen_stub_read) begin
+                            gen_stub_read <= 1'b1;
+                        end else begin
+                            gen_state <= GEN_WAIT;
+                        end
                     end
                 end
                 GEN_WAIT: begin
@@ -1218,20 +1265,59 @@ module jxbar_gate #(
                     gen_state <= GEN_SECOND;
                 end
                 GEN_SECOND: begin
-                    gen_hit_swap <= swap_first;
-                    gen_hit_extend <= gen_swap_active && !gen_swap_far && (swap_after < gen_extension);
-                    gen_state <= GEN_EMIT;
+                    // A stub that is not folded goes out alone, through this step once more
+                    if (stub_alone) begin
+                        gen_hit_cycle <= 1'b1;
+                        gen_stub <= 1'b0;
+                        gen_stub_read <= 1'b0;
+                    end else begin
+                        gen_hit_swap <= swap_first;
+                        gen_hit_extend <= gen_swap_active && !gen_swap_far && (swap_after < gen_extension);
+                        gen_state <= GEN_EMIT;
+                    end
                 end
                 default: begin
                     if (gen_emit) begin
                         gen_state <= GEN_START;
+                        gen_stub <= 1'b0;
+                        gen_stub_read <= 1'b0;
                     end
                 end
             endcase
         end
     end
 
-    // Segment length, gates and position of the generator in the list
+    // Gates of the stub. Its entry's read comes back two cycles after its grant and is kept,
+    // so that a stub of the same entry in the next cycle needs no read of its own.
+    wire stub_read = (gen_state == GEN_FETCH) && gen_stub && !gen_stub_read && grant_engine && !engine_walk;
+    wire stub_forget = gen_restart || (gen_emit && gen_hit_swap) || (config_write_now && word_admin_list);
+    wire stub_start = (gen_state == GEN_START) && !seq_adding && !gen_waits && stub_ahead;
+
+    always @(posedge clk) begin
+        if (!core_rst_n) begin
+            stub_pipe <= 2'd0;
+            stub_gates <= 8'hFF;
+            stub_index <= 7'd0;
+            stub_known <= 1'b0;
+        end else begin
+            stub_pipe <= gen_restart ? 2'd0 : {stub_pipe[0], stub_read};
+            if (stub_forget) begin
+                stub_known <= 1'b0;
+            end else if (stub_start && !gen_needs_fetch) begin
+                stub_gates <= gen_gates;
+                stub_known <= 1'b0;
+            end else if (stub_pipe[1]) begin
+                stub_gates <= ram_data[31:24];
+                stub_index <= gen_index;
+                stub_known <= 1'b1;
+            end
+        end
+    end
+
+    // Segment length, gates and position of the generator in the list. A folded pass
+    // ends in the next cycle at its entry 0.
+    wire [31:0] emit_cycle_left = gen_stub ? gen_cycle + {26'd0, stub_length} : gen_cycle_left;
+    wire [6:0]  emit_index = gen_stub ? 7'd0 : gen_index;
     wire walk_take = (seq_state == SEQ_LOCATE_WALK) && walk_pipe[1] && !walk_found;
     wire walk_entry_found;
     wire [23:0] walk_entry_left;
@@ -1246,7 +1332,10 @@ module jxbar_gate #(
             gen_candidate <= walk_entry_left;
         end else if (!gen_restart && gen_state == GEN_FIRST) begin
             gen_gates <= fetched_gates;
-            gen_candidate <= cycle_first ? gen_cycle_left[23:0] : fetched_interval;
+            gen_candidate <= first_length;
+        end else if (!gen_restart && gen_state == GEN_SECOND && stub_alone) begin
+            gen_gates <= stub_gates;
+            gen_candidate <= gen_cycle_left[23:0];
         end else if (!gen_restart && gen_state == GEN_SECOND && swap_first) begin
             gen_candidate <= gen_swap_left[23:0];
         end
@@ -1304,7 +1393,7 @@ module jxbar_gate #(
             gen_run <= 1'b1;
         end else if (gen_emit) begin
             gen_time <= wide_value;
-            gen_cycle_left <= gen_cycle_left - {8'd0, gen_candidate};
+            gen_cycle_left <= emit_cycle_left - {8'd0, gen_candidate};
             gen_mark <= 1'b0;
             gen_first_valid <= 1'b0;
             if (gen_hit_swap) begin
@@ -1322,11 +1411,12 @@ module jxbar_gate #(
                     gen_hold <= 1'b0;
                     gen_cycle_left <= gen_cycle;
                 end
-            end else if (gen_mode == MODE_LIST && !gen_hold && !gen_extend) begin
-                if (gen_index == gen_last) begin
+            end else if (gen_mode == MODE_LIST && (gen_stub || !gen_hold) && !gen_extend) begin
+                if (emit_index == gen_last) begin
                     gen_hold <= 1'b1;
                 end else begin
-                    gen_index <= gen_index + 7'd1;
+                    gen_index <= emit_index + 7'd1;
+                    gen_hold <= 1'b0;
                 end
             end
         end
