@@ -171,6 +171,7 @@ module jxbar_gate #(
     reg [4:0]  seq_state;
     reg [63:0] seq_scratch;
     reg [31:0] seq_remainder;
+    reg [31:0] mod_divisor;
     reg [6:0]  seq_count;
     reg        seq_negative;
     reg        seq_new;
@@ -1449,9 +1450,10 @@ module jxbar_gate #(
 
     // Sequencer: change time and relocation
 
-    // Restoring remainder, one dividend bit per cycle; the dividend rotates back to itself
+    // Restoring remainder, one dividend bit per cycle; the dividend rotates back to itself.
+    // The divisor is taken into a register of its own on the way in, which keeps the state
+    // decode and the cycle select off the subtractor.
     wire [32:0] mod_shifted = {seq_remainder, seq_scratch[63]};
-    wire [31:0] mod_divisor = (seq_state == SEQ_CHANGE_MOD) ? admin_cycle : seq_cycle;
     wire [32:0] mod_trial = mod_shifted - {1'b0, mod_divisor};
 
     // Change time against the relocation target
@@ -1484,6 +1486,7 @@ module jxbar_gate #(
             seq_state <= SEQ_IDLE;
             seq_scratch <= 64'd0;
             seq_remainder <= 32'd0;
+            mod_divisor <= 32'd0;
             seq_count <= 7'd0;
             seq_negative <= 1'b0;
             seq_new <= 1'b0;
@@ -1512,6 +1515,7 @@ module jxbar_gate #(
                 SEQ_CHANGE_BASE: begin
                     seq_count <= 7'd0;
                     seq_remainder <= 32'd0;
+                    mod_divisor <= admin_cycle;
                     if (wide_borrow) begin
                         seq_state <= SEQ_CHANGE_CHECK;
                     end else begin
@@ -1557,6 +1561,7 @@ module jxbar_gate #(
                 SEQ_LOCATE_BASE: begin
                     seq_count <= 7'd0;
                     seq_remainder <= 32'd0;
+                    mod_divisor <= seq_cycle;
                     seq_scratch <= wide_value;
                     seq_negative <= wide_borrow;
                     if (wide_borrow) begin
