@@ -38,6 +38,41 @@ repair_timing -hold -hold_margin $hold_margin -skip_cell_moves
 set added [expr {[llength [$block getInsts]] - [dict size $before]}]
 puts "route hold: $added buffers added"
 
+# SRAM inputs behind new buffers
+# Sign-off's extraction read a hold buffer's net into a crosspoint SRAM's write data at
+# 0.682 ns where this one read 0.581 ns, against the SRAM's limit of 0.595 ns. A new
+# buffer that drives an SRAM input is made stronger until that input reads at most 0.50 ns.
+set sram_slew_most 0.50
+set stronger {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8}
+set upsized 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        set driver ""
+        foreach source [$net getITerms] {
+            if {[$source isOutputSignal]} { set driver [$source getInst] }
+        }
+        if {$driver eq "" || [dict exists $before [$driver getName]]} continue
+        while {[get_property $pin slew_max] > $sram_slew_most} {
+            set master [[$driver getMaster] getName]
+            if {![dict exists $stronger $master]} break
+            $driver swapMaster [[ord::get_db] findMaster [dict get $stronger $master]]
+            estimate_parasitics -global_routing
+            read_spef $spef
+            incr upsized
+        }
+        if {[get_property $pin slew_max] > $sram_slew_most} {
+            puts [format "route hold: %s reads %.3f ns behind %s" [get_full_name $pin] \
+                [get_property $pin slew_max] [[$driver getMaster] getName]]
+        }
+    }
+}
+puts "route hold: $upsized buffers made stronger for SRAM inputs"
+
 # New cells legalized around the locked routed ones
 foreach inst [$block getInsts] {
     if {[dict exists $before [$inst getName]]} { $inst setPlacementStatus LOCKED }
