@@ -44,6 +44,10 @@ if {abs($core_mean - $axi_mean) > 0.15} { error "axi_aclk stays [format %.3f [ex
 set lead 0.37
 set lead_least 0.35
 set lead_most 0.39
+# A weak buffer far from its SRAM gave the clock pins 1.09 ns at sign-off, against the
+# SRAM's 0.595 ns (0.476 ns at typical), so a try whose pins read over 0.30 ns here is
+# not taken.
+set clock_slew_most 0.30
 set neighbourhood 120.0
 set reaches {900.0 1800.0 2700.0}
 set strengths {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1 sg13g2_dlygate4sd1_1}
@@ -106,14 +110,16 @@ foreach inst [$block getInsts] {
             $buffer swapMaster [[ord::get_db] findMaster $strength]
             estimate_parasitics -placement
             set time [::jxbar::arrival $pin clk]
+            set slew [get_property $pin slew_max]
+            if {$slew > $clock_slew_most} continue
             set miss [expr {abs($neighbours - $time - $lead)}]
             if {$best eq "" || $miss < [lindex $best 0]} { set best [list $miss $tree_net $strength $time $source_x $source_y] }
             if {$neighbours - $time <= $lead_most} break
         }
-        if {$neighbours - $time >= $lead_least && $neighbours - $time <= $lead_most} break
+        if {$slew <= $clock_slew_most && $neighbours - $time >= $lead_least && $neighbours - $time <= $lead_most} break
         [$buffer findITerm A] disconnect
     }
-    if {$best eq ""} { error "no branch of the clk tree lies within $reach um of $name" }
+    if {$best eq ""} { error "no branch of the clk tree within $reach um of $name drives its clock pins under $clock_slew_most ns" }
     lassign $best miss chosen strength time source_x source_y
     if {[[$buffer findITerm A] getNet] ne $chosen || [[$buffer getMaster] getName] ne $strength} {
         if {[[$buffer findITerm A] getNet] ne "NULL"} { [$buffer findITerm A] disconnect }
@@ -123,8 +129,8 @@ foreach inst [$block getInsts] {
         estimate_parasitics -placement
     }
     set ahead [expr {$neighbours - $time}]
-    puts [format "clock lead: %s %.3f ns ahead of its flops (%.3f ns), %s fed from %s" \
-        $name $ahead $neighbours $strength [$chosen getName]]
+    puts [format "clock lead: %s %.3f ns ahead of its flops (%.3f ns), %s fed from %s, slew %.3f ns" \
+        $name $ahead $neighbours $strength [$chosen getName] [get_property $pin slew_max]]
     if {$ahead < $lead_least || $ahead > $lead_most} {
         puts "WARNING: $name is [format %.3f $ahead] ns ahead of its flops, outside $lead_least to $lead_most ns"
     }
