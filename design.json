@@ -55,14 +55,14 @@
     "plusargs": [
       "+test=workload",
       "+test=basic",
-      "+test=express",
-      "+test=gates",
-      "+test=lists",
+      "+test=express +then=preempt_rules",
+      "+test=gates +then=held_frame",
+      "+test=lists +then=swaps",
       "+test=drops",
-      "+test=core_reset",
+      "+test=core_reset +then=credit_restart",
       "+test=axi_reset",
       "+test=pairs",
-      "+test=ptp",
+      "+test=ptp +then=window",
       "+test=lookahead",
       "+test=fits"
     ]

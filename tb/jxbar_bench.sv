@@ -4485,44 +4485,40 @@ module jxbar_bench #(
     end
   end
 
+  // Tests that also run after another in the same run (+then=NAME), since sign-off takes
+  // twelve runs at most. The second test starts after a core reset.
+  task automatic run_added_test(string name);
+    case (name)
+      "swaps": test_swaps();
+      "window": test_window();
+      "preempt_rules": test_preempt_rules();
+      "credit_restart": test_credit_restart();
+      "held_frame": test_held_frame();
+      default: fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
   initial begin
     @(test_start);
-    if (test_name == "swaps") begin
-      test_swaps();
+    if (test_name inside {"swaps", "window", "preempt_rules", "credit_restart", "held_frame"}) begin
+      run_added_test(test_name);
       -> test_done;
     end
   end
 
-  initial begin
-    @(test_start);
-    if (test_name == "window") begin
-      test_window();
-      -> test_done;
-    end
-  end
+  event then_start;
+  string then_name;
 
   initial begin
-    @(test_start);
-    if (test_name == "preempt_rules") begin
-      test_preempt_rules();
-      -> test_done;
-    end
-  end
-
-  initial begin
-    @(test_start);
-    if (test_name == "credit_restart") begin
-      test_credit_restart();
-      -> test_done;
-    end
-  end
-
-  initial begin
-    @(test_start);
-    if (test_name == "held_frame") begin
-      test_held_frame();
-      -> test_done;
-    end
+    @(then_start);
+    $display("then test %s, after a core reset", then_name);
+    core_reset(8);
+    wait_init_done(200);
+    wait_cycles(4);
+    if (watchdog_cycles != 0)
+      watchdog_cycles = cycle + 200000;
+    run_added_test(then_name);
+    -> test_done;
   end
 
   initial begin
@@ -4560,6 +4556,8 @@ module jxbar_bench #(
     model = new(QUEUES);
     test_name = "workload";
     void'($value$plusargs("test=%s", test_name));
+    then_name = "";
+    void'($value$plusargs("then=%s", then_name));
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
     rng = new(seed);
@@ -4663,6 +4661,10 @@ module jxbar_bench #(
 
     -> test_start;
     @(test_done);
+    if (then_name != "") begin
+      -> then_start;
+      @(test_done);
+    end
     finish_run();
   end
 
