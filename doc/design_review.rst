@@ -445,10 +445,12 @@ rows R22 and R28 to R45 refers to run b37, the bench of commit 9b6a5ae at
        read twice in nine cycles, and the copy then takes about 312 cycles
        against the stated 300.
      - moderate
-     - None in release 1.1. The behaviour is that of release 1.0, and the
-       interface does not yet refuse such a cycle. Listed as open.
-     - not tested
-     - open
+     - The generator joins a piece under 64 ns at the cycle's end with the
+       next cycle's entry 0 and reads the two back to back, so the window no
+       longer runs empty. The copy keeps to 300 cycles.
+     - testbench ``+test=window`` (short pieces of 1 to 44 ns, swaps 1 and
+       7 ns after a cycle start), which fails on the RTL of run f38
+     - closed
    * - R42
      - The latency bound at a gate opening did not allow for a deep fit that
        is not yet known, and the example "takes it at the start of the first

@@ -654,9 +654,6 @@ exact fit allows. What remains for software:
   1 us ahead that closes its class, by up to its ``k * T`` (design review,
   row R44). Write such a swap at least the longest frame's ``k * T`` ahead,
   or close the class in the old list first.
-- A cycle that cuts a stub of 1 ns off a 64 ns entry can make the copy after
-  a swap take about 312 cycles against the stated 300 (design review, row
-  R41). Avoid cycle times that leave such a stub.
 
 A PTP step backwards or of more than 64 ns closes every guard band while the
 engines find their place in the list again, for 64 cycles to about 2.1 us, in

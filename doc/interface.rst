@@ -384,7 +384,13 @@ Gates and guard band
 ~~~~~~~~~~~~~~~~~~~~
 
 Each output has a gate engine that runs an IEEE 802.1Qbv list. Gate bit ``c``
-of the current entry opens class ``c``. With no list running and no swap
+of the current entry opens class ``c``. Where the cycle's end cuts an entry
+to a piece shorter than 64 ns, that piece and the next cycle's first entry
+act as one, with only the classes open in both open, as long as the two
+together last under ``T`` plus 64 ns and no change time falls in the piece
+(with a pending swap that has an ``ADMIN_CYCLE_EXT``, the piece stays apart).
+A class that only the piece closes can then open up to ``T`` plus 64 ns late,
+and one that only the piece opens closes up to 63 ns early. With no list running and no swap
 pending all gates are open and no guard band applies. While the first swap is
 pending, its change time counts as a gate change, so a class that the new
 list closes gets no cell that would run past the change time.
@@ -803,8 +809,12 @@ operational list come first, then its copy after a swap, then AXI. An AXI
 access to a list waits at most 40 core cycles for the SRAM outside a copy and
 a resynchronisation. The engine's reads ahead for its deep fits come after
 AXI and never lengthen that wait. A copy takes at most 300 core cycles, during which every
-access to the port's core registers waits. Reads of the operational list
-during a copy return the new list. A read of ``CHANGE_TIME`` after
+access to the port's core registers waits. With one resynchronisation (a PTP
+step or a new ``T``) from the swap to the copy's end, ``PENDING`` clears at most
+430 core cycles after the change time, since the engine's walk over up to 128
+entries and its first reads of the list go ahead of the copy. Each further
+resynchronisation in that time can add as much again. Reads of the
+operational list during a copy return the new list. A read of ``CHANGE_TIME`` after
 ``CONFIG_CHANGE`` waits until the change time is computed, at most 80 core
 cycles, and then returns it. A ``CONFIG_CHANGE`` write that starts a swap
 during a resynchronisation waits for its end, up to about 2.1 us.
@@ -824,6 +834,13 @@ Where requests meet
      - The fetch goes first; AXI waits within the bound above
    * - Admin write while a swap is pending
      - The write takes effect and the swap is cancelled (``CANCELLED``)
+   * - Admin write or ``CONFIG_CHANGE`` that reaches the engine in the cycles
+       around a pending change time
+     - Either the swap is cancelled as above and the old list keeps running,
+       or the swap takes place, and the write waits for the copy's end and
+       then takes effect on the new admin list without ``CANCELLED``. A
+       ``CONFIG_CHANGE`` then schedules a new swap. Which of the two happens
+       is free. The list in service is never half rewritten.
    * - ``CONFIG_CHANGE`` while a swap is pending
      - The pending swap is cancelled and ``CANCELLED`` set; no new swap
        starts. Write ``CONFIG_CHANGE`` again to schedule one.

@@ -445,12 +445,22 @@ no bound of release 1.0 moves.
 The window, as in release 1.0, holds the current segment of the list and the
 next one (a segment is a stretch of constant gate states: an entry, the part
 of one cut by the cycle's end or a swap, or the hold of the last entry until
-the cycle ends). Each segment end is a 6-bit quotient and a remainder in
+the cycle ends). A piece shorter than 64 ns that runs to the cycle's end is
+too short for the generator and divider, which deliver a segment in about
+eight cycles, so the generator reads it and the next cycle's entry 0 back to
+back and gives one segment with the AND of both gate states. It does so only
+while the joined segment stays under ``T`` plus 64 ns, and never where a
+change time falls in the piece or a pending swap has a cycle time extension,
+so a swap still starts at its change time. A class that is open in both
+pieces is not affected. A class that only the short piece closes opens up to
+``T`` plus 64 ns late, and one that only the short piece opens closes up to
+63 ns early, which the gate rules allow. Each segment end is a 6-bit quotient and a remainder in
 nanoseconds, counted down by the PTP advance every cycle. A class that closes
 at the end of the current segment gets that quotient, which is exact and
 firm. A class that is open through both segments gets the quotient of the
 window's end as a bound, unless it is open in every entry of the running list
-and no swap is pending, in which case it never closes (63).
+and no swap is pending, in which case it never closes (63), also while the
+next segment is not yet in the window.
 
 The deep look-ahead extends the bound of a class that is open through the
 window to its real next close, over as many segments as a fit of 62 cells
@@ -580,9 +590,11 @@ Each output's admin and operational lists live in one
 eight gate bits and a 24-bit interval in nanoseconds of at least 64. The
 engine reads the operational list ahead of time and has priority on the single
 port, then comes its own copy work after a swap, then AXI. A 64 ns entry is
-nine cycles long, so the engine never needs the port more often than once in
-nine cycles, and an AXI access finds it free within the bound that the
-interface document states.
+nine cycles long, so the engine needs the port about once in nine cycles.
+Where a cycle cuts a short piece off an entry, it reads that entry and entry
+0 back to back, once a cycle at most, since the stub's gates are kept for the
+cycles that follow. An AXI access finds the port free within the bound that
+the interface document states.
 
 On ``CONFIG_CHANGE`` the engine takes the admin length, base time, cycle time
 and extension at once, and computes the change time as the base time, or the
@@ -590,11 +602,16 @@ base time plus the smallest whole number of cycle times that lies in the
 future, following IEEE 802.1Q "Enhancements for scheduled traffic". It
 prefetches the new list's first entry and treats the swap as a gate change in
 the guard band, so a class that the new list closes gets no cell that would
-run past the change time. At the change time the halves flip, and the engine
-then copies the new operational list into the admin half, so the admin list
-reads back as written. An admin write while a swap is pending cancels it and
-sets a status bit, so a list is never put in service half rewritten. A core
-reset also cancels it. The interface document gives the visible behaviour and
+run past the change time. The operational list lives in the lower half and
+the admin list in the upper half. At the change time the engine starts to
+read the operational list from the upper half and copies it into the lower
+half, and from the copy's end it reads the lower half again, so no record of
+which half serves survives a core reset and both lists keep their places. An
+admin write while a swap is pending, up to the cycle before the swap, cancels
+it and sets a status bit, and a write that reaches the engine in the swap's
+cycle or during the copy waits for the copy's end and then changes the admin
+list alone, so a list is never put in service half rewritten. A core reset
+also cancels a pending swap. The interface document gives the visible behaviour and
 the order of accesses that meet on the port.
 
 A swap reaches the fits in three ways. A change time that lies beyond the
@@ -1020,6 +1037,12 @@ them evenly, so the split is close but not exact.
      -
      - 9,444
      - 1,006
+
+Release 1.1's mends of the swap control and the window change the flop counts,
+read from the RTL: the change time and relocation part gains the sequencer's
+32-bit divisor register (238 flops), the segment generator gains 20 flops for
+the short pieces at a cycle's end (200), and the list port loses the flag of
+the serving half (53). The cell figures above stay those of run s25.
 
 The engines could be made smaller in several ways, none of them built. One PTP
 advance and step detection could serve all four engines and save about 1,100

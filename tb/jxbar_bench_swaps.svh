@@ -39,9 +39,10 @@
     write_expect(port_reg(o, ADMIN_CYCLE_EXT), extension[31:0], OKAY);
   endtask
 
-  // PENDING must clear within the copy's 300 cycles of edge `from`, the swap's edge. A read that
-  // meets the copy waits for its end, so the answer may come up to 40 cycles later.
-  task automatic expect_swap_done(int o, longint from, string what, output bit done);
+  // PENDING must clear within the copy's 300 cycles of edge `from`, the swap's edge, or within
+  // 430 cycles where one resynchronisation comes during the copy. A read that meets the copy
+  // waits for its end, so the answer may come up to 40 cycles later.
+  task automatic expect_swap_done(int o, longint from, string what, output bit done, input int bound = 300);
     logic [31:0] status;
     logic [31:0] base_low;
     status = 32'h1;
@@ -49,13 +50,13 @@
       read_value(port_reg(o, LIST_STATUS), status);
     done = !status[0];
     if (!done) begin
-      fail($sformatf("output %0d: %s: PENDING still set %0d cycles after the swap was due, a copy takes at most 300 core cycles",
-                     o, what, cycle - from));
+      fail($sformatf("output %0d: %s: PENDING still set %0d cycles after the swap was due, the bound is %0d core cycles",
+                     o, what, cycle - from, bound));
       return;
     end
-    if (cycle - from > 340)
-      fail($sformatf("output %0d: %s: PENDING cleared %0d cycles after the swap was due, a copy takes at most 300 core cycles",
-                     o, what, cycle - from));
+    if (cycle - from > bound + 40)
+      fail($sformatf("output %0d: %s: PENDING cleared %0d cycles after the swap was due, the bound is %0d core cycles",
+                     o, what, cycle - from, bound));
     else
       $display("output %0d: %s: PENDING clear %0d cycles after the swap was due", o, what, cycle - from);
     read_value(port_reg(o, OPER_BASE_LO), base_low);
@@ -247,7 +248,7 @@
       model.step_edge = step + 16;
       for (int o = 0; o < 4; o++)
         model.guard_closed_until[o] = step + resync_cycles() + 16;
-      expect_swap_done(3, change_edge, $sformatf("PTP step %0d cycles after a swap", step - change_edge), done);
+      expect_swap_done(3, change_edge, $sformatf("PTP step %0d cycles after a swap", step - change_edge), done, 430);
       while (cycle < step + 400)
         @(tick);
 
