@@ -62,8 +62,21 @@ for {set pair 0} {$pair < 6} {incr pair} {
 # Below the gate list SRAMs
 # Routes to the gate list SRAMs' pins climb past their south ends, and the repairs after
 # placement packed the engines' logic there to 90% (run f36), which overflowed vertically.
-# Cells are held to 40% over the 100 um below the SRAMs, from the core's edge to the spine.
+# Cells are held to a third over the 100 um below the SRAMs, from the core's edge to the
+# spine: at 40%, the gate engines' logic of release 1.1's mends overflowed the first route
+# there by four tracks (run f44).
 set gate_end 100.0
 set gate_y [lindex [::jxbar::gate_place 0] 1]
-create_blockage -region [list $core_lx [expr {$gate_y - $gate_end}] [expr {$spine_x - 4.0}] $gate_y] -max_density 40
-create_blockage -region [list [expr {$spine_ux + 4.0}] [expr {$gate_y - $gate_end}] $core_ux $gate_y] -max_density 40
+create_blockage -region [list $core_lx [expr {$gate_y - $gate_end}] [expr {$spine_x - 4.0}] $gate_y] -max_density 33
+create_blockage -region [list [expr {$spine_ux + 4.0}] [expr {$gate_y - $gate_end}] $core_ux $gate_y] -max_density 33
+
+# Mouths of the gate channels
+# The routes up the channel between two gate list SRAMs to their pins overflowed the margin
+# route by one or two tracks on Metal4 just inside the channel's south end (run f44), so
+# cells are held to 40% over the lowest 100 um of each channel.
+set gate_mouth 100.0
+foreach {west east} {0 1 2 3} {
+    set west_ux [expr {[lindex [::jxbar::gate_place $west] 0] + $::jxbar::ram1_height}]
+    set east_lx [lindex [::jxbar::gate_place $east] 0]
+    create_blockage -region [list $west_ux $gate_y $east_lx [expr {$gate_y + $gate_mouth}]] -max_density 40
+}
