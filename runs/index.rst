@@ -448,3 +448,33 @@ the row says sign-off. Area is the standard-cell area.
      - not routed
      - not placed
      - :doc:`c43-landing-coverage`
+   * - b44
+     - e6e1db7
+     - function sign-off of the mended RTL with the new checks: bench 12 of 12, mutants 27 of 30 and 18 of 20, coverage 98.7% and 97.9%
+     - not placed
+     - not placed
+     - not placed
+     - not routed
+     - not routed
+     - not placed
+     - :doc:`b44-port-faults`
+   * - f44
+     - 1797715 to a607fac
+     - eight layouts of the mended RTL, routed; trial 7 is run f47
+     - -0.032 to +0.122 (sign-off)
+     - see record
+     - +0.096 to +0.105 (sign-off)
+     - 0 to 55 final, 1 to 23 margin
+     - 0
+     - see record
+     - :doc:`f44-mended-layout`
+   * - f47
+     - a607fac
+     - release 1.1's layout of the mended RTL, routed
+     - +0.122 (sign-off)
+     - 0
+     - +0.105 (sign-off)
+     - 0 first, 0 final, 1 margin
+     - 0
+     - 1.493
+     - :doc:`f44-mended-layout`
