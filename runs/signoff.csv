@@ -24,16 +24,16 @@ jxbar_eco,bench_egress_gbps,17.922
 jxbar_eco,bench_latency_max,7
 jxbar_eco,bench_list_wait_max,2
 jxbar_eco,bench_ptp_resync_max,312
-jxbar_eco,cell_area_um2,1.42191e+06
+jxbar_eco,cell_area_um2,1.49415e+06
 jxbar_eco,core_area_um2,4.92501e+06
 jxbar_eco,die_area_um2,5.02368e+06
 jxbar_eco,excepted_endpoints,16
 jxbar_eco,exceptions,6
-jxbar_eco,hold_slack_ns,0.056879
+jxbar_eco,hold_slack_ns,0.084513
 jxbar_eco,max_delays_ns,7.142
 jxbar_eco,period_ns,7.142
-jxbar_eco,power_mw,87.2239
-jxbar_eco,setup_slack_ns,0.089476
-jxbar_eco,synth_cells,72055
-jxbar_eco,timed_endpoints,44450
-jxbar_eco,wire_length_um,6.98951e+06
+jxbar_eco,power_mw,90.0945
+jxbar_eco,setup_slack_ns,0.114023
+jxbar_eco,synth_cells,75473
+jxbar_eco,timed_endpoints,45794
+jxbar_eco,wire_length_um,7.45188e+06
