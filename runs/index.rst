@@ -478,3 +478,23 @@ the row says sign-off. Area is the standard-cell area.
      - 0
      - 1.493
      - :doc:`f44-mended-layout`
+   * - m48
+     - a607fac
+     - sign-off of both revisions on the layout of run f47; SIGNOFF PASS for jxbar_eco
+     - +0.122 base, +0.114 ECO (sign-off)
+     - 0
+     - +0.105 base, +0.085 ECO (sign-off)
+     - as f47
+     - 0 markers, both revisions
+     - 1.493
+     - :doc:`m48-signoff`
+   * - c49
+     - 841a4c9
+     - landing check from a clean clone: status 0 in 18 min 44 s
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not placed
+     - :doc:`m48-signoff`
