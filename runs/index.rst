@@ -480,7 +480,7 @@ the row says sign-off. Area is the standard-cell area.
      - :doc:`f44-mended-layout`
    * - m48
      - a607fac
-     - sign-off of both revisions on the layout of run f47; SIGNOFF PASS for jxbar_eco
+     - sign-off of both revisions on the layout of run f47; SIGNOFF PASS for jxbar and jxbar_eco
      - +0.122 base, +0.114 ECO (sign-off)
      - 0
      - +0.105 base, +0.085 ECO (sign-off)

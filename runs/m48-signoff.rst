@@ -43,7 +43,16 @@ the kit's black boxes, line and branch coverage 98.7% and 97.9%, and mutants
 
 A second whole run of the base, after the figures were recorded, was
 stopped by a memory guard of our own when both revisions' sign-offs ran
-side by side. A third had not ended when this was written.
+side by side. The third ran alone beside the landing check:
+
+.. code-block:: text
+
+   signoff run signoff/jxbar.toml -j 8
+   PASS  mutants      2 of 2 items passed, 1715 s
+   PASS  drc          3 of 3 items passed
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS jxbar: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   (64 minutes)
 
 The ECO revision's first run started beside the base's and was killed by the
 kernel for lack of memory after its ``frozen`` check, while a testbench build
