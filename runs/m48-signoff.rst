@@ -49,7 +49,7 @@ side by side. The third ran alone beside the landing check:
 
    signoff run signoff/jxbar.toml -j 8
    PASS  mutants      2 of 2 items passed, 1715 s
-   PASS  drc          3 of 3 items passed
+   PASS  drc          3 of 3 items passed, 3105 s
    PASS  record       21 of 21 items passed, 0 s
    SIGNOFF PASS jxbar: 30 passed; not applicable: frozen, rebuilt, levels, faults
    (64 minutes)
