@@ -171,7 +171,7 @@ the flow (a ``sg13g2_nor2b_1`` in gate engine 1's sequencer drove 0.10 pF at
 a slew of 1.28 ns), so it was not signed off or committed.
 
 ``make check-floorplan`` runs in CI on the placed design, where f60 fills
-58.8% of the core and the same chains. The check now takes the names of
+58.8% of the core and the same chains. On that branch the check takes the names of
 checks whose miss ``signoff/pending`` lists (``--listed utilization
 chains``): it still prints each as ``MISS`` with its pending row, and fails
 as before when the row is missing. With the chains' row taken out of a copy
