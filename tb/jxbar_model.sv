@@ -632,6 +632,10 @@ package jxbar_model_pkg;
     // checks switched by the test
     bit priority_check[4];
     bit ready_steady[4];
+
+    // latency also for a class that closes later, while its gate is open with k * T and the
+    // ingress-to-sample lag to spare; off unless a test asks for it, since most lists give no such margin
+    bit latency_open[4];
     int express_wait_bound[4];
     longint ready_high_since[4];
 
@@ -680,6 +684,7 @@ package jxbar_model_pkg;
         gate[o] = new();
         priority_check[o] = 0;
         ready_steady[o] = 1;
+        latency_open[o] = 0;
         express_wait_bound[o] = 0;
         ready_high_since[o] = 0;
         ready_lag[o] = -1;
@@ -883,8 +888,8 @@ package jxbar_model_pkg;
 
       // latency applies to a new frame towards an idle output whose gate will not close
       c.latency_check = 0;
-      if (c.first && ready_steady[d] && !outstanding(d) && gate[d].never_closes(c.cls, ptp) &&
-          at_edge > guard_closed_until[d]) begin
+      if (c.first && ready_steady[d] && !outstanding(d) && at_edge > guard_closed_until[d] &&
+          (gate[d].never_closes(c.cls, ptp) || (latency_open[d] && open_with_room(d, c, ptp)))) begin
         c.latency_check = 1;
         tie_cell[d] = c;
         tie_edge[d] = at_edge;
@@ -896,6 +901,17 @@ package jxbar_model_pkg;
       expected[i][d][q].push_back(c);
       uncredited[i][d][q].push_back(c);
       return 1;
+    endfunction
+
+    // Gate open at ptp with k * T plus 16 cycles before its next close
+    function bit open_with_room(int d, jxbar_cell c, longint ptp);
+      longint need;
+      longint close;
+      if (!gate[d].open_at(c.cls, ptp))
+        return 0;
+      need = longint'(cells_needed(c.first, c.length)) * longint'(cell_time[d]) + longint'(16.0 * period_ns);
+      close = gate[d].next_close(c.cls, ptp, need);
+      return close < 0 || close - ptp >= need;
     endfunction
 
     // The open frame of the dropped cell's queue ends with an abort word after its queued cells. The
