@@ -63,7 +63,7 @@
       "+test=axi_reset",
       "+test=pairs",
       "+test=ptp +then=window",
-      "+test=lookahead",
+      "+test=lookahead +then=pieces",
       "+test=fits"
     ]
   },
