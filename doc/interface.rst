@@ -384,13 +384,9 @@ Gates and guard band
 ~~~~~~~~~~~~~~~~~~~~
 
 Each output has a gate engine that runs an IEEE 802.1Qbv list. Gate bit ``c``
-of the current entry opens class ``c``. Where the cycle's end cuts an entry
-to a piece shorter than 64 ns, that piece and the next cycle's first entry
-act as one, with only the classes open in both open, as long as the two
-together last under ``T`` plus 64 ns and no change time falls in the piece
-(with a pending swap that has an ``ADMIN_CYCLE_EXT``, the piece stays apart).
-A class that only the piece closes can then open up to ``T`` plus 64 ns late,
-and one that only the piece opens closes up to 63 ns early. With no list running and no swap
+of the current entry opens class ``c``. A piece of an entry that the cycle's
+end or a change time cuts to less than 64 ns keeps the entry's gate bits, and
+where this section counts entries ahead, such a piece is not counted. With no list running and no swap
 pending all gates are open and no guard band applies. While the first swap is
 pending, its change time counts as a gate change, so a class that the new
 list closes gets no cell that would run past the change time.

@@ -442,25 +442,34 @@ Each gate engine computes ``gate_fit`` from the PTP time, the list and ``T``
 ahead of the arbitration, and registers it. It does so in two stages, so that
 no bound of release 1.0 moves.
 
-The window, as in release 1.0, holds the current segment of the list and the
-next one (a segment is a stretch of constant gate states: an entry, the part
-of one cut by the cycle's end or a swap, or the hold of the last entry until
-the cycle ends). A piece shorter than 64 ns that runs to the cycle's end is
-too short for the generator and divider, which deliver a segment in about
-eight cycles, so the generator reads it and the next cycle's entry 0 back to
-back and gives one segment with the AND of both gate states. It does so only
-while the joined segment stays under ``T`` plus 64 ns, and never where a
-change time falls in the piece or a pending swap has a cycle time extension,
-so a swap still starts at its change time. A class that is open in both
-pieces is not affected. A class that only the short piece closes opens up to
-``T`` plus 64 ns late, and one that only the short piece opens closes up to
-63 ns early, which the gate rules allow. Each segment end is a 6-bit quotient and a remainder in
-nanoseconds, counted down by the PTP advance every cycle. A class that closes
-at the end of the current segment gets that quotient, which is exact and
-firm. A class that is open through both segments gets the quotient of the
-window's end as a bound, unless it is open in every entry of the running list
-and no swap is pending, in which case it never closes (63), also while the
-next segment is not yet in the window.
+The window holds the current segment of the list and the next two (a
+segment is a stretch of constant gate states: an entry, the part of one cut
+by the cycle's end or a swap, or the hold of the last entry until the cycle
+ends). The generator and the divider deliver a segment in about eight cycles,
+which an entry of 64 ns or more leaves time for. A piece shorter than 64 ns
+passes in one to nine cycles, and a cycle of 72 ns (an entry of 64 ns and a
+stub of 8 ns) needs two segments in ten cycles. The generator therefore cuts a
+stub at the cycle's end in the same pass as the next cycle's first segment,
+reading the stub's entry and entry 0 back to back. The stub goes to a stub
+register, which adds its length to the window's last end and takes one ``T``
+off the remainder in the next cycle where it holds one, since a stub is
+shorter than ``T``. The segment after it goes to the divider. The two enter
+the window in order, in one cycle where there is room, and each keeps its own
+gate states. A stub in which a change time falls, and any stub while a swap
+with a cycle time extension is due, takes a pass of its own. The window
+holds at most two segments of 64 ns or more ahead of the divider's, and
+pieces under 64 ns take the third slot without counting, so the generator
+reads no further ahead than with a window of two and a swap before which a
+cycle leaves two short pieces (the stub and the extension's piece) still
+finds the new list's first segment in the window.
+
+Each segment end is a 6-bit quotient and a remainder in nanoseconds, counted
+down by the PTP advance every cycle. A class that closes at the end of the
+current segment, or of the next, gets that quotient, which is exact and firm.
+A class that is open through the window gets the quotient of the window's end
+as a bound, unless it is open in every entry of the running list and no swap
+is pending, in which case it never closes (63), also while the next segment is
+not yet in the window.
 
 The deep look-ahead extends the bound of a class that is open through the
 window to its real next close, over as many segments as a fit of 62 cells
@@ -475,18 +484,18 @@ that lies ``reach * T + f`` past the tick (``f`` below ``T``) lies more than
 ``(reach - 1) * T`` ahead of the PTP sample, so ``reach - 1`` cells always
 fit. A deep fit is therefore exact or one cell short, never long.
 
-A walk finds the reaches. It starts at the window's end when the window is
-full, its divider holds the third segment and the generator has cut the
-fourth, and it takes the generator's place in the list (entry, hold, cycle
+A walk finds the reaches. It starts at the window's end when the window
+holds two segments or more, the stub register is empty, the divider waits
+with the next segment and the generator has cut the one after, and it takes the generator's place in the list (entry, hold, cycle
 time extension, the distances to the cycle's end and to a pending swap, and
 which half it reads). It searches the classes
 that are open in the window's last segment and have no firm reach, and it
-follows the classes that are closed now and in the next segment, which start
+follows the classes that are closed in every segment of the window, which start
 to be searched at the first segment that opens them. The divider's segment is
 its first. A searched class that the divider's segment closes closes at the
 window's end, whose whole cells from the tick the walk takes from the
-window's quotient, so its reach is firm at once. From the fourth segment on
-the walk cuts the list into segments by the generator's rules: the cycle's end cuts an entry, the last entry holds until the cycle
+window's quotient, so its reach is firm at once. From the segment after the
+generator's on, the walk cuts the list into segments by the generator's rules: the cycle's end cuts an entry, the last entry holds until the cycle
 ends, a cycle time extension holds the entry running before an old cycle
 until the change time, and at a pending swap's change time the new list
 starts at its entry 0 from the admin half, with the admin cycle time.
@@ -523,12 +532,12 @@ class open in the window's last segment has no reach, or has only a bound
 below 48 cells. Classes that are open in every entry of the running list with
 no swap pending are not searched.
 
-A class that is open now and through the window's next segment gets the
-larger of the window's quotient and its reach less one, at most 62. A reach
-of zero gives the window's quotient. The fit is firm when the reach is firm.
-While no reach is known, the fits are the two-entry fits of release 1.0. A
-reach is never shown for a class that the window closes, so a class that the
-window's next segment closes keeps its exact quotient. No cell therefore
+A class that is open through the window gets the larger of the window's
+quotient and its reach less one, at most 62. A reach of zero gives the
+window's quotient. The fit is firm when the reach is firm. While no reach is
+known, the fits are the window's own. A reach is never shown for a class that
+the window closes, so a class that a segment of the window closes keeps its
+exact quotient. No cell therefore
 starts that cannot end before its gate closes, given a correct ``T``, and a
 fit is at most one cell below the exact count once its reach is known.
 
@@ -541,7 +550,7 @@ every four cycles), and ends at the last entry or the cycle's end. Its second
 stage cannot wait for the position to be exact, so a close that it finds
 while the remainder still holds whole cells is short and is kept as a bound.
 A reach counts as soon as it is found, a class without one keeps its
-two-entry fit until the copy ends, and the open-in-every-entry flags come
+window fit until the copy ends, and the open-in-every-entry flags come
 from the same reads, as in release 1.0. A walk of its own then refines any
 bound. The copy therefore costs no extra read, and its bound of 300 cycles
 stays.
@@ -592,8 +601,9 @@ engine reads the operational list ahead of time and has priority on the single
 port, then comes its own copy work after a swap, then AXI. A 64 ns entry is
 nine cycles long, so the engine needs the port about once in nine cycles.
 Where a cycle cuts a short piece off an entry, it reads that entry and entry
-0 back to back, once a cycle at most, since the stub's gates are kept for the
-cycles that follow. An AXI access finds the port free within the bound that
+0 back to back. Both words are kept until the list or the engine's place
+changes, so a short cycle that repeats reads the list only in its first
+cycle, and a copy after a swap keeps to its 300 cycles. An AXI access finds the port free within the bound that
 the interface document states.
 
 On ``CONFIG_CHANGE`` the engine takes the admin length, base time, cycle time
@@ -629,7 +639,7 @@ entry). This is the one wait that a swap still imposes on a started express
 frame. Software avoids it by writing ``CONFIG_CHANGE`` while the current, the
 next and the following entry end within 1 us of the change time, which short
 entries give. After ``CONFIG_CHANGE`` is written or a swap cancelled, every
-reach is dropped and found again, so the fits are the two-entry ones for one
+reach is dropped and found again, so the fits are the window's own for one
 walk (see Guard band).
 
 A frame that started before ``CONFIG_CHANGE`` was written was checked against

@@ -1,11 +1,12 @@
 // Gate engine of one output port
 //
 // A generator reads the running list ahead of time and cuts it into segments of
-// constant gate states, folding a stub of under 64 ns at a cycle's end into the
-// next cycle's first segment, and a divider turns each segment end into whole
-// cells of T and a remainder. A window of two segment ends (the running entry
-// and the next one) counts down by the PTP advance of each cycle and gives the
-// gates and, per class, the cells that fit before the class closes. Beyond the
+// constant gate states, and a divider turns each segment end into whole cells of
+// T and a remainder. A stub of under 64 ns at a cycle's end is cut in one pass
+// with the next cycle's first segment and goes to the window through a register
+// of its own. A window of three segment ends (the running entry and the next two)
+// counts down by the PTP advance of each cycle and gives the gates and, per
+// class, the cells that fit before the class closes. Beyond the
 // window, a walk follows the list on spare cycles of the list port and keeps,
 // per class, the whole cells of T up to its real next close. A sequencer
 // computes the change time of a swap and relocates the schedule after a PTP
@@ -40,7 +41,7 @@ module jxbar_gate #(
     localparam [15:0] SHORTEST_CELL = 16'd65;
     localparam [6:0] STEP_HOLD = 7'd64;
     localparam [5:0] CONFIG_PATIENCE = 6'd32;
-    localparam SLOTS = 2;
+    localparam SLOTS = 3;
 
     localparam [1:0] MODE_NONE = 2'd0;
     localparam [1:0] MODE_IDLE = 2'd1;
@@ -92,6 +93,7 @@ module jxbar_gate #(
     reg [7:0]  slot_gates [0:SLOTS-1];
     reg        slot_mark [0:SLOTS-1];
     reg        slot_synthetic [0:SLOTS-1];
+    reg        slot_short [0:SLOTS-1];
     reg [5:0]  slot_quotient [0:SLOTS-1];
     reg [26:0] slot_remainder [0:SLOTS-1];
 
@@ -101,8 +103,16 @@ module jxbar_gate #(
     reg [7:0]  divider_gates;
     reg        divider_mark;
     reg        divider_synthetic;
+    reg        divider_short;
     reg [5:0]  divider_quotient;
     reg [26:0] divider_remainder;
+
+    reg        piece_valid;
+    reg        piece_fresh;
+    reg [7:0]  piece_gates;
+    reg        piece_mark;
+    reg [5:0]  piece_quotient;
+    reg [26:0] piece_remainder;
 
     // Parameters and status
     reg [6:0]  admin_last;
@@ -159,6 +169,10 @@ module jxbar_gate #(
     reg [1:0]  stub_pipe;
     reg [6:0]  stub_index;
     reg        stub_known;
+    reg        gen_cached;
+    reg        first_known;
+    reg        first_stale;
+    reg [31:0] first_word;
     reg        gen_swap_active;
     reg        gen_swap_far;
     reg [31:0] gen_swap_left;
@@ -283,8 +297,14 @@ module jxbar_gate #(
     wire [6:0]  divide_sum = {1'b0, divider_tracked[32:27]} + {1'b0, divide_weight};
     wire        divide_take = !divide_trial[27] && !divide_sum[6];
 
+    // The stub register takes a stub's end unreduced and brings its remainder below T
+    // in the next cycle, before the stub may enter the window
+    wire [32:0] piece_tracked = track(piece_quotient, piece_remainder, delta, cell_unit);
+    wire [27:0] piece_reduced = {1'b0, piece_tracked[26:0]} - {12'd0, cell_unit};
+    wire        piece_carry = (piece_tracked[32:27] != 6'd63) && !piece_reduced[27];
+
     wire       slot_passed = slot_valid[0] && (slot_quotient[0] == 6'd0) && (slot_remainder[0] <= {20'd0, delta});
-    wire [2:0] slot_count = {2'd0, slot_valid[0]} + {2'd0, slot_valid[1]};
+    wire [2:0] slot_count = {2'd0, slot_valid[0]} + {2'd0, slot_valid[1]} + {2'd0, slot_valid[2]};
     wire [2:0] slot_count_after = slot_count - {2'd0, slot_passed};
 
     // Last boundary, the base of the next segment
@@ -365,12 +385,25 @@ module jxbar_gate #(
         endcase
     end
 
+    // Window inserts, the stub ahead of the divider's segment, both in one cycle where
+    // there is room. Segments under 64 ns take a slot but do not count towards the two
+    // that the window holds ahead of the divider's, so the generator reads no further
+    // ahead than it would without them.
+    wire [1:0] long_count = {1'b0, slot_valid[0] && !slot_short[0]} + {1'b0, slot_valid[1] && !slot_short[1]} +
+                            {1'b0, slot_valid[2] && !slot_short[2]};
+    wire [1:0] long_count_after = long_count - {1'b0, slot_passed && !slot_short[0]};
+    wire piece_insert = piece_valid && !piece_fresh && (slot_count_after < SLOTS);
+    wire divider_insert = (divider_state == DIVIDER_DONE) && !divider_hold && (!piece_valid || piece_insert) &&
+                          ((slot_count_after + {2'd0, piece_insert}) < SLOTS) &&
+                          (divider_short || (long_count_after < 2'd2));
+
     // The swap is taken when its first segment reaches slot 0, from slot 1 or, when slot 1
-    // is empty, straight from the divider. A cancel in the cycle before leaves the segment
-    // marked, so PENDING must still be set; the relocation that the cancel asks for starts
-    // in the same cycle.
-    wire swap_from_divider = !slot_valid[1] && (divider_state == DIVIDER_DONE) && !divider_hold && divider_mark;
-    wire swap_now = slot_passed && ((slot_valid[1] && slot_mark[1]) || swap_from_divider) && pending;
+    // is empty, straight from the stub register or the divider. A cancel in the cycle before
+    // leaves the segment marked, so PENDING must still be set; the relocation that the
+    // cancel asks for starts in the same cycle.
+    wire swap_from_piece = !slot_valid[1] && piece_insert && piece_mark;
+    wire swap_from_divider = !slot_valid[1] && !piece_insert && divider_insert && divider_mark;
+    wire swap_now = slot_passed && ((slot_valid[1] && slot_mark[1]) || swap_from_piece || swap_from_divider) && pending;
     wire sequencer_free = (seq_state == SEQ_IDLE) && !relocate_request && !relocating;
 
     // The generator holds while a new change time is checked against it
@@ -396,7 +429,8 @@ module jxbar_gate #(
     wire engine_request = (gen_state == GEN_FETCH) || engine_walk;
 
     // A copy's group of four cycles starts only where it cannot hold up the generator's next
-    // read by more than a cycle, or where the window and the divider hold two segments ahead.
+    // read by more than a cycle, or where the window and the divider hold two segments of
+    // 64 ns or more ahead.
     // Short segments would otherwise empty the window during the copy.
     wire copy_room;
     wire grant_copy = copy_lock || (copying && !engine_request && copy_room);
@@ -533,20 +567,24 @@ module jxbar_gate #(
 
     // Generator emission and window update
 
+    // Length of a stub at the cycle's end, under 64 ns
+    wire [5:0] stub_length = gen_cycle_left[5:0];
+
     wire gen_stalled = change_checking || config_cancel || seq_adding;
     wire gen_restart = !gen_run || (gen_mode == MODE_NONE) || relocate_start || cancel_clear || change_checking || config_cancel;
-    wire gen_emit = (gen_state == GEN_EMIT) && (divider_state == DIVIDER_EMPTY) && gen_run && !gen_stalled;
+    wire gen_emit = (gen_state == GEN_EMIT) && (divider_state == DIVIDER_EMPTY) && !piece_valid && gen_run &&
+                    !gen_stalled;
     wire [26:0] emit_remainder = last_tracked[26:0] + {3'd0, gen_candidate};
 
     wire [7:0] hold_gates = slot_valid[0] ? slot_gates[0] : gate_open_register;
     wire window_clear = relocate_start || (change_setup && !running);
-    wire divider_insert = (divider_state == DIVIDER_DONE) && !divider_hold && (slot_count_after < SLOTS);
-    wire window_underflow = slot_passed && !slot_valid[1] && !divider_insert && (gen_mode != MODE_NONE);
+    wire window_underflow = slot_passed && !slot_valid[1] && !piece_insert && !divider_insert && (gen_mode != MODE_NONE);
 
     reg        next_valid [0:SLOTS-1];
     reg [7:0]  next_gates [0:SLOTS-1];
     reg        next_mark [0:SLOTS-1];
     reg        next_synthetic [0:SLOTS-1];
+    reg        next_short [0:SLOTS-1];
     reg [32:0] next_tracked [0:SLOTS-1];
 
     always @(*) begin
@@ -557,12 +595,14 @@ module jxbar_gate #(
                     next_gates[i] = slot_gates[i + 1];
                     next_mark[i] = slot_mark[i + 1];
                     next_synthetic[i] = slot_synthetic[i + 1];
+                    next_short[i] = slot_short[i + 1];
                     next_tracked[i] = slot_tracked[i + 1];
                 end else begin
                     next_valid[i] = 1'b0;
                     next_gates[i] = slot_gates[i];
                     next_mark[i] = 1'b0;
                     next_synthetic[i] = 1'b0;
+                    next_short[i] = 1'b0;
                     next_tracked[i] = slot_tracked[i];
                 end
             end else begin
@@ -570,13 +610,23 @@ module jxbar_gate #(
                 next_gates[i] = slot_gates[i];
                 next_mark[i] = slot_mark[i];
                 next_synthetic[i] = slot_synthetic[i];
+                next_short[i] = slot_short[i];
                 next_tracked[i] = slot_tracked[i];
             end
-            if (divider_insert && (slot_count_after == i[2:0])) begin
+            if (piece_insert && (slot_count_after == i[2:0])) begin
+                next_valid[i] = 1'b1;
+                next_gates[i] = piece_gates;
+                next_mark[i] = piece_mark;
+                next_synthetic[i] = 1'b0;
+                next_short[i] = 1'b1;
+                next_tracked[i] = piece_tracked;
+            end
+            if (divider_insert && ((slot_count_after + {2'd0, piece_insert}) == i[2:0])) begin
                 next_valid[i] = 1'b1;
                 next_gates[i] = divider_gates;
                 next_mark[i] = divider_mark;
                 next_synthetic[i] = divider_synthetic;
+                next_short[i] = divider_short;
                 next_tracked[i] = divider_tracked;
             end
         end
@@ -589,6 +639,7 @@ module jxbar_gate #(
                 slot_gates[s] <= 8'hFF;
                 slot_mark[s] <= 1'b0;
                 slot_synthetic[s] <= 1'b0;
+                slot_short[s] <= 1'b0;
                 slot_quotient[s] <= 6'd0;
                 slot_remainder[s] <= 27'd0;
             end
@@ -598,6 +649,7 @@ module jxbar_gate #(
                 slot_gates[s] <= next_gates[s];
                 slot_mark[s] <= next_mark[s];
                 slot_synthetic[s] <= next_synthetic[s];
+                slot_short[s] <= next_short[s];
                 slot_quotient[s] <= next_tracked[s][32:27];
                 slot_remainder[s] <= next_tracked[s][26:0];
             end
@@ -615,6 +667,7 @@ module jxbar_gate #(
             divider_gates <= 8'hFF;
             divider_mark <= 1'b0;
             divider_synthetic <= 1'b0;
+            divider_short <= 1'b0;
             divider_quotient <= 6'd0;
             divider_remainder <= 27'd0;
         end else if (relocate_start) begin
@@ -623,6 +676,7 @@ module jxbar_gate #(
             divider_gates <= hold_gates;
             divider_mark <= 1'b0;
             divider_synthetic <= 1'b1;
+            divider_short <= 1'b0;
             divider_quotient <= 6'd0;
             divider_remainder <= RELOCATE_LEAD[26:0];
         end else if (change_setup && !running) begin
@@ -632,6 +686,7 @@ module jxbar_gate #(
             divider_gates <= 8'hFF;
             divider_mark <= 1'b0;
             divider_synthetic <= 1'b0;
+            divider_short <= 1'b0;
             divider_quotient <= 6'd0;
             divider_remainder <= SWAP_SETUP[26:0];
         end else if (cancel_clear) begin
@@ -640,9 +695,10 @@ module jxbar_gate #(
         end else if (gen_emit) begin
             divider_state <= DIVIDER_BUSY;
             divider_step <= 3'd5;
-            divider_gates <= gen_stub ? (gen_gates & stub_gates) : gen_gates;
-            divider_mark <= gen_mark;
+            divider_gates <= gen_gates;
+            divider_mark <= gen_mark && !gen_stub;
             divider_synthetic <= 1'b0;
+            divider_short <= ({1'b0, gen_candidate} < 25'd64 + {19'd0, gen_stub ? stub_length : 6'd0});
             divider_quotient <= last_tracked[32:27];
             divider_remainder <= emit_remainder;
         end else if (divider_state == DIVIDER_BUSY) begin
@@ -736,10 +792,14 @@ module jxbar_gate #(
         end
     endgenerate
 
-    wire [7:0] start_search = slot_gates[1] & ~class_never & ~(reach_valid & reach_firm) & queue_mask;
-    wire [7:0] start_follow = ~slot_gates[0] & ~slot_gates[1] & ~class_never &
+    wire       end_two = slot_valid[2];
+    wire [7:0] end_gates = end_two ? slot_gates[2] : slot_gates[1];
+    wire [5:0] end_quotient = end_two ? slot_quotient[2] : slot_quotient[1];
+    wire [15:0] end_remainder = end_two ? slot_remainder[2][15:0] : slot_remainder[1][15:0];
+    wire [7:0] start_search = end_gates & ~class_never & ~(reach_valid & reach_firm) & queue_mask;
+    wire [7:0] start_follow = ~slot_gates[0] & ~slot_gates[1] & ~(end_two ? slot_gates[2] : 8'd0) & ~class_never &
                               ~(reach_valid & reach_firm) & queue_mask;
-    wire       deep_wanted = |(slot_gates[1] & ~class_never & ~class_settled & queue_mask);
+    wire       deep_wanted = |(end_gates & ~class_never & ~class_settled & queue_mask);
 
     // Every reach is dropped where the window or the list changes under it
     wire change_done = (seq_state == SEQ_CHANGE_DECIDE);
@@ -747,16 +807,17 @@ module jxbar_gate #(
                        config_cancel || change_done || !list_active;
 
     // A walk starts at the window's end with the generator's place, when the
-    // divider holds the third segment and the generator has cut the fourth
+    // window holds two segments or more, the divider waits with the next one
+    // and the generator has cut the one after
     wire deep_begin = (deep_state == DEEP_IDLE) && deep_wanted && !reach_clear && !copying && !swap_now &&
                       !slot_passed && !fit_closed && (seq_state == SEQ_IDLE) &&
-                      slot_valid[0] && slot_valid[1] && (slot_quotient[1] != HORIZON) &&
-                      (divider_state == DIVIDER_DONE) && !divider_hold &&
+                      slot_valid[0] && slot_valid[1] && (end_quotient != HORIZON) &&
+                      !piece_valid && (divider_state == DIVIDER_DONE) && !divider_hold && !divider_insert &&
                       (gen_state == GEN_EMIT) && !gen_stub && gen_run && !gen_stalled && (gen_mode != MODE_NONE);
 
     // The window's end closes some classes exactly
-    wire [16:0] window_end_rest = {1'b0, slot_remainder[1][15:0]} + {1'b0, tick_phase};
-    wire [6:0]  window_end_cells = {1'b0, slot_quotient[1]} +
+    wire [16:0] window_end_rest = {1'b0, end_remainder} + {1'b0, tick_phase};
+    wire [6:0]  window_end_cells = {1'b0, end_quotient} +
                                    {6'd0, (window_end_rest >= {1'b0, cell_unit})};
 
     // Entries that the copy reads after a swap
@@ -785,9 +846,11 @@ module jxbar_gate #(
     wire        deep_extend_first = deep_swap_near && ({8'd0, deep_swap_after} < {1'b0, oper_extension});
 
     // Position: load, add a segment, carry one T into the cells, follow the tick
-    wire        load_slot = swap_now && !swap_from_divider;
-    wire [16:0] load_sum = {1'b0, load_slot ? slot_remainder[1][15:0] : divider_remainder[15:0]} +
-                           {1'b0, tick_phase};
+    wire        load_slot = swap_now && slot_valid[1];
+    wire        load_piece = swap_now && swap_from_piece;
+    wire [15:0] load_remainder = load_slot ? slot_remainder[1][15:0] :
+                                 load_piece ? piece_remainder[15:0] : divider_remainder[15:0];
+    wire [16:0] load_sum = {1'b0, load_remainder} + {1'b0, tick_phase};
     reg         position_load;
     reg  [5:0]  load_cells;
     reg  [16:0] load_rest;
@@ -887,7 +950,7 @@ module jxbar_gate #(
         write_value = cells_next;
         write_exact = !carry;
         position_load = 1'b0;
-        load_cells = load_slot ? slot_quotient[1] : divider_quotient;
+        load_cells = load_slot ? slot_quotient[1] : load_piece ? piece_quotient : divider_quotient;
         load_rest = load_sum;
         position_add = 1'b0;
         add_length = deep_length;
@@ -1138,8 +1201,10 @@ module jxbar_gate #(
             end else begin : g_own
                 wire       open_now = slot_valid[0] && slot_gates[0][c];
                 wire       open_one = slot_valid[1] && slot_gates[1][c];
+                wire       open_two = slot_valid[2] && slot_gates[2][c];
+                wire       open_to_end = !slot_valid[1] || (open_one && (!slot_valid[2] || open_two));
                 wire       never_closes = class_never[c];
-                wire [5:0] closing = !open_one ? slot_quotient[0] : slot_quotient[1];
+                wire [5:0] closing = !open_one ? slot_quotient[0] : !open_two ? slot_quotient[1] : slot_quotient[2];
                 wire [5:0] window_fit = (closing == 6'd63) ? 6'd62 : closing;
 
                 // A searched class is open at least up to the walk's position
@@ -1147,17 +1212,18 @@ module jxbar_gate #(
                 wire [5:0] known = reach_valid[c] ? reach[c] : 6'd0;
                 wire [5:0] deep = (searched && deep_cells > known) ? deep_cells : known;
                 wire [5:0] deep_fit = (deep == 6'd0) ? 6'd0 : deep - 6'd1;
-                wire [5:0] best = ((open_one || !slot_valid[1]) && deep_fit > window_fit) ? deep_fit : window_fit;
+                wire [5:0] best = (open_to_end && deep_fit > window_fit) ? deep_fit : window_fit;
 
                 assign fit_value[6 * c +: 6] = !list_active ? 6'd63 :
                                                (fit_closed || !open_now) ? 6'd0 :
                                                never_closes ? 6'd63 : best;
 
-                // The close is firm when the next segment closes the class or a firm
-                // reach gives it. A fit that only ends at the window's end or at a
+                // The close is firm when a segment in the window closes the class or a
+                // firm reach gives it. A fit that only ends at the window's end or at a
                 // bound, or reads zero for a resync, lets an express frame wait.
                 assign firm_value[c] = list_active && !fit_closed && open_now && !never_closes &&
                                        ((slot_valid[1] && !slot_gates[1][c]) ||
+                                        (open_one && slot_valid[2] && !slot_gates[2][c]) ||
                                         (open_one && reach_valid[c] && reach_firm[c]));
             end
         end
@@ -1193,25 +1259,31 @@ module jxbar_gate #(
     wire [31:0] gen_cycle = gen_new ? admin_cycle : oper_cycle;
     wire [31:0] gen_extension = gen_new ? admin_extension : oper_extension;
 
-    wire [23:0] fetched_interval = gen_fetched ? ram_data[23:0] :
+    wire [31:0] fetched_word = gen_cached ? first_word : ram_data;
+    wire [23:0] fetched_interval = gen_fetched ? fetched_word[23:0] :
                                    gen_first_valid ? gen_candidate : LONGEST_SEGMENT;
-    wire [7:0]  fetched_gates = gen_fetched ? ram_data[31:24] :
+    wire [7:0]  fetched_gates = gen_fetched ? fetched_word[31:24] :
                                 (gen_mode == MODE_IDLE) ? 8'hFF : gen_gates;
     wire        cycle_counts = (gen_mode == MODE_LIST) && !gen_extend;
 
     // A piece of under 64 ns up to the cycle's end (a stub of an entry, of the hold or of the
-    // entry that a relocation enters) is folded into the next cycle's first piece, with the
-    // gates of both, unless the folded piece would reach T + 64 ns (at least 192 ns), or the
-    // stub meets a swap, or a swap is due with a cycle time extension. The pass reads the
-    // stub's entry and then entry 0. It moves the generator's place only when it emits, so a
-    // restart takes the stub again, and a stub that is not folded goes out alone.
-    wire [5:0]  stub_length = gen_cycle_left[5:0];
-    wire [16:0] stub_limit = (cell_unit < 16'd128) ? 17'd192 : {1'b0, cell_unit} + 17'd64;
+    // entry that a relocation enters) is cut in one pass with the next cycle's first segment,
+    // since two passes could not keep up with a short cycle. The pass reads the stub's entry
+    // and then entry 0, and emits both segments at once: the stub to the stub register, the
+    // segment after it to the divider. A stub that meets a swap, or any stub while a swap is
+    // due with a cycle time extension, goes out alone. The pass moves the generator's place
+    // only when it emits, so a restart takes the stub again.
     wire        stub_ahead = cycle_counts && (gen_cycle_left[31:6] == 26'd0) &&
                              (!gen_first_valid || (gen_candidate[23:6] != 18'd0) ||
                               (gen_candidate[5:0] >= stub_length)) &&
                              (gen_cycle[31:24] == 8'd0) && (gen_cycle[23:6] != 18'h3_FFFF);
     wire        stub_cached = stub_known && (stub_index == gen_index);
+    wire        stub_free = !gen_needs_fetch || stub_cached;
+
+    // Entry 0 is kept from its last read like the stub, so that a pass that starts a cycle
+    // needs no read where the stub needs none either. A cycle of 72 ns would otherwise read
+    // once in ten cycles and hold up the copy after a swap beyond its 300 cycles.
+    wire        first_cached = first_known && (stub_ahead ? stub_free : (gen_needs_fetch && (gen_index == 7'd0)));
     wire        stub_swap = gen_swap_active && !gen_swap_far && ((gen_extension != 32'd0) ||
                             ((gen_swap_left[31:6] == 26'd0) && (gen_swap_left[5:0] <= stub_length)));
     wire [31:0] cycle_bound = gen_stub ? gen_cycle : gen_cycle_left;
@@ -1221,12 +1293,13 @@ module jxbar_gate #(
     wire [23:0] first_length = first_piece + {18'd0, gen_stub ? stub_length : 6'd0};
     wire        swap_first = gen_swap_active && !gen_swap_far && (gen_swap_left <= {8'd0, gen_candidate});
     wire [31:0] swap_after = gen_swap_left - {8'd0, gen_candidate};
-    wire [31:0] stub_end = swap_first ? gen_swap_left : {8'd0, gen_candidate};
-    wire        stub_alone = gen_stub && (stub_swap || (stub_end >= {15'd0, stub_limit}));
+    wire        stub_alone = gen_stub && stub_swap;
     wire        gen_needs_fetch = (gen_mode == MODE_LIST) && !gen_hold && !gen_extend && !gen_first_valid;
     wire        gen_waits = (gen_mode == MODE_IDLE) && !change_valid;
 
-    assign copy_room = !gen_run || gen_waits || (slot_valid[1] && (divider_state != DIVIDER_EMPTY)) ||
+    wire [1:0] long_ahead = {1'b0, slot_valid[1] && !slot_short[1]} + {1'b0, slot_valid[2] && !slot_short[2]} +
+                            {1'b0, (divider_state != DIVIDER_EMPTY) && !divider_short};
+    assign copy_room = !gen_run || gen_waits || (long_ahead >= 2'd2) ||
                        !((gen_state == GEN_START) || (gen_state == GEN_FETCH) ||
                          ((gen_state == GEN_EMIT) && (divider_state == DIVIDER_EMPTY)));
 
@@ -1234,6 +1307,7 @@ module jxbar_gate #(
         if (!core_rst_n) begin
             gen_state <= GEN_START;
             gen_fetched <= 1'b0;
+            gen_cached <= 1'b0;
             gen_stub <= 1'b0;
             gen_stub_read <= 1'b0;
             gen_swap_active <= 1'b0;
@@ -1254,9 +1328,10 @@ module jxbar_gate #(
                         gen_swap_far <= !wide_sum[64] || (wide_value[63:32] != 32'd0);
                         gen_swap_left <= wide_value[31:0];
                         gen_fetched <= gen_needs_fetch || stub_ahead;
+                        gen_cached <= first_cached;
                         gen_stub <= stub_ahead;
-                        gen_stub_read <= stub_ahead && (!gen_needs_fetch || stub_cached);
-                        gen_state <= (gen_needs_fetch || stub_ahead) ? GEN_FETCH : GEN_FIRST;
+                        gen_stub_read <= stub_ahead && stub_free;
+                        gen_state <= ((gen_needs_fetch || stub_ahead) && !first_cached) ? GEN_FETCH : GEN_FIRST;
                     end
                 end
                 GEN_FETCH: begin
@@ -1321,6 +1396,65 @@ module jxbar_gate #(
                 stub_gates <= ram_data[31:24];
                 stub_index <= gen_index;
                 stub_known <= 1'b1;
+            end
+        end
+    end
+
+    wire first_fill = !gen_restart && (gen_state == GEN_FIRST) && gen_fetched && !gen_cached && !first_stale &&
+                      (gen_stub || (gen_index == 7'd0));
+
+    always @(posedge clk) begin
+        if (!core_rst_n) begin
+            first_known <= 1'b0;
+            first_stale <= 1'b0;
+            first_word <= 32'd0;
+        end else begin
+            if (stub_forget) begin
+                first_known <= 1'b0;
+            end else if (first_fill) begin
+                first_known <= 1'b1;
+                first_word <= ram_data;
+            end
+            if (stub_forget) begin
+                first_stale <= 1'b1;
+            end else if (gen_state == GEN_START) begin
+                first_stale <= 1'b0;
+            end
+        end
+    end
+
+    // Stub register
+    wire [26:0] piece_end = last_tracked[26:0] + {21'd0, stub_length};
+
+    always @(posedge clk) begin
+        if (!core_rst_n) begin
+            piece_valid <= 1'b0;
+            piece_fresh <= 1'b0;
+            piece_gates <= 8'hFF;
+            piece_mark <= 1'b0;
+            piece_quotient <= 6'd0;
+            piece_remainder <= 27'd0;
+        end else if (relocate_start || (change_setup && !running) || cancel_clear) begin
+            piece_valid <= 1'b0;
+            piece_fresh <= 1'b0;
+        end else if (gen_emit && gen_stub) begin
+            piece_valid <= 1'b1;
+            piece_fresh <= 1'b1;
+            piece_gates <= stub_gates;
+            piece_mark <= gen_mark;
+            piece_quotient <= last_tracked[32:27];
+            piece_remainder <= piece_end;
+        end else begin
+            if (piece_insert) begin
+                piece_valid <= 1'b0;
+            end
+            piece_fresh <= 1'b0;
+            if (piece_carry) begin
+                piece_quotient <= piece_tracked[32:27] + 6'd1;
+                piece_remainder <= piece_reduced[26:0];
+            end else begin
+                piece_quotient <= piece_tracked[32:27];
+                piece_remainder <= piece_tracked[26:0];
             end
         end
     end
