@@ -455,7 +455,9 @@ register, which adds its length to the window's last end and takes one ``T``
 off the remainder in the next cycle where it holds one, since a stub is
 shorter than ``T``. The segment after it goes to the divider. The two enter
 the window in order, in one cycle where there is room, and each keeps its own
-gate states. A stub in which a change time falls, and any stub while a swap
+gate states. A stub in slot 1 that ends within the same PTP advance as slot 0
+leaves the window with it, so the window does not show its gates after it has
+ended. A stub in which a change time falls, and any stub while a swap
 with a cycle time extension is due, takes a pass of its own. The window
 holds at most two segments of 64 ns or more ahead of the divider's, and
 pieces under 64 ns take the third slot without counting, so the generator

@@ -305,7 +305,12 @@ module jxbar_gate #(
 
     wire       slot_passed = slot_valid[0] && (slot_quotient[0] == 6'd0) && (slot_remainder[0] <= {20'd0, delta});
     wire [2:0] slot_count = {2'd0, slot_valid[0]} + {2'd0, slot_valid[1]} + {2'd0, slot_valid[2]};
-    wire [2:0] slot_count_after = slot_count - {2'd0, slot_passed};
+    // A stub in slot 1 that ends within the same advance passes with slot 0, so that its
+    // gates are not shown for a cycle after it ended. A marked or synthetic slot 1 never
+    // passes this way.
+    wire       slot_skip = slot_passed && slot_valid[1] && slot_short[1] && !slot_mark[1] && !slot_synthetic[1] &&
+                           (slot_quotient[1] == 6'd0) && (slot_remainder[1] <= {20'd0, delta});
+    wire [2:0] slot_count_after = slot_count - {2'd0, slot_passed} - {2'd0, slot_skip};
 
     // Last boundary, the base of the next segment
     wire [32:0] last_tracked = (slot_count == 3'd0) ? 33'd0 : slot_tracked[slot_count[1:0] - 2'd1];
@@ -401,9 +406,11 @@ module jxbar_gate #(
     // is empty, straight from the stub register or the divider. A cancel in the cycle before
     // leaves the segment marked, so PENDING must still be set; the relocation that the
     // cancel asks for starts in the same cycle.
-    wire swap_from_piece = !slot_valid[1] && piece_insert && piece_mark;
-    wire swap_from_divider = !slot_valid[1] && !piece_insert && divider_insert && divider_mark;
-    wire swap_now = slot_passed && ((slot_valid[1] && slot_mark[1]) || swap_from_piece || swap_from_divider) && pending;
+    wire enter_valid = slot_skip ? slot_valid[2] : slot_valid[1];
+    wire enter_mark = slot_skip ? slot_mark[2] : slot_mark[1];
+    wire swap_from_piece = !enter_valid && piece_insert && piece_mark;
+    wire swap_from_divider = !enter_valid && !piece_insert && divider_insert && divider_mark;
+    wire swap_now = slot_passed && ((enter_valid && enter_mark) || swap_from_piece || swap_from_divider) && pending;
     wire sequencer_free = (seq_state == SEQ_IDLE) && !relocate_request && !relocating;
 
     // The generator holds while a new change time is checked against it
@@ -578,7 +585,7 @@ module jxbar_gate #(
 
     wire [7:0] hold_gates = slot_valid[0] ? slot_gates[0] : gate_open_register;
     wire window_clear = relocate_start || (change_setup && !running);
-    wire window_underflow = slot_passed && !slot_valid[1] && !piece_insert && !divider_insert && (gen_mode != MODE_NONE);
+    wire window_underflow = slot_passed && !enter_valid && !piece_insert && !divider_insert && (gen_mode != MODE_NONE);
 
     reg        next_valid [0:SLOTS-1];
     reg [7:0]  next_gates [0:SLOTS-1];
@@ -589,22 +596,27 @@ module jxbar_gate #(
 
     always @(*) begin
         for (i = 0; i < SLOTS; i = i + 1) begin
-            if (slot_passed) begin
-                if (i < SLOTS - 1) begin
-                    next_valid[i] = slot_valid[i + 1];
-                    next_gates[i] = slot_gates[i + 1];
-                    next_mark[i] = slot_mark[i + 1];
-                    next_synthetic[i] = slot_synthetic[i + 1];
-                    next_short[i] = slot_short[i + 1];
-                    next_tracked[i] = slot_tracked[i + 1];
-                end else begin
-                    next_valid[i] = 1'b0;
-                    next_gates[i] = slot_gates[i];
-                    next_mark[i] = 1'b0;
-                    next_synthetic[i] = 1'b0;
-                    next_short[i] = 1'b0;
-                    next_tracked[i] = slot_tracked[i];
-                end
+            if (slot_skip && (i < SLOTS - 2)) begin
+                next_valid[i] = slot_valid[i + 2];
+                next_gates[i] = slot_gates[i + 2];
+                next_mark[i] = slot_mark[i + 2];
+                next_synthetic[i] = slot_synthetic[i + 2];
+                next_short[i] = slot_short[i + 2];
+                next_tracked[i] = slot_tracked[i + 2];
+            end else if (slot_passed && !slot_skip && (i < SLOTS - 1)) begin
+                next_valid[i] = slot_valid[i + 1];
+                next_gates[i] = slot_gates[i + 1];
+                next_mark[i] = slot_mark[i + 1];
+                next_synthetic[i] = slot_synthetic[i + 1];
+                next_short[i] = slot_short[i + 1];
+                next_tracked[i] = slot_tracked[i + 1];
+            end else if (slot_passed) begin
+                next_valid[i] = 1'b0;
+                next_gates[i] = slot_gates[i];
+                next_mark[i] = 1'b0;
+                next_synthetic[i] = 1'b0;
+                next_short[i] = 1'b0;
+                next_tracked[i] = slot_tracked[i];
             end else begin
                 next_valid[i] = slot_valid[i];
                 next_gates[i] = slot_gates[i];
@@ -757,7 +769,7 @@ module jxbar_gate #(
     wire fit_closed = (hold_count != 7'd0) || relocating;
 
     // A class that closes as the window moves on loses its reach and its search
-    wire [7:0] drop_search = slot_passed ? (slot_gates[0] & ~next_gates[0]) : 8'd0;
+    wire [7:0] drop_search = slot_passed ? (slot_gates[0] & (~next_gates[0] | (slot_skip ? ~slot_gates[1] : 8'd0))) : 8'd0;
 
     wire [16:0] phase_sum = {1'b0, tick_phase} + {10'd0, delta};
     wire        tick = (phase_sum >= {1'b0, cell_unit});
@@ -846,9 +858,9 @@ module jxbar_gate #(
     wire        deep_extend_first = deep_swap_near && ({8'd0, deep_swap_after} < {1'b0, oper_extension});
 
     // Position: load, add a segment, carry one T into the cells, follow the tick
-    wire        load_slot = swap_now && slot_valid[1];
+    wire        load_slot = swap_now && enter_valid;
     wire        load_piece = swap_now && swap_from_piece;
-    wire [15:0] load_remainder = load_slot ? slot_remainder[1][15:0] :
+    wire [15:0] load_remainder = load_slot ? (slot_skip ? slot_remainder[2][15:0] : slot_remainder[1][15:0]) :
                                  load_piece ? piece_remainder[15:0] : divider_remainder[15:0];
     wire [16:0] load_sum = {1'b0, load_remainder} + {1'b0, tick_phase};
     reg         position_load;
@@ -950,7 +962,8 @@ module jxbar_gate #(
         write_value = cells_next;
         write_exact = !carry;
         position_load = 1'b0;
-        load_cells = load_slot ? slot_quotient[1] : load_piece ? piece_quotient : divider_quotient;
+        load_cells = load_slot ? (slot_skip ? slot_quotient[2] : slot_quotient[1]) :
+                     load_piece ? piece_quotient : divider_quotient;
         load_rest = load_sum;
         position_add = 1'b0;
         add_length = deep_length;
@@ -1218,12 +1231,16 @@ module jxbar_gate #(
                                                (fit_closed || !open_now) ? 6'd0 :
                                                never_closes ? 6'd63 : best;
 
-                // The close is firm when a segment in the window closes the class or a
-                // firm reach gives it. A fit that only ends at the window's end or at a
+                // The close is firm when a segment in the window closes the class, or the
+                // stub register's or the divider's segment right after a window of two, or
+                // a firm reach gives it. A fit that only ends at the window's end or at a
                 // bound, or reads zero for a resync, lets an express frame wait.
+                wire       after_closes = piece_valid ? !piece_gates[c] :
+                                          (divider_state != DIVIDER_EMPTY) && !divider_hold && !divider_gates[c];
                 assign firm_value[c] = list_active && !fit_closed && open_now && !never_closes &&
                                        ((slot_valid[1] && !slot_gates[1][c]) ||
                                         (open_one && slot_valid[2] && !slot_gates[2][c]) ||
+                                        (open_one && !slot_valid[2] && after_closes) ||
                                         (open_one && reach_valid[c] && reach_firm[c]));
             end
         end
