@@ -191,6 +191,7 @@ module jxbar_gate #(
     reg        seq_new;
     reg        change_overtaken;
     reg        locate_swap_soon;
+    reg        locate_behind_start;
     reg        locate_new;
     reg        locate_list;
     reg [7:0]  walk_issue;
@@ -1607,10 +1608,20 @@ module jxbar_gate #(
     wire [32:0] mod_shifted = {seq_remainder, seq_scratch[63]};
     wire [32:0] mod_trial = mod_shifted - {1'b0, mod_divisor};
 
-    // Change time against the relocation target
-    wire change_behind_target = wide_borrow || wide_zero;
-    wire change_behind_start = wide_borrow && (wide_value <= (64'd0 - RELOCATE_LEAD));
+    // Change time against the relocation target and against the time the relocation
+    // starts from, which is the target less RELOCATE_LEAD. Both are compares of two
+    // registers of their own, which keep the shared adder and its operand select off
+    // these paths.
+    wire change_behind_target = (change_time <= seq_scratch);
     wire swap_known = pending && change_valid;
+
+    always @(posedge clk) begin
+        if (!core_rst_n) begin
+            locate_behind_start <= 1'b0;
+        end else if (relocate_start) begin
+            locate_behind_start <= (change_time <= ptp_previous);
+        end
+    end
 
     assign locate_position = !seq_negative ? seq_remainder :
                              (seq_remainder == 32'd0) ? 32'd0 : seq_cycle - seq_remainder;
@@ -1626,9 +1637,9 @@ module jxbar_gate #(
             locate_new <= 1'b0;
             locate_list <= 1'b0;
         end else if (seq_state == SEQ_LOCATE_START) begin
-            locate_swap_soon <= swap_known && change_behind_target && !change_behind_start;
-            locate_new <= swap_known && change_behind_start;
-            locate_list <= running || (swap_known && change_behind_start);
+            locate_swap_soon <= swap_known && change_behind_target && !locate_behind_start;
+            locate_new <= swap_known && locate_behind_start;
+            locate_list <= running || (swap_known && locate_behind_start);
         end
     end
 
@@ -1690,7 +1701,7 @@ module jxbar_gate #(
                     seq_state <= SEQ_CHANGE_CHECK;
                 end
                 SEQ_CHANGE_CHECK: begin
-                    change_overtaken <= (gen_mode == MODE_LIST) && (wide_borrow || wide_zero);
+                    change_overtaken <= (gen_mode == MODE_LIST) && (change_time <= gen_time);
                     seq_state <= SEQ_CHANGE_DECIDE;
                 end
                 SEQ_CHANGE_DECIDE: begin
