@@ -8,5 +8,6 @@ export PLACE_DENSITY = 0.50
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
-# Scan chains are stitched by location once the cells have places
-export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/flow/scan_stitch.tcl
+# Scan chains are stitched by location once the cells have places, and inputs that lost
+# their port buffer get one again
+export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/flow/global_place_post.tcl
