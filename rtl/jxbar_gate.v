@@ -541,7 +541,7 @@ module jxbar_gate #(
         end else if (seq_state == SEQ_CHANGE_BASE) begin
             wide_subtract = 1'b1;
         end else if (seq_state == SEQ_CHANGE_FINISH) begin
-            wide_b = {32'd0, admin_cycle - seq_remainder};
+            wide_b = {32'd0, mod_divisor};
         end else if (seq_state == SEQ_CHANGE_CHECK) begin
             wide_a = change_time;
             wide_b = gen_time;
@@ -1604,7 +1604,9 @@ module jxbar_gate #(
 
     // Restoring remainder, one dividend bit per cycle; the dividend rotates back to itself.
     // The divisor is taken into a register of its own on the way in, which keeps the state
-    // decode and the cycle select off the subtractor.
+    // decode and the cycle select off the subtractor. After the remainder steps the same
+    // register holds the cycle time less the remainder, so the change time's last addition
+    // has no subtraction in front of it.
     wire [32:0] mod_shifted = {seq_remainder, seq_scratch[63]};
     wire [32:0] mod_trial = mod_shifted - {1'b0, mod_divisor};
 
@@ -1695,6 +1697,7 @@ module jxbar_gate #(
                 end
                 SEQ_CHANGE_RESTORE: begin
                     seq_scratch <= wide_value;
+                    mod_divisor <= admin_cycle - seq_remainder;
                     seq_state <= SEQ_CHANGE_FINISH;
                 end
                 SEQ_CHANGE_FINISH: begin
@@ -1708,7 +1711,8 @@ module jxbar_gate #(
                     seq_state <= SEQ_IDLE;
                 end
                 SEQ_LOCATE_START: begin
-                    seq_remainder <= 32'd0 - wide_value[31:0];
+                    // the target less the change time, by a subtracter of its own
+                    seq_remainder <= seq_scratch[31:0] - change_time[31:0];
                     seq_state <= SEQ_LOCATE_CASE;
                 end
                 SEQ_LOCATE_CASE: begin
