@@ -22,5 +22,20 @@ foreach bterm [$block getBTerms] {
 }
 puts "port buffers: [llength $rebuffered] inputs buffered again: $rebuffered"
 
+# The repairs after the clock tree restructured eg3_ready's gates round its buffer and took
+# it out again (run f57), so every input's own buffer or inverter is kept as it is
+set kept 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [lsearch -exact $clock_ports [$bterm getName]] >= 0} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] != 1} continue
+    set inst [[lindex [$net getITerms] 0] getInst]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]] &&
+        ![string match sg13g2_inv_* [[$inst getMaster] getName]]} continue
+    $inst setDoNotTouch 1
+    incr kept
+}
+puts "port buffers: $kept kept from repair"
+
 # Supplies of the new buffers
 global_connect
