@@ -189,11 +189,15 @@ module jxbar_gate #(
     reg [6:0]  seq_count;
     reg        seq_negative;
     reg        seq_new;
-    reg        change_overtaken;
-    reg        locate_swap_soon;
-    reg        locate_behind_start;
-    reg        locate_new;
-    reg        locate_list;
+    reg        overtaken_list;
+    reg [2:0]  overtaken_halves;
+    reg        locate_known;
+    reg        locate_running;
+    reg [2:0]  locate_target_halves;
+    reg [2:0]  locate_start_halves;
+    wire       locate_swap_soon;
+    wire       locate_new;
+    wire       locate_list;
     reg [7:0]  walk_issue;
     reg [6:0]  walk_return;
     reg [1:0]  walk_pipe;
@@ -1610,18 +1614,39 @@ module jxbar_gate #(
     wire [32:0] mod_shifted = {seq_remainder, seq_scratch[63]};
     wire [32:0] mod_trial = mod_shifted - {1'b0, mod_divisor};
 
-    // Change time against the relocation target and against the time the relocation
-    // starts from, which is the target less RELOCATE_LEAD. Both are compares of two
-    // registers of their own, which keep the shared adder and its operand select off
-    // these paths.
-    wire change_behind_target = (change_time <= seq_scratch);
+    // 64-bit a <= b in two halves, registered where taken and joined where used, since the
+    // operands come from far apart in the engine: upper a < b, upper equal, lower a <= b
+    function [2:0] halves_at_most;
+        input [63:0] a;
+        input [63:0] b;
+        begin
+            halves_at_most = {a[63:32] < b[63:32], a[63:32] == b[63:32], a[31:0] <= b[31:0]};
+        end
+    endfunction
+
+    function joined_at_most;
+        input [2:0] halves;
+        begin
+            joined_at_most = halves[2] || (halves[1] && halves[0]);
+        end
+    endfunction
+
+    wire change_overtaken = overtaken_list && joined_at_most(overtaken_halves);
+
+    // Change time against the relocation target, and against the time the relocation starts
+    // from (the target less RELOCATE_LEAD), which is taken in relocate_start's cycle
     wire swap_known = pending && change_valid;
+    wire locate_behind_start = joined_at_most(locate_start_halves);
+    wire change_behind_target = joined_at_most(locate_target_halves);
+    assign locate_swap_soon = locate_known && change_behind_target && !locate_behind_start;
+    assign locate_new = locate_known && locate_behind_start;
+    assign locate_list = locate_running || locate_new;
 
     always @(posedge clk) begin
         if (!core_rst_n) begin
-            locate_behind_start <= 1'b0;
+            locate_start_halves <= 3'd0;
         end else if (relocate_start) begin
-            locate_behind_start <= (change_time <= ptp_previous);
+            locate_start_halves <= halves_at_most(change_time, ptp_previous);
         end
     end
 
@@ -1635,13 +1660,13 @@ module jxbar_gate #(
 
     always @(posedge clk) begin
         if (!core_rst_n) begin
-            locate_swap_soon <= 1'b0;
-            locate_new <= 1'b0;
-            locate_list <= 1'b0;
+            locate_known <= 1'b0;
+            locate_running <= 1'b0;
+            locate_target_halves <= 3'd0;
         end else if (seq_state == SEQ_LOCATE_START) begin
-            locate_swap_soon <= swap_known && change_behind_target && !locate_behind_start;
-            locate_new <= swap_known && locate_behind_start;
-            locate_list <= running || (swap_known && locate_behind_start);
+            locate_known <= swap_known;
+            locate_running <= running;
+            locate_target_halves <= halves_at_most(change_time, seq_scratch);
         end
     end
 
@@ -1654,7 +1679,8 @@ module jxbar_gate #(
             seq_count <= 7'd0;
             seq_negative <= 1'b0;
             seq_new <= 1'b0;
-            change_overtaken <= 1'b0;
+            overtaken_list <= 1'b0;
+            overtaken_halves <= 3'd0;
             walk_issue <= 8'd0;
             walk_return <= 7'd0;
             walk_pipe <= 2'd0;
@@ -1704,7 +1730,8 @@ module jxbar_gate #(
                     seq_state <= SEQ_CHANGE_CHECK;
                 end
                 SEQ_CHANGE_CHECK: begin
-                    change_overtaken <= (gen_mode == MODE_LIST) && (change_time <= gen_time);
+                    overtaken_list <= (gen_mode == MODE_LIST);
+                    overtaken_halves <= halves_at_most(change_time, gen_time);
                     seq_state <= SEQ_CHANGE_DECIDE;
                 end
                 SEQ_CHANGE_DECIDE: begin
