@@ -445,11 +445,15 @@ rows R22 and R28 to R45 refers to run b37, the bench of commit 9b6a5ae at
        read twice in nine cycles, and the copy then takes about 312 cycles
        against the stated 300.
      - moderate
-     - The generator joins a piece under 64 ns at the cycle's end with the
-       next cycle's entry 0 and reads the two back to back, so the window no
-       longer runs empty. The copy keeps to 300 cycles.
+     - The generator cuts a piece under 64 ns at the cycle's end in one pass
+       with the next cycle's entry 0, the piece waits in a stub register and
+       a third window slot with its own gates, and entry 0 is kept from its
+       last read, so a repeating short cycle reads the list only once. The
+       copy keeps to 300 cycles.
      - testbench ``+test=window`` (short pieces of 1 to 44 ns, swaps 1 and
-       7 ns after a cycle start), which fails on the RTL of run f38
+       7 ns after a cycle start), which fails on the RTL of run f38, and
+       ``+test=pieces`` (a copy under a 72 ns cycle clears ``PENDING`` 268
+       cycles after the change time), which fails on the RTL of run f47
      - closed
    * - R42
      - The latency bound at a gate opening did not allow for a deep fit that

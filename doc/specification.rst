@@ -731,10 +731,11 @@ There are two modes, ``func`` and ``shift``. In ``shift`` both clocks run at
 inactive while ``scan_en`` is high, because a 0 shifted through a reset
 synchronizer would otherwise reset thousands of flops in the middle of a
 shift. Both resets are applied before functional operation resumes. The block
-has 16 chains of at most 700 flops. Chains 0 to 14 hold ``clk`` flops and
-chain 15 holds the ``axi_aclk`` flops, so no chain mixes clocks and none
-needs a lockup latch. Release 1.0 had 14 ``clk`` chains and two ``axi_aclk``
-chains. Release 1.1's ``clk`` flops no longer fit in 14 chains of 700. No
+has 16 chains, which should hold at most 700 flops each. Chains 0 to 14 hold
+``clk`` flops and chain 15 holds the ``axi_aclk`` flops, so no chain mixes
+clocks and none needs a lockup latch. Release 1.0 had 14 ``clk`` chains and
+two ``axi_aclk`` chains. The ``clk`` flops of the layout of run f60 (10,717)
+fill the fifteen chains to 714 or 715 flops each, over the 700. No
 chain ends on a synchronizer's first stage. Clock gates use the kit's scan
 latch gate, whose test input is held by ``scan_en``.
 
@@ -828,19 +829,21 @@ their channel, overflowed global routing by thousands of tracks and added
 blockages shape it instead. Cells are held to 33% over the outer 80 um of
 each channel mouth, and to 40% over 72 um on each side of the spine and
 72 um above and below each channel, where the nets that run from one channel
-to another turn along the spine. They are also held to 40% over the 100 um
-below the gate list SRAMs, from the core's edge to the spine, where the
-routes to those SRAMs' pins climb past their south ends.
+to another turn along the spine. They are held to a third (33%) over the
+100 um below the gate list SRAMs, from the core's edge to the spine, where
+the routes to those SRAMs' pins climb past their south ends, and to 40% over
+the lowest 100 um of each channel between two gate list SRAMs, where those
+routes turn up the channel.
 
 Ingress pins are spread along the west edge and egress pins along the east
 edge, each port in its own quarter of the height between the south band and
 the single-port SRAMs. PTP, AXI, scan, clocks and resets are on the south
 edge. Signals route on Metal1 to Metal5.
 
-The routed layout of run f38 has a core of 1,809.6 by 2,721.6 um and a die of
+The routed layout of run f60 has a core of 1,809.6 by 2,721.6 um and a die of
 1,829.76 by 2,745.54 um (5.024 mm2, within the goal of 5.03 mm2), 1.500 times
-taller than wide at 56.3% utilization. The spine is 2,443 um tall (90% of the
-core), with channels of 123.8 to 127.6 um, and each gate-list SRAM pair is
+taller than wide at 59.8% utilization. The spine is 2,443 um tall (90% of the
+core), with channels of 123.8 to 127.6 um, and each gate list SRAM pair is
 196 um clear of the spine.
 
 Clocks
@@ -990,9 +993,10 @@ Gate engines
 
 Three quarters of an engine is arithmetic on times. None of it is on the
 arbitration path, which sees only the registered 6-bit fits. The table splits
-one engine of run s25's netlist by part. Each cell is counted with the
-registers that it feeds, and a cell that feeds several parts is shared among
-them evenly, so the split is close but not exact.
+one engine by part. The logic cells are those of run s25's netlist, each
+counted with the registers that it feeds, and a cell that feeds several parts
+is shared among them evenly, so the split is close but not exact. The flops
+are counted in the RTL.
 
 .. list-table:: One gate engine
    :header-rows: 1
@@ -1009,20 +1013,21 @@ them evenly, so the split is close but not exact.
        subtraction over 64 cycles) and the walk that finds the running entry
        after a PTP step.
      - 2,860
-     - 206
+     - 238
    * - segment generator
      - The 64-bit time of the next segment end, 32-bit distances to the end
        of the cycle and to the swap, their compares with the entry interval
-       and the cycle time extension, and the 24-bit segment length.
+       and the cycle time extension, the 24-bit segment length and the gates
+       of a stub at the cycle's end.
      - 2,320
-     - 180
+     - 200
    * - divider and look-ahead window
      - A divider that subtracts ``T`` shifted by 5 down to 0 from a 27-bit
-       remainder, two window entries each with a 6-bit quotient and a 27-bit
-       remainder counted down by the PTP advance every cycle, and the fit and
-       firm outputs.
+       remainder, the stub register, three window entries each with a 6-bit
+       quotient and a 27-bit remainder counted down by the PTP advance every
+       cycle, and the fit and firm outputs.
      - 2,130
-     - 172
+     - 264
    * - admin and operational parameters
      - Base time (64 bits), cycle time and extension (32 bits each) and list
        length, in two sets.
@@ -1044,17 +1049,11 @@ them evenly, so the split is close but not exact.
      - The SRAM output register, port arbitration, the copy after a swap and
        the status bits.
      - 270
-     - 54
+     - 53
    * - one engine
      -
      - 9,444
-     - 1,006
-
-Release 1.1's mends of the swap control and the window change the flop counts,
-read from the RTL: the change time and relocation part gains the sequencer's
-32-bit divisor register (238 flops), the segment generator gains 20 flops for
-the short pieces at a cycle's end (200), and the list port loses the flag of
-the serving half (53). The cell figures above stay those of run s25.
+     - 1,149
 
 The engines could be made smaller in several ways, none of them built. One PTP
 advance and step detection could serve all four engines and save about 1,100
