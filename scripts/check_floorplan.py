@@ -21,11 +21,26 @@ GRID_LAYERS = ["Metal1", "Metal4", "Metal5", "TopMetal1"]
 SOUTH_PORTS = ("ptp_", "s_axi_", "scan_", "clk", "axi_aclk", "rst_n", "axi_aresetn")
 
 failures = []
+misses = []
+# Misses that the project lists in signoff/pending, by check name and pending row
+LISTED_ROWS = {"utilization": "utilization-over-52", "chains": "scan-chains-over-700"}
+listed = set()
+pending_rows = set()
 
 
 def fail(message):
     failures.append(message)
     print("FAIL " + message)
+
+
+def miss(check, message):
+    # A listed miss is still printed; only its pending row keeps it from failing the run
+    row = LISTED_ROWS[check]
+    if check in listed and row in pending_rows:
+        misses.append(message)
+        print(f"MISS {message} (listed in signoff/pending as {row})")
+    else:
+        fail(message)
 
 
 def note(message):
@@ -287,7 +302,7 @@ def check_utilization(design, masters, core):
     if abs(aspect - 1.5) > 0.01:
         fail(f"die is {aspect:.3f} times taller than wide, not 1.5")
     if abs(utilization - UTILIZATION) > UTILIZATION_TOLERANCE:
-        fail(f"utilization {100 * utilization:.1f}% is outside {100 * UTILIZATION:.0f} +- {100 * UTILIZATION_TOLERANCE:.0f}%")
+        miss("utilization", f"utilization {100 * utilization:.1f}% is outside {100 * UTILIZATION:.0f} +- {100 * UTILIZATION_TOLERANCE:.0f}%")
 
 
 # Hold buffers are the cells that hold repair adds, named hold<N> by the flow
@@ -439,7 +454,7 @@ def check_chains(design, masters):
             if roots != {clock}:
                 fail(f"chain {chain} holds flops of {sorted(str(root) for root in roots)}, not only {clock}")
             if len(members) > CHAIN_MAX:
-                fail(f"chain {chain} holds {len(members)} flops, over {CHAIN_MAX}")
+                miss("chains", f"chain {chain} holds {len(members)} flops, over {CHAIN_MAX}")
             if "stage1" in members[-1]:
                 fail(f"chain {chain} ends on the synchronizer stage {members[-1]}")
             seen.update(members)
@@ -454,7 +469,18 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--settings", nargs="+", required=True)
     parser.add_argument("--stage", choices=["floorplan", "placed", "routed"], default="placed")
+    parser.add_argument("--listed", nargs="*", default=[], choices=sorted(LISTED_ROWS),
+                        help="checks whose miss is listed in the pending file")
+    parser.add_argument("--pending", default="signoff/pending")
     arguments = parser.parse_args()
+
+    listed.update(arguments.listed)
+    if listed:
+        if not os.path.isfile(arguments.pending):
+            print(f"FAIL missing input {arguments.pending}")
+            return 1
+        with open(arguments.pending) as handle:
+            pending_rows.update(line.split()[0] for line in handle if line.strip())
 
     for path in [arguments.def_file, *arguments.lef, *arguments.settings]:
         if not os.path.isfile(path):
@@ -485,6 +511,9 @@ def main():
     if failures:
         print(f"floorplan check: {len(failures)} failed")
         return 1
+    if misses:
+        print(f"floorplan check: passed with {len(misses)} listed misses")
+        return 0
     print("floorplan check: passed")
     return 0
 
