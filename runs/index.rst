@@ -498,3 +498,53 @@ the row says sign-off. Area is the standard-cell area.
      - not routed
      - not placed
      - :doc:`m48-signoff`
+   * - b50
+     - 70a3286
+     - testbench of the short-piece mends: bench 18 of 18 at ``QUEUES`` 4, 15 of 15 at ``QUEUES`` 8; ``pieces`` fails on the RTL of commit 88b32b5
+     - not placed
+     - not placed
+     - not placed
+     - not routed
+     - not routed
+     - not placed
+     - :doc:`b50-short-pieces`
+   * - f50
+     - 3c5cf63 to 2c703ad
+     - layouts of the window of three, routed; run f60 is the one signed off
+     - -0.162 to +0.099 (sign-off)
+     - see record
+     - +0.056 to +0.102 (sign-off)
+     - 0 to 5 final, 1 to 58 margin
+     - 0
+     - see record
+     - :doc:`f50-window-layout`
+   * - f60
+     - 2c703ad
+     - release 1.1's layout of the window of three, routed
+     - -0.162 (sign-off)
+     - -0.606 (sign-off)
+     - +0.069 (sign-off)
+     - 1 first, 0 final, 3 margin
+     - 0
+     - 1.594
+     - :doc:`f50-window-layout`
+   * - f62
+     - 2c703ad with 17 scan chains, not committed
+     - routed; not signed off
+     - -0.752 (flow)
+     - not read
+     - not read
+     - 26 first, 16 final
+     - 0
+     - not read
+     - :doc:`f50-window-layout`
+   * - m61
+     - 2c703ad
+     - sign-off of both revisions on the layout of run f60
+     - -0.162 base (sign-off)
+     - -0.606 base
+     - M61_HOLD
+     - as f60
+     - M61_DRC
+     - 1.594
+     - :doc:`m61-signoff`
