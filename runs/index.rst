@@ -543,8 +543,8 @@ the row says sign-off. Area is the standard-cell area.
      - sign-off of both revisions on the layout of run f60
      - -0.162 base (sign-off)
      - -0.606 base
-     - M61_HOLD
+     - +0.069 base, +0.078 ECO at 60 ps (sign-off)
      - as f60
-     - M61_DRC
+     - 0 markers, base; ECO not run
      - 1.594
      - :doc:`m61-signoff`

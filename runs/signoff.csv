@@ -1,23 +1,28 @@
 name,figure,value
 jxbar,bench_change_time_wait_max,54
+jxbar,bench_copy_pending_cycles,268
 jxbar,bench_cycles,3770
 jxbar,bench_egress_gbps,17.922
 jxbar,bench_latency_max,7
 jxbar,bench_list_wait_max,2
+jxbar,bench_piece_latency_max,8
+jxbar,bench_piece_wait_max_ns,329
 jxbar,bench_ptp_resync_max,312
-jxbar,cell_area_um2,1.49256e+06
+jxbar,bench_swap_pending_max_ext0,266
+jxbar,bench_swap_pending_max_ext100,266
+jxbar,cell_area_um2,1.59382e+06
 jxbar,core_area_um2,4.92501e+06
 jxbar,die_area_um2,5.02368e+06
 jxbar,excepted_endpoints,16
 jxbar,exceptions,6
-jxbar,hold_slack_ns,0.104513
+jxbar,hold_slack_ns,0.069014
 jxbar,max_delays_ns,7.142
 jxbar,period_ns,7.142
-jxbar,power_mw,90.054
-jxbar,setup_slack_ns,0.122044
-jxbar,synth_cells,75473
-jxbar,timed_endpoints,45794
-jxbar,wire_length_um,7.44906e+06
+jxbar,power_mw,93.1845
+jxbar,setup_slack_ns,-0.162393
+jxbar,synth_cells,85467
+jxbar,timed_endpoints,47954
+jxbar,wire_length_um,8.05681e+06
 jxbar_eco,bench_change_time_wait_max,54
 jxbar_eco,bench_cycles,3770
 jxbar_eco,bench_egress_gbps,17.922
