@@ -40,14 +40,14 @@ endef
 
 stages: $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc
 	$(call stage,synth,1_synth.odb,$(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc)
-	$(call stage,floorplan,2_1_floorplan.odb,flow/config.mk flow/floorplan.mk flow/floorplan.tcl flow/geometry.tcl flow/pins.tcl flow/scan_insert.tcl flow/tracks.tcl)
+	$(call stage,floorplan,2_1_floorplan.odb,flow/config.mk flow/layer_rc.tcl flow/floorplan.mk flow/floorplan.tcl flow/geometry.tcl flow/pins.tcl flow/scan_insert.tcl flow/tracks.tcl)
 	$(call stage,macro_place,2_2_floorplan_macro.odb,flow/macro_place.tcl)
 	$(call stage,tapcell,2_3_floorplan_tapcell.odb,flow/tapcell.tcl)
 	$(call stage,pdn,2_4_floorplan_pdn.odb,flow/pdn.tcl)
 	$(call stage,place,3_1_place_gp_skip_io.odb,flow/place.mk flow/global_place_post.tcl flow/scan_stitch.tcl flow/port_buffers.tcl)
 	$(call stage,cts,4_1_cts.odb,flow/cts.mk flow/cts_prepare.tcl flow/clock_schedule.tcl flow/clock_arrival.tcl)
 	$(call stage,global_route,5_1_grt.odb,flow/global_route.mk flow/global_route.tcl flow/global_route_final.tcl)
-	$(call stage,detail_route,5_2_route.odb,flow/detail_route.mk flow/route_hold.tcl)
+	$(call stage,detail_route,5_2_route.odb,flow/detail_route.mk flow/route_repair.tcl)
 	$(call stage,fill,5_3_fillcell.odb,flow/fill.mk)
 
 floorplan: stages

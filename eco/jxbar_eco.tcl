@@ -22,7 +22,7 @@ read_db $base/6_final.odb
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_ROOT)/constraints/jxbar_func_eco.sdc
 set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
+source $::env(FLOW_ROOT)/flow/layer_rc.tcl
 read_spef -corner slow $parasitics/slow_1p08V_125C.spef
 read_spef -corner fast $parasitics/fast_1p32V_m40C.spef
 source $::env(FLOW_ROOT)/flow/global_route.tcl

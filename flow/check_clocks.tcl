@@ -8,7 +8,7 @@ read_db $::env(CHECK_DATABASE)
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_ROOT)/constraints/jxbar_func.sdc
 set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
+source $::env(FLOW_ROOT)/flow/layer_rc.tcl
 if {$::env(CHECK_SPEF) ne ""} {
     read_spef $::env(CHECK_SPEF)
 } else {

@@ -18,7 +18,7 @@ puts $text
 foreach line [split $text \n] {
     if {[string match {*WARNING*} $line] || [string match {*ERROR*} $line]} { lappend faults "$::env(CHECK_SDC): $line" }
 }
-source $platform/setRC.tcl
+source $::env(FLOW_ROOT)/flow/layer_rc.tcl
 estimate_parasitics -placement
 with_output_to_variable report { check_setup -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks }
 if {[string trim $report] ne ""} { lappend faults "$::env(CHECK_SDC): check_setup\n$report" }

@@ -10,6 +10,9 @@ export PLATFORM = ihp-sg13g2
 # flow's own synthesis never runs. VERILOG_FILES only satisfies the flow's checks.
 export VERILOG_FILES = $(FLOW_ROOT)/build/flow/synth/jxbar.v
 export SDC_FILE = $(FLOW_ROOT)/constraints/jxbar_func.sdc
+
+# Layer parasitics: the platform's table with the technology LEF's via resistance
+export LAYER_PARASITICS_FILE = $(FLOW_ROOT)/flow/layer_rc.tcl
 # scan_en stays free in the flow, so that repair sees the shift paths too
 export JXBAR_SCAN_FREE = 1
 

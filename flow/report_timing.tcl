@@ -4,7 +4,7 @@
 source $::env(FLOW_ROOT)/flow/corners.tcl
 read_db $::env(RESULTS_DIR)/3_place.odb
 read_sdc $::env(REPORT_MODE_SDC)
-source $platform/setRC.tcl
+source $::env(FLOW_ROOT)/flow/layer_rc.tcl
 estimate_parasitics -placement
 
 set report $::env(REPORT_DIR)

@@ -26,7 +26,7 @@ set ::clock_tree_built 1
 # The slow parasitics come first, so that the port budgets are referenced to the register
 # nearest the mean clock arrival under sign-off's slow extraction. The netlist leaves out the
 # fill cells, which carry no logic, and keeps the antenna diodes, whose pins the SPEF names.
-source $platform/setRC.tcl
+source $::env(FLOW_ROOT)/flow/layer_rc.tcl
 read_spef $views/jxbar_$library_corner.spef
 if {$corner eq "layout"} {
     read_sdc $::env(VIEW_SDC)
