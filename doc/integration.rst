@@ -30,7 +30,7 @@ south edge. The chip reaches every pin from outside the outline on the pin's
 own layer. Positions below are pin centres along the edge, counted from the
 lower left corner.
 
-.. list-table:: Pins (run g29)
+.. list-table:: Pins (run f70)
    :header-rows: 1
 
    * - Ports
@@ -105,12 +105,12 @@ lower left corner.
      - 871.20
      - 958.56
      -
-   * - ``scan_in[15:8]``, ``scan_out[15:8]``
+   * - ``scan_in[16:8]``, ``scan_out[16:8]``
      - south
      - Metal2
-     - 992.64
-     - 1,129.92
-     - ``clk`` (chains 8 to 14), ``axi_aclk`` (15)
+     - 992.16
+     - 1,130.40
+     - ``clk`` (chains 8 to 15), ``axi_aclk`` (16)
    * - ``s_axi_*`` (114 pins)
      - south
      - Metal2
@@ -285,12 +285,12 @@ for ``axi_aclk`` at the slow corner.
      - ``axi_aclk``
      - 7.1
      - 0
-   * - ``scan_in[14:0]``, ``scan_out[14:0]``, ``scan_en``
+   * - ``scan_in[15:0]``, ``scan_out[15:0]``, ``scan_en``
      - in and out
      - ``clk``
      - 1.79
      - 0
-   * - ``scan_in[15]``, ``scan_out[15]``
+   * - ``scan_in[16]``, ``scan_out[16]``
      - in and out
      - ``axi_aclk``
      - 3.57
@@ -388,21 +388,21 @@ a chain and may change at a reset in functional operation.
 Scan
 ----
 
-The block has 16 scan chains, each from ``scan_in[n]`` to ``scan_out[n]``. No
+The block has 17 scan chains, each from ``scan_in[n]`` to ``scan_out[n]``. No
 chain mixes clocks, so none needs a lockup latch, and none ends on a
 synchronizer's first stage. Clock gates are the kit's scan latch gates, which
 pass the clock while ``scan_en`` is high.
 
-.. list-table:: Scan chains (run f38, ``make check-layout``)
+.. list-table:: Scan chains (run f70, ``make check-floorplan``)
    :header-rows: 1
 
    * - Chains
      - Clock
      - Flops per chain
-   * - 0 to 14
+   * - 0 to 15
      - ``clk``
-     - 657 or 658
-   * - 15
+     - 669 or 670
+   * - 16
      - ``axi_aclk``
      - 252
 
@@ -619,10 +619,11 @@ had setup of +0.230 ns in both, hold of +0.036 and +0.062 ns, and 532 ECO
 buffers. Release 1.1 is not yet signed off: its DRC, LVS and a whole
 sign-off of both revisions are still to run.
 
-Release 1.1 changes the scan chains. Chains 0 to 14 are on ``clk`` and
-chain 15 alone on ``axi_aclk``, where release 1.0 had chains 14 and 15 on
-``axi_aclk``, so the chip's tester connection of ``scan_in[14]`` and
-``scan_out[14]`` moves to the ``clk`` group.
+Release 1.1 changes the scan chains. It has 17 chains where release 1.0 had
+16: chains 0 to 15 are on ``clk`` and chain 16 alone on ``axi_aclk``, where
+release 1.0 had chains 14 and 15 on ``axi_aclk``. The chip's tester connection
+of ``scan_in[14]``, ``scan_in[15]``, ``scan_out[14]`` and ``scan_out[15]``
+moves to the ``clk`` group, and ``scan_in[16]`` and ``scan_out[16]`` are new.
 
 Known limitations
 -----------------

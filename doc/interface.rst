@@ -33,15 +33,15 @@ Clocks, resets and modes
    * - ``scan_en``
      - in
      - Scan shift enable. Held low in functional mode.
-   * - ``scan_in[15:0]``
+   * - ``scan_in[16:0]``
      - in
      - Scan chain inputs
-   * - ``scan_out[15:0]``
+   * - ``scan_out[16:0]``
      - out
      - Scan chain outputs. Driven low in the RTL, connected when the chains
        are stitched.
 
-Chains 0 to 14 hold ``clk`` flops and chain 15 holds the ``axi_aclk`` flops.
+Chains 0 to 15 hold ``clk`` flops and chain 16 holds the ``axi_aclk`` flops.
 No chain holds more than 700 flops.
 In the ``shift`` mode both clocks run at 25 MHz with ``scan_en`` high, and the
 synchronized resets are held inactive while ``scan_en`` is high, so a shift

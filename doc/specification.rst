@@ -731,11 +731,10 @@ There are two modes, ``func`` and ``shift``. In ``shift`` both clocks run at
 inactive while ``scan_en`` is high, because a 0 shifted through a reset
 synchronizer would otherwise reset thousands of flops in the middle of a
 shift. Both resets are applied before functional operation resumes. The block
-has 16 chains, which should hold at most 700 flops each. Chains 0 to 14 hold
-``clk`` flops and chain 15 holds the ``axi_aclk`` flops, so no chain mixes
-clocks and none needs a lockup latch. Release 1.0 had 14 ``clk`` chains and
-two ``axi_aclk`` chains. The ``clk`` flops of the layout of run f60 (10,717)
-fill the fifteen chains to 714 or 715 flops each, over the 700. No
+has 17 chains of at most 700 flops each. Chains 0 to 15 hold ``clk`` flops
+and chain 16 holds the ``axi_aclk`` flops, so no chain mixes clocks and none
+needs a lockup latch. The ``clk`` flops of the layout of run f70 (10,717) fill
+the sixteen chains to 669 or 670 flops each. No
 chain ends on a synchronizer's first stage. Clock gates use the kit's scan
 latch gate, whose test input is held by ``scan_en``.
 

@@ -66,7 +66,7 @@ proc ::jxbar_chains {flops count} {
 # Chains from the scan ports
 set chain_count 0
 while {[$block findBTerm "scan_in\[$chain_count\]"] ne "NULL"} { incr chain_count }
-# Release 1.1 has about 9,870 clk flops, more than 14 chains of 700 hold, and the
+# Release 1.1 has about 10,720 clk flops, more than 15 chains of 700 hold, and the
 # 252 axi_aclk flops fit one chain
 set axi_chains 1
 set core_chains [expr {$chain_count - $axi_chains}]

@@ -7,8 +7,8 @@ module jxbar #(
     input  wire         rst_n,
     input  wire         axi_aresetn,
     input  wire         scan_en,
-    input  wire [15:0]  scan_in,
-    output wire [15:0]  scan_out,
+    input  wire [16:0]  scan_in,
+    output wire [16:0]  scan_out,
 
     input  wire         ig0_valid,
     input  wire         ig0_first,
@@ -92,7 +92,7 @@ module jxbar #(
 );
 
     // Scan chains are stitched after synthesis
-    assign scan_out = 16'd0;
+    assign scan_out = 17'd0;
 
     // Resets and PTP time
     wire core_rst_n;

@@ -9,8 +9,8 @@ module jxbar_bench #(
     output logic        rst_n,
     output logic        axi_aresetn,
     output logic        scan_en,
-    output logic [15:0] scan_in,
-    input  logic [15:0] scan_out,
+    output logic [16:0] scan_in,
+    input  logic [16:0] scan_out,
     output logic        ig0_valid,
     output logic        ig0_first,
     output logic [31:0] ig0_data,
@@ -4633,7 +4633,7 @@ module jxbar_bench #(
     rst_n = 1'b1;
     axi_aresetn = 1'b1;
     scan_en = 1'b0;
-    scan_in = 16'b0;
+    scan_in = 17'b0;
     s_axi_awaddr = 16'b0;
     s_axi_awvalid = 1'b0;
     s_axi_wdata = 32'b0;

@@ -5,8 +5,8 @@
   logic        rst_n;
   logic        axi_aresetn;
   logic        scan_en;
-  logic [15:0] scan_in;
-  logic [15:0] scan_out;
+  logic [16:0] scan_in;
+  logic [16:0] scan_out;
 
   logic        ig0_valid;
   logic        ig0_first;

@@ -95,7 +95,7 @@ module jxbar_reset_edge_tb;
   `WATCH(ig3_credit_valid, clk_edge)
   `WATCH(ig3_credit_class, clk_edge)
   `WATCH(ig3_credit_init, clk_edge)
-  `WATCH(scan_out[13:0], clk_edge)
+  `WATCH(scan_out[15:0], clk_edge)
 
   `WATCH(s_axi_awready, axi_edge)
   `WATCH(s_axi_wready, axi_edge)
@@ -105,7 +105,7 @@ module jxbar_reset_edge_tb;
   `WATCH(s_axi_rdata, axi_edge)
   `WATCH(s_axi_rresp, axi_edge)
   `WATCH(s_axi_rvalid, axi_edge)
-  `WATCH(scan_out[15:14], axi_edge)
+  `WATCH(scan_out[16], axi_edge)
 
 `ifndef PORTS_ONLY
   // What the core samples from the AXI half

@@ -4,7 +4,7 @@
 module jxbar_scan_tb;
 
     localparam real HALF_PERIOD = 20.0;
-    localparam int  CHAINS = 16;
+    localparam int  CHAINS = 17;
     localparam int  DEPTH = 1024;
 
     // Ports
@@ -13,8 +13,8 @@ module jxbar_scan_tb;
     logic         rst_n = 1'b0;
     logic         axi_aresetn = 1'b0;
     logic         scan_en = 1'b0;
-    logic [15:0]  scan_in = '0;
-    wire  [15:0]  scan_out;
+    logic [16:0]  scan_in = '0;
+    wire  [16:0]  scan_out;
     logic         ig0_valid = 1'b0, ig1_valid = 1'b0, ig2_valid = 1'b0, ig3_valid = 1'b0;
     logic         ig0_first = 1'b0, ig1_first = 1'b0, ig2_first = 1'b0, ig3_first = 1'b0;
     logic [31:0]  ig0_data = '0, ig1_data = '0, ig2_data = '0, ig3_data = '0;
