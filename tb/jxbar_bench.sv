@@ -4385,6 +4385,7 @@ module jxbar_bench #(
   `include "jxbar_bench_swaps.svh"
   `include "jxbar_bench_ports.svh"
   `include "jxbar_bench_pieces.svh"
+  `include "jxbar_bench_reach.svh"
 
   // One process per test keeps each coroutine of a manageable size
   event test_start;
@@ -4496,13 +4497,14 @@ module jxbar_bench #(
       "credit_restart": test_credit_restart();
       "held_frame": test_held_frame();
       "pieces": test_pieces();
+      "reach": test_reach();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
 
   initial begin
     @(test_start);
-    if (test_name inside {"swaps", "window", "preempt_rules", "credit_restart", "held_frame", "pieces"}) begin
+    if (test_name inside {"swaps", "window", "preempt_rules", "credit_restart", "held_frame", "pieces", "reach"}) begin
       run_added_test(test_name);
       -> test_done;
     end
@@ -4527,7 +4529,7 @@ module jxbar_bench #(
     @(test_start);
     if (!(test_name inside {"workload", "basic", "express", "gates", "lists", "drops", "core_reset", "axi_reset", "pairs",
                             "ptp", "lookahead", "fits", "swaps", "window", "preempt_rules", "credit_restart",
-                            "held_frame", "pieces"})) begin
+                            "held_frame", "pieces", "reach"})) begin
       fail($sformatf("unknown test %s", test_name));
       -> test_done;
     end
