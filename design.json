@@ -64,7 +64,7 @@
       "+test=pairs",
       "+test=ptp +then=window",
       "+test=lookahead +then=pieces",
-      "+test=fits"
+      "+test=fits +then=reach"
     ]
   },
   "spec": "doc/specification.rst",
