@@ -101,10 +101,11 @@
 
   // c: output 3 (T 291 ns) runs 0xB1 for 3,000 ns and 0x45 cut to 8 ns by a cycle of 3,008 ns, with a
   // cycle time extension of 2^25 ns. A swap to a list that opens every class comes d ns after a
-  // cycle start, so that cycle is not started and the piece holds until the change time. A cell of
-  // class 4, which only 0xB1 opens, waits from 150 ns before the piece and must leave from the
-  // change time on, within 8 edges. PENDING must clear within 300 cycles of the change time.
-  task automatic reach_extension_case(longint d, longint lead);
+  // cycle start, with CONFIG_CHANGE `ahead` ns before it, so that cycle is not started and the
+  // piece holds until the change time. A cell of class 4, which only 0xB1 opens, waits from 150 ns
+  // before the piece and must leave from the change time on, within 8 edges. PENDING must clear
+  // within 300 cycles of the change time.
+  task automatic reach_extension_case(longint d, longint ahead);
     logic [31:0] running[];
     logic [31:0] list[];
     longint change;
@@ -125,9 +126,9 @@
 
     list = new[1];
     list[0] = {8'hFF, 24'd5000};
-    start = cycle_ahead(change, 3008, d, lead + 2000);
+    start = cycle_ahead(change, 3008, d, ahead + 2000);
     write_admin(3, list, start + d, 5000);
-    while (ptp_now < start + d - lead)
+    while (ptp_now < start + d - ahead)
       @(tick);
     write_expect(port_reg(3, CONFIG_CHANGE), 32'h1, OKAY);
     change = model.gate[3].change_time;
