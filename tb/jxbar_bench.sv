@@ -4386,6 +4386,7 @@ module jxbar_bench #(
   `include "jxbar_bench_ports.svh"
   `include "jxbar_bench_pieces.svh"
   `include "jxbar_bench_reach.svh"
+  `include "jxbar_bench_resets.svh"
 
   // One process per test keeps each coroutine of a manageable size
   event test_start;
@@ -4498,13 +4499,15 @@ module jxbar_bench #(
       "held_frame": test_held_frame();
       "pieces": test_pieces();
       "reach": test_reach();
+      "resets": test_resets();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
 
   initial begin
     @(test_start);
-    if (test_name inside {"swaps", "window", "preempt_rules", "credit_restart", "held_frame", "pieces", "reach"}) begin
+    if (test_name inside {"swaps", "window", "preempt_rules", "credit_restart", "held_frame", "pieces", "reach",
+                         "resets"}) begin
       run_added_test(test_name);
       -> test_done;
     end
@@ -4529,7 +4532,7 @@ module jxbar_bench #(
     @(test_start);
     if (!(test_name inside {"workload", "basic", "express", "gates", "lists", "drops", "core_reset", "axi_reset", "pairs",
                             "ptp", "lookahead", "fits", "swaps", "window", "preempt_rules", "credit_restart",
-                            "held_frame", "pieces", "reach"})) begin
+                            "held_frame", "pieces", "reach", "resets"})) begin
       fail($sformatf("unknown test %s", test_name));
       -> test_done;
     end
