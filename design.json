@@ -60,7 +60,7 @@
       "+test=lists +then=swaps",
       "+test=drops",
       "+test=core_reset +then=credit_restart",
-      "+test=axi_reset",
+      "+test=axi_reset +then=resets",
       "+test=pairs",
       "+test=ptp +then=window",
       "+test=lookahead +then=pieces",
