@@ -145,8 +145,7 @@
     while (header_at(0, c) < 0 && ptp_now < start + 6000)
       @(tick);
     if (header_at(0, c) < 0)
-      fail($sformatf("reach reset b: output 0: a 20-cell frame of class 6 did not start within 1 us of its opening, %0d ns before its close",
-                     6500));
+      fail("reach reset b: output 0: a 20-cell frame of class 6 queued at its opening, 6.5 us before its close, did not start within 1 us");
     wait_cycles(56);
     $display("reach reset b: core reset %0d ns into the class 6 window, %0d ns before its close", ptp_now - start,
              start + 11500 - ptp_now);
