@@ -41,10 +41,16 @@
         fail($sformatf("%s: output %0d: %s left with express %b, PREEMPT gives %b", label, o, cells[j].describe(),
                        transfers[o][at[j]].express, express_for(o, cls)));
     end
-    if (at[0] >= 0 && at[1] >= 0 && at[2] >= 0 && !(at[0] < at[1] && at[1] < at[2]))
-      fail($sformatf("%s: output %0d: class %0d frames from ports %0d, %0d and %0d, entering on one edge after a core reset, left in the order %0d, %0d, %0d of record; the turn starts at port %0d",
-                     label, o, cls, order[0], order[1], order[2], at[0], at[1], at[2], order[0]));
-    else
+    if (at[0] >= 0 && at[1] >= 0 && at[2] >= 0 && !(at[0] < at[1] && at[1] < at[2])) begin
+      string left;
+      left = "";
+      for (int k = 0; k < transfers[o].size(); k++)
+        foreach (cells[j])
+          if (k == at[j])
+            left = {left, $sformatf(" %0d", order[j])};
+      fail($sformatf("%s: output %0d: class %0d frames from ports %0d, %0d and %0d, entering on one edge after a core reset, left from ports%s; the turn starts at port %0d",
+                     label, o, cls, order[0], order[1], order[2], left, order[0]));
+    end else
       $display("%s: output %0d: class %0d frames left from ports %0d, %0d, %0d in turn", label, o, cls, order[0],
                order[1], order[2]);
   endtask
