@@ -4387,6 +4387,7 @@ module jxbar_bench #(
   `include "jxbar_bench_pieces.svh"
   `include "jxbar_bench_reach.svh"
   `include "jxbar_bench_resets.svh"
+  `include "jxbar_bench_stubs.svh"
 
   // One process per test keeps each coroutine of a manageable size
   event test_start;
@@ -4500,6 +4501,7 @@ module jxbar_bench #(
       "pieces": test_pieces();
       "reach": test_reach();
       "resets": test_resets();
+      "stubs": test_stubs();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -4507,7 +4509,7 @@ module jxbar_bench #(
   initial begin
     @(test_start);
     if (test_name inside {"swaps", "window", "preempt_rules", "credit_restart", "held_frame", "pieces", "reach",
-                         "resets"}) begin
+                         "resets", "stubs"}) begin
       run_added_test(test_name);
       -> test_done;
     end
@@ -4532,7 +4534,7 @@ module jxbar_bench #(
     @(test_start);
     if (!(test_name inside {"workload", "basic", "express", "gates", "lists", "drops", "core_reset", "axi_reset", "pairs",
                             "ptp", "lookahead", "fits", "swaps", "window", "preempt_rules", "credit_restart",
-                            "held_frame", "pieces", "reach", "resets"})) begin
+                            "held_frame", "pieces", "reach", "resets", "stubs"})) begin
       fail($sformatf("unknown test %s", test_name));
       -> test_done;
     end
