@@ -61,7 +61,7 @@
       "+test=drops",
       "+test=core_reset +then=credit_restart",
       "+test=axi_reset +then=resets",
-      "+test=pairs",
+      "+test=pairs +then=stubs",
       "+test=ptp +then=window",
       "+test=lookahead +then=pieces",
       "+test=fits +then=reach"
