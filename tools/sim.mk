@@ -10,9 +10,9 @@ SIM_BUILD ?= build/tb
 BENCH_PERIOD ?= 7.142
 SEED ?= 1
 RUNS ?= workload basic express gates lists drops core_reset axi_reset pairs ptp lookahead fits \
-	swaps window preempt_rules credit_restart held_frame pieces reach resets
+	swaps window preempt_rules credit_restart held_frame pieces reach resets stubs
 Q8_RUNS ?= workload basic express gates lists drops pairs ptp lookahead fits \
-	swaps window preempt_rules held_frame pieces reach
+	swaps window preempt_rules held_frame pieces reach stubs
 SIM_THREADS ?= 4
 
 SRAM_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
@@ -29,7 +29,7 @@ TB_FILES = tb/jxbar_model.sv tb/jxbar_bench.sv
 BENCH_FILES = $(KIT_FILES) $(SIM_RTL_FILES) $(TB_FILES) tb/jxbar_tb.sv
 Q8_FILES = $(KIT_FILES) $(SIM_RTL_FILES) $(TB_FILES) tests/jxbar_q8_tb.sv
 TB_HEADERS = tb/jxbar_ports.svh tb/jxbar_bench_swaps.svh tb/jxbar_bench_ports.svh tb/jxbar_bench_pieces.svh \
-	tb/jxbar_bench_reach.svh tb/jxbar_bench_resets.svh
+	tb/jxbar_bench_reach.svh tb/jxbar_bench_resets.svh tb/jxbar_bench_stubs.svh
 
 VERILATOR_FLAGS = --binary --timing --timescale 1ns/1ps -j $(SIM_THREADS) -Itb \
 	-Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-ZERODLY \
