@@ -107,8 +107,8 @@
     $display("%s: %0d frames, %0d held for the stub, %0d late", label, frames, held, late);
   endtask
 
-  // Ten entries of e ns on output o open class 5, and a closed entry of 800 ns ends the cycle. A
-  // k-cell frame of class 5 comes at a lead before the close that steps over three cells of T from
+  // Ten entries of e ns on output o open class 5, and a closed entry of 800 ns ends the cycle.
+  // Frames of k cells of class 5 come at times before the close that step over three cells of T from
   // (k - 1) * T on, so that the close lies beyond the current and the next two entries and only the
   // engine's walk sees it. deep_fit_case checks that each frame starts once a fit one cell short of
   // exact holds it and never runs past the close.
@@ -119,7 +119,7 @@
     longint open_time;
     longint start;
     longint close;
-    longint lead;
+    longint ahead;
     longint cell_time;
     string label;
     cell_time = longint'(model.cell_time[o]);
@@ -131,13 +131,13 @@
     cycle_time = open_time + 800;
     run_list(o, list, cycle_time, change);
     for (int n = 0; n < frames; n++) begin
-      lead = longint'(k - 1) * cell_time + 136 + (3 * cell_time * n) / frames + longint'(random_below(8));
-      start = cycle_ahead(change, cycle_time, open_time - lead, 100);
+      ahead = longint'(k - 1) * cell_time + 136 + (3 * cell_time * n) / frames + longint'(random_below(8));
+      start = cycle_ahead(change, cycle_time, open_time - ahead, 100);
       close = start + open_time;
-      while (ptp_now + longint'(period_ns) < close - lead)
+      while (ptp_now + longint'(period_ns) < close - ahead)
         @(tick);
       label = $sformatf("deep case %0d.%0d (entries of %0d ns, %0d-cell frame %0d ns before the close)", trial, n, e,
-                        k, lead);
+                        k, ahead);
       deep_fit_case(label, o, (o + 1 + n % 3) % 4, 5, 60 * (k - 1) + 1 + random_below(60), start, close,
                     start + cycle_time, 0, list, cycle_time, change);
       stubs_frames++;
