@@ -90,11 +90,10 @@ LEF_FILES = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdce
 FLOW_SETTINGS = flow/config.mk flow/floorplan.mk flow/place.mk
 check_floorplan = python3 scripts/check_floorplan.py --lef $(LEF_FILES) --settings $(FLOW_SETTINGS)
 
-# On the gate engines of release 1.1 the placed design misses its utilization window and
-# fills the clk chains past 700 flops, as signoff/pending lists (utilization-over-52,
-# scan-chains-over-700); the check still prints each as a miss
+# On the gate engines of release 1.1 the placed design misses its utilization window, as
+# signoff/pending lists (utilization-over-52); the check still prints it as a miss
 check-floorplan: $(RESULTS)/3_place.def
-	$(check_floorplan) --def $< --listed utilization chains
+	$(check_floorplan) --def $< --listed utilization
 
 # The routed layout: the floorplan targets again, and hold buffers under 10% of cell area
 check-layout: $(RESULTS)/6_final.def
