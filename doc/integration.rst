@@ -8,12 +8,12 @@ to the chip. The specification explains the design, and the interface
 document gives the behaviour at the ports and registers.
 
 Every figure names the run that measured it. Release 1.1 adds the gate
-engines' deep look-ahead, and run f38 made its layout in the outline of
-release 1.0. Run g29 made the layout of release 1.0, and run m30 rebuilt it
-from a clean checkout and signed off both of its revisions. Figures of runs
-g29 and m30 are those of release 1.0, given where release 1.1's layout has
-not been measured. The pins of release 1.1 come from the same script and
-outline, and were not compared with those of release 1.0.
+engines' deep look-ahead and the window of three, and run f70 made its layout
+in the outline of release 1.0. Run g29 made the layout of release 1.0, and
+run m30 rebuilt it from a clean checkout and signed off both of its
+revisions. Figures of runs g29 and m30 are those of release 1.0, given where
+release 1.1's layout has not been measured. The pin positions below were read
+from the layout of run f70.
 
 Outline and pins
 ----------------
@@ -201,7 +201,7 @@ timing.
 The constraints create both clocks at their pins with their rising edges at
 time zero, so the block assumes no skew between the two pins. Inside, the
 ``axi_aclk`` tree is balanced to the ``clk`` tree within the specification's
-150 ps (``axi_aclk`` 66 ps after ``clk`` at the slow corner in run f38). The
+150 ps (``axi_aclk`` 22 ps after ``clk`` at the slow corner in run f70). The
 chip must deliver both pins with coincident rising edges, that is, balance
 the divider's output and the ``clk`` branch to the block as one group with
 one target. Skew left between the pins adds to every path between the
@@ -210,25 +210,25 @@ models hold only the port arcs. The block allows no separate margin for it.
 Its 200 ps of setup uncertainty and 40 ps of hold uncertainty on both clocks
 (60 ps in the ECO revision) must cover the chip's jitter and the skew between
 the pins together. For scale, the least hold slack of any path at sign-off
-on the layout of run f38 was +0.076 ns at the fast corner, and the least
-setup slack +0.090 ns at the slow corner.
+on the layout of run f70 was +0.100 ns at the fast corner, and the least
+setup slack +0.132 ns at the slow corner (run m73).
 
 The insertion delay from each clock pin to the block's flops is given below as
 the mean arrival, on the routed layout with the flow's extraction
 (``make check-clocks``).
 
-.. list-table:: Insertion delay inside the block (run f38)
+.. list-table:: Insertion delay inside the block (run f70)
    :header-rows: 1
 
    * - Corner
      - ``clk``
      - ``axi_aclk``
    * - slow (1.08 V, 125 C)
-     - 1.742 ns
-     - 1.808 ns
+     - 1.859 ns
+     - 1.881 ns
    * - fast (1.32 V, -40 C)
-     - 0.772 ns
-     - 0.784 ns
+     - 0.885 ns
+     - 0.832 ns
 
 The chip's clock tree takes each clock pin as a sink whose registers lie this
 far inside, so that the chip's registers that talk to the block are clocked
@@ -598,26 +598,25 @@ the same integration.
      - ``signoff/jxbar_eco.toml``
    * - Change from the base
      -
-     - 166 buffers added, none resized or moved, 324 nets routed again
+     - 306 buffers added, none resized or moved, 598 nets routed again
    * - Setup, slow corner
-     - +0.090 ns
-     - +0.089 ns
+     - +0.132 ns
+     - +0.126 ns
    * - Hold, fast corner
-     - +0.076 ns
-     - +0.057 ns
+     - +0.100 ns
+     - +0.080 ns
    * - Worst transition, slow corner
-     - 0.865 ns
-     - 0.567 ns
+     - 0.869 ns
+     - 0.590 ns
    * - Power, static IR drop with ideal feed
-     - 87.2 mW, 0.462%
-     - 87.2 mW, 0.464%
+     - 94.5 mW, 0.231%
+     - 94.6 mW, 0.231%
 
-Both columns are sign-off's figures from run s39, on the base layout of run
-f38 and the ECO that ``make eco`` built on it. The ECO's hold slack is
+Both columns are sign-off's figures from run m73, on the base layout of run
+f70 and the ECO that ``make eco`` built on it. The ECO's hold slack is
 counted beyond its 60 ps of uncertainty. Release 1.0's revisions (run m30)
 had setup of +0.230 ns in both, hold of +0.036 and +0.062 ns, and 532 ECO
-buffers. Release 1.1 is not yet signed off: its DRC, LVS and a whole
-sign-off of both revisions are still to run.
+buffers.
 
 Release 1.1 changes the scan chains. It has 17 chains where release 1.0 had
 16: chains 0 to 15 are on ``clk`` and chain 16 alone on ``axi_aclk``, where

@@ -839,9 +839,9 @@ edge, each port in its own quarter of the height between the south band and
 the single-port SRAMs. PTP, AXI, scan, clocks and resets are on the south
 edge. Signals route on Metal1 to Metal5.
 
-The routed layout of run f60 has a core of 1,809.6 by 2,721.6 um and a die of
+The routed layout of run f70 has a core of 1,809.6 by 2,721.6 um and a die of
 1,829.76 by 2,745.54 um (5.024 mm2, within the goal of 5.03 mm2), 1.500 times
-taller than wide at 59.8% utilization. The spine is 2,443 um tall (90% of the
+taller than wide at 60.5% utilization. The spine is 2,443 um tall (90% of the
 core), with channels of 123.8 to 127.6 um, and each gate list SRAM pair is
 196 um clear of the spine.
 
