@@ -60,11 +60,11 @@
       "+test=lists +then=swaps",
       "+test=drops",
       "+test=core_reset +then=credit_restart",
-      "+test=axi_reset",
-      "+test=pairs",
+      "+test=axi_reset +then=resets",
+      "+test=pairs +then=stubs",
       "+test=ptp +then=window",
-      "+test=lookahead",
-      "+test=fits"
+      "+test=lookahead +then=pieces",
+      "+test=fits +then=reach"
     ]
   },
   "spec": "doc/specification.rst",

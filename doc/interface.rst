@@ -33,15 +33,15 @@ Clocks, resets and modes
    * - ``scan_en``
      - in
      - Scan shift enable. Held low in functional mode.
-   * - ``scan_in[15:0]``
+   * - ``scan_in[16:0]``
      - in
      - Scan chain inputs
-   * - ``scan_out[15:0]``
+   * - ``scan_out[16:0]``
      - out
      - Scan chain outputs. Driven low in the RTL, connected when the chains
        are stitched.
 
-Chains 0 to 14 hold ``clk`` flops and chain 15 holds the ``axi_aclk`` flops.
+Chains 0 to 15 hold ``clk`` flops and chain 16 holds the ``axi_aclk`` flops.
 No chain holds more than 700 flops.
 In the ``shift`` mode both clocks run at 25 MHz with ``scan_en`` high, and the
 synchronized resets are held inactive while ``scan_en`` is high, so a shift
@@ -384,13 +384,9 @@ Gates and guard band
 ~~~~~~~~~~~~~~~~~~~~
 
 Each output has a gate engine that runs an IEEE 802.1Qbv list. Gate bit ``c``
-of the current entry opens class ``c``. Where the cycle's end cuts an entry
-to a piece shorter than 64 ns, that piece and the next cycle's first entry
-act as one, with only the classes open in both open, as long as the two
-together last under ``T`` plus 64 ns and no change time falls in the piece
-(with a pending swap that has an ``ADMIN_CYCLE_EXT``, the piece stays apart).
-A class that only the piece closes can then open up to ``T`` plus 64 ns late,
-and one that only the piece opens closes up to 63 ns early. With no list running and no swap
+of the current entry opens class ``c``. A piece of an entry that the cycle's
+end or a change time cuts to less than 64 ns keeps the entry's gate bits, and
+where this section counts entries ahead, such a piece is not counted. With no list running and no swap
 pending all gates are open and no guard band applies. While the first swap is
 pending, its change time counts as a gate change, so a class that the new
 list closes gets no cell that would run past the change time.

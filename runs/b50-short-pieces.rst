@@ -1,9 +1,6 @@
 b50: short pieces at a cycle's end, swaps behind them and the copy
 ===================================================================
 
-The commits named here are on the branch ``window``, not on ``main``, which
-keeps the RTL of commit 88b32b5 (see README, Open).
-
 Three faults were seen at the ports of ``jxbar`` on the RTL of commit
 88b32b5 (the layout of run f47), all in the gate engine's handling of a
 piece shorter than 64 ns at a cycle's end. The new bench run ``pieces`` was

@@ -1,10 +1,6 @@
 m61: sign-off of the layout of run f60
 =======================================
 
-Commit 2c703ad is on the branch ``window``, not on ``main``. Since the base
-fails on setup and mutants, and the layout misses the chain and utilization
-limits that CI checks, ``main`` keeps the RTL of commit 88b32b5.
-
 Sign-off ran in the working checkout of commit 2c703ad, on the routed layout
 of run f60, with the locked limits beside it.
 

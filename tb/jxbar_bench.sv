@@ -9,8 +9,8 @@ module jxbar_bench #(
     output logic        rst_n,
     output logic        axi_aresetn,
     output logic        scan_en,
-    output logic [15:0] scan_in,
-    input  logic [15:0] scan_out,
+    output logic [16:0] scan_in,
+    input  logic [16:0] scan_out,
     output logic        ig0_valid,
     output logic        ig0_first,
     output logic [31:0] ig0_data,
@@ -4384,6 +4384,10 @@ module jxbar_bench #(
 
   `include "jxbar_bench_swaps.svh"
   `include "jxbar_bench_ports.svh"
+  `include "jxbar_bench_pieces.svh"
+  `include "jxbar_bench_reach.svh"
+  `include "jxbar_bench_resets.svh"
+  `include "jxbar_bench_stubs.svh"
 
   // One process per test keeps each coroutine of a manageable size
   event test_start;
@@ -4494,13 +4498,18 @@ module jxbar_bench #(
       "preempt_rules": test_preempt_rules();
       "credit_restart": test_credit_restart();
       "held_frame": test_held_frame();
+      "pieces": test_pieces();
+      "reach": test_reach();
+      "resets": test_resets();
+      "stubs": test_stubs();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
 
   initial begin
     @(test_start);
-    if (test_name inside {"swaps", "window", "preempt_rules", "credit_restart", "held_frame"}) begin
+    if (test_name inside {"swaps", "window", "preempt_rules", "credit_restart", "held_frame", "pieces", "reach",
+                         "resets", "stubs"}) begin
       run_added_test(test_name);
       -> test_done;
     end
@@ -4525,7 +4534,7 @@ module jxbar_bench #(
     @(test_start);
     if (!(test_name inside {"workload", "basic", "express", "gates", "lists", "drops", "core_reset", "axi_reset", "pairs",
                             "ptp", "lookahead", "fits", "swaps", "window", "preempt_rules", "credit_restart",
-                            "held_frame"})) begin
+                            "held_frame", "pieces", "reach", "resets", "stubs"})) begin
       fail($sformatf("unknown test %s", test_name));
       -> test_done;
     end
@@ -4631,7 +4640,7 @@ module jxbar_bench #(
     rst_n = 1'b1;
     axi_aresetn = 1'b1;
     scan_en = 1'b0;
-    scan_in = 16'b0;
+    scan_in = 17'b0;
     s_axi_awaddr = 16'b0;
     s_axi_awvalid = 1'b0;
     s_axi_wdata = 32'b0;
