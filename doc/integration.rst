@@ -562,8 +562,8 @@ alone. Read back flat against sign-off's timing of the same layout, the views
 agree within 2 ps at the slow corner and 7 ps at the fast one (run v31). The
 block models agree with the flat paths within about 12 ps, except the hold of
 ``s_axi_arvalid``, where the model is 38 ps pessimistic. These figures are
-of release 1.0. The views of release 1.1 have not been written or read back
-yet.
+of release 1.0. The views of release 1.1 were written and read back in run
+v74, but not compared in that way.
 
 Revisions
 ---------

@@ -548,3 +548,73 @@ the row says sign-off. Area is the standard-cell area.
      - 0 markers, base; ECO not run
      - 1.594
      - :doc:`m61-signoff`
+   * - c62
+     - 7f1e578
+     - landing check from a clean clone: status 0 in 20 min 13 s
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not placed
+     - :doc:`m61-signoff`
+   * - f70
+     - 03cf332
+     - release 1.1's layout at sign-off's RC corners, with sixteen ``clk`` scan chains, routed
+     - +0.132 (sign-off)
+     - 0 (sign-off)
+     - +0.100 (sign-off)
+     - 0 final, 29 margin
+     - 0
+     - 1.629
+     - :doc:`f70-rc-corners`
+   * - m71
+     - 03cf332
+     - sign-off of both revisions on the layout of run f70, before the tests of run r72
+     - +0.132 base, +0.126 ECO (sign-off)
+     - 0
+     - +0.100 base, +0.080 ECO at 60 ps (sign-off)
+     - as f70
+     - 0 markers, both revisions
+     - 1.629
+     - :doc:`m73-signoff`
+   * - r72
+     - c7d7999
+     - tests for the survivors of the window of three; mutants 27 of 30 and 19 of 20
+     - not placed
+     - not placed
+     - not placed
+     - not routed
+     - not routed
+     - not placed
+     - :doc:`r72-window-mutants`
+   * - v74
+     - 5ac5d57
+     - hand-off views of both revisions of run f70, read back; status 0
+     - not timed
+     - not timed
+     - not timed
+     - as f70
+     - not run
+     - 1.629
+     - :doc:`v74-views`
+   * - m73
+     - 5ac5d57
+     - sign-off of both revisions on the layout of run f70: SIGNOFF PASS for both
+     - +0.132 base, +0.126 ECO (sign-off)
+     - 0
+     - +0.100 base, +0.080 ECO at 60 ps (sign-off)
+     - as f70
+     - 0 markers, both revisions
+     - 1.629
+     - :doc:`m73-signoff`
+   * - c74
+     - 41027ef
+     - landing check from a clean clone: status 0 in 31 min 27 s
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not placed
+     - :doc:`m73-signoff`

@@ -79,3 +79,10 @@ run.
 
 A run with ``--record --only bench,size,placement,routing,power,slack,exceptions,constrained``
 then wrote the base's 24 figures of run f60 to ``runs/signoff.csv``.
+
+Landing check (run c62): ``.ci/run`` on a clean clone of commit 7f1e578 with an
+empty home folder ended with status 0 in 20 minutes 13 seconds. The function
+sign-off passed its four checks with mutants, the testbench at ``QUEUES`` 8
+passed 14 of 14, the equivalence of the placed netlist was proved, and the
+reset checks and their bad cases ended as they must. That commit keeps the
+RTL of commit 88b32b5, since the window of three had not landed.
